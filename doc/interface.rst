@@ -1,0 +1,485 @@
+=========================
+Event Builder Interface
+=========================
+
+The event builder ``evb`` takes one 32-bit word per cycle from each of eight
+front-end links and gives whole events, one 64-bit word per cycle, to the
+uplink serializer. All link, output and register timing is on ``clk``. Cycle
+counts are in ``clk`` cycles unless stated otherwise, and ``FIFO_DEPTH`` is 12
+(planned, see *Event Builder Specification*, section 4).
+
+
+1 Ports
+=======
+
+Table 1 lists the ports of the top module ``evb``. Pin edges and order are
+given in *Event Builder Integration Notes*, section 3.
+
+.. table:: Table 1. Ports
+
+   ===============  ===  =====  ==========  ================================================
+   Port             Dir  Width  Clock       Function
+   ===============  ===  =====  ==========  ================================================
+   ``clk``          in   1                  core clock, 120 MHz
+   ``bx_clk``       in   1                  bunch clock, 40 MHz, same PLL as ``clk``
+   ``rst_n``        in   1      async       reset, active low
+   ``fcmd``         in   4      ``bx_clk``  fast-command code, one per bunch crossing
+   ``link_valid``   in   8      ``clk``     bit ``i`` qualifies link ``i``
+   ``link_data``    in   256    ``clk``     link ``i`` on bits ``32i+31`` to ``32i``
+   ``out_data``     out  64     ``clk``     output word
+   ``out_valid``    out  1      ``clk``     output word valid
+   ``out_last``     out  1      ``clk``     last word of an event or read-back record
+   ``out_ready``    in   1      ``clk``     serializer ready
+   ``scan_en``      in   1                  scan shift enable, 0 in operation
+   ``scan_mode``    in   1                  test mode, 0 in operation
+   ``scan_in``      in   16                 scan chain inputs
+   ``scan_out``     out  16                 scan chain outputs
+   ===============  ===  =====  ==========  ================================================
+
+A link carries no ready signal, so the builder can never hold a link back.
+Each link word is sampled on the rising edge of ``clk`` when its
+``link_valid`` bit is 1. A cycle with the bit at 0 carries nothing.
+
+
+2 Link words
+============
+
+The two top bits of a link word give its type, as Table 2 shows.
+
+.. table:: Table 2. Link word types
+
+   ===========  ====================  =====================================================
+   ``[31:30]``  Type                  Content
+   ===========  ====================  =====================================================
+   ``00``       idle                  nothing
+   ``01``       fragment header       ``[29:18]`` tag, ``[17:12]`` count, ``[11:0]`` ignored
+   ``10``       channel word          the whole word is data, stored unchanged
+   ``11``       configuration word    ``[29]`` write (1) or read (0), ``[28:24]`` register
+                                      address, ``[23:16]`` ignored, ``[15:0]`` write data
+   ===========  ====================  =====================================================
+
+A fragment is a header followed by ``count`` channel words (0 to 63). The tag
+is the bunch crossing of the fragment, valid from 0 to 3,563. A channel word
+keeps its type bits in the ring and in the output, so a consumer can tell data
+(``10``) from an idle pad (``00``).
+
+
+3 Output stream
+===============
+
+3.1 Handshake
+-------------
+
+A word is transferred on a rising edge of ``clk`` at which ``out_valid`` and
+``out_ready`` are both 1. While ``out_valid`` is 1 and ``out_ready`` is 0,
+``out_data``, ``out_valid`` and ``out_last`` hold their values. Apart from
+reset, ``out_valid`` never falls without a transfer. ``out_ready`` may change
+in any cycle and may be high while ``out_valid`` is 0. No output depends
+combinationally on ``out_ready``.
+
+The stream carries events and read-back records. Every record ends with
+``out_last`` = 1. Events leave in the order in which they were built.
+Read-back records are placed between events only.
+
+3.2 Event record
+----------------
+
+An event consists of its header word followed by the fragments of links 0
+to 7 in link order. Fragment ``i`` is ``len_i = ceil(n_i / 2)`` words long,
+where ``n_i`` is the number of channel words that the decoder keeps for it
+(section 6), or 0 for a link that contributes an empty fragment. The event is
+``L = 1 + sum(len_i)`` words long, at most 249. ``out_last`` marks its last
+word, which is the header itself when ``L`` = 1.
+
+Within a fragment, word ``k`` holds slot ``2k`` in bits ``[31:0]`` and slot
+``2k+1`` in bits ``[63:32]``. The stored channel words fill the slots in the
+order in which they arrived. Every slot after them holds an idle word
+(``32'h0000_0000``). A fragment with an odd ``n_i`` therefore ends with an
+idle half-word without a flag. A fragment that received fewer than ``n_i``
+words is padded the same way and its link is flagged.
+
+Table 3 gives the event header.
+
+.. table:: Table 3. Event header word
+
+   ===============================  ==================================================
+   Bits                             Field
+   ===============================  ==================================================
+   ``[63:60]``                      record type, ``4'h1``
+   ``[59:48]``                      tag of the event
+   ``[8+5i+4:8+5i]``, i = 0 to 7    ``len_i`` of link ``i`` in 64-bit words (0 to 31),
+                                    covering bits ``[47:8]``
+   ``[7:0]``                        bit ``i`` is the error flag of link ``i``
+                                    (section 7.5)
+   ===============================  ==================================================
+
+3.3 Read-back record
+--------------------
+
+Table 4 gives the read-back record, which is one word with ``out_last`` = 1.
+
+.. table:: Table 4. Read-back record word
+
+   ===========  ==========================================
+   Bits         Field
+   ===========  ==========================================
+   ``[63:60]``  record type, ``4'h2``
+   ``[59:55]``  register address
+   ``[54:16]``  zero
+   ``[15:0]``   register value, zero-extended
+   ===========  ==========================================
+
+
+4 Registers
+===========
+
+Table 5 gives the register map. Addresses are 5 bits. Addresses not listed
+read 0 and ignore writes.
+
+.. table:: Table 5. Registers
+
+   ========  =================  ==========  ======  =====  =====================================
+   Address   Name               Bits        Access  Reset  Function
+   ========  =================  ==========  ======  =====  =====================================
+   0x00      ``LINK_ENABLE``    ``[7:0]``   rw      0xFF   bit ``i`` enables link ``i``
+   0x01      ``TAG_WINDOW``     ``[7:0]``   rw      32     early window in crossings
+   0x02      ``ALLOC_TIMEOUT``  ``[7:0]``   rw      64     allocation timeout in ``clk`` cycles
+   0x03      ``FRAG_TIMEOUT``   ``[7:0]``   rw      16     fragment timeout in ``clk`` cycles
+   0x04      ``STATUS``         ``[3:0]``   rw1c    0      block status (Table 6)
+   0x05      ``BUNCH_COUNT``    ``[11:0]``  ro      0      bunch counter (section 10)
+   0x08 + i  ``COUNT_LIMIT``    ``[5:0]``   rw      62     channel-word limit of link ``i``
+   0x10 + i  ``LINK_STATUS``    ``[6:0]``   rw1c    0      sticky errors of link ``i`` (Table 7)
+   ========  =================  ==========  ======  =====  =====================================
+
+A write to ``COUNT_LIMIT`` above 62 stores 62. Bits above a register's width
+read 0. A write to an ``rw1c`` register clears the bits that are 1 in the
+write data. When a hardware set and a clear of one bit fall in the same cycle,
+the set wins and the bit stays 1. ``ALLOC_TIMEOUT`` and ``FRAG_TIMEOUT`` must
+not be written with 0, and the behaviour with 0 is not specified.
+
+Table 6 gives the bits of ``STATUS``.
+
+.. table:: Table 6. STATUS bits
+
+   ===  ======================  =====================================================
+   Bit  Name                    Set when
+   ===  ======================  =====================================================
+   0    orbit error             a BCR arrives off the orbit (section 10)
+   1    read-back lost          a read request arrives while one is pending
+   2    resynchronized          a decision takes a new expected tag (section 7.3)
+   3    ring full seen          an event waits for ring space, a free in-flight entry
+                                or room in an assignment queue (section 8)
+   ===  ======================  =====================================================
+
+Table 7 gives the bits of each ``LINK_STATUS`` register.
+
+.. table:: Table 7. LINK_STATUS bits
+
+   ===  ============================================================================
+   Bit  Set when
+   ===  ============================================================================
+   0    a head is discarded as a tag error (tag of 3,564 or more, or far)
+   1    a head is discarded as late
+   2    the link contributes a missing fragment (no head, or an early head)
+   3    a header's count exceeds ``COUNT_LIMIT`` and is cut
+   4    a channel word is dropped at a full FIFO
+   5    a whole fragment is discarded at a full header queue
+   6    a fragment is closed early (early header, fragment timeout, disable), or a
+        protocol error occurs (a channel word outside a fragment, a configuration
+        word on links 1 to 7 or inside a fragment on link 0)
+   ===  ============================================================================
+
+
+5 Configuration and read-back
+=============================
+
+Configuration words are decoded on link 0 only, between fragments, whether
+link 0 is enabled or not. On links 1 to 7, or inside an open fragment on
+link 0, they are ignored and set ``LINK_STATUS[6]`` of their link. Every
+decoded configuration word is acted on. A write is never dropped.
+
+A write passes three registers: the pin register, the decode register and the
+target register. Counting the edge that samples the word at the pin as the
+first, the register holds the new value from the third edge on. How a change
+meets an event decision or a header is given in section 12.
+
+A read becomes a pending read-back request. At most one request is pending,
+from the cycle it is decoded until its record enters the output buffer. A read
+that arrives while one is pending is dropped and sets ``STATUS[1]``. The
+pending request becomes one read-back record, inserted between two events,
+ahead of the next event that has not started reading, or at once when no event
+is being read. The record carries the register's value at the cycle in which
+it enters the output buffer.
+
+Software gets one record per read when it waits for each record before it
+sends the next read. Two reads in consecutive cycles with the output idle may
+give one or two records (the order is free). With the output stalled or an
+event leaving, the second is dropped.
+
+
+6 Fragments
+===========
+
+A header opens a fragment that expects ``count`` channel words. The decoder
+keeps the first ``n = min(count, COUNT_LIMIT)`` of them and drops the rest,
+which still count for framing. A count above the limit sets ``LINK_STATUS[3]``
+and flags the link in the fragment's event.
+
+A fragment closes normally after its last channel word. It closes early in
+three cases, each of which sets ``LINK_STATUS[6]``:
+
+- a header arrives before the count is reached (the new header is then
+  processed normally),
+- no channel word arrives for ``FRAG_TIMEOUT`` consecutive cycles after the
+  header or the last channel word,
+- the link is disabled, from the cycle after its ``LINK_ENABLE`` bit falls.
+
+A channel word that finds the FIFO full is dropped and sets
+``LINK_STATUS[4]``. Later words of the same fragment are stored if there is
+room. A channel word with no open fragment is dropped and sets
+``LINK_STATUS[6]``. A header that finds the header queue full is discarded
+with its whole fragment and sets ``LINK_STATUS[5]``. The next header that the
+link delivers flags the link in its event.
+
+The length reserved for a fragment is fixed when its event is built. A
+fragment that closes early, or loses words, is padded with idle words to that
+length (section 3.2). A disabled link's decoder ignores every word except
+configuration words on link 0.
+
+
+7 Event building
+================
+
+7.1 Tag classes
+---------------
+
+Each event is built for one expected tag. The head of a link's header queue is
+judged by ``d``, the difference between its tag and the expected tag modulo
+3,564, taken in the range -1,782 to 1,781. Table 8 gives the classes.
+
+.. table:: Table 8. Head classes
+
+   =========  ===============================  ===========================================
+   Class      Condition                        Outcome when an event is built
+   =========  ===============================  ===========================================
+   match      ``d`` = 0                        fragment popped and written
+   early      0 < ``d`` <= ``TAG_WINDOW``      head kept, empty fragment, flag,
+                                               ``LINK_STATUS[2]``
+   late       ``d`` < 0                        fragment discarded, ``LINK_STATUS[1]``
+   far        ``d`` > ``TAG_WINDOW``           fragment discarded, ``LINK_STATUS[0]``
+   error      tag of 3,564 or more             fragment discarded, ``LINK_STATUS[0]``
+   =========  ===============================  ===========================================
+
+Late and far heads are outside the window. A discarded head flags its link in
+the next event that the link joins.
+
+7.2 Decisions and the allocation timeout
+----------------------------------------
+
+A lane is waited for when its link is enabled and the lane has not timed out.
+A decision is taken when at least one enabled lane has a head and either every
+waited-for lane has a head or the allocation timer has reached
+``ALLOC_TIMEOUT``. No head is judged before that.
+
+The allocation timer counts ``clk`` cycles in which some enabled lane has a
+head and some waited-for lane has none. It clears at each decision. When it
+expires, every waited-for lane without a head becomes timed out.
+
+A timed-out lane is not waited for. At each decision its head, if it has
+one, is classified as well. A match or early head makes the lane waited for
+again and counts like any other judged head. A late, far or error head of a
+timed-out lane is discarded and takes no further part in the decision. When
+every enabled lane has timed out, all of them are waited for again.
+
+An enabled lane with no head at a decision contributes an empty fragment,
+flagged missing, and sets ``LINK_STATUS[2]``.
+
+7.3 Outcome of a decision
+-------------------------
+
+If some judged head is a match or early, an event is built for the expected
+tag with the outcomes of Table 8, and the expected tag advances by one modulo
+3,564.
+
+If every judged head is outside the window or an error, no event is built
+and error heads are discarded. The new expected tag is chosen as follows.
+
+* If some judged head is far, the expected tag becomes the tag of the far
+  head with the smallest ``d``. Late heads are discarded.
+* If every judged head is late and every enabled lane has a head, the
+  expected tag becomes the tag of the head with the smallest ``d`` (the
+  oldest).
+* Otherwise the late heads are discarded and the expected tag stays.
+
+``STATUS[2]`` is set when the expected tag changes, and the next decision
+builds that event. Only the heads of waited-for lanes are judged here, so a
+late head of a timed-out lane never sets the expected tag. A lone stale late
+head therefore never moves the expected tag back, which would build an event
+twice.
+
+The first decision after reset always resynchronizes this way. It takes the
+expected tag from the head with the smallest ``d`` against 0, builds no event
+and sets ``STATUS[2]``.
+
+7.4 Enables
+-----------
+
+A link disabled at a decision contributes an empty fragment without a flag
+and is not waited for. Once nothing of it remains in flight, its FIFO and
+header queue are cleared and stay clear while it is disabled. Every event
+still carries a header, whether link 0 is enabled or not. A newly enabled
+link is waited for from the first decision that uses the new value.
+
+7.5 Error flags
+---------------
+
+The error flag of link ``i`` in an event header is set when any of the
+following applies to that link in that event:
+
+- the fragment is missing (no head, or an early head),
+- its count was cut to the limit,
+- a fragment of the link was discarded at a full header queue before it,
+- a head of the link was discarded as late, far or error at an earlier
+  decision and the flag has not yet been given,
+- its lane padded the fragment because fewer than ``n`` words were stored.
+
+A disabled link's flag is 0. The kind of error is told apart by the sticky
+bits of ``LINK_STATUS``.
+
+
+8 Ring and flow control
+=======================
+
+An event needs ``L`` words of the 2,048-word ring, a free entry of the eight
+events in flight, and room in every lane's assignment queue. While one of these
+is missing the builder waits and sets ``STATUS[3]``. Events are never dropped.
+While the builder waits the header queues fill, and a full header queue
+discards arriving fragments whole (section 6). The output drains one word per
+cycle while ``out_ready`` is high, so a stalled serializer fills the ring and
+then causes these discards.
+
+
+9 Tolerances
+============
+
+The builder absorbs bursts and link lag in its FIFOs and header queues. The
+derivations are given in *Event Builder Specification*, section 8. A link lags
+by ``L`` crossings when its header for a tag arrives ``L`` crossings after the
+other links' headers for that tag. Table 9 gives the tolerances at
+``FIFO_DEPTH`` = 12, with the reset values of the registers.
+
+.. table:: Table 9. Tolerances at FIFO_DEPTH = 12
+
+   ==============================================  ==============================================
+   Case                                            Outcome
+   ==============================================  ==============================================
+   Eight equal fragments of 16, 32 or 48 channel   no loss
+   words, headers in the same cycle, ring idle
+   The same burst with lag between links, or       channel words can be dropped and are flagged
+   while earlier events are read or completed
+   One link lags up to 21 crossings, the others    no loss
+   carry no channel words
+   One link lags up to 10 crossings, the others    no loss
+   carry one channel word per crossing
+   One link lags up to 4 crossings, the others     no loss
+   carry two channel words per crossing
+   One link sends a 62-word fragment, the others   about eight words dropped on each other link,
+   carry one channel word per crossing             each flagged and in ``LINK_STATUS[4]``,
+                                                   nothing lost on the lagging link
+   One link lags so long that its lane times out   its late fragments are discarded and flagged
+   (section 7.2)                                   (``LINK_STATUS[1]``), no header of another
+                                                   link is lost
+   ==============================================  ==============================================
+
+The header queues alone would take a lag of 22 crossings, but at its reset
+value the allocation timeout expires first. The lossless lag is bounded by the
+channel words buffered on the other links as well as by their headers. A lag that ``ALLOC_TIMEOUT`` tolerates can
+therefore still cost the other links channel words. At a ``FIFO_DEPTH``
+below 12, equal fragments with headers in the same cycle are lossless up to
+``FIFO_DEPTH`` channel words, and the lags scale as the derivation shows.
+
+
+10 Fast commands
+================
+
+``fcmd`` is sampled on every rising edge of ``bx_clk``. Code ``4'h1`` is BCR.
+Every other code is ignored.
+
+The 12-bit bunch counter advances by one every crossing and wraps from 4,095
+to 0 when no BCR arrives. A BCR sets it to 0 in its crossing. If a BCR arrives
+when a BCR has been seen since reset and the counter does not read 3,563, then
+``STATUS[0]`` is set. A regular orbit therefore gives a BCR every 3,564
+crossings and no error. ``BUNCH_COUNT`` reads the counter.
+
+
+11 Reset
+========
+
+``rst_n`` resets both clock domains. It is asserted asynchronously and
+released through a two-stage synchronizer in each domain. No domain can be
+reset alone. The minimum assertion is 12 ``clk`` cycles (four ``bx_clk``
+periods), which lets each domain see at least three of its own edges in
+reset.
+
+While ``rst_n`` is low and until its release has passed the synchronizers:
+
+- ``out_valid`` is 0, and ``out_ready`` has no effect,
+- link words and fast commands are ignored,
+- every register returns to its reset value, and the status bits are 0,
+- the FIFOs, header queues, ring and pending read-back request are emptied.
+
+Assertion takes effect at once. A word on the output is withdrawn without a
+transfer, and an event that was leaving is cut short without ``out_last``. The
+serializer must discard such a partial event. Events and fragments inside the
+builder are lost.
+
+The ``clk`` domain leaves reset on the second rising ``clk`` edge that samples
+``rst_n`` high. Link words sampled on the third such edge and later are
+accepted. The ``bx_clk`` domain leaves reset on the second rising ``bx_clk``
+edge that samples ``rst_n`` high, and ``fcmd`` is used from the third such
+edge on. If ``rst_n`` rises close to an edge, that edge may not yet sample it
+high, so each release can come one edge later. The first decision after reset
+resynchronizes (section 7.3).
+
+
+12 Contention
+=============
+
+Table 10 gives the outcome wherever requests meet on one address or resource.
+
+.. table:: Table 10. Contention outcomes
+
+   ======================================  =====================================================
+   Requests that meet                      Outcome
+   ======================================  =====================================================
+   A read and a write on one bank in one   the read wins and the write retries the next cycle,
+   cycle                                   invisible at the ports (they never share an address)
+   Two or more lanes on one bank           round-robin grant, losers retry, the order of
+                                           writes to different words is free
+   Lane 0's header write and its data      the header write goes first
+   A ``LINK_ENABLE`` write and an event    a decision at least 4 cycles after the word reaches
+   decision                                the pin uses the new value, an earlier one uses
+                                           either value (the order is free)
+   A write to another register and its     used from the fourth cycle after the word reaches
+   use                                     the pin, either value before that (order free)
+   A hardware set and an ``rw1c`` clear    the set wins
+   of one bit
+   A read-back of a register and a write   the record shows the value when it enters the output
+   to it                                   buffer
+   A read request while one is pending     the new request is dropped, ``STATUS[1]`` is set
+   A channel word and a full FIFO          the word is dropped, later words are kept if there is
+                                           room, the fragment is padded and flagged
+   A header and a full header queue        the whole fragment is discarded, the next event the
+                                           link joins is flagged
+   An event and a full ring, in-flight     the event waits, ``STATUS[3]`` is set, no event is
+   table or assignment queue               dropped
+   A read and a full output buffer         the read is not issued until there is room
+   A word and ``out_ready`` low            the word holds on the port
+   A configuration word and an open        the word is ignored, ``LINK_STATUS[6]`` is set
+   fragment on link 0
+   A disable and an open fragment          the fragment closes, is padded and flagged,
+                                           ``LINK_STATUS[6]`` is set
+   A header and an open fragment           the open fragment closes early, the new header opens
+                                           the next
+   Reset and traffic                       section 11
+   ======================================  =====================================================

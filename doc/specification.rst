@@ -1,0 +1,703 @@
+=============================
+Event Builder Specification
+=============================
+
+1 Design
+========
+
+The event builder ``evb`` merges the zero-suppressed fragments of eight
+front-end links into whole events and streams them to the uplink serializer of
+the calorimeter readout concentrator. Every link delivers one fragment per
+bunch crossing, a header word followed by up to 62 kept channel words. The
+builder checks each fragment's bunch-crossing tag, buffers its channel words,
+reserves a contiguous region of a 2,048-word ring buffer for each event and
+writes the fragments there in link order behind a one-word event header. The
+readout streams complete events in order over a valid/ready interface, one
+64-bit word per cycle.
+
+The block sustains one event per bunch crossing, which is three core cycles.
+It accepts one word per link per cycle and drains one 64-bit word per cycle.
+Configuration arrives in band on link 0, and read-back records return in the
+output stream.
+
+The block is implemented in IHP SG13G2 with the kit's standard cells and eight
+RM_IHPSG13_1P_256x64_c2_bm_bist macros, at 120 MHz. It is one flat level of
+about 29,000 cells as placed. A hardened partition at this size would add
+abstract views and port budgets without shortening a run, so no level other
+than ``evb`` exists and no timing step across levels is needed.
+
+Table 1 gives the names that the constraints, the sign-off configuration and
+the scripts share.
+
+.. table:: Table 1. Shared names
+
+   ==================================  ==============================================
+   Item                                Name
+   ==================================  ==============================================
+   Level and top module                ``evb``
+   Clocks (constraint name = port)     ``clk``, ``bx_clk``
+   Modes                               ``func``, ``shift``
+   Port prefixes                       ``link_``, ``fcmd``, ``out_``, ``scan_``
+   Scalar ports                        ``clk``, ``bx_clk``, ``rst_n``
+   Sizing parameter                    ``FIFO_DEPTH``, 6 to 12
+   ==================================  ==============================================
+
+
+2 Ports
+=======
+
+Table 2 summarizes the ports by group. The full port table, the word formats
+and the register map are given in *Event Builder Interface*, sections 1 to 4.
+
+.. table:: Table 2. Port groups
+
+   ===============  ==================================================  =====
+   Group            Ports                                               Edge
+   ===============  ==================================================  =====
+   Clocks, reset    ``clk``, ``bx_clk``, ``rst_n``                      north
+   Fast commands    ``fcmd[3:0]``                                       north
+   Links            ``link_valid[7:0]``, ``link_data[255:0]``           west
+   Output           ``out_data[63:0]``, ``out_valid``, ``out_last``,    east
+                    ``out_ready``
+   Scan             ``scan_en``, ``scan_mode``, ``scan_in[15:0]``,      south
+                    ``scan_out[15:0]``
+   ===============  ==================================================  =====
+
+Every input except ``rst_n``, ``out_ready`` and the scan controls is sampled
+by a register placed at its pin, and every output comes from a register.
+``out_ready`` drives the output buffer's head load and pop directly, because a
+registered ready would either lose or repeat a word whenever the serializer
+stalls. No combinational path leads from ``out_ready`` to an output.
+
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+``clk`` runs at 120 MHz with a period of 8.333 ns. ``bx_clk`` is the bunch
+clock from the same PLL. Its period is 24.999 ns, exactly three ``clk``
+periods, so every rising edge of ``bx_clk`` coincides with a rising edge of
+``clk`` and the timer finds a common period. Paths between the two clocks are
+timed as synchronous paths with no exception and no synchronizer. There are no
+asynchronous domains.
+
+The ``bx_clk`` domain holds only the fast-command capture register and a
+toggle bit that changes on every ``bx_clk`` edge. The ``clk`` domain detects
+the change of the toggle, counts the crossing and uses the captured command in
+the same bunch crossing.
+
+Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns in every mode.
+Derates are 5 % early and late on cells and nets. The kit gives the macro
+slow, typical and fast views, so no instance takes the 10 % derate of a
+typical-only view.
+
+3.2 Reset
+---------
+
+``rst_n`` is the only reset. It is asserted asynchronously and released
+through a two-stage synchronizer in each clock domain, inside the reset
+synchronizer wrapper. Every control flip-flop has an asynchronous clear. Both
+domains take their reset from the one pin, so no domain is ever reset alone.
+
+The ``bx_clk`` domain leaves reset on its own second edge, one to five ``clk``
+cycles after the ``clk`` domain. In that interval the toggle does not change,
+so the ``clk`` domain counts no crossing and sees no fast command. The effect
+of a reset, its minimum length and the first accepted cycle are specified in
+*Event Builder Interface*, section 11.
+
+3.3 Modes
+---------
+
+Table 3 lists the two modes.
+
+.. table:: Table 3. Modes
+
+   =========  ==============================  ===========  =============
+   Mode       Clocks                          ``scan_en``  ``scan_mode``
+   =========  ==============================  ===========  =============
+   ``func``   ``clk`` 8.333 ns,               0            0
+              ``bx_clk`` 24.999 ns
+   ``shift``  both at 40 ns (25 MHz)          1            1
+   =========  ==============================  ===========  =============
+
+Scan is full. Every flip-flop except the first stages of the reset
+synchronizers is on one of 16 chains. The ``bx_clk`` flip-flops form chain 15
+on their own, so no chain mixes clocks. Chains are stitched by location after
+the first global placement. In ``shift`` mode ``scan_mode`` is 1, the
+synchronizer outputs follow ``rst_n``, and the tester holds ``rst_n`` high.
+
+Clock gates are the kit's ``sg13g2_slgcp_1`` inside the clock-gate wrapper,
+with the test input on ``scan_en``. They gate the FIFO and queue entries, each
+bank's input and read registers, and the output buffer entries.
+
+
+4 Units
+=======
+
+Table 4 lists the units with their planned flip-flop and cell counts at
+``FIFO_DEPTH`` = 12, counted from their register widths. Each module is one
+file. The FIFO entries include the 6-bit fragment sequence number of
+section 5.1.
+
+.. table:: Table 4. Units and planned counts (estimates)
+
+   ===========================  ====  ==============================================  ==========  =======
+   Unit                         Inst  Function                                        Flip-flops  Cells
+   ===========================  ====  ==============================================  ==========  =======
+   Link decoder                 8     pin register, type decode, framing, count        550         2,000
+                                      limit, sequence number, fragment timeout
+   De-randomizing FIFO          8     ``FIFO_DEPTH`` words of 38 bits, one write       7,500       10,700
+                                      and two reads a cycle, header queue of
+                                      2 x ``FIFO_DEPTH`` entries of 20 bits
+   Occupancy accumulator        1     fragment lengths, prefix sums, event length      60          300
+   Allocator                    1     tag decision, reservation, in-flight table       800         2,100
+                                      (8 events), flags, completion, header build
+   Scatter lane                 8     assignment queue (4), packing, padding,          900         2,000
+                                      address count, requests
+   Crossbar                     1     round-robin grant per bank, 8:1 selection        70          3,000
+   Bank slice                   8     read or write selection, input register,         1,100       2,000
+                                      macro wrapper, read register, mux slice
+   Readout                      1     read limit, read sequencing, output buffer       460         900
+                                      (6 words), ``out_last``, read-back insertion
+   Configuration                1     registers, status, read-back request             150         400
+   Fast command, resets, gates  1     ``bx_clk`` capture, bunch counter,               60          300
+                                      synchronizers, clock gates
+   Total                                                                              11,650      23,700
+   ===========================  ====  ==============================================  ==========  =======
+
+The flip-flops take about 0.74 mm² as scan cells (``sg13g2_sdfrbpq_1``,
+63.5 µm²) and the other cells about 0.13 mm², 0.87 mm² in all. Timing repair,
+hold buffers on the 600 macro inputs and the clock tree are expected to add
+about 5,700 cells, which brings the placed count to about 29,000. Each step of
+``FIFO_DEPTH`` moves about 1,000 cells.
+
+.. note::
+
+   ``FIFO_DEPTH`` is 12 (planned), and the counts of Table 4 are estimates.
+   The first synthesis counts the design and sets ``FIFO_DEPTH`` within 6 to
+   12 to come nearest 29,000 cells as placed. A setting below 12 is recorded
+   here with the smaller burst that it takes without loss (section 8.1). No
+   logic is added to reach a size.
+
+
+5 Write pipeline
+================
+
+5.1 Decoders and FIFOs
+----------------------
+
+A link word is registered at the pin (W0) and decoded (W1). The decoder gives
+every header that it pushes into the header queue the next 6-bit fragment
+sequence number, and stores each kept channel word in the FIFO together with
+the sequence number of its fragment. A header queue entry holds the tag, the
+count already cut to the link's limit, a cut bit and a prior-loss bit, 20 bits
+in all. The decoder also publishes which sequence number is open, on the same
+edge as the FIFO push, so that a lane sees the FIFO and the decoder in a
+consistent state.
+
+The sequence numbers mark the fragment boundaries in the FIFO. Without them a
+fragment that stopped short, or lost a word at a full FIFO, would take the
+next fragment's words, and every later event of that link would be shifted.
+The 6-bit number wraps well beyond the 2 x ``FIFO_DEPTH`` headers and four
+assignments that a lane can hold at once.
+
+5.2 Allocator
+-------------
+
+The allocator takes one decision at a time on the heads of the header queues,
+following the tag rules of *Event Builder Interface*, section 7. A decision
+that builds an event forms the fragment lengths and their prefix sums in two
+stages, and reserves the event in the third stage, the allocation loop. The
+loop adds the event length to the 12-bit write base and compares the result
+with the free space. It then pushes one assignment into each lane's queue and
+records the event in an in-flight table of eight entries (base, length, tag
+and one flag per link). Back-to-back reservations in consecutive cycles are
+possible.
+
+Every popped head produces exactly one assignment on its lane, a write
+(possibly of no words) or a discard, so the lane's sequence count follows the
+decoder's.
+
+The decision waits until every waited-for lane has a head or the allocation
+timer expires. Judging earlier would treat an empty queue as a vote, which
+either moves the expected tag back to a late header and builds an event twice,
+or discards the other links' fragments while one silent link has no head. A
+lane that timed out is not waited for again until it presents a head that
+matches or is early. Restarting the timer for every event would otherwise
+hold the event rate at one event per timeout while a link is dead, and fill
+the other links' header queues. Late heads count as outside the window. A
+resynchronization prefers the nearest far head, and takes a late head only
+when every enabled lane presents one, so that a stale header never builds an
+event a second time.
+
+5.3 Scatter lanes, crossbar and banks
+-------------------------------------
+
+A scatter lane packs two channel words into one 64-bit word, the first in
+bits 31 to 0, and requests bank ``address[2:0]``. For a fragment of ``n``
+kept words written into ``ceil(n/2)`` ring words, slot ``k`` takes the next
+FIFO word whose sequence number matches the fragment. The fragment ends when
+the FIFO head carries another sequence number, or when the FIFO is empty and
+the decoder no longer holds the fragment open. The remaining slots are written
+as idle words, and the link's flag is set if fewer than ``n`` words were
+written. A discard assignment pops the fragment's words and writes nothing.
+
+The crossbar grants one lane per bank in round-robin order, with the grant
+registered a cycle ahead. The bank slice registers the selected row and data
+at the macro pins, and the macro writes on the next edge. A read always beats
+a write on its bank. The write is not accepted in that cycle and retries in
+the next.
+
+5.4 Header last and completion
+------------------------------
+
+A lane reports an event done when its last write for it is accepted. Lanes
+with no words in an event are done at allocation. When all eight lanes are
+done, the allocator builds the event header from the tag, the lengths and the
+flags collected in the in-flight entry, and lane 0 writes it at the event's
+base, ahead of its own data words. The event is complete when that write is
+accepted. The header is written last because a fragment can still be cut
+short, padded or lose a word after the event is reserved, and its flag must
+appear in the header. Events complete in allocation order.
+
+
+6 Read pipeline
+===============
+
+The readout learns where events end from completion. Each completed event
+passes its end pointer (base plus length) to the readout, which reads every
+word below the oldest end that it holds, one word a cycle, while the output
+buffer has room for every read in flight. The word before each end pointer is
+marked ``out_last``. The readout never waits for a header to return from the
+ring.
+
+The read pipeline counts clock edges from the request, as follows:
+
+- edge 0 registers the read of ring address ``a`` in the readout,
+- edge 1 registers row ``a[10:3]`` in the input register of bank ``a[2:0]``,
+- edge 2 starts the macro's read,
+- edge 3 captures the data in the bank's read register,
+- edge 4 loads the bank mux output into the output buffer.
+
+The output buffer's head register drives ``out_data``. With the buffer empty
+and ``out_ready`` high, a word reaches the output port four cycles after its
+request, against the specification's limit of five. An assertion in the
+readout holds the limit.
+
+The read pointer that the allocator sees counts the words whose read has been
+issued. Read-back records are inserted between events only, ahead of the next
+event that has not started reading, or at once when no event is being read.
+At most one read-back request is pending. A request that arrives while one is
+pending is dropped and sets ``STATUS[1]``, because the configuration unit holds
+one address and the link has no ready signal to hold the sender back.
+
+
+7 Event buffer rules
+====================
+
+7.1 Ring
+--------
+
+The ring holds 2,048 words. Address ``a`` lies in bank ``a[2:0]`` at row
+``a[10:3]``, so consecutive words fall in consecutive banks. Pointers are 12
+bits, the eleven address bits and a wrap bit. The layout of an event in the
+ring and in the output stream is given in *Event Builder Interface*,
+section 3. Every write is a whole 64-bit word, so the macros' bit masks are
+tied high.
+
+7.2 Allocation
+--------------
+
+An event of length ``L`` is reserved only if it fits the free space, with
+12-bit pointers::
+
+   L <= 2048 - ((wr_base - rd_ptr) mod 4096)
+
+It also needs a free in-flight entry and room in every lane's assignment
+queue. While any of these is missing the allocator waits, the header queues
+fill, and a decoder whose header queue is full discards the whole arriving
+fragment and flags its link. The allocator never drops an event.
+
+Counting issued reads as freed is safe. The earliest write into a reserved
+word passes the assignment queue, the lane's request and the registered grant
+before it reaches a bank input register, at least three cycles after the
+reservation. The read that freed the word reached its bank input register one
+cycle after it was issued, and a read beats a write on the same bank in any
+case.
+
+7.3 Fragments, tags and flags
+-----------------------------
+
+The decoder rules, the tag classes, the decision rule, the two timeouts and
+the per-link flags are port-visible and are specified in *Event Builder
+Interface*, sections 6 and 7. The lane closes a fragment that stops early,
+whether from a header that arrives before the count is reached, the fragment
+timeout, a disable or words dropped at a full FIFO. It writes idle words for
+the rest of the reserved length, because the length reserved for a fragment
+never changes after allocation.
+
+A disabled link contributes nothing and is not waited for. Once its lane has
+no outstanding assignment, its FIFO, header queue and sequence counters are
+cleared and stay clear while it is disabled. Lane 0 writes every event header
+whether link 0 is enabled or not, and configuration words on link 0 are
+decoded while it is disabled, so the link can always be enabled again.
+
+7.4 Fast commands
+-----------------
+
+The one fast command that the builder acts on is BCR, which restarts the bunch
+counter at zero. The counter is checked against the orbit of 3,564 crossings,
+and a miss sets a status bit. The codes and the check are given in *Event
+Builder Interface*, section 10.
+
+
+8 Sizes and margins
+===================
+
+8.1 FIFO depth and bursts
+-------------------------
+
+The worst ordinary burst sets the FIFO depth. When all eight links carry 16
+channel words for one tag with their headers in the same cycle, every fragment
+is eight ring words long, so every fragment starts in the same bank. The lanes
+then want the same bank in the same cycle, and the round-robin grant starts
+the last lane seven cycles after the first. From a header's entry into its
+queue to the first grant takes about five cycles (decision, two prefix-sum
+stages, reservation and the registered grant). The last lane therefore
+receives about 5 + 7 = 12 channel words, one a cycle, before it starts to
+drain at two a cycle, so it needs 12 entries. Once staggered, the lanes walk
+the banks in step. Longer fragments of 32 and 48 words are expected to stay
+below this level, because a lane that has drained fills at one word a cycle
+and waits at most seven cycles for a bank.
+
+At ``FIFO_DEPTH`` = 12 the burst takes the whole FIFO and leaves no margin,
+so the figure holds for a burst on an otherwise idle ring. Each crossing by
+which a link lags the others during such a burst adds about three words to
+the lane that waits. A read of an earlier event, or the header write of an
+earlier event on lane 0, takes a bank for a cycle and can delay the last lane
+by that cycle. Either can cost words at this depth, and each lost word is
+flagged. The requirements bound the depth at 12, so this is stated rather than
+designed out. At a depth below 12, equal aligned fragments are lossless up to
+``FIFO_DEPTH`` channel words per link.
+
+8.2 Header queue and link lag
+-----------------------------
+
+A link lags when its header for a tag reaches the builder later than the
+others' headers for that tag, for example behind a long fragment of its own.
+Until its header arrives, no event from that tag on can be reserved, so every
+other lane must hold all headers and channel words that its link delivers in
+the meantime, plus about two crossings for the decode and allocation pipeline.
+For a lag of ``L`` crossings, with ``w`` channel words per crossing on the
+other links, a lane holds ``L + 2`` headers and ``w(L + 2)`` channel words. The
+lag is lossless only when both fit::
+
+   L + 2     <= 2 x FIFO_DEPTH
+   w (L + 2) <= FIFO_DEPTH
+
+The header queue therefore holds 2 x ``FIFO_DEPTH`` = 24 headers, which
+covers a lag of 22 crossings when the other links carry no channel words. The
+channel words bind much earlier. With one word per crossing on the other links
+the lossless lag is 10 crossings, and words are lost from about 12 crossings
+on. With two words per crossing it is 4 crossings.
+
+The lossless lag counts buffered channel words as well as headers. A
+62-word fragment holds its link for 63 cycles, so its next header lags the
+other links' next headers by 20 crossings. If the other seven links carry one
+word per crossing meanwhile, each must hold about 20 channel words in 12
+entries, and drops about eight of them. Those words are lost on the other
+links, each loss is flagged in its event and in ``LINK_STATUS[4]``, and the
+lagging link loses nothing. No design
+change follows, because the FIFO depth is bounded at 12 by the requirements.
+The tolerances that verification checks are listed in *Event Builder
+Interface*, section 9.
+
+8.3 Allocation timeout
+----------------------
+
+The allocation timeout must expire before any other lane's header queue can
+fill, so that a link that lags further loses only its own late fragments. One
+header arrives per crossing of three cycles, and the queue covers a lag of
+2 x ``FIFO_DEPTH`` - 2 crossings, so the timeout in cycles must be at most::
+
+   3 x (2 x FIFO_DEPTH - 2) = 3 x 22 = 66
+
+The reset value of ``ALLOC_TIMEOUT`` lies just below this bound, so at the
+reset values the timeout, not the header queue, sets the longest lag that a
+link with empty fragments on the others can take. The timeout protects the
+header queues only. To protect the channel words of the other links as well,
+the timeout must satisfy the second condition of section 8.2, which gives
+at most 3 x (``FIFO_DEPTH`` / w - 2) cycles, 30 cycles at one word per
+crossing. A shorter timeout costs the
+lagging link its own fragments sooner, so the reset value favours links with
+long fragments. Software can lower the register where the other links carry
+words in every crossing.
+
+8.4 Read latency and output buffer
+----------------------------------
+
+The read pipeline of section 6 takes four cycles from request to output port,
+one less than the specification's limit of five. The wider bank mux of eight
+banks fits the single stage between the bank read registers and the output
+buffer, so the latency does not grow with the number of banks.
+
+The output buffer holds six words. The readout decides on a read from the
+buffer's registered occupancy, so the six entries cover the four reads in
+flight, the word at the head and the pop of the current cycle, which the
+decision cannot see. With ``out_ready`` high the buffer then drains one word
+every cycle without a gap.
+
+8.5 Event rate
+--------------
+
+One event per crossing is three cycles per event, and the output drains one
+word per cycle. The builder therefore keeps up with any sequence whose average
+event length is at most three words, the header included. Longer events are
+absorbed by the 2,048-word ring, and a full ring holds the header queues back
+as described in section 7.2. The sustained workload of section 12.2 runs at an
+average of 2.7 words per event.
+
+
+9 Memories
+==========
+
+The ring consists of eight RM_IHPSG13_1P_256x64_c2_bm_bist macros, each
+784.48 by 118.78 µm (93,181 µm²), 745,444 µm² in all. Each macro sits in a
+wrapper that ties ``A_BIST_EN`` and the other BIST inputs low, the bit mask
+``A_BM`` high and ``A_DLY`` high as the macro's datasheet requires. The wrapper
+is the only place where the macro's name appears in the RTL. All pins of the
+macro lie on one long edge.
+
+From the kit's slow view the macro gives read data 5.15 to 5.45 ns after its
+clock. It needs up to about 0.85 ns of setup and 1.05 ns of hold on its
+inputs at ordinary slews. Each macro therefore has its input and read
+registers in the channel at its pins.
+
+The withdrawn RM_IHPSG13_1P_512x64_c2_bm_bist must be absent from the library
+list and the netlist. The set-up step removes its views from the installed kit
+at build time and changes nothing else.
+
+
+10 Timing budgets
+=================
+
+Table 5 gives the budget of each critical path at the slow corner. The macro
+clock is taken from an earlier point of the tree, about 0.5 ns ahead of the
+registers (section 11.7), which the table counts.
+
+.. table:: Table 5. Path budgets at the slow corner
+
+   ======================================  ================================================  ================
+   Path                                    Arithmetic                                        Budget
+   ======================================  ================================================  ================
+   Link pin to input register              8.333 - 3.3 input delay - 0.25                    4.78 ns
+   Output register to ``out_*`` pin        8.333 - 3.75 output delay - 0.25                  4.33 ns
+   ``out_ready`` pin to buffer head and    8.333 - 3.75 - 0.25 - register setup              4.2 ns
+   pointers
+   ``fcmd`` pin to ``bx_clk`` register     24.999 - 12.5 input delay - 0.25                  12.25 ns
+   Macro read data to read register        8.333 - 0.25 - 5.45 x 1.05 derate                 2.2 ns of wire,
+                                           - register setup, + 0.5 early macro clock         2.7 ns with the
+                                                                                             early clock
+   Bank input register to macro pins       8.333 - 0.25 - 0.85 macro setup - 0.5             6.7 ns, hold
+                                           early macro clock                                 1.05 ns less 0.5
+   Lane register, crossbar, bank input     one cycle, about 1.6 mm of wire,                  8.08 ns
+   register                                grant registered a cycle ahead
+   Read register, bank mux, output buffer  one cycle, about 2.1 mm of wire through the       8.08 ns
+                                           east corridor
+   Allocation loop                         12-bit add and free-space compare,                8.08 ns
+                                           about 2.5 ns of logic
+   ======================================  ================================================  ================
+
+The requirements give ``out_ready`` no budget of its own. It is given the
+serializer interface's 3.75 ns. The rest of the macro input hold, about
+0.6 ns with the hold uncertainty, is covered by hold buffers on the 600 macro
+inputs (75 a bank).
+
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The outline is a 3:2 rectangle, wider than tall. Starting utilization is the
+cell area of the floorplanned netlist, scan cells included, plus the macro
+area, over the core area less the keep-out. It starts at 47 %, because the
+crossbar is bound by wires rather than cells. The keep-out takes a quarter of
+the width by a third of the height, 1/12 of the core. With the estimate of
+section 4 the areas in mm² follow as::
+
+   usable = (0.87 + 0.745) / 0.47 = 3.44
+   core   = 12/11 x usable        = 3.75
+
+A 3:2 core of 3.75 mm² is about 2.37 by 1.58 mm. The measured outline is set
+at RTL freeze from the area of the synthesized netlist at 47 %, and joins the
+limits then.
+
+11.2 Keep-out
+-------------
+
+The keep-out covers the south-east corner, a quarter of the width by a third
+of the height (about 0.59 by 0.53 mm at the estimated outline), for the
+chip's serializer PLL. It holds no rows, cells, macros, straps or routing on
+any layer, and the core ring is notched around it.
+
+11.3 Macro array and channels
+-----------------------------
+
+The macros form a two-by-four array in the north-east, above the keep-out,
+with a corridor of about 60 µm between the east column and the east core
+edge. In each column the strips face each other in pairs across a horizontal
+channel. From the top, the first strip is placed R0 with its pins down, the
+second MX with its pins up, then a 20 µm gap, and the third and fourth repeat
+the pair. The array is about 1.61 mm wide (two macros of 784.48 µm and about
+40 µm between the columns) and 0.90 mm high (four macros of 118.78 µm, two
+channels of about 200 µm and the gap).
+
+The channels hold the bank slices bit-aligned under the macro pins, with bit
+``i`` at its pin's x position. The read bus is a distributed AND-OR bank mux
+running east along each channel, so 64 wires per channel leave at its east
+end. The macros block Metal1 to Metal4 and Metal5 runs horizontally, so no
+wire crosses a strip vertically. The corridor carries the upper channel's
+read bus down to the output buffer, which sits at the corridor's foot beside
+the lower channel's east mouth, above the keep-out, with the ``out_*`` pins
+beside it.
+
+11.4 Logic placement
+--------------------
+
+The lanes lie along the west edge in link order, in a strip about 0.6 mm
+wide, and the southern lanes extend into the south band under the array. The
+crossbar sits between the lanes and the west mouths of the channels. Each
+mouth carries four banks' inputs, about 300 wires. The allocator,
+configuration and fast-command logic take the rest of the south band and the
+north-west corner.
+
+11.5 Pins
+---------
+
+Pins are placed by script. The west edge carries the links in link order,
+link 0 northmost, each link's valid bit beside its 32 data bits. The east edge
+carries the output interface above the keep-out. The north edge carries
+``clk``, ``bx_clk``, ``rst_n`` and ``fcmd`` west of the macro array. The south
+edge carries the scan ports west of the keep-out. Pins use Metal3 on the west
+and east edges and Metal2 on the north and south edges. The order within each
+edge is given in *Event Builder Integration Notes*, section 3.
+
+11.6 Power grid
+---------------
+
+The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps, which end at the keep-out, with a core ring on the same two layers.
+Metal5 straps cross each macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
+``VSS!``). TopMetal1 carries the block's supply pins. TopMetal2 belongs to the
+chip and holds no shape of the block. Signals route on Metal2 to Metal5. The
+static IR drop limit is 3 % per rail.
+
+11.7 Clock tree
+---------------
+
+The clock enters from the north. The tree keeps to the Liberty fanout limit of
+8. The macro clock pins are taken from an earlier point of the tree, aimed at
+about 0.5 ns ahead of the registers, which lengthens the macro read path's
+budget and covers about half of the macro input hold. This is the only
+intended skew.
+
+
+12 Verification
+===============
+
+12.1 Testbench
+--------------
+
+This specification and a SystemVerilog reference model come before the RTL.
+The top-level testbench is self-checking against the model and is written from
+this specification and *Event Builder Interface*. Table 6 lists its runs.
+
+.. table:: Table 6. Testbench runs
+
+   ===================  ==========================================================
+   Run                  Content
+   ===================  ==========================================================
+   ``+test=smoke``      a few events on every link, read-back of every register
+   ``+test=workload``   the sustained workload of section 12.2
+   ``+test=bursts``     equal fragments of 16, 32 and 48 words on all links,
+                        link lag at the tolerances and beyond them
+   ``+test=stalls``     random ``out_ready``, long stalls, header-only events
+                        leaving one per cycle after a stall
+   ``+test=tags``       late, early, far and invalid tags, tag wrap at 3,563,
+                        resynchronization with a silent link
+   ``+test=errors``     short fragments, early headers, stopped links, silent
+                        enabled links, disables inside a fragment
+   ``+test=overflow``   full FIFO, full header queue, full ring
+   ``+test=config``     every register, enable changes at event boundaries,
+                        link 0 disabled and enabled again, a second read-back
+                        with the output stalled
+   ``+test=reset``      reset in mid-traffic, at minimum length, from a random
+                        state, in each cycle of a crossing, access in the first
+                        accepted cycle
+   ``+test=bcr``        BCR at the orbit, early and late, bunch counter wrap
+   ``+test=seeds``      random traffic and configuration over several seeds
+   ===================  ==========================================================
+
+The runs stay within twelve and 40 s in all.
+
+12.2 Sustained workload
+-----------------------
+
+The workload offers one event per bunch crossing for at least 3,000 crossings
+at an average of at least 2.7 output words per event, with bursts. It starts
+and ends with quiet crossings so that the pipeline latency is the same at both
+ends. It prints ``FIGURE cycles_per_event``, the cycles between the first and
+the last event header at the output divided by the events between them, whose
+goal is at most 3.0. It also gives the activity for power. A monitor measures
+the read latency on the same run.
+
+12.3 Protocol model
+-------------------
+
+A small Murphi model checks the ring protocol (reservation, lane completion
+out of order, header written last, readout in order, read priority on a bank,
+and wrap) at a ring of eight words with two lanes. A second, cycle-level
+model covers the allocator, which reads the read pointer and writes the base.
+They check ownership of ring words, data, order and deadlock. They run outside
+continuous integration, and every counterexample becomes a testbench case.
+What they find, and anything that a model leaves out to finish within five
+minutes, is added to this section once they have run.
+
+12.4 Reset tests
+----------------
+
+There is one reset, so "alone" and "together" are the same case. The reset
+run applies it at the minimum length, in mid-traffic, from a random start
+state, and in each of the three ``clk`` cycles of a crossing, and makes an
+access in the first accepted cycle after each release.
+
+
+13 Sign-off
+===========
+
+The block is signed off with the installed sign-off command. Setup is judged
+at the slow corner (1.08 V, 125 °C) with OCV at 120 MHz, and hold at the slow
+and fast corners, with the uncertainties of section 3.1 and the port delays of
+Table 5. The other targets are the read latency of section 6, the event rate
+of section 12.2, the drop limit of section 11.6 and the absence of the
+withdrawn shape (section 9). No target is relaxed, and every timing exception
+has a written reason.
+
+The project's own scripts check what the command does not: a scan shift
+simulation through every chain, a four-state simulation in which no control
+output is unknown after reset, utilization, keep-out emptiness, pin sides and
+order, macro orientation, routing layers, the absence of TopMetal2 shapes,
+clock skew and insertion delay, the read latency and event rate of the
+sustained run, and the withdrawn shape's absence. A check that cannot run
+fails.
+
+Continuous integration runs the lock, design and bench checks, the flow
+through global placement with the early sign-off check, and an equivalence
+proof of the last netlist of that flow against the RTL. The full sign-off
+rebuilds the block from a clean checkout to GDS and runs the command and the
+scripts. Each miss stands on the pending list with its figure until it is
+closed.
