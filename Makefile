@@ -1,0 +1,190 @@
+# -----------------------------------------------------------------------------
+# Makefile : build, lay out and check the evb event builder
+# -----------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+# =============================================================================
+# Design and kit
+# =============================================================================
+
+DESIGN_JSON  ?= design.json
+TOP          := evb
+RTL_FILES    := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+FIFO_DEPTH   ?=
+
+PLATFORM     := $(FLOW_HOME)/platforms/ihp-sg13g2
+MACRO        := RM_IHPSG13_1P_256x64_c2_bm_bist
+WITHDRAWN    := RM_IHPSG13_1P_512x64_c2_bm_bist
+CLOCK_GATE   := sg13g2_slgcp_1
+CLOCK_GATE_WRAPPER := evb_clock_gate
+SCAN_FLOP    := sg13g2_sdfrbpq_1
+
+TECH_LEF     := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF     := $(PLATFORM)/lef/sg13g2_stdcell.lef
+MACRO_LEF    := $(PLATFORM)/lef/$(MACRO).lef
+LIB_SLOW     := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM)/lib/$(MACRO)_slow_1p08V_125C.lib
+LIB_TYP      := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib   $(PLATFORM)/lib/$(MACRO)_typ_1p20V_25C.lib
+LIB_FAST     := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM)/lib/$(MACRO)_fast_1p32V_m55C.lib
+LIBRARIES    := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST)
+
+# Flops other than the Q-only reset flop, latches, the inferred clock gate
+# and the probe cells stay out of synthesis.
+DONT_USE     := sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 \
+                sg13g2_sighold sg13g2_antennanp
+
+SDC_FUNC     := constraints/evb_func.sdc
+SDC_SHIFT    := constraints/evb_shift.sdc
+SIGNOFF_SDC_DIR := /opt/signoff
+
+BUILD        := build/evb
+STAGES       := floorplan scan grid gplace place
+
+include tools/tools.mk
+
+export TOP RTL_FILES FIFO_DEPTH PLATFORM MACRO WITHDRAWN CLOCK_GATE CLOCK_GATE_WRAPPER SCAN_FLOP
+export TECH_LEF CELL_LEF MACRO_LEF LIB_SLOW LIB_TYP LIB_FAST DONT_USE
+export SDC_FUNC SDC_SHIFT SIGNOFF_SDC_DIR THREADS
+
+.PHONY: all setup check-withdrawn test-withdrawn libraries synth equivalence \
+        $(STAGES) timing image ci-flow early clean FORCE
+
+all: place
+
+# =============================================================================
+# Kit set-up and the withdrawn shape
+# =============================================================================
+
+setup:
+	scripts/setup
+
+$(BUILD)/libraries.txt: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(LIBRARIES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+libraries: $(BUILD)/libraries.txt
+
+check-withdrawn: $(BUILD)/libraries.txt
+	scripts/check_withdrawn $(WITHDRAWN) $(BUILD)/libraries.txt $(BUILD)
+
+# The check must fail on a netlist that names the withdrawn shape.
+test-withdrawn: $(BUILD)/libraries.txt
+	@if scripts/check_withdrawn $(WITHDRAWN) $(BUILD)/libraries.txt tests/cases/withdrawn; then \
+	  echo "test-withdrawn: the check passed a netlist that names $(WITHDRAWN)"; exit 1; \
+	else \
+	  echo "test-withdrawn: the check failed as it must"; \
+	fi
+
+# =============================================================================
+# Content stamps
+# =============================================================================
+
+# A stage reruns only when the hash of its inputs changes, whatever their dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+SYNTH_DIR    := $(BUILD)/synth
+NETLIST      := $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/inputs.sha: $(DESIGN_JSON) $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/synth_report.tcl $(LIB_SLOW) FORCE
+	$(call stamp,"top=$(TOP)" "fifo_depth=$(FIFO_DEPTH)" "dont_use=$(DONT_USE)")
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	@test -n "$(TOP)" || { echo "synth: no top in $(DESIGN_JSON)"; exit 1; }
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_DIR=$(SYNTH_DIR) $(SYNTHESIS_RUN) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	NETLIST_FILE=$@ REPORT_FILE=$(SYNTH_DIR)/cells.rpt AREA_FILE=$(SYNTH_DIR)/area.tcl BUILD=$(BUILD) \
+	  $(LAYOUT_RUN) flow/synth_report.tcl > $(SYNTH_DIR)/report.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/report.log; exit 1; }
+	@cat $(SYNTH_DIR)/cells.rpt
+
+synth: $(NETLIST)
+
+# =============================================================================
+# Layout stages
+# =============================================================================
+
+# Each stage reads the database of the one before and writes its own
+# evb.odb and evb.def under build/evb/<stage>/.
+FLOW_COMMON  := flow/settings.tcl flow/common.tcl $(SDC_FUNC) $(BUILD)/libraries.txt
+
+floorplan_INPUTS := $(NETLIST) flow/floorplan.tcl flow/pins.tcl $(SYNTH_DIR)/area.tcl
+scan_INPUTS      := $(BUILD)/floorplan/$(TOP).odb flow/scan_replace.tcl
+grid_INPUTS      := $(BUILD)/scan/$(TOP).odb flow/grid.tcl
+gplace_INPUTS    := $(BUILD)/grid/$(TOP).odb flow/global_place.tcl flow/scan_stitch.tcl
+place_INPUTS     := $(BUILD)/gplace/$(TOP).odb flow/detail_place.tcl flow/timing.tcl
+
+define stage_rules
+$(BUILD)/$(1)/inputs.sha: $$($(1)_INPUTS) $(FLOW_COMMON) FORCE
+	$$(call stamp,"stage=$(1)")
+
+$(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha
+	@echo "== $(1)"
+	@rm -f $$@ $(BUILD)/$(1)/$(TOP).def
+	@start=$$$$(date +%s); \
+	STAGE=$(1) BUILD=$(BUILD) NETLIST=$(NETLIST) $(LAYOUT_RUN) -log $(BUILD)/$(1)/run.log \
+	  $(word 2,$($(1)_INPUTS)) > /dev/null 2>&1 \
+	  || { tail -40 $(BUILD)/$(1)/run.log; exit 1; }; \
+	echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee $(BUILD)/$(1)/runtime.txt
+
+$(1): $(BUILD)/$(1)/$(TOP).odb
+endef
+
+$(foreach s,$(STAGES),$(eval $(call stage_rules,$(s))))
+
+# =============================================================================
+# Timing, pictures and the early sign-off
+# =============================================================================
+
+timing: place
+	@cat $(BUILD)/place/timing.rpt | head -60
+
+# Picture of any stage, for example make image-place
+image-%: $(BUILD)/%/$(TOP).odb
+	STAGE=$* BUILD=$(BUILD) $(VIEWER_RUN) flow/image.tcl > $(BUILD)/$*/image.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/image.log; exit 1; }
+	@echo "$(BUILD)/$*/$(TOP).png"
+
+image: image-place
+
+early: place
+	signoff run signoff/evb.toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff_early -j $(THREADS)
+
+# The flow that CI runs, through global placement and stitching, then the
+# checks that must hold on it in both modes.
+CI_MODES     := func shift
+
+ci-flow: gplace check-withdrawn $(foreach m,$(CI_MODES),ci-check-$(m))
+
+ci-check-%: $(BUILD)/gplace/$(TOP).odb
+	STAGE=gplace BUILD=$(BUILD) CHECK_SDC=constraints/evb_$*.sdc \
+	  $(LAYOUT_RUN) -log $(BUILD)/gplace/ci_$*.log flow/ci_checks.tcl > /dev/null 2>&1 \
+	  || { grep "ci_checks:" $(BUILD)/gplace/ci_$*.log | head -30; tail -5 $(BUILD)/gplace/ci_$*.log; exit 1; }
+	@grep "ci_checks:" $(BUILD)/gplace/ci_$*.log
+
+# =============================================================================
+# Equivalence of the last netlist with the RTL
+# =============================================================================
+
+$(BUILD)/%/$(TOP).v: $(BUILD)/%/$(TOP).odb ;
+
+include tools/equivalence.mk
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+# Layout checks of the floorplan and the scan chains
+include scripts/checks.mk

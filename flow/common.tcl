@@ -1,0 +1,40 @@
+# -----------------------------------------------------------------------------
+# common.tcl : libraries, settings and database hand-over
+# -----------------------------------------------------------------------------
+
+set design   $::env(TOP)
+set build    $::env(BUILD)
+set platform $::env(PLATFORM)
+
+source [file dirname [info script]]/settings.tcl
+
+# Libraries
+proc read_libraries {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  read_lef $::env(MACRO_LEF)
+  foreach lib $::env(LIB_SLOW) {
+    read_liberty $lib
+  }
+}
+
+# Stage databases
+proc stage_dir {stage} {
+  return $::build/$stage
+}
+
+proc load_stage {stage} {
+  read_libraries
+  read_db [stage_dir $stage]/$::design.odb
+  with_output_to_variable ::sdc_messages {read_sdc $::env(SDC_FUNC)}
+  puts -nonewline $::sdc_messages
+  source $::platform/setRC.tcl
+}
+
+proc save_stage {stage} {
+  set dir [stage_dir $stage]
+  file mkdir $dir
+  write_db      $dir/$::design.odb
+  write_def     $dir/$::design.def
+  write_verilog $dir/$::design.v
+}
