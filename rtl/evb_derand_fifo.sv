@@ -22,6 +22,7 @@ module evb_derand_fifo
   input  logic                  header_push,
   input  logic [HDR_W-1:0]      header_entry,
   output logic                  header_full,
+  output logic                  header_high,
   output logic                  header_valid,
   output logic [HDR_W-1:0]      header_head,
   input  logic                  header_pop
@@ -38,9 +39,10 @@ module evb_derand_fifo
   typedef logic [HALF_W-1:0]    half_t;
   typedef logic [HDR_PTR_W-1:0] header_ptr_t;
 
-  // The two heads always fall in opposite banks
-  if (DEPTH % 2 != 0) begin : g_depth_check
-    $error("evb_derand_fifo: DEPTH must be even");
+  // DEPTH must be even (6, 8, 10 or 12) because the two heads are read from
+  // opposite banks of DEPTH/2 rows each.
+  if (DEPTH % 2 != 0 || DEPTH < 6 || DEPTH > 12) begin : g_depth_check
+    $error("evb_derand_fifo: DEPTH must be 6, 8, 10 or 12");
   end
 
   function automatic half_t half_step(input half_t ptr);
@@ -93,7 +95,9 @@ module evb_derand_fifo
   // Storage
   // --------------------------------------------------------------------------
 
-  // Only the entry being written receives a clock edge
+  // Only the entry being written receives a clock edge. A push into a full
+  // FIFO lands on the oldest entry at the edge that pops it, so the lane
+  // still reads the old word during that cycle.
   for (genvar i = 0; i < DEPTH; i++) begin : g_word
     logic              entry_clk;
     logic [WORD_W-1:0] entry;
@@ -233,11 +237,13 @@ module evb_derand_fifo
       header_rd_ptr <= '0;
       header_count  <= '0;
       header_full   <= 1'b0;
+      header_high   <= 1'b0;
     end else if (flush) begin
       header_wr_ptr <= '0;
       header_rd_ptr <= '0;
       header_count  <= '0;
       header_full   <= 1'b0;
+      header_high   <= 1'b0;
     end else begin
       if (header_push) begin
         header_wr_ptr <= header_step(header_wr_ptr);
@@ -247,6 +253,7 @@ module evb_derand_fifo
       end
       header_count <= header_count_next;
       header_full  <= header_count_next == HDR_CNT_W'(HEADERS);
+      header_high  <= header_count_next >= HDR_CNT_W'(HEADERS - 2);
     end
   end
 
@@ -255,8 +262,8 @@ module evb_derand_fifo
   // ==========================================================================
 
   a_word_push_room : assert property (@(posedge clk) disable iff (!rst_n)
-    word_push |-> !word_full)
-    else $error("push into a full channel-word FIFO");
+    word_push |-> !word_full || (word_pop != 2'd0))
+    else $error("push into a full channel-word FIFO without a pop");
 
   a_word_pop_count : assert property (@(posedge clk) disable iff (!rst_n)
     !flush |-> (word_pop != 2'd3) && (WORD_CNT_W'(word_pop) <= word_count))
@@ -267,8 +274,8 @@ module evb_derand_fifo
     else $error("channel-word full flag out of step with the count");
 
   a_header_push_room : assert property (@(posedge clk) disable iff (!rst_n)
-    header_push |-> !header_full)
-    else $error("push into a full header queue");
+    header_push |-> !header_full || header_pop)
+    else $error("push into a full header queue without a pop");
 
   a_header_pop_valid : assert property (@(posedge clk) disable iff (!rst_n)
     (header_pop && !flush) |-> header_valid)
@@ -277,5 +284,9 @@ module evb_derand_fifo
   a_header_full_flag : assert property (@(posedge clk) disable iff (!rst_n)
     header_full == (header_count == HDR_CNT_W'(HEADERS)))
     else $error("header full flag out of step with the count");
+
+  a_header_high_flag : assert property (@(posedge clk) disable iff (!rst_n)
+    header_high == (header_count >= HDR_CNT_W'(HEADERS - 2)))
+    else $error("header high flag out of step with the count");
 
 endmodule

@@ -19,9 +19,11 @@ module evb_link_decoder
   output logic [31:0]        word_data,
   output logic [SEQ_W-1:0]   word_seq,
   input  logic               word_full,
+  input  logic [1:0]         word_pop,
   output logic               header_push,
   output logic [HDR_W-1:0]   header_entry,
   input  logic               header_full,
+  input  logic               header_pop,
   output logic               frag_open,
   output logic [SEQ_W-1:0]   frag_seq,
   output logic               cfg_valid,
@@ -79,10 +81,18 @@ module evb_link_decoder
 
   // Queue writes
   logic prior_loss;
+  logic word_drop;
+  logic header_drop;
 
-  assign header_push  = is_header & ~header_full;
+  // A full queue still takes a push when an entry leaves it in the same
+  // cycle. The pops arrive late in the cycle, so they meet the full flags in
+  // the last gate before the push.
+  assign word_drop    = word_full & (word_pop == 2'd0);
+  assign header_drop  = header_full & ~header_pop;
+
+  assign header_push  = is_header & ~header_drop;
   assign header_entry = {header_tag, header_kept, header_cut, prior_loss};
-  assign word_push    = is_channel & frag_open & ~word_full;
+  assign word_push    = is_channel & frag_open & ~word_drop;
   assign word_data    = pin_data;
   assign word_seq     = frag_seq;
 
@@ -91,11 +101,13 @@ module evb_link_decoder
   // --------------------------------------------------------------------------
 
   logic               in_frag;
+  logic               header_seen;
   logic [COUNT_W-1:0] remaining;
   logic [COUNT_W-1:0] keep;
   logic [7:0]         timer;
 
   logic               in_frag_next;
+  logic               seen_next;
   logic [COUNT_W-1:0] remaining_next;
   logic [COUNT_W-1:0] keep_next;
   logic [7:0]         timer_next;
@@ -108,6 +120,7 @@ module evb_link_decoder
   // the idle cycle that finds it at 1, so a timeout of 0 waits 256 cycles.
   always_comb begin
     in_frag_next   = in_frag;
+    seen_next      = header_seen;
     remaining_next = remaining;
     keep_next      = keep;
     timer_next     = timer;
@@ -118,16 +131,18 @@ module evb_link_decoder
 
     if (!active) begin
       in_frag_next = 1'b0;
+      seen_next    = 1'b0;
       open_next    = 1'b0;
       early_close  = in_frag;
     end else if (is_header) begin
       early_close    = in_frag;
       in_frag_next   = header_count != '0;
+      seen_next      = 1'b1;
       remaining_next = header_count;
       keep_next      = header_kept;
       timer_next     = frag_timeout;
-      open_next      = ~header_full & (header_kept != '0);
-      if (header_full) begin
+      open_next      = ~header_drop & (header_kept != '0);
+      if (header_drop) begin
         loss_next = 1'b1;
       end else begin
         loss_next = 1'b0;
@@ -167,21 +182,23 @@ module evb_link_decoder
   // Sequence starts at all ones so that the first fragment gets 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_frag    <= 1'b0;
-      remaining  <= '0;
-      keep       <= '0;
-      timer      <= '0;
-      frag_open  <= 1'b0;
-      frag_seq   <= '1;
-      prior_loss <= 1'b0;
+      in_frag     <= 1'b0;
+      header_seen <= 1'b0;
+      remaining   <= '0;
+      keep        <= '0;
+      timer       <= '0;
+      frag_open   <= 1'b0;
+      frag_seq    <= '1;
+      prior_loss  <= 1'b0;
     end else begin
-      in_frag    <= in_frag_next;
-      remaining  <= remaining_next;
-      keep       <= keep_next;
-      timer      <= timer_next;
-      frag_open  <= open_next;
-      frag_seq   <= seq_next;
-      prior_loss <= loss_next;
+      in_frag     <= in_frag_next;
+      header_seen <= seen_next;
+      remaining   <= remaining_next;
+      keep        <= keep_next;
+      timer       <= timer_next;
+      frag_open   <= open_next;
+      frag_seq    <= seq_next;
+      prior_loss  <= loss_next;
     end
   end
 
@@ -236,9 +253,11 @@ module evb_link_decoder
   end
 
   assign status_next[3] = header_push & header_cut;
-  assign status_next[4] = is_channel & frag_open & word_full;
-  assign status_next[5] = is_header & header_full;
-  assign status_next[6] = early_close | (is_channel & ~in_frag) | config_error;
+  assign status_next[4] = is_channel & frag_open & word_drop;
+  assign status_next[5] = is_header & header_drop;
+  // Channel words ahead of the first header after reset or an enable belong
+  // to a fragment that began earlier, so they are dropped without an error.
+  assign status_next[6] = early_close | (is_channel & ~in_frag & header_seen) | config_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -263,11 +282,15 @@ module evb_link_decoder
     else $error("kept words exceed the remaining count");
 
   a_word_room : assert property (@(posedge clk) disable iff (!rst_n)
-    word_push |-> !word_full)
-    else $error("channel word pushed into a full FIFO");
+    word_push |-> !word_full || (word_pop != 2'd0))
+    else $error("channel word pushed into a full FIFO without a pop");
 
   a_header_room : assert property (@(posedge clk) disable iff (!rst_n)
-    header_push |-> !header_full)
-    else $error("header pushed into a full header queue");
+    header_push |-> !header_full || header_pop)
+    else $error("header pushed into a full header queue without a pop");
+
+  a_seen_in_frag : assert property (@(posedge clk) disable iff (!rst_n)
+    in_frag |-> header_seen)
+    else $error("fragment open before the first header");
 
 endmodule

@@ -21,7 +21,7 @@ package evb_pkg;
   // Orbit and limits
   localparam int ORBIT       = 3564;
   localparam int COUNT_MAX   = 62;
-  localparam int OUT_ENTRIES = 6;
+  localparam int OUT_ENTRIES = 7;
 
   // Link word types
   localparam logic [1:0] TYPE_IDLE    = 2'b00;

@@ -1,0 +1,85 @@
+# -----------------------------------------------------------------------------
+# evb.toml : sign-off configuration of the event builder
+# -----------------------------------------------------------------------------
+
+include = "signoff/evb.limits.toml"
+design  = "design.json"
+
+# The bunch clock is exactly three core periods and shares its source.
+related_clocks = [["clk", "bx_clk"]]
+
+# =============================================================================
+# Views
+# =============================================================================
+
+[files]
+synth = "build/evb/synth/evb.v"
+def   = "build/evb/place/evb.def"
+gds   = "build/evb/final/evb.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# =============================================================================
+# Port budgets beyond the specification's
+# =============================================================================
+
+# Scan ports get half of the 8.333 ns period in functional mode. The bx_clk
+# chain has 12.5 ns, which the SDC sets above this bound.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.17]
+output_ns = [0.0, 4.17]
+
+# The tester drives the scan ports at half of the 40 ns shift period.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# Drivers and loads of every port in both modes
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/evb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/evb_shift.sdc"]
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# =============================================================================
+# Reset
+# =============================================================================
+
+# In shift mode scan_mode bypasses the synchronizers and the tester holds
+# rst_n high.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "scan_mode routes rst_n around the synchronizers while the tester holds it high"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "asynchronous reset pin, released through a two-stage synchronizer in each clock domain"
