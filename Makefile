@@ -188,3 +188,24 @@ FORCE:
 
 # Layout checks of the floorplan and the scan chains
 include scripts/checks.mk
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+# The test command of the project. Function checks first, then the flow
+# through placement, equivalence of its netlist, the early sign-off on the
+# placed DEF and the project's own floorplan and scan checks.
+CI_SIGNOFF   := lock,design,bench,mutants
+
+ci: setup
+	signoff run signoff/evb.toml --only $(CI_SIGNOFF) --out $(BUILD)/signoff_ci -j $(THREADS)
+	$(MAKE) ci-flow place
+	$(MAKE) equivalence
+	$(MAKE) early
+	$(MAKE) check-floorplan check-floorplan-fault test-withdrawn check-scan-chains check-scan-chains-fault
+
+.PHONY: ci
+
+# Protocol models, run outside CI
+include models/model.mk

@@ -12,14 +12,19 @@ the floorplan. Only faults that could be shown with a concrete case were kept.
 The plan was then corrected, and the corrections stand in *Event Builder
 Specification* and *Event Builder Interface*.
 
+The changes to the specification that followed were reviewed in a third round
+in the same way, against the requirements and the changed specification. Where
+a later round changed an earlier fix, the later case gives the design as it
+stands.
+
 
 2 Cases
 =======
 
 Table 1 lists every case with its severity, the fix or the reason for none,
 and the testbench run (``+test=``) or flow run that covers it. Cases 1.1 to
-1.11 come from the first round, and cases 2.1 to 2.6 from the second round
-against the corrected plan.
+1.11 come from the first round, cases 2.1 to 2.6 from the second round
+against the corrected plan, and cases 3.1 to 3.11 from the third round.
 
 .. list-table:: Table 1. Review cases
    :header-rows: 1
@@ -149,3 +154,88 @@ against the corrected plan.
      - Fixed. One request is pending, and a second is dropped and sets
        ``STATUS[1]``.
      - ``config``
+   * - 3.1
+     - One late head at the front of a lane's queue cut its link out for
+       good. One late head was discarded per decision while the expected tag
+       advanced by one, so a link quiet for 75 cycles that then sent its
+       backlog (tags 101 to 125) stayed 23 crossings late.
+     - serious
+     - Fixed. A decision with a late, far or error head beside a usable one
+       only discards the bad heads and builds no event. The expected tag
+       stays, and the backlog drains at one head per cycle.
+     - ``tags`` (backlog case)
+   * - 3.2
+     - The allocation timer cleared at every decision, so a lag that grew
+       over several fragments never reached 64 cycles. Two 62-word fragments
+       on link 3 queued 41 headers on the other links against 24 entries.
+     - serious
+     - Fixed. A header queue at 2 x ``FIFO_DEPTH`` - 2 entries times out the
+       waited-for lanes that have no head.
+     - ``bursts`` (long-fragment case)
+   * - 3.3
+     - Nothing held the end pointers of complete unread events. A stall of
+       600 cycles with header-only events needed 200 of them.
+     - serious
+     - Fixed. The readout reads up to the end of the newest complete event
+       and marks ``out_last`` from the lengths in each event header, so the
+       ring can fill with complete events.
+     - ``stalls``, ``overflow``
+   * - 3.4
+     - Clearing a disabled lane raced decisions in the allocator pipeline. An
+       assignment pushed after the clear left the lane's sequence number one
+       ahead for good.
+     - serious
+     - Fixed. A lane is cleared only while its enable bit is 0, its
+       assignment queue is empty, the lane is idle and no allocator stage
+       holds its head or assignment.
+     - ``config`` (disable and enable again)
+   * - 3.5
+     - The aligned burst of 16 words per link had no margin at depth 12.
+     - serious
+     - Fixed. A lane loads its first word before its grant, and a full FIFO
+       takes a push when an entry leaves in the same cycle. The lossless
+       burst is measured for each depth and stated in the specification.
+     - ``bursts``
+   * - 3.6
+     - A newly enabled lane was waited for while its link might be inside a
+       fragment, which cost the healthy links their fragments.
+     - serious
+     - Fixed. A lane enabled again starts timed out and is waited for after
+       its first usable head. Channel words before its first header are
+       dropped without a status bit.
+     - ``config``
+   * - 3.7
+     - The word loss given for a 62-word fragment with one word per crossing
+       on the other links disagreed with the formula beside it (10 words, not
+       about eight).
+     - minor
+     - Specification corrected, and recomputed for the depth that is set.
+     - ``bursts``
+   * - 3.8
+     - A read-back record inserted at once had no slot while reads were in
+       flight.
+     - minor
+     - Fixed. The record takes one issue slot and travels with the reads.
+     - ``config``
+   * - 3.9
+     - The first decision measured the heads against tag 0, so tags 1,781
+       and 1,782 chose the newer head.
+     - minor
+     - Fixed. The reference is the head of the lowest-numbered enabled lane.
+     - ``tags``
+   * - 3.10
+     - The event rate of the workload was paced by its input, and a backlog
+       at its end inflated the figure.
+     - minor
+     - Fixed. The workload ends with light crossings before the quiet tail.
+     - ``workload``
+   * - 3.11
+     - The unit table undercounted the scatter lanes.
+     - minor
+     - Fixed. The unit table was recounted from the first synthesis.
+     - cell count of the first synthesis
+
+The third round also recomputed the area and floorplan arithmetic, the pins
+per edge, the port and path budgets, the reset release, the free space against
+issued reads, the streaming of the output buffer, the range of the sequence
+numbers and the event rate, and found no fault there.

@@ -9,9 +9,20 @@ The event builder ``evb`` is delivered as one hard block in IHP SG13G2, with
 eight RM_IHPSG13_1P_256x64_c2_bm_bist macros inside. It is a 3:2 rectangle,
 wider than tall, with the south-east corner kept free for the chip's
 serializer PLL. The outline is set at RTL freeze from the synthesized area,
-and the planned core is about 2.37 by 1.58 mm (*Event Builder Specification*,
-section 11.1). Its function and ports are specified in *Event Builder
-Specification* and *Event Builder Interface*.
+and the core derived from the first synthesis is about 2.41 by 1.61 mm
+(*Event Builder Specification*, section 11.1). Its function and ports are
+specified in *Event Builder Specification* and *Event Builder Interface*.
+
+The block is hardened with ``FIFO_DEPTH`` = 8, and every hand-off view holds
+that setting. The depth sets how much burst and link lag the block takes
+without loss, and cannot be changed at the chip level.
+
+The output interface is a valid/ready stream with a seven-word buffer behind
+``out_data``. A data word reaches the port four cycles after the readout
+requests it from the ring, and an event header five, within the read latency
+limit of five cycles. The serializer may drop ``out_ready`` in any cycle
+without losing or repeating a word, and the block keeps ``out_valid`` high
+until the word is taken.
 
 Every measured figure of the block (outline, area, cell count, timing, drop,
 read latency, event rate) comes from a run recorded in the repository's run

@@ -5,8 +5,9 @@ Event Builder Interface
 The event builder ``evb`` takes one 32-bit word per cycle from each of eight
 front-end links and gives whole events, one 64-bit word per cycle, to the
 uplink serializer. All link, output and register timing is on ``clk``. Cycle
-counts are in ``clk`` cycles unless stated otherwise, and ``FIFO_DEPTH`` is 12
-(planned, see *Event Builder Specification*, section 4).
+counts are in ``clk`` cycles unless stated otherwise. ``FIFO_DEPTH`` is 8, so
+each link has a FIFO of 8 channel words and a header queue of 16 headers
+(*Event Builder Specification*, section 4).
 
 
 1 Ports
@@ -166,7 +167,7 @@ Table 6 gives the bits of ``STATUS``.
    ===  ======================  =====================================================
    0    orbit error             a BCR arrives off the orbit (section 10)
    1    read-back lost          a read request arrives while one is pending
-   2    resynchronized          a decision takes a new expected tag (section 7.3)
+   2    resynchronized          a decision moves the expected tag (section 7.3)
    3    ring full seen          an event waits for ring space, a free in-flight entry
                                 or room in an assignment queue (section 8)
    ===  ======================  =====================================================
@@ -178,15 +179,16 @@ Table 7 gives the bits of each ``LINK_STATUS`` register.
    ===  ============================================================================
    Bit  Set when
    ===  ============================================================================
-   0    a head is discarded as a tag error (tag of 3,564 or more, or far)
+   0    a head is discarded as far or as a tag error (tag of 3,564 or more)
    1    a head is discarded as late
    2    the link contributes a missing fragment (no head, or an early head)
    3    a header's count exceeds ``COUNT_LIMIT`` and is cut
    4    a channel word is dropped at a full FIFO
    5    a whole fragment is discarded at a full header queue
    6    a fragment is closed early (early header, fragment timeout, disable), or a
-        protocol error occurs (a channel word outside a fragment, a configuration
-        word on links 1 to 7 or inside a fragment on link 0)
+        protocol error occurs (a channel word outside a fragment after the
+        link's first header, a configuration word on an enabled link 1 to 7 or
+        inside a fragment on link 0)
    ===  ============================================================================
 
 
@@ -194,9 +196,10 @@ Table 7 gives the bits of each ``LINK_STATUS`` register.
 =============================
 
 Configuration words are decoded on link 0 only, between fragments, whether
-link 0 is enabled or not. On links 1 to 7, or inside an open fragment on
-link 0, they are ignored and set ``LINK_STATUS[6]`` of their link. Every
-decoded configuration word is acted on. A write is never dropped.
+link 0 is enabled or not. Inside an open fragment on link 0, or on an enabled
+link 1 to 7, they are ignored and set ``LINK_STATUS[6]`` of their link. A
+disabled link 1 to 7 ignores them without a status bit. Every decoded
+configuration word is acted on. A write is never dropped.
 
 A write passes three registers: the pin register, the decode register and the
 target register. Counting the edge that samples the word at the pin as the
@@ -205,16 +208,21 @@ meets an event decision or a header is given in section 12.
 
 A read becomes a pending read-back request. At most one request is pending,
 from the cycle it is decoded until its record enters the output buffer. A read
-that arrives while one is pending is dropped and sets ``STATUS[1]``. The
-pending request becomes one read-back record, inserted between two events,
-ahead of the next event that has not started reading, or at once when no event
-is being read. The record carries the register's value at the cycle in which
-it enters the output buffer.
+that arrives while one is pending is dropped and sets ``STATUS[1]``. A read
+decoded in the cycle in which the pending record enters the output buffer
+becomes the next pending request.
+
+The pending request becomes one read-back record, which takes one slot in the
+read sequence at the next boundary between events. It follows the event being
+read when the request is decoded and goes ahead of the next event that has
+not started reading. When no event is being read, it takes the next slot. The
+record carries the register's value at the cycle in which it enters the
+output buffer.
 
 Software gets one record per read when it waits for each record before it
-sends the next read. Two reads in consecutive cycles with the output idle may
-give one or two records (the order is free). With the output stalled or an
-event leaving, the second is dropped.
+sends the next read. A record needs at least five cycles from its decode to
+the output buffer, so of two reads in consecutive cycles the second is always
+dropped.
 
 
 6 Fragments
@@ -234,12 +242,18 @@ three cases, each of which sets ``LINK_STATUS[6]``:
   header or the last channel word,
 - the link is disabled, from the cycle after its ``LINK_ENABLE`` bit falls.
 
-A channel word that finds the FIFO full is dropped and sets
-``LINK_STATUS[4]``. Later words of the same fragment are stored if there is
-room. A channel word with no open fragment is dropped and sets
-``LINK_STATUS[6]``. A header that finds the header queue full is discarded
-with its whole fragment and sets ``LINK_STATUS[5]``. The next header that the
-link delivers flags the link in its event.
+A full FIFO or header queue still takes a word in a cycle in which an entry
+leaves it. A channel word that finds the FIFO full otherwise is dropped and
+sets ``LINK_STATUS[4]``. Later words of the same fragment are stored if there
+is room. A header that finds the header queue full is discarded with its whole
+fragment and sets ``LINK_STATUS[5]``. The fragment is still framed by its
+count, and its channel words are dropped without a further status bit. The
+next header that the link delivers flags the link in its event.
+
+A channel word with no open fragment is dropped and sets ``LINK_STATUS[6]``.
+Channel words that arrive before the link's first header after reset or after
+its enable bit rises are dropped without a status bit, because they belong to
+a fragment that began earlier.
 
 The length reserved for a fragment is fixed when its event is built. A
 fragment that closes early, or loses words, is padded with idle words to that
@@ -253,82 +267,106 @@ configuration words on link 0.
 7.1 Tag classes
 ---------------
 
-Each event is built for one expected tag. The head of a link's header queue is
-judged by ``d``, the difference between its tag and the expected tag modulo
-3,564, taken in the range -1,782 to 1,781. Table 8 gives the classes.
+Each event is built for one expected tag. Up to two headers of each link are
+held at the allocator ahead of its header queue, and the older of them is the
+link's head. A head is judged by ``d``, the difference between its tag and
+the expected tag modulo 3,564, taken in the range -1,782 to 1,781. Table 8
+gives the classes.
 
 .. table:: Table 8. Head classes
 
-   =========  ===============================  ===========================================
-   Class      Condition                        Outcome when an event is built
-   =========  ===============================  ===========================================
-   match      ``d`` = 0                        fragment popped and written
-   early      0 < ``d`` <= ``TAG_WINDOW``      head kept, empty fragment, flag,
-                                               ``LINK_STATUS[2]``
-   late       ``d`` < 0                        fragment discarded, ``LINK_STATUS[1]``
-   far        ``d`` > ``TAG_WINDOW``           fragment discarded, ``LINK_STATUS[0]``
-   error      tag of 3,564 or more             fragment discarded, ``LINK_STATUS[0]``
-   =========  ===============================  ===========================================
+   =========  ===============================  ================================================
+   Class      Condition                        Outcome
+   =========  ===============================  ================================================
+   match      ``d`` = 0                        popped and written when an event is built
+   early      0 < ``d`` <= ``TAG_WINDOW``      kept, empty fragment with flag and
+                                               ``LINK_STATUS[2]`` when an event is built
+   late       ``d`` < 0                        discarded, ``LINK_STATUS[1]``
+   far        ``d`` > ``TAG_WINDOW``           discarded with ``LINK_STATUS[0]`` when another
+                                               head is usable, otherwise it moves the
+                                               expected tag (section 7.3)
+   error      tag of 3,564 or more             discarded, ``LINK_STATUS[0]``
+   =========  ===============================  ================================================
 
-Late and far heads are outside the window. A discarded head flags its link in
-the next event that the link joins.
+Match and early heads are usable. Late, far and error heads are bad heads. A
+discarded head sets the pending flag of its link, which flags the link in the
+next event that is built while the link is enabled and is then cleared. A
+flush of the link also clears it.
 
-7.2 Decisions and the allocation timeout
-----------------------------------------
+7.2 Decisions and timeouts
+--------------------------
 
-A lane is waited for when its link is enabled and the lane has not timed out.
-A decision is taken when at least one enabled lane has a head and either every
-waited-for lane has a head or the allocation timer has reached
-``ALLOC_TIMEOUT``. No head is judged before that.
+A lane is waited for when its link is enabled and the lane is not timed out.
+A decision is taken when at least one enabled lane has a head and one of the
+following holds:
+
+- every waited-for lane has a head,
+- the allocation timer has reached ``ALLOC_TIMEOUT``,
+- an enabled lane that has a head holds 2 x ``FIFO_DEPTH`` - 2 = 14 or more
+  entries in its header queue (the pressure condition).
+
+No head is judged before that. At a decision the heads of all enabled lanes
+are judged, those of timed-out lanes included.
 
 The allocation timer counts ``clk`` cycles in which some enabled lane has a
-head and some waited-for lane has none. It clears at each decision. When it
-expires, every waited-for lane without a head becomes timed out.
+head and some waited-for lane has none. It clears at each decision that builds
+an event or resynchronizes. When a decision is taken on the timer or on the
+pressure condition, every waited-for lane without a head becomes timed out.
 
-A timed-out lane is not waited for. At each decision its head, if it has
-one, is classified as well. A match or early head makes the lane waited for
-again and counts like any other judged head. A late, far or error head of a
-timed-out lane is discarded and takes no further part in the decision. When
-every enabled lane has timed out, all of them are waited for again.
-
-An enabled lane with no head at a decision contributes an empty fragment,
-flagged missing, and sets ``LINK_STATUS[2]``.
+A timed-out lane is not waited for. It is waited for again from the decision
+at which it presents a usable head, which then counts like any other judged
+head. A lane is also marked timed out at every decision at which its link is
+disabled, so a link that is enabled again is waited for only after it
+presents a usable head. When every enabled lane is timed out, all of them are
+waited for again. Reset clears the marks, so after reset every enabled lane is
+waited for.
 
 7.3 Outcome of a decision
 -------------------------
 
-If some judged head is a match or early, an event is built for the expected
-tag with the outcomes of Table 8, and the expected tag advances by one modulo
-3,564.
+A decision has one of three outcomes, which depend on the judged heads.
 
-If every judged head is outside the window or an error, no event is built
-and error heads are discarded. The new expected tag is chosen as follows.
+If some judged head is usable and some is bad, the bad heads are discarded,
+each with the status bit of Table 8. No event is built, and the expected tag
+and the allocation timer stay as they are. The timed-out marks change only as
+at any decision taken on the timer or the pressure condition. The event is
+built at a later decision.
+
+If some judged head is usable and none is bad, an event is built for the
+expected tag with the outcomes of Table 8, and the expected tag advances by
+one modulo 3,564. An enabled lane with no head contributes an empty fragment,
+flagged missing, and sets ``LINK_STATUS[2]``.
+
+If no judged head is usable, no event is built and error heads are discarded.
+The expected tag then follows the first of these rules that applies:
 
 * If some judged head is far, the expected tag becomes the tag of the far
-  head with the smallest ``d``. Late heads are discarded.
-* If every judged head is late and every enabled lane has a head, the
-  expected tag becomes the tag of the head with the smallest ``d`` (the
-  oldest).
+  head with the smallest ``d``. Late heads stay for the next decision.
+* If every enabled lane has a head and none is far, the expected tag becomes
+  the tag of the oldest late head (the smallest ``d``).
 * Otherwise the late heads are discarded and the expected tag stays.
 
-``STATUS[2]`` is set when the expected tag changes, and the next decision
-builds that event. Only the heads of waited-for lanes are judged here, so a
-late head of a timed-out lane never sets the expected tag. A lone stale late
-head therefore never moves the expected tag back, which would build an event
-twice.
+``STATUS[2]`` is set whenever the expected tag moves, and the next decision
+builds that event. A lone stale late head therefore never moves the expected
+tag back, which would build an event twice.
 
-The first decision after reset always resynchronizes this way. It takes the
-expected tag from the head with the smallest ``d`` against 0, builds no event
-and sets ``STATUS[2]``.
+The first decision after reset resynchronizes in its own way. Its reference is
+the head of the lowest-numbered enabled lane with a tag below 3,564, and error
+heads are discarded. The expected tag becomes the tag of the oldest head, the
+one with the smallest ``d`` against the reference. The decision builds no
+event and sets ``STATUS[2]``.
 
 7.4 Enables
 -----------
 
-A link disabled at a decision contributes an empty fragment without a flag
-and is not waited for. Once nothing of it remains in flight, its FIFO and
-header queue are cleared and stay clear while it is disabled. Every event
-still carries a header, whether link 0 is enabled or not. A newly enabled
-link is waited for from the first decision that uses the new value.
+Enables take effect at decisions. A decision at least 4 cycles after the
+configuration word reaches the pin uses the new value, and an earlier one uses
+either value. A link disabled at a decision contributes an empty fragment
+without a flag and is not waited for. Once nothing of it remains in flight,
+its FIFO, header queue, held heads and pending flag are cleared and stay clear
+while it is disabled. Every event still carries a header, whether link 0 is
+enabled or not. A link that is enabled again is waited for from its first
+usable head (section 7.2).
 
 7.5 Error flags
 ---------------
@@ -339,8 +377,8 @@ following applies to that link in that event:
 - the fragment is missing (no head, or an early head),
 - its count was cut to the limit,
 - a fragment of the link was discarded at a full header queue before it,
-- a head of the link was discarded as late, far or error at an earlier
-  decision and the flag has not yet been given,
+- the link's pending flag is set, because a head of the link was discarded
+  as late, far or error at an earlier decision,
 - its lane padded the fragment because fewer than ``n`` words were stored.
 
 A disabled link's flag is 0. The kind of error is told apart by the sticky
@@ -351,12 +389,13 @@ bits of ``LINK_STATUS``.
 =======================
 
 An event needs ``L`` words of the 2,048-word ring, a free entry of the eight
-events in flight, and room in every lane's assignment queue. While one of these
-is missing the builder waits and sets ``STATUS[3]``. Events are never dropped.
-While the builder waits the header queues fill, and a full header queue
-discards arriving fragments whole (section 6). The output drains one word per
-cycle while ``out_ready`` is high, so a stalled serializer fills the ring and
-then causes these discards.
+events in flight, and room in every lane's assignment queue. An in-flight
+entry is freed when its event is complete in the ring, before the event is
+read. While one of these is missing the builder waits and sets ``STATUS[3]``.
+Events are never dropped. While the builder waits the header queues fill, and
+a full header queue discards arriving fragments whole (section 6). The output
+drains one word per cycle while ``out_ready`` is high, so a stalled serializer
+fills the ring with complete events and then causes these discards.
 
 
 9 Tolerances
@@ -366,37 +405,46 @@ The builder absorbs bursts and link lag in its FIFOs and header queues. The
 derivations are given in *Event Builder Specification*, section 8. A link lags
 by ``L`` crossings when its header for a tag arrives ``L`` crossings after the
 other links' headers for that tag. Table 9 gives the tolerances at
-``FIFO_DEPTH`` = 12, with the reset values of the registers.
+``FIFO_DEPTH`` = 8, with the reset values of the registers.
 
-.. table:: Table 9. Tolerances at FIFO_DEPTH = 12
+.. table:: Table 9. Tolerances at FIFO_DEPTH = 8
 
    ==============================================  ==============================================
    Case                                            Outcome
    ==============================================  ==============================================
-   Eight equal fragments of 16, 32 or 48 channel   no loss
-   words, headers in the same cycle, ring idle
-   The same burst with lag between links, or       channel words can be dropped and are flagged
-   while earlier events are read or completed
-   One link lags up to 21 crossings, the others    no loss
+   Eight equal fragments of ``n`` channel words,   no loss up to an ``n`` to be measured by the
+   headers in the same cycle, ring idle            ``bursts`` run (*Event Builder
+                                                   Specification*, section 8.1)
+   The same burst with 16, 32 or 48 words, with    channel words can be dropped, each flagged
+   lag between links, or while earlier events      and in ``LINK_STATUS[4]``
+   are read or completed
+   One link lags up to 13 crossings, the others    no loss
    carry no channel words
-   One link lags up to 10 crossings, the others    no loss
+   One link lags up to 6 crossings, the others     no loss
    carry one channel word per crossing
-   One link lags up to 4 crossings, the others     no loss
+   One link lags up to 2 crossings, the others     no loss
    carry two channel words per crossing
-   One link sends a 62-word fragment, the others   about eight words dropped on each other link,
-   carry one channel word per crossing             each flagged and in ``LINK_STATUS[4]``,
-                                                   nothing lost on the lagging link
-   One link lags so long that its lane times out   its late fragments are discarded and flagged
-   (section 7.2)                                   (``LINK_STATUS[1]``), no header of another
+   One link lags more than 13 crossings, the       the pressure condition can time out the
+   others send a header every crossing             lagging lane, and does so from a lag of about
+                                                   16 crossings, its late fragments are then
+                                                   discarded and flagged (``LINK_STATUS[1]``)
+                                                   until it presents a usable head, no header of
+                                                   another link is lost
+   One link sends a 62-word fragment, the others   as the previous case, and about eight words
+   carry one channel word per crossing             dropped on each other link, each flagged and
+                                                   in ``LINK_STATUS[4]``
+   One link sends 62-word fragments in a row       as the previous cases, no header of another
                                                    link is lost
+   One link stays silent while the others send a   its lane times out after ``ALLOC_TIMEOUT``
+   few headers and pause                           cycles, and its missing fragments are
+                                                   flagged (``LINK_STATUS[2]``)
    ==============================================  ==============================================
 
-The header queues alone would take a lag of 22 crossings, but at its reset
-value the allocation timeout expires first. The lossless lag is bounded by the
-channel words buffered on the other links as well as by their headers. A lag that ``ALLOC_TIMEOUT`` tolerates can
-therefore still cost the other links channel words. At a ``FIFO_DEPTH``
-below 12, equal fragments with headers in the same cycle are lossless up to
-``FIFO_DEPTH`` channel words, and the lags scale as the derivation shows.
+The lossless lag is bounded by the channel words buffered on the other links
+as well as by their headers, so a lag that the header queues take can still
+cost the other links channel words. With a header in every crossing, the
+pressure condition ends the wait before ``ALLOC_TIMEOUT`` at its reset value
+expires. At another ``FIFO_DEPTH`` the lags scale as the derivation shows.
 
 
 10 Fast commands
@@ -438,8 +486,9 @@ The ``clk`` domain leaves reset on the second rising ``clk`` edge that samples
 accepted. The ``bx_clk`` domain leaves reset on the second rising ``bx_clk``
 edge that samples ``rst_n`` high, and ``fcmd`` is used from the third such
 edge on. If ``rst_n`` rises close to an edge, that edge may not yet sample it
-high, so each release can come one edge later. The first decision after reset
-resynchronizes (section 7.3).
+high, so each release can come one edge later. After reset every enabled lane
+is waited for, channel words before each link's first header are dropped
+without a status bit, and the first decision resynchronizes (section 7.3).
 
 
 12 Contention
@@ -457,9 +506,15 @@ Table 10 gives the outcome wherever requests meet on one address or resource.
    Two or more lanes on one bank           round-robin grant, losers retry, the order of
                                            writes to different words is free
    Lane 0's header write and its data      the header write goes first
+   Usable and bad heads in one decision    the bad heads are discarded first, the event is
+                                           built at a later decision (section 7.3)
    A ``LINK_ENABLE`` write and an event    a decision at least 4 cycles after the word reaches
    decision                                the pin uses the new value, an earlier one uses
                                            either value (the order is free)
+   A disable and assignments of the link   the link is cleared only once its lane has finished
+   still in flight                         them and no decision in progress holds its head
+   An enable and a clear of the link in    the clear ends at once, the link's first header is
+   progress                                kept
    A write to another register and its     used from the fourth cycle after the word reaches
    use                                     the pin, either value before that (order free)
    A hardware set and an ``rw1c`` clear    the set wins
@@ -467,10 +522,16 @@ Table 10 gives the outcome wherever requests meet on one address or resource.
    A read-back of a register and a write   the record shows the value when it enters the output
    to it                                   buffer
    A read request while one is pending     the new request is dropped, ``STATUS[1]`` is set
-   A channel word and a full FIFO          the word is dropped, later words are kept if there is
-                                           room, the fragment is padded and flagged
-   A header and a full header queue        the whole fragment is discarded, the next event the
-                                           link joins is flagged
+   A read request and the pending record   the new request becomes the pending one
+   entering the output buffer
+   A read-back record and an event being   the record follows that event and goes ahead of the
+   read                                    next
+   A channel word and a full FIFO          the word is stored if a word leaves in the same
+                                           cycle, otherwise dropped, later words are kept if
+                                           there is room, the fragment is padded and flagged
+   A header and a full header queue        the header is stored if an entry leaves in the same
+                                           cycle, otherwise the whole fragment is discarded and
+                                           the next event the link joins is flagged
    An event and a full ring, in-flight     the event waits, ``STATUS[3]`` is set, no event is
    table or assignment queue               dropped
    A read and a full output buffer         the read is not issued until there is room

@@ -21,10 +21,11 @@ Configuration arrives in band on link 0, and read-back records return in the
 output stream.
 
 The block is implemented in IHP SG13G2 with the kit's standard cells and eight
-RM_IHPSG13_1P_256x64_c2_bm_bist macros, at 120 MHz. It is one flat level of
-about 29,000 cells as placed. A hardened partition at this size would add
-abstract views and port budgets without shortening a run, so no level other
-than ``evb`` exists and no timing step across levels is needed.
+RM_IHPSG13_1P_256x64_c2_bm_bist macros, at 120 MHz. It is one flat level. The
+requirements plan about 29,000 standard cells as placed, and the design places
+about 44,000 (section 4). A hardened partition at this size would add abstract
+views and port budgets without shortening a run, so no level other than
+``evb`` exists and no timing step across levels is needed.
 
 Table 1 gives the names that the constraints, the sign-off configuration and
 the scripts share.
@@ -39,7 +40,7 @@ the scripts share.
    Modes                               ``func``, ``shift``
    Port prefixes                       ``link_``, ``fcmd``, ``out_``, ``scan_``
    Scalar ports                        ``clk``, ``bx_clk``, ``rst_n``
-   Sizing parameter                    ``FIFO_DEPTH``, 6 to 12
+   Sizing parameter                    ``FIFO_DEPTH`` = 8 (even, 6 to 12)
    ==================================  ==============================================
 
 
@@ -129,57 +130,81 @@ the first global placement. In ``shift`` mode ``scan_mode`` is 1, the
 synchronizer outputs follow ``rst_n``, and the tester holds ``rst_n`` high.
 
 Clock gates are the kit's ``sg13g2_slgcp_1`` inside the clock-gate wrapper,
-with the test input on ``scan_en``. They gate the FIFO and queue entries, each
-bank's input and read registers, and the output buffer entries.
+with the test input on ``scan_en``. They gate the FIFO and queue entries, the
+in-flight table entries, each bank's input and read registers, the output
+buffer entries and the register that takes an event header's lengths.
 
 
 4 Units
 =======
 
-Table 4 lists the units with their planned flip-flop and cell counts at
-``FIFO_DEPTH`` = 12, counted from their register widths. Each module is one
-file. The FIFO entries include the 6-bit fragment sequence number of
-section 5.1.
+``FIFO_DEPTH`` is 8. The channel-word FIFO of each link then holds 8 words,
+its header queue 16 headers, and the allocator holds up to two more popped
+heads per link. The depth must be even, because the FIFO keeps its words in
+two halves of ``FIFO_DEPTH`` / 2 entries so that the two oldest words can be
+read in one cycle.
 
-.. table:: Table 4. Units and planned counts (estimates)
+Table 4 lists the units with their cell counts from the first synthesis at
+``FIFO_DEPTH`` = 8. Each module is one file. The FIFO entries include the 6-bit
+fragment sequence number of section 5.1.
 
-   ===========================  ====  ==============================================  ==========  =======
-   Unit                         Inst  Function                                        Flip-flops  Cells
-   ===========================  ====  ==============================================  ==========  =======
-   Link decoder                 8     pin register, type decode, framing, count        550         2,000
-                                      limit, sequence number, fragment timeout
-   De-randomizing FIFO          8     ``FIFO_DEPTH`` words of 38 bits, one write       7,500       10,700
-                                      and two reads a cycle, header queue of
-                                      2 x ``FIFO_DEPTH`` entries of 20 bits
-   Occupancy accumulator        1     fragment lengths, prefix sums, event length      60          300
-   Allocator                    1     tag decision, reservation, in-flight table       800         2,100
-                                      (8 events), flags, completion, header build
-   Scatter lane                 8     assignment queue (4), packing, padding,          900         2,000
-                                      address count, requests
-   Crossbar                     1     round-robin grant per bank, 8:1 selection        70          3,000
-   Bank slice                   8     read or write selection, input register,         1,100       2,000
-                                      macro wrapper, read register, mux slice
-   Readout                      1     read limit, read sequencing, output buffer       460         900
-                                      (6 words), ``out_last``, read-back insertion
-   Configuration                1     registers, status, read-back request             150         400
-   Fast command, resets, gates  1     ``bx_clk`` capture, bunch counter,               60          300
-                                      synchronizers, clock gates
-   Total                                                                              11,650      23,700
-   ===========================  ====  ==============================================  ==========  =======
+.. table:: Table 4. Units and cell counts at FIFO_DEPTH = 8 (first synthesis)
 
-The flip-flops take about 0.74 mm² as scan cells (``sg13g2_sdfrbpq_1``,
-63.5 µm²) and the other cells about 0.13 mm², 0.87 mm² in all. Timing repair,
-hold buffers on the 600 macro inputs and the clock tree are expected to add
-about 5,700 cells, which brings the placed count to about 29,000. Each step of
-``FIFO_DEPTH`` moves about 1,000 cells.
+   ====================================  =======  ============================================  =======
+   Unit                                  Inst     Function                                      Cells
+   ====================================  =======  ============================================  =======
+   Decoder, configuration, fast command  8, 1, 1  pin register, type decode, framing, count     3,500
+                                                  limit, sequence number, fragment timeout,
+                                                  registers, status, read-back request,
+                                                  ``bx_clk`` capture, bunch counter
+   De-randomizing FIFO                   8        ``FIFO_DEPTH`` words of 38 bits, one write    12,000
+                                                  and two reads a cycle, header queue of
+                                                  2 x ``FIFO_DEPTH`` entries of 20 bits
+   Input side                                                                                   15,500
+   Allocator                             1        tag decision, pressure trigger, timed-out     2,950
+                                                  lanes, reservation, flush
+   Occupancy accumulator                 1        fragment lengths, prefix sums, event length   1,300
+   Event table                           1        eight events in flight, flags, completion,    1,830
+                                                  header build
+   Queues                                16       assignment queue of each lane (4 entries),    2,860
+                                                  head registers of each link (2 entries)
+   Scatter lane                          8        packing, padding, address count, requests     3,780
+   Crossbar                              1        round-robin grant per bank, 8:1 selection     4,590
+   Write side                                     units above and the write path around them    18,700
+   Bank slices, readout, resets, gates   8, 1     input and read registers, macro wrappers,     3,100
+                                                  bank mux, read limit, output buffer
+                                                  (7 words), ``out_last``, read-back insertion
+   Total                                                                                        37,303
+   ====================================  =======  ============================================  =======
 
-.. note::
+A FIFO takes about 1,500 cells at depth 8 and about 2,150 at depth 12, so the
+input side grows to about 20,700 cells at depth 12. The write side holds about
+3,000 flip-flops. The read side's count is the remainder of the total.
 
-   ``FIFO_DEPTH`` is 12 (planned), and the counts of Table 4 are estimates.
-   The first synthesis counts the design and sets ``FIFO_DEPTH`` within 6 to
-   12 to come nearest 29,000 cells as placed. A setting below 12 is recorded
-   here with the smaller burst that it takes without loss (section 8.1). No
-   logic is added to reach a size.
+Table 5 gives the first synthesis at the slow corner for three depths. The
+area counts every flip-flop as the scan flip-flop that replaces it. The eight
+macros add 745,444 µm² at every depth.
+
+.. table:: Table 5. First synthesis by FIFO depth
+
+   ============  ==============  ===========  =====================
+   FIFO_DEPTH    Standard cells  Flip-flops   Cell area (µm²)
+   ============  ==============  ===========  =====================
+   6             35,958          9,432        847,087
+   8             37,303          10,663       926,092
+   12            43,269          13,232       1,128,548
+   ============  ==============  ===========  =====================
+
+Depth 6 comes nearest the planned count, but it loses channel words in
+ordinary traffic. On the write side's unit testbench, 1,000 aligned events of
+random length lost 191 channel words at depth 6. ``FIFO_DEPTH`` is therefore
+set to 8, which is also the depth that the requirements plan.
+
+After placement the depth-8 design holds about 44,000 instances, tie cells
+and repair buffers included (placement run of the depth-8 netlist). This
+misses the planned 29,000 placed cells by about half again, and stays an open
+item. Even depth 6 synthesizes to more cells than the plan allows as placed,
+and no logic is added or taken out to reach a size.
 
 
 5 Write pipeline
@@ -200,37 +225,71 @@ consistent state.
 The sequence numbers mark the fragment boundaries in the FIFO. Without them a
 fragment that stopped short, or lost a word at a full FIFO, would take the
 next fragment's words, and every later event of that link would be shifted.
-The 6-bit number wraps well beyond the 2 x ``FIFO_DEPTH`` headers and four
-assignments that a lane can hold at once.
+Fewer than 32 fragments can lie between a decoder and its lane (the queued
+headers, the two held heads, the allocator stages and four assignments), so
+the 6-bit number never wraps onto a fragment still in use.
+
+A full FIFO or header queue still takes a push in a cycle in which an entry
+leaves it. Channel words that arrive before the first header after reset, an
+enable or a flush belong to a fragment that began earlier and are dropped
+without a status bit. A fragment whose header finds the header queue full is
+still framed by its count, and its channel words are dropped without a further
+status bit.
 
 5.2 Allocator
 -------------
 
-The allocator takes one decision at a time on the heads of the header queues,
-following the tag rules of *Event Builder Interface*, section 7. A decision
-that builds an event forms the fragment lengths and their prefix sums in two
-stages, and reserves the event in the third stage, the allocation loop. The
-loop adds the event length to the 12-bit write base and compares the result
-with the free space. It then pushes one assignment into each lane's queue and
-records the event in an in-flight table of eight entries (base, length, tag
-and one flag per link). Back-to-back reservations in consecutive cycles are
-possible.
+The allocator registers up to two heads of each header queue and takes one
+decision at a time on them, following the tag rules of *Event Builder
+Interface*, section 7. A decision that builds an event forms the fragment
+lengths and their prefix sums in two stages, and reserves the event in the
+third stage, the allocation loop. The loop adds the event length to the
+12-bit write base and compares the result with the free space. It then pushes
+one assignment into each lane's queue and records the event in an in-flight
+table of eight entries (base, length, tag and one flag per link).
+Back-to-back reservations in consecutive cycles are possible.
 
 Every popped head produces exactly one assignment on its lane, a write
 (possibly of no words) or a discard, so the lane's sequence count follows the
 decoder's.
 
-The decision waits until every waited-for lane has a head or the allocation
-timer expires. Judging earlier would treat an empty queue as a vote, which
-either moves the expected tag back to a late header and builds an event twice,
-or discards the other links' fragments while one silent link has no head. A
-lane that timed out is not waited for again until it presents a head that
-matches or is early. Restarting the timer for every event would otherwise
-hold the event rate at one event per timeout while a link is dead, and fill
-the other links' header queues. Late heads count as outside the window. A
-resynchronization prefers the nearest far head, and takes a late head only
+The decision waits until every waited-for lane has a head, the allocation
+timer expires or a header queue comes under pressure. Judging earlier would
+treat an empty queue as a vote, which either moves the expected tag back to a
+late header and builds an event twice, or discards the other links' fragments
+while one silent link has no head. A lane that timed out is not waited for
+again until it presents a head that matches or is early. Restarting the timer
+for every event would otherwise hold the event rate at one event per timeout
+while a link is dead, and fill the other links' header queues. A lane is also
+marked timed out at each decision while its link is disabled, so a link that
+is enabled again joins with its first usable head rather than in the middle
+of a fragment.
+
+A decision in which some head is late, far or an error while another matches
+or is early only discards the bad heads. It builds no event and leaves the
+expected tag, the timer and the timed-out marks alone, and the event is built
+at a later decision. Discarding one bad head per event instead would leave a
+link with a backlog of late headers late at every decision, because the
+expected tag would advance as fast as its backlog drains. With this rule the
+backlog drains at one head per cycle, three times the rate at which headers
+arrive.
+
+The timer clears at every decision that builds an event, so a lag that grows
+over several fragments never reaches it. The pressure trigger covers that
+case. When an enabled lane that holds a head at the allocator has
+2 x ``FIFO_DEPTH`` - 2 or more entries in its header queue, the waited-for
+lanes without a head time out at once. There is no trigger on the level of the
+channel-word FIFOs, and the loss of channel words under lag is given in
+section 8.2.
+
+A resynchronization prefers the nearest far head, and takes a late head only
 when every enabled lane presents one, so that a stale header never builds an
-event a second time.
+event a second time. The oldest head is found by a scan over the eight links,
+one link per cycle, which keeps a comparison tree out of the decision path.
+A resynchronization therefore takes about eleven cycles, in which no decision
+is taken. The first decision after reset measures the heads against the head
+of the lowest-numbered enabled lane, so that two heads on either side of half
+an orbit are ordered correctly.
 
 5.3 Scatter lanes, crossbar and banks
 -------------------------------------
@@ -243,6 +302,8 @@ the FIFO head carries another sequence number, or when the FIFO is empty and
 the decoder no longer holds the fragment open. The remaining slots are written
 as idle words, and the link's flag is set if fewer than ``n`` words were
 written. A discard assignment pops the fragment's words and writes nothing.
+A lane loads its first ring word into its request register as soon as the
+assignment reaches the head of its queue, before any grant.
 
 The crossbar grants one lane per bank in round-robin order, with the grant
 registered a cycle ahead. The bank slice registers the selected row and data
@@ -258,20 +319,23 @@ with no words in an event are done at allocation. When all eight lanes are
 done, the allocator builds the event header from the tag, the lengths and the
 flags collected in the in-flight entry, and lane 0 writes it at the event's
 base, ahead of its own data words. The event is complete when that write is
-accepted. The header is written last because a fragment can still be cut
-short, padded or lose a word after the event is reserved, and its flag must
-appear in the header. Events complete in allocation order.
+accepted, and its in-flight entry is freed then, not when the event is read.
+The header is written last because a fragment can still be cut short, padded
+or lose a word after the event is reserved, and its flag must appear in the
+header. Events complete in allocation order.
 
 
 6 Read pipeline
 ===============
 
-The readout learns where events end from completion. Each completed event
-passes its end pointer (base plus length) to the readout, which reads every
-word below the oldest end that it holds, one word a cycle, while the output
-buffer has room for every read in flight. The word before each end pointer is
-marked ``out_last``. The readout never waits for a header to return from the
-ring.
+Each completed event moves the read limit of the readout to its end (base plus
+length). Events complete in ring order, so the newest end covers every older
+one, and the readout keeps no list of event ends. It reads every word below
+the read limit, one word a cycle, while the output buffer has room for every
+read in flight. The ring can therefore fill with complete events that have not
+been read. ``out_last`` is marked at the input of the output buffer by a word
+counter, loaded from the length fields of each event header as it returns from
+the ring (``L = 1 + sum(len_i)``).
 
 The read pipeline counts clock edges from the request, as follows:
 
@@ -279,19 +343,28 @@ The read pipeline counts clock edges from the request, as follows:
 - edge 1 registers row ``a[10:3]`` in the input register of bank ``a[2:0]``,
 - edge 2 starts the macro's read,
 - edge 3 captures the data in the bank's read register,
-- edge 4 loads the bank mux output into the output buffer.
+- edge 4 loads the bank mux output into the output buffer,
+- edge 5, for an event header only, releases it after its length is summed.
 
 The output buffer's head register drives ``out_data``. With the buffer empty
-and ``out_ready`` high, a word reaches the output port four cycles after its
-request, against the specification's limit of five. An assertion in the
-readout holds the limit.
+and ``out_ready`` high, a data word or read-back record reaches the output
+port four cycles after its request, and an event header five. The length
+fields are taken straight from the bank mux into a register and summed in the
+next cycle, to keep logic out of the mux stage, and the header waits in the
+buffer for that cycle. The limit of the specification is five cycles, which a
+header meets with no margin. An assertion in the readout holds the limit.
 
 The read pointer that the allocator sees counts the words whose read has been
-issued. Read-back records are inserted between events only, ahead of the next
-event that has not started reading, or at once when no event is being read.
-At most one read-back request is pending. A request that arrives while one is
-pending is dropped and sets ``STATUS[1]``, because the configuration unit holds
-one address and the link has no ready signal to hold the sender back.
+issued. A read-back record takes one issue slot in the read pipeline and
+travels with the reads, so it lands in order between two events. The slot is
+taken where the readout stands between events, either caught up with the read
+limit or on the next header, whose position is known once the previous header
+has returned. While a record is pending and that position is not yet known,
+reads pause until it is. The register value is taken when the record enters
+the output buffer. At most one read-back request is pending. A request that
+arrives while one is pending is dropped and sets ``STATUS[1]``, because the
+configuration unit holds one address and the link has no ready signal to hold
+the sender back.
 
 
 7 Event buffer rules
@@ -320,29 +393,34 @@ queue. While any of these is missing the allocator waits, the header queues
 fill, and a decoder whose header queue is full discards the whole arriving
 fragment and flags its link. The allocator never drops an event.
 
-Counting issued reads as freed is safe. The earliest write into a reserved
-word passes the assignment queue, the lane's request and the registered grant
-before it reaches a bank input register, at least three cycles after the
-reservation. The read that freed the word reached its bank input register one
-cycle after it was issued, and a read beats a write on the same bank in any
-case.
+Counting issued reads as freed is safe. A read reaches its macro two cycles
+after it is issued. The earliest write into a word reserved from the space
+that the read freed passes the allocator's registered free space, the
+assignment queue, the lane's request and the registered grant, and reaches
+the macro no earlier than five cycles after the read was issued. A read also
+beats a write on the same bank in any case.
 
 7.3 Fragments, tags and flags
 -----------------------------
 
-The decoder rules, the tag classes, the decision rule, the two timeouts and
-the per-link flags are port-visible and are specified in *Event Builder
-Interface*, sections 6 and 7. The lane closes a fragment that stops early,
-whether from a header that arrives before the count is reached, the fragment
-timeout, a disable or words dropped at a full FIFO. It writes idle words for
-the rest of the reserved length, because the length reserved for a fragment
-never changes after allocation.
+The decoder rules, the tag classes, the decision rule, the two timeouts, the
+pressure trigger and the per-link flags are port-visible and are specified in
+*Event Builder Interface*, sections 6 and 7. The lane closes a fragment that
+stops early, whether from a header that arrives before the count is reached,
+the fragment timeout, a disable or words dropped at a full FIFO. It writes
+idle words for the rest of the reserved length, because the length reserved
+for a fragment never changes after allocation.
 
-A disabled link contributes nothing and is not waited for. Once its lane has
-no outstanding assignment, its FIFO, header queue and sequence counters are
-cleared and stay clear while it is disabled. Lane 0 writes every event header
-whether link 0 is enabled or not, and configuration words on link 0 are
-decoded while it is disabled, so the link can always be enabled again.
+A disabled link contributes nothing and is not waited for. Its FIFO, header
+queue, held heads, pending flag and sequence counters are cleared (flushed)
+while its enable bit is 0, once its assignment queue is empty, its lane is
+idle and no allocator stage holds a head or assignment of it. A flush that
+came earlier would race a decision already in the allocator's pipeline, and
+the lane's sequence count would stay one ahead of the decoder's. A rising
+enable bit ends the flush at once, so that no header accepted by the decoder
+is lost. Lane 0 writes every event header whether link 0 is enabled or not,
+and configuration words on link 0 are decoded while it is disabled, so the
+link can always be enabled again.
 
 7.4 Fast commands
 -----------------
@@ -359,28 +437,35 @@ Builder Interface*, section 10.
 8.1 FIFO depth and bursts
 -------------------------
 
-The worst ordinary burst sets the FIFO depth. When all eight links carry 16
-channel words for one tag with their headers in the same cycle, every fragment
-is eight ring words long, so every fragment starts in the same bank. The lanes
-then want the same bank in the same cycle, and the round-robin grant starts
-the last lane seven cycles after the first. From a header's entry into its
-queue to the first grant takes about five cycles (decision, two prefix-sum
-stages, reservation and the registered grant). The last lane therefore
-receives about 5 + 7 = 12 channel words, one a cycle, before it starts to
-drain at two a cycle, so it needs 12 entries. Once staggered, the lanes walk
-the banks in step. Longer fragments of 32 and 48 words are expected to stay
-below this level, because a lane that has drained fills at one word a cycle
-and waits at most seven cycles for a bank.
+The worst ordinary burst sets the FIFO depth. When all eight links carry ``n``
+channel words for one tag with their headers in the same cycle, every
+fragment has the same length, so every fragment starts in the same bank. The
+lanes then want the same bank in the same cycle, and the round-robin grant
+starts the last lane up to seven cycles after the first. Until its first
+grant the last lane's FIFO fills at one word a cycle, and afterwards it drains
+at two words a cycle while the lanes walk the banks in step. A lane loads its
+first ring word before its grant, and a full FIFO takes a push in a cycle with
+a pop, which both shorten the time that words wait in the FIFO.
 
-At ``FIFO_DEPTH`` = 12 the burst takes the whole FIFO and leaves no margin,
-so the figure holds for a burst on an otherwise idle ring. Each crossing by
-which a link lags the others during such a burst adds about three words to
-the lane that waits. A read of an earlier event, or the header write of an
-earlier event on lane 0, takes a bank for a cycle and can delay the last lane
-by that cycle. Either can cost words at this depth, and each lost word is
-flagged. The requirements bound the depth at 12, so this is stated rather than
-designed out. At a depth below 12, equal aligned fragments are lossless up to
-``FIFO_DEPTH`` channel words per link.
+Table 6 gives the largest ``n`` that passes without loss on an idle ring,
+measured on the write side's unit testbench.
+
+.. table:: Table 6. Lossless aligned burst
+
+   ============  =================================================
+   FIFO_DEPTH    Largest ``n`` without loss
+   ============  =================================================
+   6             6
+   8             to be measured by the ``bursts`` run
+   12            14
+   ============  =================================================
+
+A burst of 16 channel words per link therefore loses words at every allowed
+depth, and longer fragments lose more at their start. Each crossing by which a
+link lags the others during such a burst adds about three words to the lane
+that waits. A read of an earlier event, or the header write of an earlier
+event on lane 0, takes a bank for a cycle and can delay the last lane by that
+cycle. Every lost word is flagged in its event and in ``LINK_STATUS[4]``.
 
 8.2 Header queue and link lag
 -----------------------------
@@ -391,63 +476,80 @@ Until its header arrives, no event from that tag on can be reserved, so every
 other lane must hold all headers and channel words that its link delivers in
 the meantime, plus about two crossings for the decode and allocation pipeline.
 For a lag of ``L`` crossings, with ``w`` channel words per crossing on the
-other links, a lane holds ``L + 2`` headers and ``w(L + 2)`` channel words. The
-lag is lossless only when both fit::
+other links, a lane holds ``L + 2`` headers and ``w(L + 2)`` channel words.
+Two of the headers are held at the allocator, and ``L`` stand in the header
+queue. The pressure trigger fires when a queue holds 2 x ``FIFO_DEPTH`` - 2
+entries, so the lag is lossless only when::
 
-   L + 2     <= 2 x FIFO_DEPTH
-   w (L + 2) <= FIFO_DEPTH
+   L         <= 2 x FIFO_DEPTH - 3 = 13
+   w (L + 2) <= FIFO_DEPTH         = 8
 
-The header queue therefore holds 2 x ``FIFO_DEPTH`` = 24 headers, which
-covers a lag of 22 crossings when the other links carry no channel words. The
-channel words bind much earlier. With one word per crossing on the other links
-the lossless lag is 10 crossings, and words are lost from about 12 crossings
-on. With two words per crossing it is 4 crossings.
+With no channel words on the other links the lossless lag is 13 crossings.
+The channel words bind much earlier. With one word per crossing on the other
+links the lossless lag is 6 crossings, and words are lost from about 7
+crossings on. With two words per crossing it is 2 crossings.
 
-The lossless lag counts buffered channel words as well as headers. A
-62-word fragment holds its link for 63 cycles, so its next header lags the
-other links' next headers by 20 crossings. If the other seven links carry one
-word per crossing meanwhile, each must hold about 20 channel words in 12
-entries, and drops about eight of them. Those words are lost on the other
-links, each loss is flagged in its event and in ``LINK_STATUS[4]``, and the
-lagging link loses nothing. No design
-change follows, because the FIFO depth is bounded at 12 by the requirements.
+The two crossings of pipeline are a rounded figure, and the lagging header
+passes the same decode stages as the others, so in practice the pressure
+trigger spares a lag of up to about 15 crossings. From about 16 crossings it times out the lagging lane,
+about two entries before a header queue fills. The other links lose no
+header, and the lagging link's fragments that arrive after their events were
+built are discarded as late and flagged. The link joins again with its first
+header that matches or is early.
+
+A 62-word fragment holds its link for 63 cycles, so its next header lags the
+other links' next headers by 20 crossings. At depth 8 this is beyond the
+lossless lag, and the trigger times out the lagging lane after about 15
+crossings (section 8.3). If the other seven links carry one word per crossing
+meanwhile, each must hold about 16 channel words in 8 entries and drops about
+eight of them. Each loss is flagged in its event and in ``LINK_STATUS[4]``.
 The tolerances that verification checks are listed in *Event Builder
 Interface*, section 9.
 
-8.3 Allocation timeout
-----------------------
+8.3 Allocation timeout and pressure
+-----------------------------------
 
-The allocation timeout must expire before any other lane's header queue can
-fill, so that a link that lags further loses only its own late fragments. One
-header arrives per crossing of three cycles, and the queue covers a lag of
-2 x ``FIFO_DEPTH`` - 2 crossings, so the timeout in cycles must be at most::
+The allocation timer bounds a single wait for a lane without a head. It
+clears at every decision that builds an event, so it never sees a lag that
+grows over several fragments. Two 62-word fragments in a row on one link lag
+it by about 40 crossings, while no single wait reaches 64 cycles. The pressure
+trigger replaces the timer there, because it acts on the level of the header
+queues, whatever the number of decisions. With a header in every crossing on
+the other links, a lane that began the wait with one head holds 14 queued and
+2 held headers after about 2 x ``FIFO_DEPTH`` - 1 = 15 crossings, and the
+trigger fires. The timer ends a wait first only if::
 
-   3 x (2 x FIFO_DEPTH - 2) = 3 x 22 = 66
+   ALLOC_TIMEOUT < 3 x (2 x FIFO_DEPTH - 1) = 45 cycles
 
-The reset value of ``ALLOC_TIMEOUT`` lies just below this bound, so at the
-reset values the timeout, not the header queue, sets the longest lag that a
-link with empty fragments on the others can take. The timeout protects the
-header queues only. To protect the channel words of the other links as well,
-the timeout must satisfy the second condition of section 8.2, which gives
-at most 3 x (``FIFO_DEPTH`` / w - 2) cycles, 30 cycles at one word per
-crossing. A shorter timeout costs the
-lagging link its own fragments sooner, so the reset value favours links with
-long fragments. Software can lower the register where the other links carry
-words in every crossing.
+The reset value of 64 cycles lies above this bound at depth 8. With steady
+traffic the trigger therefore ends the wait for a silent or lagging link, and
+the timer ends the waits in which the other links deliver fewer headers, for
+example a silent link during a pause in the traffic.
+
+At the reset value neither mechanism protects the other links' channel
+words. To keep them, the
+timeout must satisfy the second condition of section 8.2, which gives at
+most 3 x (``FIFO_DEPTH`` / w - 2) cycles, 18 cycles at one word per crossing.
+A shorter timeout costs the lagging link its own fragments sooner, so the
+reset value favours links with long fragments. Software can lower the
+register where the other links carry words in every crossing.
 
 8.4 Read latency and output buffer
 ----------------------------------
 
-The read pipeline of section 6 takes four cycles from request to output port,
-one less than the specification's limit of five. The wider bank mux of eight
-banks fits the single stage between the bank read registers and the output
-buffer, so the latency does not grow with the number of banks.
+The read pipeline of section 6 takes four cycles from request to output port
+for a data word and five for an event header, against the specification's
+limit of five. The wider bank mux of eight banks fits the single stage between
+the bank read registers and the output buffer, so the latency does not grow
+with the number of banks.
 
-The output buffer holds six words. The readout decides on a read from the
-buffer's registered occupancy, so the six entries cover the four reads in
-flight, the word at the head and the pop of the current cycle, which the
-decision cannot see. With ``out_ready`` high the buffer then drains one word
-every cycle without a gap.
+The output buffer holds seven words. The readout decides on a read from the
+registered count of buffer entries and reads in flight, without the pop of
+the current cycle, which keeps ``out_ready`` off the request path. A stream
+without headers then needs the four reads in flight, the word at the head and
+that pop, six entries. A header is held one more cycle while its length is
+summed, which keeps one more word in flight, so seven entries let the buffer
+drain one word every cycle without a gap while ``out_ready`` is high.
 
 8.5 Event rate
 --------------
@@ -483,11 +585,11 @@ at build time and changes nothing else.
 10 Timing budgets
 =================
 
-Table 5 gives the budget of each critical path at the slow corner. The macro
+Table 7 gives the budget of each critical path at the slow corner. The macro
 clock is taken from an earlier point of the tree, about 0.5 ns ahead of the
 registers (section 11.7), which the table counts.
 
-.. table:: Table 5. Path budgets at the slow corner
+.. table:: Table 7. Path budgets at the slow corner
 
    ======================================  ================================================  ================
    Path                                    Arithmetic                                        Budget
@@ -526,13 +628,14 @@ The outline is a 3:2 rectangle, wider than tall. Starting utilization is the
 cell area of the floorplanned netlist, scan cells included, plus the macro
 area, over the core area less the keep-out. It starts at 47 %, because the
 crossbar is bound by wires rather than cells. The keep-out takes a quarter of
-the width by a third of the height, 1/12 of the core. With the estimate of
-section 4 the areas in mm² follow as::
+the width by a third of the height, 1/12 of the core. With the depth-8 areas
+of Table 5 the areas in mm² follow as::
 
-   usable = (0.87 + 0.745) / 0.47 = 3.44
-   core   = 12/11 x usable        = 3.75
+   usable = (0.926 + 0.745) / 0.47 = 3.56
+   core   = 12/11 x usable         = 3.88
 
-A 3:2 core of 3.75 mm² is about 2.37 by 1.58 mm. The measured outline is set
+A 3:2 core of 3.88 mm² is about 2.41 by 1.61 mm. The floorplan of the depth-8
+netlist sets the die at 2,482.56 by 1,655.64 µm. The measured outline is set
 at RTL freeze from the area of the synthesized netlist at 47 %, and joins the
 limits then.
 
@@ -540,9 +643,10 @@ limits then.
 -------------
 
 The keep-out covers the south-east corner, a quarter of the width by a third
-of the height (about 0.59 by 0.53 mm at the estimated outline), for the
-chip's serializer PLL. It holds no rows, cells, macros, straps or routing on
-any layer, and the core ring is notched around it.
+of the height (about 0.62 by 0.55 mm of that die), for the chip's serializer
+PLL. It holds no rows, cells, macros, straps or routing on any layer, and the
+core ring is notched around it.
+
 
 11.3 Macro array and channels
 -----------------------------
@@ -614,27 +718,33 @@ intended skew.
 
 This specification and a SystemVerilog reference model come before the RTL.
 The top-level testbench is self-checking against the model and is written from
-this specification and *Event Builder Interface*. Table 6 lists its runs.
+this specification and *Event Builder Interface*. Table 8 lists its runs.
 
-.. table:: Table 6. Testbench runs
+.. table:: Table 8. Testbench runs
 
    ===================  ==========================================================
    Run                  Content
    ===================  ==========================================================
    ``+test=smoke``      a few events on every link, read-back of every register
    ``+test=workload``   the sustained workload of section 12.2
-   ``+test=bursts``     equal fragments of 16, 32 and 48 words on all links,
-                        link lag at the tolerances and beyond them
+   ``+test=bursts``     the largest lossless aligned burst of section 8.1, equal
+                        fragments of 16, 32 and 48 words on all links, link lag
+                        at the tolerances and beyond them, two 62-word
+                        fragments in a row on one link
    ``+test=stalls``     random ``out_ready``, long stalls, header-only events
                         leaving one per cycle after a stall
    ``+test=tags``       late, early, far and invalid tags, tag wrap at 3,563,
-                        resynchronization with a silent link
+                        resynchronization with a silent link, a backlog of late
+                        headers on one link, a first decision on tags 1,781
+                        and 1,782
    ``+test=errors``     short fragments, early headers, stopped links, silent
                         enabled links, disables inside a fragment
-   ``+test=overflow``   full FIFO, full header queue, full ring
+   ``+test=overflow``   full FIFO, full header queue, a ring full of complete
+                        events
    ``+test=config``     every register, enable changes at event boundaries,
-                        link 0 disabled and enabled again, a second read-back
-                        with the output stalled
+                        link 0 disabled and enabled again, a link disabled and
+                        enabled again in traffic, a second read-back with the
+                        output stalled, read-back while events are read
    ``+test=reset``      reset in mid-traffic, at minimum length, from a random
                         state, in each cycle of a crossing, access in the first
                         accepted cycle
@@ -649,11 +759,13 @@ The runs stay within twelve and 40 s in all.
 
 The workload offers one event per bunch crossing for at least 3,000 crossings
 at an average of at least 2.7 output words per event, with bursts. It starts
-and ends with quiet crossings so that the pipeline latency is the same at both
-ends. It prints ``FIGURE cycles_per_event``, the cycles between the first and
-the last event header at the output divided by the events between them, whose
-goal is at most 3.0. It also gives the activity for power. A monitor measures
-the read latency on the same run.
+with quiet crossings, and ends with a few crossings of light events before a
+quiet tail, so that a backlog of input does not inflate the measured rate and
+the pipeline latency is the same at both ends. It prints
+``FIGURE cycles_per_event``, the cycles between the first and the last event
+header at the output divided by the events between them, whose goal is at
+most 3.0. It also gives the activity for power. A monitor measures the read
+latency on the same run.
 
 12.3 Protocol model
 -------------------
@@ -682,7 +794,7 @@ access in the first accepted cycle after each release.
 The block is signed off with the installed sign-off command. Setup is judged
 at the slow corner (1.08 V, 125 °C) with OCV at 120 MHz, and hold at the slow
 and fast corners, with the uncertainties of section 3.1 and the port delays of
-Table 5. The other targets are the read latency of section 6, the event rate
+Table 7. The other targets are the read latency of section 6, the event rate
 of section 12.2, the drop limit of section 11.6 and the absence of the
 withdrawn shape (section 9). No target is relaxed, and every timing exception
 has a written reason.

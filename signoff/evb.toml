@@ -39,6 +39,24 @@ modes     = ["shift"]
 input_ns  = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
+# Shift mode keeps the functional budgets on the other ports, at the 40 ns
+# shift clock, so that no port goes unbounded in either mode.
+[[timing.port]]
+name     = "link_*"
+modes    = ["shift"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name     = "fcmd*"
+modes    = ["shift"]
+input_ns = [0.0, 12.5]
+
 # Drivers and loads of every port in both modes
 [[timing.port]]
 name    = "*"
