@@ -158,6 +158,19 @@ image-%: $(BUILD)/%/$(TOP).odb
 
 image: image-place
 
+# Small picture for the README, generated from the placed stage
+doc/evb_layout.png: $(BUILD)/place/$(TOP).odb flow/image.tcl
+	STAGE=place BUILD=$(BUILD) IMAGE_RESOLUTION=4 IMAGE_FILE=$@ $(VIEWER_RUN) flow/image.tcl > $(BUILD)/place/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/place/picture.log; exit 1; }
+
+picture: doc/evb_layout.png
+
+# Global route of any placed stage, for its overflow and congestion map
+congestion-%: $(BUILD)/%/$(TOP).odb
+	STAGE=$* BUILD=$(BUILD) $(LAYOUT_RUN) -log $(BUILD)/$*/congestion.log flow/congestion.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(BUILD)/$*/congestion.log; exit 1; }
+	@grep -A9 "Final congestion report" $(BUILD)/$*/congestion.log
+
 early: place
 	signoff run signoff/evb.toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff_early -j $(THREADS)
 

@@ -17,4 +17,12 @@ if {$stage in {gplace place}} {
     gui::set_display_controls "Layers/$layer" visible false
   }
 }
-save_image -resolution 1.5 [stage_dir $stage]/$design.png
+set resolution 1.5
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+set picture [stage_dir $stage]/$design.png
+if {[info exists ::env(IMAGE_FILE)]} {
+  set picture $::env(IMAGE_FILE)
+}
+save_image -resolution $resolution $picture
