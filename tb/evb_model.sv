@@ -10,8 +10,13 @@ package evb_model;
   // Model constants
   // ==========================================================================
 
-  localparam int FIFO_DEPTH   = 12;
+  localparam int FIFO_DEPTH   = 8;
   localparam int HEADER_DEPTH = 2 * FIFO_DEPTH;
+  localparam int PRESSURE     = 2 * FIFO_DEPTH - 2;
+
+  // The allocator holds up to two popped heads of a link beyond its queue,
+  // so the model's count of undecided heads runs up to two above the queue.
+  localparam int HEADS_HELD   = 2;
 
   // Cycles from the pin edge of a header to the allocator edge that first
   // sees it at the head of its queue. The decision cycle is not visible at
@@ -20,7 +25,6 @@ package evb_model;
   localparam int ENABLE_SLACK = 2;
   localparam int READ_SLACK   = 3;
 
-  localparam int MAX_REPORTS  = 30;
 
   // ==========================================================================
   // Fragment as seen by one decoder
@@ -58,12 +62,9 @@ package evb_model;
     int            decide_cycle;
     int            length[NUM_LINKS];
     bit            flag[NUM_LINKS];
-    bit            flag_free[NUM_LINKS];
     bit            subset_ok[NUM_LINKS];
     bit            disabled_ok[NUM_LINKS];
     fragment       source[NUM_LINKS];
-    expected_event partner[NUM_LINKS];
-    bit            seen_flag[NUM_LINKS];
 
     function new(int tag_value, int cycle);
       tag          = tag_value;
@@ -71,12 +72,9 @@ package evb_model;
       for (int i = 0; i < NUM_LINKS; i++) begin
         length[i]      = 0;
         flag[i]        = 0;
-        flag_free[i]   = 0;
         subset_ok[i]   = 0;
         disabled_ok[i] = 0;
         source[i]      = null;
-        partner[i]     = null;
-        seen_flag[i]   = 1;
       end
     endfunction
   endclass
@@ -122,6 +120,7 @@ package evb_model;
     int  events_checked;
     int  readbacks_checked;
     bit  verbose;
+    int  report_limit;
 
     // ------------------------------------------------------------------------
     // Configuration registers
@@ -154,6 +153,7 @@ package evb_model;
     fragment open_fragment[NUM_LINKS];
     int      quiet[NUM_LINKS];
     bit      loss_pending[NUM_LINKS];
+    bit      framed[NUM_LINKS];
     fragment header_queue[NUM_LINKS][$];
     fragment by_tag[NUM_LINKS][int];
 
@@ -163,11 +163,9 @@ package evb_model;
 
     bit            first_decision;
     int            expected_tag;
-    logic [7:0]    latched_enable;
     bit            timed_out[NUM_LINKS];
     int            timer;
-    bit            pending_hard[NUM_LINKS];
-    expected_event pending_soft[NUM_LINKS];
+    bit            pending_flag[NUM_LINKS];
 
     // ------------------------------------------------------------------------
     // Scoreboard
@@ -176,6 +174,8 @@ package evb_model;
     expected_event    event_queue[$];
     expected_readback readback_queue[$];
     bit               seen_tag[int];
+    bit               loose_tags[int];
+    logic [7:0]       loose_missing;
 
     function new();
       errors            = 0;
@@ -187,6 +187,8 @@ package evb_model;
       flagged_fragments = 0;
       events_checked    = 0;
       readbacks_checked = 0;
+      report_limit      = 30;
+      loose_missing     = 8'hFF;
       reset();
     endfunction
 
@@ -196,7 +198,7 @@ package evb_model;
 
     function void fail(string text);
       errors++;
-      if (reports < MAX_REPORTS) begin
+      if (reports < report_limit) begin
         reports++;
         $display("MISMATCH cycle %0d: %s", cycle, text);
       end
@@ -225,11 +227,11 @@ package evb_model;
         open_fragment[i]    = null;
         quiet[i]            = 0;
         loss_pending[i]     = 0;
+        framed[i]           = 0;
         header_queue[i].delete();
         by_tag[i].delete();
         timed_out[i]        = 0;
-        pending_hard[i]     = 0;
-        pending_soft[i]     = null;
+        pending_flag[i]     = 0;
       end
       pending_writes.delete();
       enable_changes.delete();
@@ -237,11 +239,11 @@ package evb_model;
       bcr_seen       = 0;
       first_decision = 1;
       expected_tag   = 0;
-      latched_enable = 8'hFF;
       timer          = 0;
       event_queue.delete();
       readback_queue.delete();
       seen_tag.delete();
+      loose_tags.delete();
     endfunction
 
     // ========================================================================
@@ -380,7 +382,9 @@ package evb_model;
       by_tag[link][f.tag] = f;
       if (verbose)
         note($sformatf("link %0d header tag %0d count %0d", link, f.tag, f.count));
-      if (header_queue[link].size() >= HEADER_DEPTH) begin
+      if (header_queue[link].size() >= HEADER_DEPTH && header_queue[link].size() < HEADER_DEPTH + HEADS_HELD)
+        note($sformatf("link %0d holds %0d heads, a discard is free here", link, header_queue[link].size()));
+      if (header_queue[link].size() >= HEADER_DEPTH + HEADS_HELD) begin
         f.discarded = 1;
         set_link_status(link, 5);
         loss_pending[link] = 1;
@@ -390,6 +394,7 @@ package evb_model;
         loss_pending[link] = 0;
         header_queue[link].push_back(f);
       end
+      framed[link] = 1;
       if (f.count != 0) begin
         open_fragment[link] = f;
         quiet[link]         = 0;
@@ -429,6 +434,7 @@ package evb_model;
       // Disabled link
       if (!decoder_enable[link]) begin
         close_fragment(link, 1);
+        framed[link] = 0;
         if (!(link == 0 && valid && word[31:30] == TYPE_CONFIG))
           return;
       end
@@ -444,10 +450,13 @@ package evb_model;
         TYPE_CHANNEL: begin
           f = open_fragment[link];
           if (f == null) begin
-            set_link_status(link, 6);
+            if (framed[link])
+              set_link_status(link, 6);
           end else begin
             if (f.words.size() < f.target)
               f.words.push_back(word);
+            if (verbose)
+              note($sformatf("link %0d word %0d of tag %0d", link, f.received, f.tag));
             f.received++;
             quiet[link] = 0;
             if (f.received == f.count)
@@ -518,58 +527,145 @@ package evb_model;
 
     function void discard_head(int link, bit late);
       fragment f;
-      f           = header_queue[link].pop_front();
-      f.discarded = 1;
+      f                  = header_queue[link].pop_front();
+      f.discarded        = 1;
+      pending_flag[link] = 1;
       set_link_status(link, late ? 1 : 0);
-      note($sformatf("link %0d head tag %0d discarded (%s), expected %0d",
+      note($sformatf("link %0d head tag %0d discarded as %s, expected %0d",
                      link, f.tag, late ? "late" : "tag error", expected_tag));
     endfunction
 
-    function void resynchronize(logic [7:0] enable, bit startup);
-      int best;
-      int best_d;
-      int origin;
-      best      = -1;
-      origin = expected_tag;
-      for (int i = 0; i < NUM_LINKS; i++) begin
-        if (enable[i] && head_visible(i) && header_queue[i][0].tag >= ORBIT) begin
-          discard_head(i, 0);
-          pending_hard[i] = 1;
-        end
-      end
-      if (startup) begin
-        for (int i = 0; i < NUM_LINKS; i++)
-          if (enable[i] && head_visible(i)) begin
-            origin = header_queue[i][0].tag;
-            break;
-          end
-      end
-      for (int i = 0; i < NUM_LINKS; i++) begin
-        if (enable[i] && head_visible(i)) begin
-          int d;
-          d = tag_distance(header_queue[i][0].tag, origin);
-          if (best < 0 || d < best_d) begin
-            best   = header_queue[i][0].tag;
-            best_d = d;
-          end
-        end
-      end
-      if (best >= 0) begin
-        note($sformatf("resynchronized from %0d to %0d", expected_tag, best));
-        expected_tag = best;
-      end
-      if (startup)
-        status_free[2] = 1'b1;
-      else
-        status[2] = 1'b1;
+    function void move_expected(int tag);
+      note($sformatf("expected tag moves from %0d to %0d", expected_tag, tag));
+      expected_tag = tag;
+      status[2]    = 1'b1;
     endfunction
 
+    // A disabled lane is cleared and left timed out, so that it is waited
+    // for again only once it presents a match or early head.
     function void flush_link(int link);
       header_queue[link].delete();
       loss_pending[link] = 0;
-      pending_hard[link] = 0;
-      pending_soft[link] = null;
-      timed_out[link]    = 0;
+      pending_flag[link] = 0;
+      timed_out[link]    = 1;
+    endfunction
+
+    function bit is_good(int kind);
+      return kind == 1 || kind == 2;
+    endfunction
+
+    function bit is_bad(int kind);
+      return kind == 0 || kind >= 3;
+    endfunction
+
+    function void classify(logic [7:0] enable, output int kind[NUM_LINKS]);
+      for (int i = 0; i < NUM_LINKS; i++)
+        kind[i] = (enable[i] && head_visible(i)) ? head_class(i) : -1;
+    endfunction
+
+    // A decision that meets bad heads beside a match or early head only
+    // discards them. The expected tag, the timer and the timed-out marks
+    // stay as they are.
+    function bit discard_only(logic [7:0] enable);
+      int kind[NUM_LINKS];
+      bit good;
+      bit bad;
+      classify(enable, kind);
+      good = 0;
+      bad  = 0;
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        good |= is_good(kind[i]);
+        bad  |= is_bad(kind[i]);
+      end
+      if (!(good && bad))
+        return 0;
+      for (int i = 0; i < NUM_LINKS; i++)
+        if (is_bad(kind[i]))
+          discard_head(i, kind[i] == 3);
+      return 1;
+    endfunction
+
+    // No match or early head. Error heads, and bad heads of timed-out lanes,
+    // go first. The expected tag then follows the nearest far head, leaving
+    // late heads for the next decision, or the oldest head when every
+    // enabled lane holds a late one.
+    function void resynchronize(logic [7:0] enable, int kind[NUM_LINKS]);
+      int best;
+      int best_d;
+      bit any_far;
+      bit all_late;
+
+      for (int i = 0; i < NUM_LINKS; i++)
+        if (kind[i] == 0 || (timed_out[i] && kind[i] >= 3)) begin
+          discard_head(i, kind[i] == 3);
+          kind[i] = -1;
+        end
+
+      any_far  = 0;
+      all_late = 1;
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        if (!enable[i])
+          continue;
+        if (kind[i] != 3)
+          all_late = 0;
+        if (kind[i] == 4)
+          any_far = 1;
+      end
+
+      best = -1;
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        int d;
+        if (kind[i] < 3 || (any_far && kind[i] != 4))
+          continue;
+        d = tag_distance(header_queue[i][0].tag, expected_tag);
+        if (best < 0 || d < best_d) begin
+          best   = header_queue[i][0].tag;
+          best_d = d;
+        end
+      end
+
+      if (any_far || all_late) begin
+        if (best >= 0)
+          move_expected(best);
+      end else begin
+        for (int i = 0; i < NUM_LINKS; i++)
+          if (kind[i] == 3)
+            discard_head(i, 1);
+      end
+    endfunction
+
+    // The first decision after reset measures the heads against the lowest
+    // numbered enabled lane with a valid tag and takes the oldest.
+    function void first_resynchronize(logic [7:0] enable);
+      int reference;
+      int best;
+      int best_d;
+
+      reference = -1;
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        if (!enable[i] || !head_visible(i))
+          continue;
+        if (header_queue[i][0].tag >= ORBIT)
+          discard_head(i, 0);
+        else if (reference < 0)
+          reference = header_queue[i][0].tag;
+      end
+      if (reference < 0)
+        return;
+
+      best = -1;
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        int d;
+        if (!enable[i] || !head_visible(i))
+          continue;
+        d = tag_distance(header_queue[i][0].tag, reference);
+        if (best < 0 || d < best_d) begin
+          best   = header_queue[i][0].tag;
+          best_d = d;
+        end
+      end
+      first_decision = 0;
+      move_expected(best);
     endfunction
 
     function void decide(logic [7:0] enable, logic [7:0] free);
@@ -577,29 +673,18 @@ package evb_model;
       bit            build;
       int            kind[NUM_LINKS];
 
-      latched_enable = link_enable;
-      for (int i = 0; i < NUM_LINKS; i++)
-        if (!enable[i])
-          flush_link(i);
-
       if (first_decision) begin
-        first_decision = 0;
-        resynchronize(enable, 1);
+        first_resynchronize(enable);
         return;
       end
 
+      classify(enable, kind);
       build = 0;
-      for (int i = 0; i < NUM_LINKS; i++) begin
-        kind[i] = -1;
-        if (enable[i] && head_visible(i)) begin
-          kind[i] = head_class(i);
-          if (kind[i] == 1 || kind[i] == 2)
-            build = 1;
-        end
-      end
+      for (int i = 0; i < NUM_LINKS; i++)
+        build |= is_good(kind[i]);
 
       if (!build) begin
-        resynchronize(enable, 0);
+        resynchronize(enable, kind);
         return;
       end
 
@@ -607,45 +692,31 @@ package evb_model;
       for (int i = 0; i < NUM_LINKS; i++) begin
         if (!enable[i])
           continue;
+
+        if (pending_flag[i]) begin
+          e.flag[i]       = 1;
+          pending_flag[i] = 0;
+        end
+
         case (kind[i])
           1: begin
             fragment f;
-            f            = header_queue[i].pop_front();
-            e.source[i]  = f;
-            e.length[i]  = f.length();
+            f              = header_queue[i].pop_front();
+            e.source[i]    = f;
+            e.length[i]    = f.length();
             e.subset_ok[i] = f.may_drop;
-            timed_out[i] = 0;
+            timed_out[i]   = 0;
           end
           2: begin
             e.flag[i]    = 1;
             timed_out[i] = 0;
             set_link_status(i, 2);
           end
-          -1: begin
+          default: begin
             e.flag[i] = 1;
             set_link_status(i, 2);
           end
-          default: begin
-            discard_head(i, kind[i] == 3);
-            free_link_status(i, 2);
-            e.flag[i]      = 1;
-            e.flag_free[i] = 1;
-            e.seen_flag[i] = 1;
-          end
         endcase
-
-        // Discard flags owed from earlier decisions
-        if (pending_hard[i]) begin
-          e.flag[i]       = 1;
-          pending_hard[i] = 0;
-        end
-        if (pending_soft[i] != null) begin
-          e.partner[i]    = pending_soft[i];
-          e.flag_free[i]  = 1;
-          pending_soft[i] = null;
-        end
-        if (kind[i] >= 3 || kind[i] == 0)
-          pending_soft[i] = e;
 
         if (free[i]) begin
           e.disabled_ok[i] = 1;
@@ -653,9 +724,19 @@ package evb_model;
         end
       end
 
-      if (!loose)
+      if (loose)
+        loose_tags[e.tag] = 1;
+      else
         event_queue.push_back(e);
       expected_tag = (expected_tag + 1) % ORBIT;
+    endfunction
+
+    function void time_out_missing();
+      for (int i = 0; i < NUM_LINKS; i++)
+        if (link_enable[i] && !timed_out[i] && !head_visible(i)) begin
+          timed_out[i] = 1;
+          note($sformatf("link %0d timed out", i));
+        end
     endfunction
 
     function void allocate();
@@ -663,13 +744,29 @@ package evb_model;
       logic [7:0] free;
       bit         any_head;
       bit         all_waited;
+      bit         all_out;
+      bit         pressure;
+
+      // Every enabled lane timed out: all are waited for again
+      all_out = 1;
+      for (int i = 0; i < NUM_LINKS; i++)
+        if (link_enable[i] && !timed_out[i])
+          all_out = 0;
+      if (all_out)
+        for (int i = 0; i < NUM_LINKS; i++)
+          if (link_enable[i])
+            timed_out[i] = 0;
 
       any_head   = 0;
       all_waited = 1;
+      pressure   = 0;
       for (int i = 0; i < NUM_LINKS; i++) begin
-        if (latched_enable[i] && head_visible(i))
+        if (link_enable[i] && head_visible(i)) begin
           any_head = 1;
-        if (latched_enable[i] && !timed_out[i] && !head_visible(i))
+          if (header_queue[i].size() >= PRESSURE + HEADS_HELD)
+            pressure = 1;
+        end
+        if (link_enable[i] && !timed_out[i] && !head_visible(i))
           all_waited = 0;
       end
 
@@ -678,20 +775,28 @@ package evb_model;
         return;
       end
 
+      // A header queue near full times the silent lanes out at once.
+      if (!all_waited && pressure) begin
+        note("header queue pressure");
+        time_out_missing();
+        all_waited = 1;
+      end
+
       if (!all_waited && timer < alloc_timeout) begin
         timer++;
         return;
       end
 
-      if (!all_waited) begin
-        for (int i = 0; i < NUM_LINKS; i++)
-          if (latched_enable[i] && !timed_out[i] && !head_visible(i)) begin
-            timed_out[i] = 1;
-            note($sformatf("link %0d timed out", i));
-          end
-      end
-
       decision_enable(enable, free);
+      for (int i = 0; i < NUM_LINKS; i++)
+        if (!enable[i])
+          flush_link(i);
+
+      if (!first_decision && discard_only(enable))
+        return;
+
+      if (!all_waited)
+        time_out_missing();
       decide(enable, free);
       timer = 0;
     endfunction
@@ -770,11 +875,7 @@ package evb_model;
       flag_expected = e.flag[link];
       if (f != null)
         flag_expected |= f.cut | f.prior_loss | f.padded();
-      e.seen_flag[link] = flag_seen;
-
-      if (e.partner[link] != null && !e.partner[link].seen_flag[link] && !flag_seen)
-        fail($sformatf("%s: flag clear, the earlier discard was never flagged", where));
-      else if (!e.flag_free[link] && flag_seen != flag_expected &&
+      if (flag_seen != flag_expected &&
                !(flag_seen && e.subset_ok[link]))
         fail($sformatf("%s: flag %0d, expected %0d", where, flag_seen, flag_expected));
 
@@ -809,6 +910,8 @@ package evb_model;
       if (seen_tag.exists(tag))
         fail($sformatf("event tag %0d seen twice", tag));
       seen_tag[tag] = 1;
+      if (loose_tags.exists(tag))
+        loose_tags.delete(tag);
       offset = 1;
       for (int i = 0; i < NUM_LINKS; i++) begin
         int          length_seen;
@@ -833,8 +936,11 @@ package evb_model;
             fail($sformatf("event tag %0d link %0d: no such fragment was sent", tag, i));
           continue;
         end
-        if (flag_seen && length_seen == 0)
+        if (flag_seen && length_seen == 0) begin
+          if (!loose_missing[i])
+            fail($sformatf("event tag %0d link %0d: fragment missing", tag, i));
           continue;
+        end
         if (length_seen != f.length()) begin
           fail($sformatf("event tag %0d link %0d: length %0d, expected %0d",
                          tag, i, length_seen, f.length()));
@@ -858,6 +964,17 @@ package evb_model;
             end
         end
       end
+    endfunction
+
+    // Every event that the model built while loose must have been seen.
+    function void loose_end(bit complete);
+      if (complete)
+        foreach (loose_tags[tag])
+          fail($sformatf("event tag %0d never appeared", tag));
+      loose_tags.delete();
+      seen_tag.delete();
+      loose         = 0;
+      loose_missing = 8'hFF;
     endfunction
 
     function void check_event(logic [63:0] words[$]);

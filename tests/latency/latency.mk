@@ -1,0 +1,27 @@
+# -----------------------------------------------------------------------------
+# latency.mk : read latency monitor on the sustained workload
+# -----------------------------------------------------------------------------
+
+LATENCY_DIR    := build/latency
+LATENCY_BENCH  := tests/latency/evb_latency_tb.sv
+LATENCY_RTL    ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
+LATENCY_SEED   ?= 1
+
+# Kit models: the SRAM macro and the clock gate cell
+LATENCY_KIT    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+LATENCY_MODELS := $(LATENCY_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                  $(LATENCY_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  $(LATENCY_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                  $(LATENCY_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+LATENCY_FLAGS  := --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+                  -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -DFUNCTIONAL --top-module evb_latency_tb
+
+.PHONY: latency
+
+latency:
+	@mkdir -p $(LATENCY_DIR)
+	verilator $(LATENCY_FLAGS) --Mdir $(LATENCY_DIR)/obj $(LATENCY_RTL) $(LATENCY_MODELS) $(LATENCY_BENCH) \
+	  > $(LATENCY_DIR)/build.log 2>&1 || { tail -20 $(LATENCY_DIR)/build.log; exit 1; }
+	$(LATENCY_DIR)/obj/Vevb_latency_tb +seed=$(LATENCY_SEED) | tee $(LATENCY_DIR)/latency.log
+	@grep -q '^LATENCY PASS' $(LATENCY_DIR)/latency.log
