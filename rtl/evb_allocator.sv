@@ -159,7 +159,8 @@ module evb_allocator
   logic [7:0]           timer;
   logic                 timer_expired;
   logic                 scan_prime;
-  logic                 scan_busy;
+  logic                 scan_age;
+  logic                 scan_pick;
   logic                 scan_settle;
   logic                 decision_ready;
 
@@ -196,7 +197,7 @@ module evb_allocator
   assign any_far     = |(judged & far);
   assign expired     = timer_expired || pressure;
   assign decide      = (|judged) && (all_present || expired) && decision_ready &&
-                       !scan_prime && !scan_busy && !scan_settle;
+                       !scan_prime && !scan_age && !scan_pick && !scan_settle;
 
   // Late, far and erroneous heads are discarded in a decision of their own,
   // and the event is built once every waited-for link shows a usable head or
@@ -219,8 +220,8 @@ module evb_allocator
     follow_mask = '0;
     drop_late   = 1'b0;
     if (!synced) begin
-      follow      = |valid_head;
-      follow_mask = valid_head;
+      follow_mask = judged & ~tag_error;
+      follow      = |follow_mask;
     end else if (any_far) begin
       follow      = 1'b1;
       follow_mask = judged & far;
@@ -313,120 +314,136 @@ module evb_allocator
   assign origin_same = (expected >= TAG_W'(HALF)) ? expected - TAG_W'(HALF) : expected + TAG_W'(HALF);
   assign origin_next = (origin == LAST_TAG) ? '0 : origin + 1'b1;
 
-  // Reference of the first decision: the lowest-numbered lane with a valid head
-  logic [NUM_LINKS-1:0] valid_head;
-  logic [TAG_W-1:0]     reference_tag;
-  logic                 take_reference;
+  // ---------------------------------------------------------------------------
+  // Resynchronization
+  // ---------------------------------------------------------------------------
 
-  assign valid_head     = judged & ~tag_error;
-  assign take_reference = resync && !synced && (|valid_head);
+  // The decision takes the head of the lowest-numbered followed link as the
+  // new expected tag, and the next cycle lets origin and window end follow it.
+  // In that cycle the other followed heads are compared with it, and when
+  // they all carry the same tag the resynchronization is over. Only mixed
+  // heads need the search for the oldest: each link's age, its distance from
+  // origin, is registered, a three-level minimum picks the new expected tag,
+  // and one more cycle lets the bounds follow. No decision is taken in these
+  // cycles, so the heads do not move. The age orders heads as their signed
+  // distance from the reference does, because the followed heads span less
+  // than half an orbit.
+  logic [TAG_W-1:0]     reference_tag;
+  logic                 start_scan;
+  logic [NUM_LINKS-1:0] scan_mask;
+  logic [NUM_LINKS-1:0] scan_same;
+  logic                 uniform;
+
+  assign start_scan = resync && follow;
 
   always_comb begin
     reference_tag = '0;
     for (int i = NUM_LINKS - 1; i >= 0; i--) begin
-      if (valid_head[i]) begin
+      if (follow_mask[i]) begin
         reference_tag = head_tag[i];
       end
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Resynchronization
-  // ---------------------------------------------------------------------------
-
-  // The oldest head of the follow mask is found by a scan over the links, one
-  // a cycle, to keep a comparison tree out of the decision path. Each link's
-  // age is registered before the compare. The heads scanned do not move,
-  // since no decision is taken during the scan. Before the first scan the
-  // expected tag is set to the reference head, and one prime cycle lets the
-  // origin follow. One settle cycle after the scan lets the window end and
-  // origin catch up with the new expected tag.
-  logic [NUM_LINKS-1:0] scan_mask;
-  logic [2:0]           scan_index;
-  logic                 scan_last;
-  logic                 candidate_valid;
-  logic [TAG_W:0]       candidate_diff;
-  logic [TAG_W-1:0]     candidate_age;
-  logic [TAG_W-1:0]     candidate_tag;
-  logic                 best_valid;
-  logic [TAG_W-1:0]     best_age;
-  logic [TAG_W-1:0]     best_tag;
-  logic                 better;
-  logic                 start_scan;
-
-  // The age of a head, its distance from origin, orders heads as the signed
-  // distance from expected does
-  logic [TAG_W-1:0] scan_tag;
-
-  assign scan_tag       = head_tag[scan_index];
-  assign candidate_diff = {1'b0, scan_tag} - {1'b0, origin};
-
-  assign better     = candidate_valid && (!best_valid || (candidate_age < best_age));
-  assign start_scan = resync && follow;
-
-  always_ff @(posedge clk) begin
-    if (scan_busy) begin
-      candidate_tag <= scan_tag;
-      candidate_age <= candidate_diff[TAG_W] ? candidate_diff[TAG_W-1:0] + TAG_W'(ORBIT) :
-                       candidate_diff[TAG_W-1:0];
+  always_comb begin
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      scan_same[i] = !(scan_mask[i] && has[i]) || (head_tag[i] == expected);
     end
   end
 
+  assign uniform = &scan_same;
+
+  // Ages, with the largest value for a link outside the mask
+  logic [NUM_LINKS-1:0][TAG_W:0]   age_diff;
+  logic [NUM_LINKS-1:0][TAG_W-1:0] age_next;
+  logic [NUM_LINKS-1:0][TAG_W-1:0] age;
+
+  always_comb begin
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      age_diff[i] = {1'b0, head_tag[i]} - {1'b0, origin};
+      if (!(scan_mask[i] && has[i])) begin
+        age_next[i] = '1;
+      end else if (age_diff[i][TAG_W]) begin
+        age_next[i] = age_diff[i][TAG_W-1:0] + TAG_W'(ORBIT);
+      end else begin
+        age_next[i] = age_diff[i][TAG_W-1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_age) begin
+      age <= age_next;
+    end
+  end
+
+  // Oldest head, lower link first on equal ages
+  logic [3:0][TAG_W-1:0] pair_age;
+  logic [3:0][TAG_W-1:0] pair_tag;
+  logic [1:0][TAG_W-1:0] quad_age;
+  logic [1:0][TAG_W-1:0] quad_tag;
+  logic [TAG_W-1:0]      oldest_tag;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      if (age[2*k+1] < age[2*k]) begin
+        pair_age[k] = age[2*k+1];
+        pair_tag[k] = head_tag[2*k+1];
+      end else begin
+        pair_age[k] = age[2*k];
+        pair_tag[k] = head_tag[2*k];
+      end
+    end
+
+    for (int k = 0; k < 2; k++) begin
+      if (pair_age[2*k+1] < pair_age[2*k]) begin
+        quad_age[k] = pair_age[2*k+1];
+        quad_tag[k] = pair_tag[2*k+1];
+      end else begin
+        quad_age[k] = pair_age[2*k];
+        quad_tag[k] = pair_tag[2*k];
+      end
+    end
+
+    oldest_tag = (quad_age[1] < quad_age[0]) ? quad_tag[1] : quad_tag[0];
+  end
+
+  // Sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scan_prime      <= 1'b0;
-      scan_busy       <= 1'b0;
-      scan_last       <= 1'b0;
-      scan_settle     <= 1'b0;
-      scan_mask       <= '0;
-      scan_index      <= '0;
-      candidate_valid <= 1'b0;
-      best_valid      <= 1'b0;
-      best_age        <= '0;
-      best_tag        <= '0;
-      expected        <= '0;
-      window_end      <= TAG_W'(32);
-      origin          <= TAG_W'(HALF);
-      synced          <= 1'b0;
+      scan_prime  <= 1'b0;
+      scan_age    <= 1'b0;
+      scan_pick   <= 1'b0;
+      scan_settle <= 1'b0;
+      scan_mask   <= '0;
+      expected    <= '0;
+      window_end  <= TAG_W'(32);
+      origin      <= TAG_W'(HALF);
+      synced      <= 1'b0;
     end else begin
-      window_end      <= build ? window_end_next : window_end_same;
-      origin          <= build ? origin_next : origin_same;
-      candidate_valid <= scan_busy && !scan_last && scan_mask[scan_index] && has[scan_index];
-      scan_settle     <= scan_busy && scan_last;
+      window_end  <= build ? window_end_next : window_end_same;
+      origin      <= build ? origin_next : origin_same;
+      scan_prime  <= start_scan;
+      scan_age    <= scan_prime && !uniform;
+      scan_pick   <= scan_age;
+      scan_settle <= scan_pick;
 
       if (build) begin
         expected <= (expected == LAST_TAG) ? '0 : expected + 1'b1;
       end
 
-      if (better) begin
-        best_valid <= 1'b1;
-        best_age   <= candidate_age;
-        best_tag   <= candidate_tag;
-      end
-
-      if (take_reference) begin
-        expected <= reference_tag;
-      end
-
       if (start_scan) begin
-        scan_prime <= 1'b1;
-        scan_mask  <= follow_mask;
-        best_valid <= 1'b0;
-      end else if (scan_prime) begin
-        scan_prime <= 1'b0;
-        scan_busy  <= 1'b1;
-        scan_last  <= 1'b0;
-        scan_index <= '0;
-      end else if (scan_busy) begin
-        scan_index <= scan_index + 1'b1;
-        if (scan_index == 3'd7) begin
-          scan_last <= 1'b1;
-        end
-        if (scan_last) begin
-          scan_busy <= 1'b0;
-          synced    <= 1'b1;
-          expected  <= better ? candidate_tag : best_tag;
-        end
+        expected  <= reference_tag;
+        scan_mask <= follow_mask;
+      end
+
+      if (scan_prime && uniform) begin
+        synced <= 1'b1;
+      end
+
+      if (scan_pick) begin
+        expected <= oldest_tag;
+        synced   <= 1'b1;
       end
     end
   end
@@ -603,7 +620,7 @@ module evb_allocator
         link_status[i][1] <= discard[i] && late[i];
         link_status[i][2] <= build && (missing[i] || (judged[i] && early[i]));
       end
-      status_resync    <= scan_busy && scan_last;
+      status_resync    <= (scan_prime && uniform) || scan_pick;
       status_ring_full <= res_valid && res_event && !fit;
     end
   end

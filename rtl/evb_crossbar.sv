@@ -10,8 +10,6 @@ module evb_crossbar
    // Lanes
    input  logic [NUM_LINKS-1:0]                 req_valid,
    input  logic [NUM_LINKS-1:0][2:0]            req_bank,
-   output logic [NUM_LINKS-1:0]                 grant,
-   output logic [NUM_LINKS-1:0][2:0]            grant_bank,
    output logic [NUM_LINKS-1:0]                 accept,
    input  logic [NUM_LINKS-1:0]                 lane_valid,
    input  logic [NUM_LINKS-1:0][ADDR_W-1:0]     lane_addr,
@@ -74,6 +72,9 @@ module evb_crossbar
   // ---------------------------------------------------------------------------
   // Grant seen from each lane
   // ---------------------------------------------------------------------------
+
+  logic [NUM_LINKS-1:0]      grant;
+  logic [NUM_LINKS-1:0][2:0] grant_bank;
 
   always_comb begin
     for (int i = 0; i < NUM_LINKS; i++) begin

@@ -40,8 +40,6 @@ module evb_scatter_lane
    // Crossbar
    output logic                   req_valid,
    output logic [2:0]             req_bank,
-   input  logic                   grant,
-   input  logic [2:0]             grant_bank,
    input  logic                   accept,
    output logic                   out_valid,
    output logic [ADDR_W-1:0]      out_addr,
@@ -239,16 +237,13 @@ module evb_scatter_lane
   // Bank request for the next cycle
   // ---------------------------------------------------------------------------
 
-  // The request assumes that a granted word is accepted. A read on the same
-  // bank costs the lane one wasted grant and one retry.
-  logic expect_accept;
-
-  assign expect_accept = grant && out_valid && (grant_bank == out_addr[2:0]);
-
+  // A word that a read held off asks for its bank again at once. Asking for
+  // the next word instead would waste the grant that follows, and a readout
+  // that trails lane 0 by one bank row would then hold it off at every try.
   always_comb begin
     req_valid = 1'b0;
     req_bank  = out_addr[2:0];
-    if (out_valid && !expect_accept) begin
+    if (out_valid && !accept) begin
       req_valid = 1'b1;
     end else if (HEADERS && hdr_valid) begin
       req_valid = 1'b1;

@@ -62,8 +62,6 @@ module evb_write_path
 
   logic [NUM_LINKS-1:0]               req_valid;
   logic [NUM_LINKS-1:0][2:0]          req_bank;
-  logic [NUM_LINKS-1:0]               grant;
-  logic [NUM_LINKS-1:0][2:0]          grant_bank;
   logic [NUM_LINKS-1:0]               accept;
   logic [NUM_LINKS-1:0]               lane_valid;
   logic [NUM_LINKS-1:0][ADDR_W-1:0]   lane_addr;
@@ -143,8 +141,6 @@ module evb_write_path
       .done_flag   (done_flag[i]),
       .req_valid   (req_valid[i]),
       .req_bank    (req_bank[i]),
-      .grant       (grant[i]),
-      .grant_bank  (grant_bank[i]),
       .accept      (accept[i]),
       .out_valid   (lane_valid[i]),
       .out_addr    (lane_addr[i]),
@@ -166,8 +162,6 @@ module evb_write_path
     .rst_n         (rst_n),
     .req_valid     (req_valid),
     .req_bank      (req_bank),
-    .grant         (grant),
-    .grant_bank    (grant_bank),
     .accept        (accept),
     .lane_valid    (lane_valid),
     .lane_addr     (lane_addr),
