@@ -1058,20 +1058,22 @@ module evb_tb;
     read_status();
     clear_status();
 
-    // Fragment timeout, below and above the register value
+    // Fragment timeout, below and above the register value. Link 2 lags
+    // about ten crossings behind its gap, so the other links carry headers
+    // only meanwhile and stay inside the lossless lag.
     write_register(REG_FRAG_TIMEOUT, 16'd40);
     random_counts(counts, 30, 2);
     send_fragment(2, tag, 10, 10, 4, 25);
     crossing(tag, counts, 8'hFB);
     tag = (tag + 1) % ORBIT;
-    normal(12);
+    header_only(12);
     drain();
     write_register(REG_FRAG_TIMEOUT, 16'd16);
     random_counts(counts, 30, 2);
     send_fragment(2, tag, 10, 10, 4, 25);
     crossing(tag, counts, 8'hFB);
     tag = (tag + 1) % ORBIT;
-    normal(12);
+    header_only(12);
     drain();
     read_register(REG_LINK_STATUS + 5'd2);
     clear_status();
