@@ -284,10 +284,12 @@ section 8.2.
 
 A resynchronization prefers the nearest far head, and takes a late head only
 when every enabled lane presents one, so that a stale header never builds an
-event a second time. The oldest head is found by a scan over the eight links,
-one link per cycle, which keeps a comparison tree out of the decision path.
-A resynchronization therefore takes about eleven cycles, in which no decision
-is taken. The first decision after reset measures the heads against the head
+event a second time. The expected tag first takes the head of the
+lowest-numbered followed lane. When every followed head carries that tag, as
+in aligned traffic, the resynchronization ends in the next cycle and an event
+can be built two cycles after it began. Otherwise a registered three-level
+minimum tree finds the oldest head, and the resynchronization takes five
+cycles. No decision is taken meanwhile. The first decision after reset measures the heads against the head
 of the lowest-numbered enabled lane, so that two heads on either side of half
 an orbit are ordered correctly.
 
