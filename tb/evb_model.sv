@@ -1037,11 +1037,13 @@ package evb_model;
       if (record.bunch) begin
         int low;
         int high;
+        int seen;
+        seen = int'(value);
         low  = record.bunch_low - 2;
-        high = bunch_count + 1;
-        if (!((value >= low && value <= high) ||
-              (high >= 4096 && value <= high - 4096) ||
-              (low < 0 && value >= low + 4096)))
+        high = bunch_count;
+        if (!((seen >= low && seen <= high) ||
+              (high >= 4096 && seen <= high - 4096) ||
+              (low < 0 && seen >= low + 4096)))
           fail($sformatf("bunch counter read %0d, expected %0d to %0d", value, low, high));
         return;
       end

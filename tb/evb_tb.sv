@@ -57,7 +57,7 @@ module evb_tb;
   int           seed;
   real          period_ns;
   evb_predictor model;
-  int           watchdog_cycles;
+  int           watchdog_cycles = 0;
 
   // Largest aligned fragment that the specification holds lossless at this
   // FIFO depth
@@ -112,9 +112,9 @@ module evb_tb;
   // Clocks
   // ==========================================================================
 
-  int cycle;
+  int cycle = 0;
   int clock_phase;
-  bit bx_rise;
+  bit bx_rise = 1'b0;
 
   // The bunch clock rises with every third clk rising edge.
   initial begin
@@ -205,21 +205,29 @@ module evb_tb;
   // ==========================================================================
 
   int high_edges;
+  int bunch_edges;
   bit reset_seen;
   bit accepted;
+  bit bunch_used;
 
-  // Link words are accepted from the third edge that samples rst_n high.
+  // Link words are accepted from the third clk edge that samples rst_n high,
+  // fcmd from the third such bx_clk edge.
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
-      high_edges = 0;
-      reset_seen = 1;
+      high_edges  = 0;
+      bunch_edges = 0;
+      reset_seen  = 1;
       model.reset();
-    end else if (high_edges < 3) begin
-      high_edges++;
+    end else begin
+      if (high_edges < 3)
+        high_edges++;
+      if (bx_rise && bunch_edges < 3)
+        bunch_edges++;
     end
-    accepted = reset_seen && rst_n && high_edges >= 3;
-    model.step(accepted, link_valid, link_data, bx_rise, fcmd);
+    accepted   = reset_seen && rst_n && high_edges >= 3;
+    bunch_used = bx_rise && bunch_edges >= 3;
+    model.step(accepted, link_valid, link_data, bunch_used, fcmd);
     if (watchdog_cycles != 0 && cycle > watchdog_cycles) begin
       model.fail($sformatf("watchdog expired after %0d cycles", cycle));
       $display("BENCH FAIL (%0d errors)", model.errors);
@@ -241,20 +249,34 @@ module evb_tb;
   int          header_tags[$];
   bit          log_headers;
 
+  // Every bench variable starts from a stated value, because the simulator
+  // may fill the others with ones or random bits.
   initial begin
-    rst_n       = 1'b1;
-    rst_request = 1'b1;
-    junk_mode   = 1'b1;
-    out_ready   = 1'b1;
-    link_valid  = '0;
-    link_data   = '0;
-    fcmd        = 4'h0;
-    fcmd_next   = 4'h0;
-    ready_mode  = 3;
-    junk_tag    = 100;
+    rst_n         = 1'b1;
+    rst_request   = 1'b1;
+    junk_mode     = 1'b1;
+    idle_noise    = 1'b0;
+    fcmd_noise    = 1'b0;
+    out_ready     = 1'b1;
+    link_valid    = '0;
+    link_data     = '0;
+    fcmd          = 4'h0;
+    fcmd_next     = 4'h0;
+    ready_mode    = 3;
+    ready_run     = 0;
+    ready_percent = 0;
+    junk_tag      = 100;
+    high_edges    = 0;
+    bunch_edges   = 0;
+    reset_seen    = 1'b0;
+    accepted      = 1'b0;
+    collecting    = 1'b0;
+    stalled       = 1'b0;
+    remaining     = 0;
+    log_headers   = 1'b0;
   end
 
-  int          record_cycle;
+  int          record_cycle = 0;
 
   task automatic finish_record(int transfer_cycle);
     if (record[0][63:60] == REC_READBACK) begin
@@ -808,6 +830,34 @@ module evb_tb;
     $display("bursts: %0d channel words lost while link 0 lagged by 21 crossings",
              model.dropped_words - lost);
 
+    // Link 2 lags behind a 62-word fragment with a short allocation
+    // timeout, so that the events built without it queue up on its lane
+    write_register(REG_ALLOC_TIMEOUT, 16'd16);
+    lost                = model.dropped_words;
+    model.loose         = 1;
+    model.loose_missing = 8'h04;
+    model.allow_drop    = 8'hFB;
+    fill_counts(counts, 1);
+    counts[2] = 62;
+    crossing(tag, counts);
+    tag = (tag + 1) % ORBIT;
+    counts[2] = 0;
+    repeat (24) begin
+      crossing(tag, counts);
+      tag = (tag + 1) % ORBIT;
+    end
+    wait_streams();
+    quiet(10);
+    wait_cycles(600);
+    model.allow_drop = 8'h00;
+    model.loose_end(1);
+    write_register(REG_ALLOC_TIMEOUT, 16'd64);
+    normal(5);
+    drain();
+    $display("bursts: %0d channel words lost while link 2 lagged with a short timeout",
+             model.dropped_words - lost);
+    clear_status();
+
     // Link 0 silent beyond the allocation timeout
     fill_counts(counts, 0);
     counts[0] = 62;
@@ -872,6 +922,26 @@ module evb_tb;
         model.fail("header-only events leave slower than two cycles per event");
     end
     normal(5);
+    drain();
+
+    // One-word fragments on every link, one event every two cycles, so that
+    // assignments queue up in every lane
+    lost             = model.dropped_words;
+    model.allow_drop = 8'hFF;
+    for (int k = 0; k < 24; k++) begin
+      for (int i = 0; i < NUM_LINKS; i++)
+        send_fragment(i, tag, 1);
+      tag = (tag + 1) % ORBIT;
+      wait_cycles(2);
+    end
+    wait_streams();
+    quiet(10);
+    model.allow_drop = 8'h00;
+    normal(5);
+    drain();
+    $display("bursts: %0d channel words lost at one event every two cycles",
+             model.dropped_words - lost);
+    normal(5);
   endtask
 
   // Output stalls
@@ -916,6 +986,8 @@ module evb_tb;
 
   task automatic test_tags();
     int counts[NUM_LINKS];
+    int back;
+    int far_tag;
 
     start();
 
@@ -996,6 +1068,49 @@ module evb_tb;
     normal(5);
     drain();
     read_register(REG_STATUS);
+    clear_status();
+
+    // Every link falls back, link 7 furthest, so that its head is the
+    // oldest late head and sets the expected tag
+    back = (tag + ORBIT - 100) % ORBIT;
+    for (int k = 5; k > 0; k--)
+      put(7, header_word((back + ORBIT - k) % ORBIT, 0));
+    tag = back;
+    normal(8);
+    drain();
+    read_status();
+    clear_status();
+
+    // Far heads beside a tag error whose raw distance looks far. The tag
+    // error is discarded and the far heads alone move the expected tag.
+    tag = 3530;
+    normal(10);
+    drain();
+    far_tag = (tag + 100) % ORBIT;
+    for (int i = 0; i < NUM_LINKS; i++)
+      send_fragment(i, i == 5 ? tag + 40 : far_tag, 2);
+    wait_cycles(3);
+    tag = (far_tag + 1) % ORBIT;
+    normal(5);
+    drain();
+    read_status();
+    clear_status();
+
+    // Late heads beside a tag error whose raw distance looks far, with
+    // link 7 silent. The late heads are discarded and the expected tag stays.
+    tag = 3530;
+    normal(10);
+    drain();
+    for (int i = 0; i < 7; i++)
+      send_fragment(i, i == 5 ? tag + 40 : tag - 10, 1);
+    quiet(40);
+    normal(5, 3, 8'h7F);
+    fill_counts(counts, 1);
+    crossing_lead(tag, counts, 8'h80);
+    tag = (tag + 1) % ORBIT;
+    normal(5);
+    drain();
+    read_status();
     clear_status();
 
     // Jump while link 7 is silent
@@ -1097,6 +1212,27 @@ module evb_tb;
     write_register(REG_COUNT_LIMIT + 5'd4, 16'd62);
     clear_status();
 
+    // Count limits on every link, each with other low bits, cut, met and
+    // not reached
+    for (int i = 0; i < NUM_LINKS; i++)
+      write_register(REG_COUNT_LIMIT + 5'(i), 16'((3 * i) % 8 + 1));
+    for (int extra = 3; extra >= -1; extra -= 2) begin
+      for (int i = 0; i < NUM_LINKS; i++)
+        counts[i] = (3 * i) % 8 + 1 + extra;
+      crossing(tag, counts);
+      tag = (tag + 1) % ORBIT;
+      wait_streams();
+      quiet(4);
+    end
+    normal(3);
+    drain();
+    for (int i = 0; i < NUM_LINKS; i++)
+      read_register(REG_COUNT_LIMIT + 5'(i));
+    read_status();
+    for (int i = 0; i < NUM_LINKS; i++)
+      write_register(REG_COUNT_LIMIT + 5'(i), 16'd62);
+    clear_status();
+
     // Protocol errors: a channel word outside a fragment, a configuration
     // word on link 6
     put(2, channel_word(2, tag, 0));
@@ -1136,22 +1272,30 @@ module evb_tb;
       crossing(tag, counts, 8'hFF, 7);
       tag = (tag + 1) % ORBIT;
     end
+    // The full load goes on while the output drains, so that every header
+    // queue fills again after each event and waits full at every position
+    // of its pointers.
     ready_mode = 0;
+    repeat (100) begin
+      crossing(tag, counts, 8'hFF, 7);
+      tag = (tag + 1) % ORBIT;
+    end
     normal(100);
     quiet(30);
     wait_streams();
     wait_cycles(3000);
 
-    // Ring full and a header queue discard must have been seen.
-    for (int i = 0; i < NUM_LINKS; i++)
-      model.link_status_free[i] = 7'h7F;
-    model.status_free         = 4'hF;
-    model.status[3]           = 1'b1;
-    model.status_free[3]      = 1'b0;
-    model.link_status[0][5]   = 1'b1;
-    model.link_status_free[0] = 7'h5F;
-    read_register(REG_STATUS);
-    read_register(REG_LINK_STATUS);
+    // Ring full and a header queue discard on every link must have been seen.
+    model.status_free    = 4'hF;
+    model.status[3]      = 1'b1;
+    model.status_free[3] = 1'b0;
+    // Every link carries the same headers in the same cycles, so no head
+    // can be late, far or a tag error, and no count is cut.
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      model.link_status[i][5]   = 1'b1;
+      model.link_status_free[i] = 7'h54;
+    end
+    read_status();
     if (model.flagged_fragments == 0)
       model.fail("no flagged fragment seen during the overflow");
   endtask
@@ -1309,8 +1453,21 @@ module evb_tb;
       normal(3, 6);
       pulse_reset(phase);
       ready_mode = 0;
+      read_register(REG_BUNCH_COUNT);
       normal(10);
       read_register(REG_TAG_WINDOW);
+      drain();
+    end
+
+    // Resets after an odd and an even number of crossings, each followed by
+    // a read of the bunch counter
+    for (int k = 0; k < 6; k++) begin
+      normal(k + 2);
+      pulse_reset(k % 3, 0);
+      quiet(1);
+      read_register(REG_BUNCH_COUNT);
+      quiet(k + 1);
+      read_register(REG_BUNCH_COUNT);
       drain();
     end
 
@@ -1328,7 +1485,7 @@ module evb_tb;
   // Fast commands and the bunch counter
   // --------------------------------------------------------------------------
 
-  int bx_count;
+  int bx_count = 0;
 
   always @(posedge clk)
     if (bx_rise)
