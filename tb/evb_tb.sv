@@ -251,9 +251,17 @@ module evb_tb;
 
   // Every bench variable starts from a stated value, because the simulator
   // may fill the others with ones or random bits.
+  // rst_n falls at 1 ns, ahead of the first clock edge, because before the
+  // first reset the state is whatever the simulator filled in and no output or
+  // assertion means anything. The fall clears the synchronizers at once.
+  initial begin
+    #1;
+    rst_n = 1'b0;
+  end
+
   initial begin
     rst_n         = 1'b1;
-    rst_request   = 1'b1;
+    rst_request   = 1'b0;
     junk_mode     = 1'b1;
     idle_noise    = 1'b0;
     fcmd_noise    = 1'b0;
