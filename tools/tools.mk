@@ -26,6 +26,7 @@ tool-versions:
 	@$(LAYOUT) -version | head -1
 	@$(EQUIVALENCE) --version | head -1
 	@$(VIEWER) -version | head -1
+	@klayout -v | head -1
 
 .PHONY: tool-versions
 
