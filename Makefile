@@ -40,7 +40,7 @@ SDC_SHIFT    := constraints/evb_shift.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
 
 BUILD        := build/evb
-STAGES       := floorplan scan grid gplace place
+STAGES       := floorplan scan grid gplace place cts route final
 
 include tools/tools.mk
 
@@ -124,6 +124,9 @@ scan_INPUTS      := $(BUILD)/floorplan/$(TOP).odb flow/scan_replace.tcl
 grid_INPUTS      := $(BUILD)/scan/$(TOP).odb flow/grid.tcl
 gplace_INPUTS    := $(BUILD)/grid/$(TOP).odb flow/global_place.tcl flow/scan_stitch.tcl
 place_INPUTS     := $(BUILD)/gplace/$(TOP).odb flow/detail_place.tcl flow/timing.tcl
+cts_INPUTS       := $(BUILD)/place/$(TOP).odb flow/clock_tree.tcl flow/clock_report.tcl flow/timing.tcl
+route_INPUTS     := $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/clock_report.tcl flow/timing.tcl
+final_INPUTS     := $(BUILD)/route/$(TOP).odb flow/finish.tcl
 
 define stage_rules
 $(BUILD)/$(1)/inputs.sha: $$($(1)_INPUTS) $(FLOW_COMMON) FORCE
@@ -142,6 +145,42 @@ $(1): $(BUILD)/$(1)/$(TOP).odb
 endef
 
 $(foreach s,$(STAGES),$(eval $(call stage_rules,$(s))))
+
+# =============================================================================
+# GDS and sign-off
+# =============================================================================
+
+CELL_GDS     := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/$(MACRO).gds
+GDS          := $(BUILD)/final/$(TOP).gds
+SIGNOFF_OUT  ?= build/signoff
+
+# The GDS is streamed from the final DEF by KLayout with the kit's layer map.
+$(GDS): $(BUILD)/final/$(TOP).odb flow/gds_merge.py
+	DEF_FILE=$(BUILD)/final/$(TOP).def GDS_FILE=$@ CELL_GDS="$(CELL_GDS)" \
+	  klayout -zz -r flow/gds_merge.py > $(BUILD)/final/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+	@tail -1 $(BUILD)/final/gds.log
+
+gds: $(GDS)
+
+# Timing between layouts, and the whole sign-off from a clean checkout
+signoff-timing: $(GDS)
+	signoff run signoff/evb.toml --only slack,electrical,clocks --out build/so_timing -j $(THREADS)
+
+# The project's own checks run on the final views even when the sign-off
+# command fails, and the target fails if any of them did.
+signoff: setup
+	$(MAKE) clean
+	$(MAKE) gds
+	status=0; \
+	signoff run signoff/evb.toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final/$(TOP).def || status=1; \
+	$(MAKE) check-scan-chains CHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
+	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
+	$(MAKE) check-withdrawn || status=1; \
+	exit $$status
+
+.PHONY: gds signoff-timing signoff
 
 # =============================================================================
 # Timing, pictures and the early sign-off
@@ -217,6 +256,7 @@ ci: setup
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-fault test-withdrawn check-scan-chains check-scan-chains-fault
+	$(MAKE) xcheck xcheck-fault
 
 .PHONY: ci
 

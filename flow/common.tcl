@@ -18,13 +18,31 @@ proc read_libraries {} {
   }
 }
 
+# Both corners, for the clock tree and the stages after it
+proc read_corner_libraries {} {
+  define_corners slow fast
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  read_lef $::env(MACRO_LEF)
+  foreach lib $::env(LIB_SLOW) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(LIB_FAST) {
+    read_liberty -corner fast $lib
+  }
+}
+
 # Stage databases
 proc stage_dir {stage} {
   return $::build/$stage
 }
 
-proc load_stage {stage} {
-  read_libraries
+proc load_stage {stage {corners slow}} {
+  if {$corners eq "slow"} {
+    read_libraries
+  } else {
+    read_corner_libraries
+  }
   read_db [stage_dir $stage]/$::design.odb
   with_output_to_variable ::sdc_messages {read_sdc $::env(SDC_FUNC)}
   puts -nonewline $::sdc_messages

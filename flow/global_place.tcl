@@ -11,7 +11,10 @@ foreach {layer adjustment} $routing_adjust {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# =============================================================================
 # Channel mouths
+# =============================================================================
+
 # The west mouth of each channel carries the bank inputs of four banks and
 # the read bus, so the cells there are held to a lower density to leave
 # room for those wires.
@@ -21,8 +24,11 @@ set macros [lmap inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set inst
 }]
-set array_west [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]]
-set depth      [expr {round($mouth_depth * $dbu)}]
+set array_west   [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]]
+set array_top    [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] yMax}]]
+set array_bottom [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
+set depth        [expr {round($mouth_depth * $dbu)}]
+set mouths {}
 foreach upper $macros {
   set top [$upper getBBox]
   if {[$upper getOrient] ne "R0" || [$top xMin] != $array_west} continue
@@ -37,10 +43,87 @@ foreach upper $macros {
   set mouth [odb::dbBlockage_create $block [expr {$array_west - $depth}] $floor \
     [expr {$array_west + $depth}] [$top yMin]]
   $mouth setMaxDensity [expr {100.0 * $mouth_density}]
+  set channel [expr {[$top yMin] > ($array_top + $array_bottom) / 2 ? 0 : 1}]
+  dict set mouths $channel [list $floor [$top yMin]]
 }
 
+# =============================================================================
+# Crossbar beside the mouths
+# =============================================================================
+
+# Every lane bit fans out to the write select of all eight banks, and wire
+# length alone does not tell the placer where those gates belong. Left free,
+# they drift into the channels and draw all 512 lane bits in with them. The
+# write select of each channel is therefore held in a region west of its
+# mouth, so that only the 256 bank input bits enter the channel. The cone is
+# traced back from the bank input registers to the lane registers. Inverters
+# on lane bits feed both channels and stay free.
+proc write_select_cone {block channel} {
+  set cone [dict create]
+  set front {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_bank\\?\[([0-9]+)\\?\]\.u_slice\.access_(data|row)} [$inst getName] -> bank]} continue
+    if {$bank / 4 == $channel} {
+      lappend front [[$inst findITerm D] getNet]
+    }
+  }
+  while {[llength $front]} {
+    set front [lassign $front net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[dict exists $cone $inst] || [$master isBlock] || [$master isSequential]} continue
+      dict set cone $inst 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend front [$input getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $cone]
+}
+
+set upper_cone [write_select_cone $block 0]
+set lower_cone [write_select_cone $block 1]
+set width [expr {round($crossbar_width * $dbu)}]
+set gap   [expr {round($crossbar_gap * $dbu)}]
+set reach [expr {round($crossbar_reach * $dbu)}]
+foreach channel {0 1} cone [list $upper_cone $lower_cone] other [list $lower_cone $upper_cone] {
+  lassign [dict get $mouths $channel] floor ceiling
+  set region [odb::dbRegion_create $block crossbar_$channel]
+  odb::dbBox_create $region [expr {$array_west - $gap - $width}] [expr {$floor - $reach}] \
+    [expr {$array_west - $gap}] [expr {$ceiling + $reach}]
+  set group [odb::dbGroup_create $region crossbar_$channel]
+  set count 0
+  foreach inst $cone {
+    if {$inst ni $other} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts "global_place: write select of channel $channel, $count cells"
+}
+
+# =============================================================================
 # Placement
+# =============================================================================
+
 global_placement -density $place_density -routability_driven
+
+# The regions close their rows to every other cell, repair buffers and the
+# clock tree included, so they go once the cells have their places.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # Chains by location
 source [file dirname [info script]]/scan_stitch.tcl

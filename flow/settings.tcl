@@ -87,9 +87,9 @@ set start_util   [expr {($measured_scan_area + $measured_macro_area) / $usable_a
 # Two columns of four strips in the north-east. From the top: R0 with pins
 # down, a channel, MX with pins up, the gap between pairs, and the second pair
 # alike. The east column leaves a corridor for the upper read bus.
-set macro_channel    200.0
+set macro_channel    240.0
 set macro_pair_gap   20.0
-set macro_column_gap 40.0
+set macro_column_gap 60.0
 set macro_corridor   60.0
 set macro_top_gap    0.0
 set macro_halo       2.0
@@ -137,7 +137,30 @@ set macro_strap_pitch  20.0
 set place_density    0.60
 set mouth_density    0.5
 set mouth_depth      60.0
+set crossbar_width   240.0
+set crossbar_gap     20.0
+set crossbar_reach   60.0
 set scan_chains      16
 set bunch_chain      15
 set max_fanout       8
 set routing_adjust   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+set clock_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer       sg13g2_buf_16
+set sram_clock_buffer       sg13g2_buf_8
+set sram_clock_lead         0.5
+set sram_clock_buffer_delay 0.15
+set sram_clock_wire_cost    0.0005
+set hold_margin             0.1
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+set antenna_diode    sg13g2_antennanp
+set antenna_margin   10
+set fill_cells       {sg13g2_fill_1 sg13g2_fill_2}

@@ -11,7 +11,10 @@ set unmatched [lsearch -all -inline -regexp [split $::sdc_messages "\n"] {WARNIN
 
 # Worst paths by group, setup and hold
 set report [open $report_dir/timing.rpt w]
-puts $report "Placed timing, slow corner, ideal clocks, [file tail $::env(SDC_FUNC)]"
+if {![info exists timing_title]} {
+  set timing_title "Placed timing, slow corner, ideal clocks"
+}
+puts $report "$timing_title, [file tail $::env(SDC_FUNC)]"
 puts $report ""
 puts $report [format "%-20s %10.3f ns" "setup WNS" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $report [format "%-20s %10.3f ns" "setup TNS" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]

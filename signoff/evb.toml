@@ -14,7 +14,7 @@ related_clocks = [["clk", "bx_clk"]]
 
 [files]
 synth = "build/evb/synth/evb.v"
-def   = "build/evb/place/evb.def"
+def   = "build/evb/final/evb.def"
 gds   = "build/evb/final/evb.gds"
 
 [[macro]]

@@ -1,0 +1,19 @@
+# -----------------------------------------------------------------------------
+# finish.tcl : final database, DEF and netlist
+# -----------------------------------------------------------------------------
+
+source [file dirname [info script]]/common.tcl
+
+set ::clock_tree_built 1
+load_stage route both
+
+# Fill cells carry no logic and stay out of the netlist
+set fill_masters [lmap name $fill_cells {[[ord::get_db] findMaster $name] getName}]
+check_placement -verbose
+
+set dir [stage_dir final]
+file mkdir $dir
+write_db      $dir/$design.odb
+write_def     $dir/$design.def
+write_verilog -remove_cells $fill_masters $dir/$design.v
+write_sdc     $dir/$design.sdc
