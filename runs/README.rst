@@ -7,9 +7,13 @@
 Run record
 ==========
 
-Each row is one run of the flow on the full design, slow corner, ideal clocks
-before the clock tree. Overflow is the global router's total over Metal2 to
-Metal5 with the flow's layer adjustments, read from ``make congestion-place``.
+Each row is one run of the flow on the full design. Before the clock tree,
+timing is at the slow corner with ideal clocks. From the clock tree on, it is
+the worse of the slow and fast corners with propagated clocks, and after
+routing with extracted parasitics. Overflow is the global router's total over
+Metal2 to Metal5 with the flow's layer adjustments, read from
+``make congestion-place`` for placed runs and from the route stage for routed
+ones.
 A record of each run that decided something follows the table.
 
 1. Runs
@@ -28,6 +32,13 @@ r02    pre-      place        +0.938  0         -0.706       17,553  not run   a
 r03    9ffd3c2   place        +0.954  0         -0.702       18,031  not run   die 2482.56 x 1655.64 um,
                                                                                FIFO_DEPTH 8, 45,467
                                                                                instances
+r04    7d921d4   GDS          +0.903  0         +0.100       973     0         die 2491.68 x 1663.20 um,
+       with                                                                    38,300 cells from
+       working                                                                 synthesis
+       tree
+r05    as r04    GDS          +0.897  0         +0.100       962     0         as r04; sign-off
+                                                                               slack +0.286 setup,
+                                                                               +0.040 hold
 =====  ========  ===========  ======  ========  ===========  ======  ========  =========================
 
 2. Records
@@ -85,3 +96,139 @@ In the same run the placed netlist was proved equivalent to the RTL with
 scan_en held at 0, the early sign-off passed lock, sdc, constrained and
 exceptions in both modes, and the floorplan and scan-chain checks passed with
 every planted fault caught.
+
+2.4 r04: write select at the channel mouths, first routed layout
+----------------------------------------------------------------
+
+The congestion of r03 was traced to the crossbar's write select. Every lane
+bit fans out to the AND-OR select of all eight banks, and wire length alone
+does not tell the placer where those gates belong. In r03 about 1,100 select
+cells per bank lay between x = 1000 and 1600 um, inside the channels, so all
+512 lane bits ran into both channels. The lower channel carried 1,073 nets
+across its west mouth, against about 640 horizontal tracks. A second spot
+was the 40 um gap between the macro columns, which took vertical wires from
+the south band up to the channels.
+
+The select cells of each channel are now found by tracing back from the bank
+input registers to the lane registers, and held in a region 240 um wide,
+20 um west of the channel mouth and 60 um taller than the channel on either
+side. The regions steer global placement only and are removed before the
+scan stitch. The channels are 240 um high and the column gap is 60 um. The
+figures below are global-route overflow after placement, on the netlist of
+r03 unless noted.
+
+=============================================  ==========  ======================
+Change                                         Overflow    Tightest spot
+=============================================  ==========  ======================
+none (r03)                                     18,031      136 %, column gap
+select regions, 200 um channels, 40 um gap      1,989      lower west mouth
+channels 240 um                                 1,248      lower mouth, column gap
+column gap 60 um                                  814      lower mouth
+regions 20 um clear of the array                  776      lower mouth
+same, netlist of r04                              487      101 %
+=============================================  ==========  ======================
+
+Two variants made it worse and were dropped. A density cap of 25 % over the
+channels pushed the bank slices out of them (15 % of the die over capacity,
+up to 440 %). A region that held the input side west of and below the array
+crowded every other cell into the array (35 % of the die over capacity),
+because the placer closes a region's rows to all cells outside its group.
+Lower layer adjustments (Metal2 0.4, Metal3 0.3) alone left 7,626 tracks of
+overflow and were not kept.
+
+The clock tree is built with clusters of at most 8 sinks. The SRAM clock
+pins are taken off the net before the tree, and each facing pair of strips
+is then driven by one buffer fed from the tree net whose arrival lies 0.65 ns
+before the register mean. The route stage reports:
+
+=========  ======  ============  ==========================
+Clock      Corner  Mean (ns)     SRAM lead on registers (ns)
+=========  ======  ============  ==========================
+clk        slow    1.852         0.494 to 0.537
+clk        fast    0.873         0.212 to 0.249
+bx_clk     slow    0.955
+bx_clk     fast    0.416
+=========  ======  ============  ==========================
+
+The tree of clk has 2,148 buffers on 10,699 sinks, 8 to 10 levels, and a
+skew of 125 ps at placement. The SRAM hold misses of -0.70 ns at placement
+fell to 12 endpoints after the tree, and hold repair with a margin of 0.1 ns
+closed them. After global routing 273 further endpoints took 288 hold
+buffers. The route stage's global route shows 973 tracks of overflow, all
+within free tracks, with the tightest spot at 103 % west of the lower mouth.
+Detailed routing ended with 0 violations after 8 passes, and check_antennas
+found no violation.
+
+=================  =========  =========  ==========  ========
+Stage              Setup WNS  Setup TNS  Hold WNS    Run time
+=================  =========  =========  ==========  ========
+place              +0.910     0          -0.700      5 s
+cts                +1.078     0          +0.099      24 s
+route (extracted)  +0.903     0          +0.100      26 s
+final and GDS                                        2 s, 21 s
+=================  =========  =========  ==========  ========
+
+The signal wire is 4.67 m long with 440,160 vias, and no wire lies on
+TopMetal1 or TopMetal2. The routed DEF passes the floorplan check's pin,
+macro and scan items, but its keep-out, layer and TopMetal2 items could not
+be evaluated on routed wires and fail.
+
+2.5 r05: repair of long nets after global routing
+-------------------------------------------------
+
+The first whole sign-off of r04 failed the electrical check on one pin:
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout12794/X 349.3 fF (at most 300)
+
+The buffer drives bit 6 of lane 5 to the write select of both channels,
+770 um apart, and its load had been judged from placement estimates. The
+route stage now runs design repair on the global routes before timing
+repair. The timing checks of sign-off on r05 then passed.
+
+=========================  ==============  ==============
+Sign-off item              r04             r05
+=========================  ==============  ==============
+electrical                 15 of 19        19 of 19
+slack                      39 of 39        39 of 39
+clocks                     16 of 16        16 of 16
+setup slack, func, slow    not read        +0.286 ns
+hold slack, fast           not read        +0.040 ns
+clock skew                 not read        0.402 ns
+clock slew                 not read        67.6 ps
+=========================  ==============  ==============
+
+The worst setup path at sign-off is the recovery path from the core reset
+synchronizer to the read registers of bank 3 (+0.286 ns). The reset reaches
+10,700 pins through a chain of about 35 buffers that design repair built for
+slew, so it is the first path to watch when the die fills up.
+
+2.6 First whole sign-off (r04)
+------------------------------
+
+The whole sign-off of r04 ran in both modes at the slow, typical and fast
+corners. The table gives each check that had a verdict.
+
+==============================================  ======================================
+Checks                                          Result
+==============================================  ======================================
+lock, design, size, structure, rtl              pass
+equiv, crossings, antenna, placement, grid      pass
+parasitics, slack (39 items), corners, macros   pass
+power, routing, ir, lvs                         pass
+clocks (16 items), constrained, exceptions,     pass
+sdc
+electrical                                      fail, 15 of 19 (record 2.5)
+bench, gatesim                                  fail, errors and stalls tests
+coverage, mutants                               error, the errors test fails
+drc                                             seven of eight decks with no marker;
+                                                one extra-rule deck had not ended
+                                                after 95 minutes
+==============================================  ======================================
+
+The bench and gate-level failures come from the testbench's errors and
+stalls tests (expected tag moves from 0 to 3391 at model cycle 40), which
+were changed after r04 and were not run again here. The IR drop check ran
+with the supplies fed over all 107 TopMetal1 pin shapes. Only the timing
+checks were run on r05.
