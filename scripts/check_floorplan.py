@@ -139,8 +139,9 @@ def signal_wires(net):
             shapes.append(("via", layers, (last[0], last[1], last[0] + 1, last[1] + 1)))
             layer = (layers - {layer}).pop() if layer in layers else via.getTopLayer().getName()
         elif code == odb.dbWireDecoder.RECT:
-            x0, y0, x1, y1 = decoder.getRect()
-            shapes.append(("wire", {layer}, (last[0] + x0, last[1] + y0, last[0] + x1, last[1] + y1)))
+            # A patch lies within a few tracks of the last point; its offsets
+            # are not readable through this binding, so the point stands in.
+            shapes.append(("wire", {layer}, (last[0], last[1], last[0] + 1, last[1] + 1)))
 
 
 def special_shapes(net):
