@@ -232,3 +232,28 @@ stalls tests (expected tag moves from 0 to 3391 at model cycle 40), which
 were changed after r04 and were not run again here. The IR drop check ran
 with the supplies fed over all 107 TopMetal1 pin shapes. Only the timing
 checks were run on r05.
+
+2.7 b8c1ded: the committed flow on a clean clone
+------------------------------------------------
+
+``make ci`` and ``make gds`` ran on a clean clone of commit ``b8c1ded``, and
+the sign-off command followed with ``--only slack,electrical,clocks,routing,
+antenna,placement,macros,grid,power,ir``. All ten checks passed.
+
+=====================  ============
+Figure                 Value
+=====================  ============
+setup slack, slow      +0.286 ns
+hold slack, fast       +0.040 ns
+clock skew             0.402 ns
+clock slew, typical    67.6 ps
+router violations      0
+IR drop                0.07 %
+power, workload        49.7 mW
+placed cells           50,128
+utilization            45.8 %
+=====================  ============
+
+DRC, LVS and the function checks were not run on this layout. The whole
+``make ci`` on the same clone took 6 minutes 30 seconds.
+
