@@ -13,8 +13,10 @@ module evb_tb;
   // Ports of the design
   // ==========================================================================
 
-  logic                      clk;
-  logic                      bx_clk;
+  // The clocks start low at their declaration, because a fall from a filled
+  // start value at time 0 would run the falling-edge driver early.
+  logic                      clk = 1'b0;
+  logic                      bx_clk = 1'b0;
   logic                      rst_n;
   logic [3:0]                fcmd;
   logic [NUM_LINKS-1:0]      link_valid;
@@ -118,8 +120,6 @@ module evb_tb;
 
   // The bunch clock rises with every third clk rising edge.
   initial begin
-    clk         = 1'b0;
-    bx_clk      = 1'b0;
     clock_phase = 2;
     #1;
     forever begin
@@ -415,7 +415,7 @@ module evb_tb;
                                int gap_after = -1, int gap_length = 0, bit jitter = 0);
     if (sent < 0)
       sent = count;
-    note_words(link, sent);
+    note_words(link, tag_value, sent);
     put(link, header_word(tag_value, count));
     for (int k = 0; k < sent; k++) begin
       if (k == gap_after)
@@ -451,14 +451,17 @@ module evb_tb;
   // Random traffic within the lag tolerance
   // ==========================================================================
 
-  // A lane holds the channel words that its link delivers while the slowest
-  // link catches up, plus about two crossings of decision pipeline. The
-  // random runs keep that sum below FIFO_DEPTH, with two words in hand for
-  // jitter, so that every loss in them is a fault.
-  localparam int SPAN_WORDS = FIFO_DEPTH - 2;
+  // A lane holds the words of a fragment until the header of its tag has
+  // reached the slowest link, plus about three crossings of decision and
+  // write. The random runs keep the words so held below FIFO_DEPTH, with two
+  // words in hand for jitter, so that every loss in them is a fault.
+  localparam int SPAN_WORDS   = FIFO_DEPTH - 2;
+  localparam int DRAIN_CYCLES = 9;
 
-  int arrival_cycle[NUM_LINKS][$];
   int arrival_words[NUM_LINKS][$];
+  int arrival_tag[NUM_LINKS][$];
+  int last_header[int];
+  int settle_cycle = 0;
 
   function automatic int backlog();
     int most;
@@ -469,32 +472,43 @@ module evb_tb;
     return most;
   endfunction
 
-  function automatic void note_words(int link, int words);
-    arrival_cycle[link].push_back(cycle + stream[link].size());
+  function automatic void note_words(int link, int tag_value, int words);
+    int arrival;
+    arrival = cycle + stream[link].size();
     arrival_words[link].push_back(words);
-    while (arrival_cycle[link].size() > 64) begin
-      void'(arrival_cycle[link].pop_front());
+    arrival_tag[link].push_back(tag_value);
+    if (!last_header.exists(tag_value) || last_header[tag_value] < arrival)
+      last_header[tag_value] = arrival;
+    if (arrival > cycle + 2 && arrival + (arrival - cycle) / 3 + DRAIN_CYCLES > settle_cycle)
+      settle_cycle = arrival + (arrival - cycle) / 3 + DRAIN_CYCLES;
+    while (arrival_words[link].size() > 64) begin
       void'(arrival_words[link].pop_front());
+      void'(arrival_tag[link].pop_front());
     end
   endfunction
 
+  // The span is measured from the arrival of the new header back to every
+  // fragment whose tag has not yet reached the slowest link, because a lag
+  // keeps those words in the FIFO however long ago they arrived.
   function automatic int capped(int link, int count);
-    int window;
+    int arrival;
     int sum;
-    window = backlog() + 9;
-    sum    = 0;
-    foreach (arrival_cycle[link][k])
-      if (arrival_cycle[link][k] > cycle - window)
+    arrival = cycle + stream[link].size();
+    sum     = 0;
+    foreach (arrival_words[link][k])
+      if (last_header[arrival_tag[link][k]] + DRAIN_CYCLES > arrival)
         sum += arrival_words[link][k];
     if (sum + count <= SPAN_WORDS)
       return count;
     return (sum < SPAN_WORDS) ? SPAN_WORDS - sum : 0;
   endfunction
 
-  // A long fragment goes out only while no link lags, so that its lane is
-  // assigned at once and drains faster than it fills.
+  // A long fragment goes out only while no link lags and the events held up
+  // by the last lag have been built, so that its lane is assigned at once
+  // and drains faster than it fills. The events of a lag are built and get
+  // their headers written at about one a cycle once the late header is in.
   function automatic bit long_allowed();
-    return backlog() <= 2;
+    return backlog() <= 2 && cycle >= settle_cycle;
   endfunction
 
   function automatic void fill_counts(output int counts[NUM_LINKS], input int value);
@@ -957,7 +971,9 @@ module evb_tb;
 
   task automatic test_stalls();
     int counts[NUM_LINKS];
+    bit long_due;
     start();
+    long_due = 0;
     for (int k = 0; k < 400; k++) begin
       if (k % 100 == 0)
         ready_mode = 3;
@@ -970,8 +986,12 @@ module evb_tb;
       if (k % 100 == 90)
         ready_mode = 0;
       random_counts(counts, 85, 6);
-      if (k % 37 == 0 && long_allowed())
+      if (k % 37 == 0)
+        long_due = 1;
+      if (long_due && long_allowed()) begin
         counts[random_range(0, 7)] = random_range(20, 30);
+        long_due = 0;
+      end
       crossing(tag, counts);
       tag = (tag + 1) % ORBIT;
     end
