@@ -50,8 +50,10 @@ the levels.
 ## Open items
 
 - `signoff/pending` lists every check that is not yet met, with its figure.
-- The gate-level and random-seed runs of the stalls test expose drops of
-  channel words on some seeds; `tb/README.rst` lists them.
+- The stalls and seeds runs pass for seeds 1 to 60 at every start fill; 5
+  seeds between 61 and 200 still lose a word after lags beyond the
+  tolerance, a limit of the bench's stimulus listed in `tb/README.rst`. The
+  gate-level check has not been rerun since the bench was corrected.
 - The cell count is far over the planned 29,000, mainly in the write side and
   the FIFO read multiplexers (`runs/README.rst`).
 - Global routing leaves 962 tracks of overflow within free tracks at the
