@@ -47,6 +47,11 @@ proc load_stage {stage {corners slow}} {
   with_output_to_variable ::sdc_messages {read_sdc $::env(SDC_FUNC)}
   puts -nonewline $::sdc_messages
   source $::platform/setRC.tcl
+  restore_via_resistance
+
+  # Sign-off times with on-chip variation, so repair sees the same margins
+  set_timing_derate -early [expr {1.0 - $::ocv_derate}]
+  set_timing_derate -late  [expr {1.0 + $::ocv_derate}]
 }
 
 proc save_stage {stage} {
@@ -55,4 +60,31 @@ proc save_stage {stage} {
   write_db      $dir/$::design.odb
   write_def     $dir/$::design.def
   write_verilog $dir/$::design.v
+}
+
+# The platform's RC script sets every via to a tenth of the resistance that
+# the technology LEF gives and sign-off extracts with. The LEF values are put
+# back, so that estimates and extraction see the vias as sign-off does.
+proc restore_via_resistance {} {
+  set lef [open $::env(TECH_LEF)]
+  set layer ""
+  set cut 0
+  foreach line [split [read $lef] "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+  close $lef
+}
+
+# Extracted wires reach timing through a SPEF file, read for both corners
+proc extract_for_timing {spef} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
 }

@@ -55,7 +55,7 @@ check_antennas -report_file [stage_dir route]/antenna.rpt
 # Reports
 # =============================================================================
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing [stage_dir route]/$design.spef
 set timing_title "Routed timing, slow and fast corners, extracted"
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/clock_report.tcl
