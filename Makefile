@@ -167,20 +167,34 @@ gds: $(GDS)
 signoff-timing: $(GDS)
 	signoff run signoff/evb.toml --only slack,electrical,clocks --out build/so_timing -j $(THREADS)
 
+# Clock insertion delay and skew of the final layout by corner, with the
+# sign-off run's parasitics when SPEF_DIR names them
+SPEF_DIR     ?=
+
+clock-report: $(BUILD)/final/$(TOP).odb flow/clock_check.tcl flow/clock_report.tcl
+	STAGE=final BUILD=$(BUILD) SPEF_DIR=$(SPEF_DIR) $(LAYOUT_RUN) -log $(BUILD)/final/clock_check.log \
+	  flow/clock_check.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/final/clock_check.log; exit 1; }
+	@cat $(BUILD)/final/clock.rpt
+
 # The project's own checks run on the final views even when the sign-off
-# command fails, and the target fails if any of them did.
+# command fails, and the target fails if any of them did. SIGNOFF_FLAGS can
+# add --record.
+SIGNOFF_FLAGS ?=
+
 signoff: setup
 	$(MAKE) clean
 	$(MAKE) gds
 	status=0; \
-	signoff run signoff/evb.toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	signoff run signoff/evb.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) clock-report SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) latency || status=1; \
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final/$(TOP).def || status=1; \
 	$(MAKE) check-scan-chains CHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
 	$(MAKE) check-withdrawn || status=1; \
 	exit $$status
 
-.PHONY: gds signoff-timing signoff
+.PHONY: gds signoff-timing signoff clock-report
 
 # =============================================================================
 # Timing, pictures and the early sign-off
@@ -262,3 +276,6 @@ ci: setup
 
 # Protocol models, run outside CI
 include models/model.mk
+
+# Read latency monitor on the sustained workload
+include tests/latency/latency.mk

@@ -71,7 +71,7 @@ The design has one level, `evb`, so no flat timing across levels applies.
 | `make synth`, `make place` | Synthesis, then floorplan, scan, grid, global and detailed placement |
 | `make congestion-place`, `make image-place`, `make picture` | Global-route overflow, a full picture, the small picture above |
 | `make model` | Protocol models of the ring (outside CI) |
-| `make -f tests/latency/latency.mk latency` | Read latency on the sustained workload |
+| `make latency` | Read latency on the sustained workload |
 
 The project needs the installed sign-off command `signoff` (configuration in
 `signoff/evb.toml`, locked limits in `signoff/evb.limits.toml`), the IHP SG13G2
