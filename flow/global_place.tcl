@@ -62,7 +62,7 @@ proc write_select_cone {block channel} {
   set cone [dict create]
   set front {}
   foreach inst [$block getInsts] {
-    if {![regexp {^u_bank\\?\[([0-9]+)\\?\]\.u_slice\.access_(data|row)} [$inst getName] -> bank]} continue
+    if {![regexp {^u_bank\\?\[([0-9]+)\\?\]\.u_slice\.access_(data|row|write)} [$inst getName] -> bank]} continue
     if {$bank / 4 == $channel} {
       lappend front [[$inst findITerm D] getNet]
     }
@@ -105,6 +105,68 @@ foreach channel {0 1} cone [list $upper_cone $lower_cone] other [list $lower_con
     }
   }
   puts "global_place: write select of channel $channel, $count cells"
+}
+
+# =============================================================================
+# Bank slices in their channels
+# =============================================================================
+
+# The slices of each channel, with the gates that feed their registers and
+# the read chain that their registers drive, are held inside the channel.
+# The region also keeps the write lanes out of it, which the placer would
+# otherwise pull into the open channel, with all their wires through the
+# mouth.
+proc slice_cells {block channel claimed} {
+  set cells [dict create]
+  set front {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_bank\\?\[([0-9]+)\\?\]\.u_slice\.} [$inst getName] -> bank]} continue
+    if {$bank / 4 != $channel || [[$inst getMaster] isBlock]} continue
+    dict set cells $inst 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+        lappend front [list [$iterm getNet] [expr {[$iterm isInputSignal] ? "back" : "forward"}]]
+      }
+    }
+  }
+  while {[llength $front]} {
+    set front [lassign $front entry]
+    lassign $entry net direction
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[dict exists $cells $inst] || [$master isBlock] || [$master isSequential] || $inst in $claimed} continue
+      if {$direction eq "back" && ![$iterm isOutputSignal]} continue
+      if {$direction eq "forward" && ![$iterm isInputSignal]} continue
+      dict set cells $inst 1
+      foreach next [$inst getITerms] {
+        if {($direction eq "back" && [$next isInputSignal]) || ($direction eq "forward" && [$next isOutputSignal])} {
+          lappend front [list [$next getNet] $direction]
+        }
+      }
+    }
+  }
+  return [dict keys $cells]
+}
+
+set array_east [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] xMax}]]
+set claimed [concat $upper_cone $lower_cone]
+set upper_slices [slice_cells $block 0 $claimed]
+set lower_slices [slice_cells $block 1 $claimed]
+foreach channel {0 1} cells [list $upper_slices $lower_slices] other [list $lower_slices $upper_slices] {
+  lassign [dict get $mouths $channel] floor ceiling
+  set region [odb::dbRegion_create $block slices_$channel]
+  odb::dbBox_create $region $array_west $floor $array_east $ceiling
+  set group [odb::dbGroup_create $region slices_$channel]
+  set count 0
+  foreach inst $cells {
+    if {$inst ni $other} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts "global_place: slices of channel $channel, $count cells"
 }
 
 # =============================================================================

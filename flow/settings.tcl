@@ -138,9 +138,9 @@ set macro_strap_pitch  20.0
 set place_density    0.60
 set mouth_density    0.5
 set mouth_depth      60.0
-set crossbar_width   240.0
-set crossbar_gap     20.0
-set crossbar_reach   60.0
+set crossbar_width   420.0
+set crossbar_gap     40.0
+set crossbar_reach   30.0
 set scan_chains      16
 set bunch_chain      15
 set max_fanout       8
