@@ -262,7 +262,7 @@ include scripts/checks.mk
 # The test command of the project. Function checks first, then the flow
 # through placement, equivalence of its netlist, the early sign-off on the
 # placed DEF and the project's own floorplan and scan checks.
-CI_SIGNOFF   := lock,design,bench,mutants
+CI_SIGNOFF   := lock,design,bench,mutants,coverage
 
 ci: setup
 	signoff run signoff/evb.toml --only $(CI_SIGNOFF) --out $(BUILD)/signoff_ci -j $(THREADS)

@@ -636,10 +636,25 @@ of Table 5 the areas in mm² follow as::
    usable = (0.926 + 0.745) / 0.47 = 3.56
    core   = 12/11 x usable         = 3.88
 
-A 3:2 core of 3.88 mm² is about 2.41 by 1.61 mm. The floorplan of the depth-8
-netlist sets the die at 2,482.56 by 1,655.64 µm. The measured outline is set
-at RTL freeze from the area of the synthesized netlist at 47 %, and joins the
-limits then.
+A 3:2 core of 3.88 mm² is about 2.41 by 1.61 mm.
+
+The RTL is frozen at the RTL of commit ``89a4883``, and the outline is fixed
+from its synthesized netlist. Table 8 gives the measured areas and the
+outline that 47 % starting utilization gives. Later RTL changes need a reason
+from a report, a review or a failing test.
+
+.. table:: Table 8. Outline at RTL freeze
+
+   ====================================  ==============================
+   Quantity                              Value
+   ====================================  ==============================
+   Standard cells, synthesized           38,300 cells, 0.7833 mm²
+   Standard cells, flops as scan flops   0.9387 mm² (10,706 flops)
+   Macros, eight 256x64                  0.7454 mm²
+   Die, width by height                  2,491.68 by 1,663.20 µm
+   Core less keep-out                    3.6162 mm²
+   Starting utilization                  46.6 %
+   ====================================  ==============================
 
 11.2 Keep-out
 -------------
@@ -720,9 +735,9 @@ intended skew.
 
 This specification and a SystemVerilog reference model come before the RTL.
 The top-level testbench is self-checking against the model and is written from
-this specification and *Event Builder Interface*. Table 8 lists its runs.
+this specification and *Event Builder Interface*. Table 9 lists its runs.
 
-.. table:: Table 8. Testbench runs
+.. table:: Table 9. Testbench runs
 
    ===================  ==========================================================
    Run                  Content

@@ -17,48 +17,61 @@ the keep-out for the serializer PLL in the south-east corner. It is made by
 ## Status
 
 The design is **not signed off**. The RTL, testbench, constraints and the
-flow from synthesis to a routed GDS are in place at full size. One whole
-sign-off run was made on the routed layout r04; every check it finished
-passed except the electrical, bench and gate-level items listed below, and
-its DRC extra-rule decks had not finished. The later layout, built from
-commit `b8c1ded`, passed the timing and layout checks that were run on it.
+flow from synthesis to a routed GDS are in place at full size, and every
+sign-off check run on the latest layout passed. No whole sign-off run has
+been made on that layout yet.
+
+**RTL freeze.** The RTL is frozen at the RTL of commit `89a4883`. Its
+synthesized netlist has 38,300 standard cells of 0.7833 mm² (0.9387 mm² with
+every flop counted as a scan flop) and eight macros of 0.7454 mm² in all.
+At 47 % starting utilization these give a die of 2,491.68 by 1,663.20 µm
+(46.6 % measured). Later RTL changes need a reason from a report, a review or
+a failing test (*evb Specification*, section 11.1).
 
 Table 1 gives each target against the latest measured result and the run
-that gave it. Rows marked b8c1ded come from `make ci` and `make gds` on a
-clean clone of commit `b8c1ded`, followed by the sign-off command with
-`--only slack,electrical,clocks,routing,antenna,placement,macros,grid,power,ir`.
+that gave it. Rows marked 1ea2e62 come from `make gds` on commit `1ea2e62`
+followed by the sign-off command with
+`--only slack,electrical,clocks,routing,antenna,placement,macros,grid,power,ir`
+(run r06 in `runs/README.rst`), and from the project's checks on the same
+final views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner 1.08 V 125 C, 5 % OCV, 120 MHz | slack >= 0 | +0.286 ns | b8c1ded, routed and extracted |
-| Hold, slow and fast corners | slack >= 0 | +0.040 ns (fast), +0.146 ns (slow) | b8c1ded |
+| Setup, 120 MHz, 5 % OCV, extracted | slack >= 0 | +0.847 ns (slow corner) | 1ea2e62 |
+| Hold, every corner | slack >= 0 | +0.039 ns (fast), +0.121 ns (slow) | 1ea2e62 |
 | Clock uncertainty | 250 ps setup, 50 ps hold | as specified in both modes | early sign-off, sdc PASS |
-| Port budgets | links 3.3 ns in, `out_*` 3.75 ns, `fcmd` 12.5 ns | as specified; port register skew 0.091 ns | sdc PASS (r04), clocks PASS (b8c1ded) |
-| Read latency, request to output port | at most 5 cycles | 5 cycles at most (`FIGURE read_latency_cycles_max 5`); data words take 4 | tests/latency on the sustained workload, commit 89a4883 |
+| Port budgets | links 3.3 ns in, `out_*` 3.75 ns, `fcmd` 12.5 ns | as specified; port register skew 0.109 ns | clocks PASS, 1ea2e62 |
+| Read latency, request to output port | at most 5 cycles | 5 cycles at most (`FIGURE read_latency_cycles_max 5`); data words take 4 | `make latency` on the sustained workload, RTL of 89a4883 |
 | Next-event allocation | one cycle | one reservation per cycle by design; back-to-back header-only events in the bench | bursts run |
-| Event rate | at most 3.0 cycles per event | 3.00 | bench workload run |
-| Static IR drop | 3 % per rail | 0.07 % (0.84 mV), supplies ideal at the TopMetal1 pins | b8c1ded, workload activity, 49.7 mW |
-| Withdrawn 512x64 shape | absent from library list and netlist | absent | make check-withdrawn |
-| DRC, LVS | no marker | LVS passed; DRC main decks without marker, extra-rule decks unfinished | r04 whole run |
-| Size | about 29,000 cells as placed | 50,128 placed cells (missed) | b8c1ded |
-| Starting utilization | 47 % | 46.6 % | make check-floorplan, b8c1ded |
+| Event rate | at most 3.0 cycles per event | 3.00 (`FIGURE cycles_per_event 3.00`) | bench workload run |
+| Static IR drop | 3 % per rail | 0.10 % (1.15 mV), supplies ideal at the TopMetal1 pins | 1ea2e62, workload activity, 49.9 mW |
+| Scan | 16 chains, every flop | 16 chains shift 10,704 flops; 2 synchronizer first stages left off | `make check-scan-chains` on the final netlist, 1ea2e62 |
+| No control output unknown after reset | four-state simulation | pass, 360 words | `make xcheck` on the final netlist, 1ea2e62 |
+| Withdrawn 512x64 shape | absent from library list and netlist | absent | `make check-withdrawn` |
+| Keep-out, TopMetal2, pins, macros, layers | empty keep-out, no TopMetal2 shape | all pass | `make check-floorplan` on the final DEF, 1ea2e62 |
+| DRC, LVS | no marker | LVS passed; DRC passed every deck with no marker | whole run of r04 (older layout) |
+| Size | about 29,000 cells as placed | 51,385 placed cells (missed) | 1ea2e62 |
+| Starting utilization | 47 % | 46.6 % | `make check-floorplan` |
 
 The IR-drop figure is the block's own drop with ideal supplies at its pins.
 In the chip the chip's grid adds its own drop, so the 3 % is shared between
-the levels.
+the levels. The clock report of the final layout (`make clock-report`) gives
+a register skew of 0.21 ns and a mean insertion delay of 1.72 ns at the slow
+corner with the flow's extraction, and the SRAM clock pins 0.40 to 0.53 ns
+ahead of the registers.
 
 ## Open items
 
 - `signoff/pending` lists every check that is not yet met, with its figure.
-- The stalls and seeds runs pass for seeds 1 to 60 at every start fill; 5
-  seeds between 61 and 200 still lose a word after lags beyond the
-  tolerance, a limit of the bench's stimulus listed in `tb/README.rst`. The
-  gate-level check has not been rerun since the bench was corrected.
 - The cell count is far over the planned 29,000, mainly in the write side and
   the FIFO read multiplexers (`runs/README.rst`).
-- Global routing leaves 962 tracks of overflow within free tracks at the
-  route stage, and detailed routing ends with no violation.
-- RTL freeze has not been declared.
+- Global routing leaves 3 tracks over the adjusted capacity, on three gcell
+  edges within free tracks, and detailed routing ends with no violation.
+- The stalls and seeds runs pass for seeds 1 to 60 at every start fill; 5
+  seeds between 61 and 200 still lose a word after lags beyond the
+  tolerance, a limit of the bench's stimulus listed in `tb/README.rst`.
+- A whole sign-off run of the current layout, with its record in
+  `runs/signoff.csv`, has not been made.
 
 ## Using the project
 
@@ -66,11 +79,14 @@ The design has one level, `evb`, so no flat timing across levels applies.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench and mutants in the sign-off command, the flow through placement with its constraint checks, equivalence of the placed netlist with the RTL, the early sign-off, and the floorplan, scan and withdrawn-shape checks with their fault cases |
+| `make ci` | The test command: lock, design, bench, mutants and coverage in the sign-off command, the flow through placement with its constraint checks, equivalence of the placed netlist with the RTL, the early sign-off, and the floorplan, scan and withdrawn-shape checks with their fault cases |
 | `make setup` | Removes the withdrawn RM_IHPSG13_1P_512x64_c2_bm_bist views from the installed kit |
 | `make synth`, `make place` | Synthesis, then floorplan, scan, grid, global and detailed placement |
 | `make congestion-place`, `make image-place`, `make picture` | Global-route overflow, a full picture, the small picture above |
 | `make model` | Protocol models of the ring (outside CI) |
+| `make gds` | The whole flow to the final database, DEF, netlist and GDS |
+| `make signoff` | From clean to GDS, the whole sign-off run in both modes at every corner, then the clock report, read latency, floorplan, scan, four-state and withdrawn-shape checks on the final views; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make clock-report` | Clock insertion delay and skew of the final layout by clock and corner |
 | `make latency` | Read latency on the sustained workload |
 
 The project needs the installed sign-off command `signoff` (configuration in
