@@ -39,6 +39,10 @@ r04    7d921d4   GDS          +0.903  0         +0.100       973     0         d
 r05    as r04    GDS          +0.897  0         +0.100       962     0         as r04; sign-off
                                                                                slack +0.286 setup,
                                                                                +0.040 hold
+r06    89a4883,  GDS          +1.169  0         +0.048       3       0         as r04, 51,385 placed
+       flow of                                                                 cells; sign-off slack
+       1ea2e62                                                                 +0.847 setup,
+                                                                               +0.039 hold
 =====  ========  ===========  ======  ========  ===========  ======  ========  =========================
 
 2. Records
@@ -222,9 +226,9 @@ sdc
 electrical                                      fail, 15 of 19 (record 2.5)
 bench, gatesim                                  fail, errors and stalls tests
 coverage, mutants                               error, the errors test fails
-drc                                             seven of eight decks with no marker;
-                                                one extra-rule deck had not ended
-                                                after 95 minutes
+drc                                             pass, 862 rules with no marker; the
+                                                extra-rule deck ended after about
+                                                150 minutes
 ==============================================  ======================================
 
 The bench and gate-level failures come from the testbench's errors and
@@ -257,3 +261,66 @@ utilization            45.8 %
 DRC, LVS and the function checks were not run on this layout. The whole
 ``make ci`` on the same clone took 6 minutes 30 seconds.
 
+2.8 r06: timing as sign-off sees it, and the lanes out of the channels
+-----------------------------------------------------------------------
+
+The flow read 0.6 ns more setup slack than sign-off on the layout of r05.
+Three causes were found by reading both reports of the same path. The
+platform's RC script sets every via at 2 ohm, a tenth of the technology
+LEF's value, which sign-off extracts with. The route stage's extraction never
+reached timing, which kept its estimates until the wires were read back as
+SPEF. The flow also timed without on-chip variation. With the LEF's via
+resistance, the SPEF read back for both corners and derates of 0.95 and 1.05,
+the flow and sign-off agree to about 0.2 ns of setup and 0.01 ns of hold.
+
+The congestion map of that layout showed all eight write lanes placed inside
+the lower macro channel, so that their queue, address and data wires ran
+through the west mouth and the column gap. Each channel now holds its four
+bank slices, with the gates that feed their registers and the read chain they
+drive, in a region that closes the channel to other cells during global
+placement. The lanes then lie along the west edge and in the south band, as
+planned. The write-select regions were widened to spread the lane bits that
+cross between the channels. The figures below are the route stage's global
+route after repair, over the adjusted capacity.
+
+=================================================  ==========  ===============
+Change                                             Overflow    Route setup WNS
+=================================================  ==========  ===============
+r05                                                943         +0.897 (no OCV)
+select regions 360 um wide, reaching 30 um         467
+kit via resistance, extracted timing, OCV          385         +1.193 (no OCV)
+write-enable cone in the select regions            317         +1.167
+bank slices held in their channels                 140         +0.974
+same, select regions 420 um wide, 40 um clear      3           +1.169
+=================================================  ==========  ===============
+
+Variants that did no better were dropped: a lower mouth density (0.3) and a
+deeper mouth, a density cap of 35 % or 28 % over the channels (over 50,000
+tracks, the bank slices were pushed out), select regions 480 um wide, 50 or
+60 um clear, and placement densities of 0.55 and 0.65 (29 and 10 tracks).
+The three remaining gcell edges are one track over, within free tracks, at
+the south-west corner of bank 5 and between the two select regions.
+
+Sign-off on the layout of commit ``1ea2e62``, with ``--only slack,electrical,
+clocks,routing,antenna,placement,macros,grid,power,ir``, passed all ten
+checks. The project's floorplan, scan-chain and four-state checks passed on
+the same final views.
+
+=====================  ============  ============
+Figure                 r05           r06
+=====================  ============  ============
+setup slack, slow      +0.286 ns     +0.847 ns
+hold slack, fast       +0.040 ns     +0.039 ns
+clock skew             0.402 ns      0.237 ns
+clock insertion, slow  1.819 ns      1.695 ns
+power, workload        49.7 mW       49.9 mW
+IR drop                0.07 %        0.10 %
+placed cells           50,128        51,385
+router violations      0             0
+=====================  ============  ============
+
+The worst setup path at sign-off before the change ran from the allocator's
+write base to a queue register of lane 1 placed in the upper channel, with an
+inverter driving 221 fF across the die. The worst path of r06 runs from lane
+3's assignment queue to the clock-gate enable of a FIFO word of link 3. DRC,
+LVS and the function checks were not run on this layout.
