@@ -211,10 +211,10 @@ image-%: $(BUILD)/%/$(TOP).odb
 
 image: image-place
 
-# Small picture for the README, generated from the placed stage
-doc/evb_layout.png: $(BUILD)/place/$(TOP).odb flow/image.tcl
-	STAGE=place BUILD=$(BUILD) IMAGE_RESOLUTION=4 IMAGE_FILE=$@ $(VIEWER_RUN) flow/image.tcl > $(BUILD)/place/picture.log 2>&1 \
-	  || { tail -20 $(BUILD)/place/picture.log; exit 1; }
+# Picture for the README: the final placement, cells coloured by unit
+doc/evb_layout.png: $(BUILD)/final/$(TOP).odb scripts/layout_picture.py
+	python3 scripts/layout_picture.py --def $(BUILD)/final/$(TOP).def --lef $(CELL_LEF) $(MACRO_LEF) \
+	  --scale 2.5 --out $@
 
 picture: doc/evb_layout.png
 

@@ -7,12 +7,18 @@ RM_IHPSG13_1P_256x64_c2_bm_bist macros, interleaved on the low address bits.
 The block runs at 120 MHz on IHP SG13G2, with a 40 MHz bunch clock from the
 same PLL, full scan on 16 chains and clock gating.
 
-![Placed layout](doc/evb_layout.png)
+![Final placement](doc/evb_layout.png)
 
-The picture shows the placed block: links on the west edge, the macro array
-in facing pairs in the north-east, the output interface on the east edge and
-the keep-out for the serializer PLL in the south-east corner. It is made by
-`make picture`.
+The picture shows the final placement of commit `1ea2e62`, each cell coloured
+by its unit: link decoders orange, FIFOs light blue, write lanes green, the
+crossbar's arbiters yellow, the allocator pink, the bank slices white in
+their channels, the readout red-orange, configuration and fast commands
+lilac, clock buffers red, and unnamed gates of flat synthesis grey (the grey
+blocks west of the channel mouths are the write select). The eight macros
+are dark blue in facing pairs in the north-east, the links enter on the west
+edge, the output interface is on the east edge, and the keep-out for the
+serializer PLL is the empty south-east corner. It is made from the final DEF
+by `make picture` (`scripts/layout_picture.py`).
 
 ## Status
 
