@@ -455,8 +455,10 @@ module evb_tb;
   // reached the slowest link, plus about three crossings of decision and
   // write. The random runs keep the words so held below FIFO_DEPTH, with two
   // words in hand for jitter, so that every loss in them is a fault.
-  localparam int SPAN_WORDS   = FIFO_DEPTH - 2;
-  localparam int DRAIN_CYCLES = 9;
+  localparam int SPAN_WORDS    = FIFO_DEPTH - 2;
+  localparam int DRAIN_CYCLES  = 9;
+  localparam int CHAIN_TAGS    = 40;
+  localparam int HEADER_CYCLES = 2;
 
   int arrival_words[NUM_LINKS][$];
   int arrival_tag[NUM_LINKS][$];
@@ -487,28 +489,96 @@ module evb_tb;
     end
   endfunction
 
+  // Distance from a recent tag back to the tag now being sent, or -1
+  function automatic int tags_back(int tag_value);
+    int back;
+    if (tag_value >= ORBIT)
+      return -1;
+    back = (tag - tag_value + ORBIT) % ORBIT;
+    return (back <= CHAIN_TAGS) ? back : -1;
+  endfunction
+
+  // Ring words of the recent tags on one link, by distance back
+  function automatic void ring_words(int link, output int words[CHAIN_TAGS+1]);
+    foreach (words[back])
+      words[back] = 0;
+    foreach (arrival_words[link][k]) begin
+      int back;
+      back = tags_back(arrival_tag[link][k]);
+      if (back >= 0)
+        words[back] += (arrival_words[link][k] + 1) / 2;
+    end
+  endfunction
+
+  // Cycle by which the lane of a link has written its words of each recent
+  // tag, by distance back from the tag now being sent. After a lag the held
+  // events are built about one a cycle, but lane 0 writes the header of each
+  // of them ahead of its own words, and a read or another lane on the same
+  // bank can hold such a write off for a cycle. Two cycles an event plus the
+  // ring words of link 0 are allowed for that. No event is built while lane
+  // 0's assignment queue is full, so every lane keeps that pace after a lag,
+  // or its own pace of one ring word a cycle where that is slower.
+  function automatic void written_cycles(int link, output int written[CHAIN_TAGS+1]);
+    int header_lane[CHAIN_TAGS+1];
+    int own[CHAIN_TAGS+1];
+    int done;
+    bit started;
+    ring_words(0, header_lane);
+    ring_words(link, own);
+    done    = 0;
+    started = 0;
+    for (int back = CHAIN_TAGS; back >= 0; back--) begin
+      int earlier;
+      int cost;
+      written[back] = 0;
+      earlier       = (tag + ORBIT - back) % ORBIT;
+      if (!last_header.exists(earlier))
+        continue;
+      cost = HEADER_CYCLES + header_lane[back];
+      if (own[back] > cost)
+        cost = own[back];
+      if (!started || last_header[earlier] + DRAIN_CYCLES > done + cost)
+        done = last_header[earlier] + DRAIN_CYCLES;
+      else
+        done += cost;
+      started       = 1;
+      written[back] = done;
+    end
+  endfunction
+
   // The span is measured from the arrival of the new header back to every
-  // fragment whose tag has not yet reached the slowest link, because a lag
-  // keeps those words in the FIFO however long ago they arrived.
+  // fragment that its lane has not yet written, because a lag keeps those
+  // words in the FIFO however long ago they arrived.
   function automatic int capped(int link, int count);
     int arrival;
     int sum;
+    int written[CHAIN_TAGS+1];
     arrival = cycle + stream[link].size();
     sum     = 0;
-    foreach (arrival_words[link][k])
-      if (last_header[arrival_tag[link][k]] + DRAIN_CYCLES > arrival)
+    written_cycles(link, written);
+    foreach (arrival_words[link][k]) begin
+      int back;
+      int held;
+      back = tags_back(arrival_tag[link][k]);
+      held = (back >= 0) ? written[back] : last_header[arrival_tag[link][k]] + DRAIN_CYCLES;
+      if (held > arrival)
         sum += arrival_words[link][k];
+    end
     if (sum + count <= SPAN_WORDS)
       return count;
     return (sum < SPAN_WORDS) ? SPAN_WORDS - sum : 0;
   endfunction
 
   // A long fragment goes out only while no link lags and the events held up
-  // by the last lag have been built, so that its lane is assigned at once
-  // and drains faster than it fills. The events of a lag are built and get
-  // their headers written at about one a cycle once the late header is in.
+  // by the last lag have been built and written, so that its lane is
+  // assigned at once and drains faster than it fills. Lane 0, which writes
+  // the event headers, is the last to catch up.
   function automatic bit long_allowed();
-    return backlog() <= 2 && cycle >= settle_cycle;
+    int written[CHAIN_TAGS+1];
+    if (backlog() > 2 || cycle < settle_cycle)
+      return 0;
+    written_cycles(0, written);
+    return written[1] <= cycle + DRAIN_CYCLES;
   endfunction
 
   function automatic void fill_counts(output int counts[NUM_LINKS], input int value);
@@ -963,6 +1033,34 @@ module evb_tb;
     drain();
     $display("bursts: %0d channel words lost at one event every two cycles",
              model.dropped_words - lost);
+    normal(5);
+    drain();
+
+    // Link 7 lags five crossings behind a 15-word fragment while every
+    // other link holds eight words of the first late event. The late
+    // headers release the held events at about one a cycle, faster than the
+    // lanes write those words, so the assignment queues fill up. Lane 2
+    // shares its banks with lanes 0, 4 and 6 and waits for some of them. An
+    // event may wait for room in a queue here, which sets STATUS[3].
+    model.status_free[3] = 1'b1;
+    repeat (3) begin
+      fill_counts(counts, 0);
+      counts[7] = 15;
+      crossing(tag, counts);
+      tag = (tag + 1) % ORBIT;
+      fill_counts(counts, BURST_STRICT);
+      counts[7] = 0;
+      crossing(tag, counts);
+      tag = (tag + 1) % ORBIT;
+      header_only(8);
+      wait_streams();
+      quiet(4);
+      fill_counts(counts, 2);
+      crossing(tag, counts);
+      tag = (tag + 1) % ORBIT;
+      drain();
+    end
+    clear_status();
     normal(5);
   endtask
 
