@@ -168,8 +168,7 @@ Table 6 gives the bits of ``STATUS``.
    0    orbit error             a BCR arrives off the orbit (section 10)
    1    read-back lost          a read request arrives while one is pending
    2    resynchronized          a decision moves the expected tag (section 7.3)
-   3    ring full seen          an event waits for ring space, a free in-flight entry
-                                or room in an assignment queue (section 8)
+   3    ring full seen          an event waits for ring space (section 8)
    ===  ======================  =====================================================
 
 Table 7 gives the bits of each ``LINK_STATUS`` register.
@@ -391,8 +390,9 @@ bits of ``LINK_STATUS``.
 An event needs ``L`` words of the 2,048-word ring, a free entry of the eight
 events in flight, and room in every lane's assignment queue. An in-flight
 entry is freed when its event is complete in the ring, before the event is
-read. While one of these is missing the builder waits and sets ``STATUS[3]``.
-Events are never dropped. While the builder waits the header queues fill, and
+read. While one of these is missing the builder waits. A wait for ring space
+sets ``STATUS[3]``, while a wait for an in-flight entry or for room in an
+assignment queue sets no status bit. Events are never dropped. While the builder waits the header queues fill, and
 a full header queue discards arriving fragments whole (section 6). The output
 drains one word per cycle while ``out_ready`` is high, so a stalled serializer
 fills the ring with complete events and then causes these discards.
@@ -442,7 +442,9 @@ other links' headers for that tag. Table 9 gives the tolerances at
 
 The lossless lag is bounded by the channel words buffered on the other links
 as well as by their headers, so a lag that the header queues take can still
-cost the other links channel words. With a header in every crossing, the
+cost the other links channel words. Link 0 tolerates the least lag, because
+after a lag lane 0 writes the header of every event built in the catch-up
+ahead of its own words. With a header in every crossing, the
 pressure condition ends the wait before ``ALLOC_TIMEOUT`` at its reset value
 expires. At another ``FIFO_DEPTH`` the lags scale as the derivation shows.
 
@@ -532,8 +534,8 @@ Table 10 gives the outcome wherever requests meet on one address or resource.
    A header and a full header queue        the header is stored if an entry leaves in the same
                                            cycle, otherwise the whole fragment is discarded and
                                            the next event the link joins is flagged
-   An event and a full ring, in-flight     the event waits, ``STATUS[3]`` is set, no event is
-   table or assignment queue               dropped
+   An event and a full ring, in-flight     the event waits and no event is dropped,
+   table or assignment queue               ``STATUS[3]`` is set for a full ring
    A read and a full output buffer         the read is not issued until there is room
    A word and ``out_ready`` low            the word holds on the port
    A configuration word and an open        the word is ignored, ``LINK_STATUS[6]`` is set
