@@ -187,7 +187,7 @@ signoff: setup
 	status=0; \
 	signoff run signoff/evb.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock-report SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
-	$(MAKE) latency || status=1; \
+	$(MAKE) latency latency-fault || status=1; \
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final/$(TOP).def || status=1; \
 	$(MAKE) check-scan-chains CHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
@@ -261,7 +261,8 @@ include scripts/checks.mk
 
 # The test command of the project. Function checks first, then the flow
 # through placement, equivalence of its netlist, the early sign-off on the
-# placed DEF and the project's own floorplan and scan checks.
+# placed DEF, the project's own floorplan and scan checks and the read
+# latency monitor.
 CI_SIGNOFF   := lock,design,bench,mutants,coverage
 
 ci: setup
@@ -271,6 +272,7 @@ ci: setup
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-fault test-withdrawn check-scan-chains check-scan-chains-fault
 	$(MAKE) xcheck xcheck-fault
+	$(MAKE) latency latency-fault
 
 .PHONY: ci
 

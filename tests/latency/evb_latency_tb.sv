@@ -149,7 +149,12 @@ module evb_latency_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (rst_n && dut.u_readout.rd_valid) begin
+`ifdef LATENCY_FAULT
+      // A slower design, for the check's fault case
+      request_cycle.push_back(cycle - 1);
+`else
       request_cycle.push_back(cycle);
+`endif
     end
     if (rst_n && out_valid && !shown) begin
       if (request_cycle.size() == 0) begin

@@ -73,9 +73,6 @@ ahead of the registers.
   the FIFO read multiplexers (`runs/README.rst`).
 - Global routing leaves 3 tracks over the adjusted capacity, on three gcell
   edges within free tracks, and detailed routing ends with no violation.
-- The stalls and seeds runs pass for seeds 1 to 60 at every start fill; 5
-  seeds between 61 and 200 still lose a word after lags beyond the
-  tolerance, a limit of the bench's stimulus listed in `tb/README.rst`.
 - A whole sign-off run of the current layout, with its record in
   `runs/signoff.csv`, has not been made.
 
@@ -85,7 +82,7 @@ The design has one level, `evb`, so no flat timing across levels applies.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, mutants and coverage in the sign-off command, the flow through placement with its constraint checks, equivalence of the placed netlist with the RTL, the early sign-off, and the floorplan, scan and withdrawn-shape checks with their fault cases |
+| `make ci` | The test command: lock, design, bench, mutants and coverage in the sign-off command, the flow through placement with its constraint checks, equivalence of the placed netlist with the RTL, the early sign-off, the floorplan, scan, withdrawn-shape, four-state and read latency checks with their fault cases |
 | `make setup` | Removes the withdrawn RM_IHPSG13_1P_512x64_c2_bm_bist views from the installed kit |
 | `make synth`, `make place` | Synthesis, then floorplan, scan, grid, global and detailed placement |
 | `make congestion-place`, `make image-place`, `make picture` | Global-route overflow, a full picture, the small picture above |
@@ -93,7 +90,7 @@ The design has one level, `evb`, so no flat timing across levels applies.
 | `make gds` | The whole flow to the final database, DEF, netlist and GDS |
 | `make signoff` | From clean to GDS, the whole sign-off run in both modes at every corner, then the clock report, read latency, floorplan, scan, four-state and withdrawn-shape checks on the final views; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make clock-report` | Clock insertion delay and skew of the final layout by clock and corner |
-| `make latency` | Read latency on the sustained workload |
+| `make latency`, `make latency-fault` | Read latency on the sustained workload, and its fault case, which must fail |
 
 The project needs the installed sign-off command `signoff` (configuration in
 `signoff/evb.toml`, locked limits in `signoff/evb.limits.toml`), the IHP SG13G2
