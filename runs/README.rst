@@ -299,7 +299,10 @@ deeper mouth, a density cap of 35 % or 28 % over the channels (over 50,000
 tracks, the bank slices were pushed out), select regions 480 um wide, 50 or
 60 um clear, and placement densities of 0.55 and 0.65 (29 and 10 tracks).
 The three remaining gcell edges are one track over, within free tracks, at
-the south-west corner of bank 5 and between the two select regions.
+the south-west corner of bank 5 and between the two select regions. The east
+corridor, which carries the upper channel's read bus down to the output
+buffer, shows no edge over capacity in any of these runs except the two
+channel density caps that were dropped.
 
 Sign-off on the layout of commit ``1ea2e62``, with ``--only slack,electrical,
 clocks,routing,antenna,placement,macros,grid,power,ir``, passed all ten
