@@ -48,10 +48,6 @@ proc load_stage {stage {corners slow}} {
   puts -nonewline $::sdc_messages
   source $::platform/setRC.tcl
   restore_via_resistance
-
-  # Sign-off times with on-chip variation, so repair sees the same margins
-  set_timing_derate -early [expr {1.0 - $::ocv_derate}]
-  set_timing_derate -late  [expr {1.0 + $::ocv_derate}]
 }
 
 proc save_stage {stage} {

@@ -13,7 +13,6 @@ set track_x          0.48
 set track_y          0.42
 set scan_flop_area   63.504
 set flop_pattern     {^sg13g2_s?dfrbpq?_[0-9]$}
-set ocv_derate       0.05
 set signal_layers    Metal2-Metal5
 set clock_layers     Metal3-Metal5
 

@@ -265,13 +265,16 @@ DRC, LVS and the function checks were not run on this layout. The whole
 -----------------------------------------------------------------------
 
 The flow read 0.6 ns more setup slack than sign-off on the layout of r05.
-Three causes were found by reading both reports of the same path. The
+Two causes were found by reading both reports of the same path. The
 platform's RC script sets every via at 2 ohm, a tenth of the technology
-LEF's value, which sign-off extracts with. The route stage's extraction never
-reached timing, which kept its estimates until the wires were read back as
-SPEF. The flow also timed without on-chip variation. With the LEF's via
-resistance, the SPEF read back for both corners and derates of 0.95 and 1.05,
-the flow and sign-off agree to about 0.2 ns of setup and 0.01 ns of hold.
+LEF's value, which sign-off extracts with. The route stage's extraction also
+never reached timing, which kept its estimates until the wires were read back
+as SPEF. With the LEF's via resistance and the SPEF read back for both
+corners, the flow and sign-off agree to about 0.3 ns of setup and 0.01 ns of
+hold. The rest is sign-off's slow corner at maximum RC, 1.12 times the
+capacitance of the kit's single extraction model, which the flow does not
+scale. A 5 % derate that was first added to the flow's stages repeated the
+derates that the SDC already sets, changed no result and was taken out.
 
 The congestion map of that layout showed all eight write lanes placed inside
 the lower macro channel, so that their queue, address and data wires ran
@@ -286,9 +289,9 @@ route after repair, over the adjusted capacity.
 =================================================  ==========  ===============
 Change                                             Overflow    Route setup WNS
 =================================================  ==========  ===============
-r05                                                943         +0.897 (no OCV)
+r05                                                943         +0.897 (estimate)
 select regions 360 um wide, reaching 30 um         467
-kit via resistance, extracted timing, OCV          385         +1.193 (no OCV)
+kit via resistance, extracted timing               385         +1.193
 write-enable cone in the select regions            317         +1.167
 bank slices held in their channels                 140         +0.974
 same, select regions 420 um wide, 40 um clear      3           +1.169
