@@ -167,6 +167,22 @@ gds: $(GDS)
 signoff-timing: $(GDS)
 	signoff run signoff/evb.toml --only slack,electrical,clocks --out build/so_timing -j $(THREADS)
 
+# Hand-off views of the final layout: each timing view in a run of its own,
+# the slow one first, since it also writes the parasitics and the abstract.
+HANDOFF      := $(BUILD)/handoff
+HANDOFF_VIEWS := $(foreach c,slow typ fast,$(HANDOFF)/$(TOP)_$(c).lib)
+
+$(HANDOFF)/$(TOP)_fast.lib $(HANDOFF)/$(TOP)_typ.lib: $(HANDOFF)/$(TOP)_slow.lib
+
+$(HANDOFF)/$(TOP)_%.lib: $(BUILD)/final/$(TOP).odb flow/handoff.tcl flow/common.tcl $(SDC_FUNC)
+	@mkdir -p $(HANDOFF)
+	CORNER=$* BUILD=$(BUILD) $(LAYOUT_RUN) -log $(HANDOFF)/$*.log flow/handoff.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(HANDOFF)/$*.log; exit 1; }
+
+handoff: $(HANDOFF_VIEWS) $(GDS)
+	cp $(BUILD)/final/$(TOP).v $(GDS) $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
+	@ls $(HANDOFF)
+
 # Clock insertion delay and skew of the final layout by corner, with the
 # sign-off run's parasitics when SPEF_DIR names them
 SPEF_DIR     ?=
@@ -192,9 +208,10 @@ signoff: setup
 	$(MAKE) check-scan-chains CHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
 	$(MAKE) check-withdrawn || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
-.PHONY: gds signoff-timing signoff clock-report
+.PHONY: gds signoff-timing signoff clock-report handoff
 
 # =============================================================================
 # Timing, pictures and the early sign-off

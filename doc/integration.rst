@@ -33,8 +33,8 @@ estimate is marked as one.
 2 Hand-off views
 ================
 
-The Makefile builds the hand-off views from the final routed database. Table 1
-lists them.
+``make handoff`` builds the hand-off views from the final routed database
+into ``build/evb/handoff``. Table 1 lists them.
 
 .. table:: Table 1. Hand-off views
 
@@ -42,15 +42,21 @@ lists them.
    View         Content
    ===========  ===============================================================
    GDS          routed layout, with the macros' layouts merged
-   LEF          abstract with the block's own pin order, supply pins on
-                TopMetal1, obstructions on Metal1 to TopMetal1 except over
-                the keep-out
+   LEF          abstract with the block's pins, supply pins on TopMetal1,
+                obstructions on Metal1 to TopMetal1 over the whole die except
+                the keep-out, and nothing on TopMetal2
    Liberty      timing views at the slow, typical and fast corners
    Netlist      routed Verilog netlist with scan chains stitched
-   SPEF         parasitics at maximum RC (slow corner) and minimum RC (fast
-                corner)
+   SPEF         parasitics extracted with the kit's single nominal model
    SDC          constraints for the ``func`` and ``shift`` modes
    ===========  ===============================================================
+
+The kit's extraction rules hold one nominal model. Sign-off times the slow
+corner at 1.12 times its capacitance and the fast corner at 0.88 times, so the
+chip should apply the same factors to the block's SPEF. The Liberty views are
+written with the nominal parasitics and without a driving cell at the inputs.
+The opening of the abstract over the keep-out is the flow's keep-out blockage,
+623.04 by 555.66 µm, slightly larger than the quarter by third of the die.
 
 Each Liberty view is written from its own corner alone, so that a fast view
 never carries slow clock-to-output delays. The macros' fast view is

@@ -89,6 +89,7 @@ The design has one level, `evb`, so no flat timing across levels applies.
 | `make model` | Protocol models of the ring (outside CI) |
 | `make gds` | The whole flow to the final database, DEF, netlist and GDS |
 | `make signoff` | From clean to GDS, the whole sign-off run in both modes at every corner, then the clock report, read latency, floorplan, scan, four-state and withdrawn-shape checks on the final views; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make handoff` | Hand-off views in `build/evb/handoff`: GDS, LEF abstract, Liberty at three corners (each written alone), SPEF, netlist and both SDC files (`doc/integration.rst`) |
 | `make clock-report` | Clock insertion delay and skew of the final layout by clock and corner |
 | `make latency`, `make latency-fault` | Read latency on the sustained workload, and its fault case, which must fail |
 
