@@ -101,3 +101,13 @@ reason = "scan_mode routes rst_n around the synchronizers while the tester holds
 scheme = "reset"
 from   = ["rst_n"]
 reason = "asynchronous reset pin, released through a two-stage synchronizer in each clock domain"
+
+# =============================================================================
+# Decks
+# =============================================================================
+
+# The extra-rule decks run on one core and take about two and a half hours on
+# this die, as at a release of over 10,000 cells. They passed on the layout of
+# r04 and are run on their own between layouts.
+[decks]
+extra_rules = false
