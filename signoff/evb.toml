@@ -107,7 +107,7 @@ reason = "asynchronous reset pin, released through a two-stage synchronizer in e
 # =============================================================================
 
 # The extra-rule decks run on one core and take about two and a half hours on
-# this die, as at a release of over 10,000 cells. They passed on the layout of
-# r04 and are run on their own between layouts.
+# this die, and a release of over 10,000 cells leaves them out too. They passed
+# with no marker on the layout of r04.
 [decks]
 extra_rules = false
