@@ -43,6 +43,18 @@ r06    89a4883,  GDS          +1.169  0         +0.048       3       0         a
        flow of                                                                 cells; sign-off slack
        1ea2e62                                                                 +0.847 setup,
                                                                                +0.039 hold
+r07    6b3e782   whole        as r06  0         as r06       3       stopped   as r06; stopped for the
+                 sign-off,                                                     bench of daf36c4
+                 stopped
+r08    3e8bfaa   whole        as r06  0         as r06       3       stopped   as r06; stopped, its
+                 sign-off,                                                     pending rows were stale
+                 stopped
+r09    33d2630   whole        as r06  0         as r06       3       stopped   as r06; stopped in error
+                 sign-off,                                                     during the extra-rule
+                 stopped                                                       decks
+r10    f39e5fe   whole        +1.169  0         +0.048       3       0         as r06; SIGNOFF PASS,
+                 sign-off,                                                     +0.847 setup,
+                 PASS                                                          +0.039 hold
 =====  ========  ===========  ======  ========  ===========  ======  ========  =========================
 
 2. Records
@@ -330,3 +342,44 @@ write base to a queue register of lane 1 placed in the upper channel, with an
 inverter driving 221 fF across the die. The worst path of r06 runs from lane
 3's assignment queue to the clock-gate enable of a FIFO word of link 3. DRC,
 LVS and the function checks were not run on this layout.
+
+2.9 r07 to r10: the whole sign-off of the layout
+------------------------------------------------
+
+Every run was ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean
+clone, and each rebuilt the same final DEF as r06 byte for byte (the GDS
+differs only in its date stamps). r07 was stopped when the bench of
+``daf36c4`` was ready, so that the whole run would judge it. r08 was stopped
+when it became clear that its pending rows for DRC and the record would fail
+the run, since a row under which nothing fails must be removed. r09 was
+stopped in error after every check but DRC had passed, during the
+extra-rule decks. r10 leaves the extra-rule decks out (``[decks]
+extra_rules = false``), as a release over 10,000 cells does, and gave
+SIGNOFF PASS with 29 checks passed in 32 minutes. It wrote
+``runs/signoff.csv``. Its report lines, the clock report and the project's
+checks are in ``runs/r10_signoff.txt``.
+
+=====================================  ==============================
+Figure, r10                            Value
+=====================================  ==============================
+setup slack, func, slow                +0.847 ns
+hold slack, func, fast                 +0.039 ns
+setup and hold slack, shift            +17.662 ns, +0.039 ns
+power, sustained workload              49.9 mW
+IR drop, worst rail                    0.10 % (1.15 mV)
+clock skew, insertion delay (slow)     0.237 ns, 1.695 ns
+port register skew, clock slew         0.109 ns, 64 ps
+placed cells, cell area                51,385, 1.066 mm2
+DRC markers, LVS                       0 of 590 rules, pass
+bench, coverage                        16 of 16, 100 % lines, 99.7 % branches
+mutants                                30 of 30, control 20 of 20
+=====================================  ==============================
+
+The extra-rule decks were not run by r10. r09 had started them on the same
+layout, and the five of its six extra-rule decks that ended before it was
+stopped (extra0 to extra3 and extra5) left empty marker files, as did its
+front-end, back-end and well decks. DRC density was not checked, since the
+block has no metal fill.
+
+The cell count (51,385 against about 29,000 placed) and the three tracks of
+global-route overflow stay open in ``signoff/pending``.

@@ -9,7 +9,7 @@ same PLL, full scan on 16 chains and clock gating.
 
 ![Final placement](doc/evb_layout.png)
 
-The picture shows the final placement of commit `1ea2e62`, each cell coloured
+The picture shows the final placement of run r10, each cell coloured
 by its unit: link decoders orange, FIFOs light blue, write lanes green, the
 crossbar's arbiters yellow, the allocator pink, the bank slices white in
 their channels, the readout red-orange, configuration and fast commands
@@ -22,59 +22,67 @@ by `make picture` (`scripts/layout_picture.py`).
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, constraints and the
-flow from synthesis to a routed GDS are in place at full size, and every
-sign-off check run on the latest layout passed. No whole sign-off run has
-been made on that layout yet.
+`make signoff` on a clean clone of commit `f39e5fe` (run r10) reached GDS and
+gave **SIGNOFF PASS** in both modes at every corner, with 29 checks passed,
+and every project check on the final views passed. Two targets of the
+specification that the sign-off command does not judge are missed and stay
+open in `signoff/pending`: the cell count and three tracks of global-route
+overflow. The design is therefore not declared signed off against its full
+list of targets. The sign-off run left out the kit's extra-rule DRC decks, as
+a release over 10,000 cells does (section Open items).
 
 **RTL freeze.** The RTL is frozen at the RTL of commit `89a4883`. Its
 synthesized netlist has 38,300 standard cells of 0.7833 mm² (0.9387 mm² with
 every flop counted as a scan flop) and eight macros of 0.7454 mm² in all.
 At 47 % starting utilization these give a die of 2,491.68 by 1,663.20 µm
 (46.6 % measured). Later RTL changes need a reason from a report, a review or
-a failing test (*evb Specification*, section 11.1).
+a failing test (*Event Builder Specification*, section 11.1).
 
-Table 1 gives each target against the latest measured result and the run
-that gave it. Rows marked 1ea2e62 come from `make gds` on commit `1ea2e62`
-followed by the sign-off command with
-`--only slack,electrical,clocks,routing,antenna,placement,macros,grid,power,ir`
-(run r06 in `runs/README.rst`), and from the project's checks on the same
-final views.
+Table 1 gives each target against its measured result. Every figure comes
+from run r10 (commit `f39e5fe`, `runs/r10_signoff.txt`) unless the run column
+names another. Later commits change no RTL, constraint or flow setting that
+reaches the layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, 120 MHz, 5 % OCV, extracted | slack >= 0 | +0.847 ns (slow corner) | 1ea2e62 |
-| Hold, every corner | slack >= 0 | +0.039 ns (fast), +0.121 ns (slow) | 1ea2e62 |
-| Clock uncertainty | 250 ps setup, 50 ps hold | as specified in both modes | early sign-off, sdc PASS |
-| Port budgets | links 3.3 ns in, `out_*` 3.75 ns, `fcmd` 12.5 ns | as specified; port register skew 0.109 ns | clocks PASS, 1ea2e62 |
-| Read latency, request to output port | at most 5 cycles | 5 cycles at most (`FIGURE read_latency_cycles_max 5`); data words take 4 | `make latency` on the sustained workload, RTL of 89a4883 |
-| Next-event allocation | one cycle | one reservation per cycle by design; back-to-back header-only events in the bench | bursts run |
-| Event rate | at most 3.0 cycles per event | 3.00 (`FIGURE cycles_per_event 3.00`) | bench workload run |
-| Static IR drop | 3 % per rail | 0.10 % (1.15 mV), supplies ideal at the TopMetal1 pins | 1ea2e62, workload activity, 49.9 mW |
-| Scan | 16 chains, every flop | 16 chains shift 10,704 flops; 2 synchronizer first stages left off | `make check-scan-chains` on the final netlist, 1ea2e62 |
-| No control output unknown after reset | four-state simulation | pass, 360 words | `make xcheck` on the final netlist, 1ea2e62 |
-| Withdrawn 512x64 shape | absent from library list and netlist | absent | `make check-withdrawn` |
-| Keep-out, TopMetal2, pins, macros, layers | empty keep-out, no TopMetal2 shape | all pass | `make check-floorplan` on the final DEF, 1ea2e62 |
-| DRC, LVS | no marker | LVS passed; DRC passed every deck with no marker | whole run of r04 (older layout) |
-| Size | about 29,000 cells as placed | 51,385 placed cells (missed) | 1ea2e62 |
-| Starting utilization | 47 % | 46.6 % | `make check-floorplan` |
+| Setup, 120 MHz, 5 % OCV, extracted | slack >= 0 | +0.847 ns (func, slow corner), +17.662 ns (shift) | r10 |
+| Hold, every corner and mode | slack >= 0 | +0.039 ns (fast), +0.121 ns (slow) | r10 |
+| Clock uncertainty | 250 ps setup, 50 ps hold | as specified in both modes | r10, sdc |
+| Port budgets | links 3.3 ns in, `out_*` 3.75 ns, `fcmd` 12.5 ns | as specified; port register skew 0.109 ns | r10, sdc and clocks |
+| Clock tree | fanout 8, SRAM clock about 0.5 ns early | skew 0.237 ns, insertion 1.695 ns (slow); SRAM lead 0.30 to 0.52 ns | r10, `make clock-report` with sign-off parasitics |
+| Read latency, request to output port | at most 5 cycles | 5 cycles at most (`FIGURE read_latency_cycles_max 5`); data words take 4 | r10, `make latency` on the sustained workload |
+| Next-event allocation | one cycle | one reservation per cycle by design; back-to-back header-only events in the bench | r10, bursts run |
+| Event rate | at most 3.0 cycles per event | 3.00 (`bench_cycles_per_event`) | r10, workload run |
+| Static IR drop | 3 % per rail | 0.10 % (1.15 mV), supplies ideal at the TopMetal1 pins | r10, sustained workload, 49.9 mW |
+| Bench, coverage, mutants | 90 % of lines and branches | 16 of 16; 100 % lines, 99.7 % branches; mutants 30 of 30 and 20 of 20 | r10 |
+| Scan | 16 chains, every flop | 16 chains shift 10,704 flops; 2 synchronizer first stages left off | r10, `make check-scan-chains` on the final netlist |
+| No control output unknown after reset | four-state simulation | pass, 360 words | r10, `make xcheck` on the final netlist |
+| Withdrawn 512x64 shape | absent from library list and netlist | absent | r10, `make check-withdrawn` |
+| Keep-out, TopMetal2, pins, macros, layers | empty keep-out, no TopMetal2 shape | all pass | r10, `make check-floorplan` on the final DEF |
+| DRC, LVS | no marker | 0 markers in 590 rules; LVS pass; extra-rule decks not run | r10 |
+| Global routing | no overflow before detailed routing | 3 tracks over the adjusted capacity, within free tracks (missed); 0 router violations | r10 |
+| Size | about 29,000 cells as placed | 51,385 placed cells (missed) | r10 |
+| Starting utilization | 47 % | 46.6 % | r10, `make check-floorplan` |
 
 The IR-drop figure is the block's own drop with ideal supplies at its pins.
 In the chip the chip's grid adds its own drop, so the 3 % is shared between
-the levels. The clock report of the final layout (`make clock-report`) gives
-a register skew of 0.21 ns and a mean insertion delay of 1.72 ns at the slow
-corner with the flow's extraction, and the SRAM clock pins 0.40 to 0.53 ns
-ahead of the registers.
+the levels.
 
 ## Open items
 
-- `signoff/pending` lists every check that is not yet met, with its figure.
+- `signoff/pending` lists the two missed targets with their figures.
 - The cell count is far over the planned 29,000, mainly in the write side and
-  the FIFO read multiplexers (`runs/README.rst`).
-- Global routing leaves 3 tracks over the adjusted capacity, on three gcell
-  edges within free tracks, and detailed routing ends with no violation.
-- A whole sign-off run of the current layout, with its record in
-  `runs/signoff.csv`, has not been made.
+  the FIFO read multiplexers (`runs/README.rst`, record 2.2). No reduction has
+  been tried since RTL freeze.
+- Global routing leaves 3 tracks over the adjusted capacity on three gcell
+  edges, each within free tracks, and detailed routing ends with no
+  violation (record 2.8).
+- The kit's extra-rule DRC decks are left out of the whole run
+  (`[decks] extra_rules = false`), because they take about two and a half
+  hours on one core. They passed with no marker on the older layout of r04.
+  On the current layout five of the six finished in the stopped run r09 with
+  no marker, and the sixth has not finished.
+- DRC density was not checked.
 
 ## Using the project
 
