@@ -376,9 +376,10 @@ mutants                                30 of 30, control 20 of 20
 =====================================  ==============================
 
 The extra-rule decks were not run by r10. r09 had started them on the same
-layout, and the five of its six extra-rule decks that ended before it was
-stopped (extra0 to extra3 and extra5) left empty marker files, as did its
-front-end, back-end and well decks. DRC density was not checked, since the
+layout, and its six extra-rule decks ran on after the run was stopped. Each
+left an empty marker file, the last after 153 minutes, as did its front-end,
+back-end and well decks. Since r09 gave no verdict, these files are not a
+sign-off result. DRC density was not checked, since the
 block has no metal fill.
 
 The cell count (51,385 against about 29,000 placed) and the three tracks of

@@ -80,8 +80,9 @@ the levels.
 - The kit's extra-rule DRC decks are left out of the whole run
   (`[decks] extra_rules = false`), because they take about two and a half
   hours on one core. They passed with no marker on the older layout of r04.
-  On the current layout five of the six finished in the stopped run r09 with
-  no marker, and the sixth has not finished.
+  On the current layout, the stopped run r09 had started all six, and each
+  of them ended with an empty marker file (the last after 153 minutes). That
+  is no verdict of the sign-off command.
 - DRC density was not checked.
 
 ## Using the project
