@@ -221,6 +221,7 @@ signoff: setup
 	status=0; \
 	signoff run signoff/evb.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock-report SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) power-report power-report-fault || status=1; \
 	$(MAKE) reset-report reset-report-fault SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) latency latency-fault || status=1; \
 	$(MAKE) measure measure-netlist measure-fault MEASURE_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
@@ -295,6 +296,9 @@ include scripts/checks.mk
 
 # Cell accounting by unit and by layout stage
 include flow/cells.mk
+
+# Power of the sign-off run by unit and by cell kind
+include scripts/power.mk
 
 # =============================================================================
 # Continuous integration
