@@ -17,6 +17,9 @@ LAYOUT_RUN      = $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit
 ROUTED_REPAIR  := tools/routed_repair.tcl
 export ROUTED_REPAIR
 
+# Arrival and required time at a port, for the check of the timing views
+PORT_TIMING    := tools/port_timing.tcl
+
 # Equivalence
 EQUIVALENCE    := eqcheck
 
