@@ -43,6 +43,7 @@ BUILD        := build/evb
 STAGES       := floorplan scan grid gplace place cts route eco final
 
 include tools/tools.mk
+include tools/noise.mk
 
 export TOP RTL_FILES FIFO_DEPTH PLATFORM MACRO WITHDRAWN CLOCK_GATE CLOCK_GATE_WRAPPER SCAN_FLOP
 export TECH_LEF CELL_LEF MACRO_LEF LIB_SLOW LIB_TYP LIB_FAST DONT_USE
@@ -223,6 +224,7 @@ signoff: setup
 	$(MAKE) clock-report SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) power-report power-report-fault || status=1; \
 	$(MAKE) reset-report reset-report-fault SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) reset-noise reset-noise-fault NOISE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) latency latency-fault || status=1; \
 	$(MAKE) measure measure-netlist measure-fault MEASURE_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final/$(TOP).def || status=1; \
@@ -231,6 +233,7 @@ signoff: setup
 	$(MAKE) check-withdrawn || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-handoff-sdc check-handoff-sdc-fault check-abstract check-abstract-fault || status=1; \
+	$(MAKE) check-liberty check-liberty-fault || status=1; \
 	exit $$status
 
 .PHONY: gds signoff-timing signoff clock-report reset-report reset-report-fault handoff

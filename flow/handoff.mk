@@ -21,7 +21,7 @@ HANDOFF_SPEF_fast  := fast_1p32V_m40C
 HANDOFF_MAKE        = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory
 
 .PHONY: handoff-sdc check-handoff-sdc check-handoff-sdc-pair check-handoff-sdc-fault \
-        check-abstract check-abstract-fault
+        check-abstract check-abstract-fault check-liberty check-liberty-corner check-liberty-fault
 
 # =============================================================================
 # Hand-off SDC
@@ -116,3 +116,73 @@ check-abstract:
 
 check-abstract-fault:
 	python3 tests/cases/abstract_faults.py --lef $(ABSTRACT_LEF) --def $(ABSTRACT_DEF) --out $(HANDOFF_CHECK)/abstract_faults
+
+# =============================================================================
+# Timing views against flat timing
+# =============================================================================
+
+# At each corner the hand-off SDC of functional mode, the mode that the views
+# are written in, times the final netlist on sign-off's parasitics and then
+# the view alone in a wrapper, each in a run of its own. Every port's arrival,
+# required time and slack must agree, late and early, and so must the clock
+# pins' period limit, pulse width and insertion delay.
+LIBERTY_CHECK_DIR  ?= $(BUILD)/liberty_check
+LIBERTY_MODE       := func
+
+# LIBERTY_CORNER names the corner, LIBERTY_VIEW the view and LIBERTY_OUT the
+# folder of the tables and the report.
+LIBERTY_VIEW       ?= $(HANDOFF_DIR)/$(TOP)_$(LIBERTY_CORNER).lib
+LIBERTY_OUT        ?= $(LIBERTY_CHECK_DIR)
+
+# Arrival and required time at a port, read in the layout tool's own terms
+LIBERTY_PORT_TIMING ?= $(PORT_TIMING)
+
+check-liberty-corner:
+	@mkdir -p $(LIBERTY_OUT)
+	@rm -f $(LIBERTY_OUT)/$(LIBERTY_CORNER).rpt $(LIBERTY_OUT)/$(LIBERTY_CORNER)_flat.tsv \
+	  $(LIBERTY_OUT)/$(LIBERTY_CORNER)_view.tsv
+	@start=$$(date +%s); \
+	for role in flat view; do \
+	  CORNER=$(LIBERTY_CORNER) CHECK_ROLE=$$role NETLIST=$(HANDOFF_FINAL)/$(TOP).v \
+	    SPEF_DIR=$(HANDOFF_SPEF_DIR) VIEW=$(LIBERTY_VIEW) ABSTRACT=$(ABSTRACT_LEF) \
+	    PORT_TIMING=$(LIBERTY_PORT_TIMING) \
+	    CHECK_SDC=$(HANDOFF_DIR)/$(TOP)_$(LIBERTY_MODE)_$(LIBERTY_CORNER).sdc \
+	    TABLE=$(LIBERTY_OUT)/$(LIBERTY_CORNER)_$$role.tsv BUILD=$(BUILD) \
+	    $(LAYOUT_RUN) -log $(LIBERTY_OUT)/$(LIBERTY_CORNER)_$$role.log flow/liberty_check.tcl > /dev/null 2>&1 \
+	    || { grep -h "liberty_check\|Error" $(LIBERTY_OUT)/$(LIBERTY_CORNER)_$$role.log | tail -5; \
+	         echo "liberty-check: FAIL $(LIBERTY_CORNER), the $$role run stopped"; exit 1; }; \
+	done; \
+	echo "$(LIBERTY_CORNER): $$(( $$(date +%s) - start )) s" > $(LIBERTY_OUT)/$(LIBERTY_CORNER)_runtime.txt
+	@tclsh flow/liberty_compare.tcl $(LIBERTY_OUT)/$(LIBERTY_CORNER)_flat.tsv \
+	  $(LIBERTY_OUT)/$(LIBERTY_CORNER)_view.tsv $(LIBERTY_OUT)/$(LIBERTY_CORNER).rpt
+
+check-liberty:
+	@status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_MAKE) check-liberty-corner LIBERTY_CORNER=$$corner || status=1; \
+	done; \
+	grep -h "^liberty-check:" $(foreach c,$(HANDOFF_CORNERS),$(LIBERTY_CHECK_DIR)/$(c).rpt) || status=1; \
+	exit $$status
+
+# The check must fail on a slow view whose clock-to-output arcs of one port
+# and setup arcs of another are 0.2 ns late, and on those two ports.
+LIBERTY_FAULT       = $(LIBERTY_CHECK_DIR)/fault
+LIBERTY_FAULT_OUT  ?= out_valid
+LIBERTY_FAULT_IN   ?= out_ready
+
+check-liberty-fault:
+	@mkdir -p $(LIBERTY_FAULT)
+	tclsh tests/cases/liberty_fault.tcl $(HANDOFF_DIR)/$(TOP)_slow.lib $(LIBERTY_FAULT)/$(TOP)_slow.lib \
+	  $(LIBERTY_FAULT_OUT) rising_edge 0.2
+	tclsh tests/cases/liberty_fault.tcl $(LIBERTY_FAULT)/$(TOP)_slow.lib $(LIBERTY_FAULT)/$(TOP)_slow.lib \
+	  $(LIBERTY_FAULT_IN) setup_rising 0.2
+	@if $(HANDOFF_MAKE) check-liberty-corner LIBERTY_CORNER=slow LIBERTY_VIEW=$(LIBERTY_FAULT)/$(TOP)_slow.lib \
+	    LIBERTY_OUT=$(LIBERTY_FAULT) > $(LIBERTY_FAULT)/check.log 2>&1; then \
+	  echo "check-liberty-fault: the check passed a view with two ports 0.2 ns off"; exit 1; \
+	fi
+	@for line in "$(LIBERTY_FAULT_OUT) +max_arrival" "$(LIBERTY_FAULT_IN) +max_required"; do \
+	  grep -E "^FAIL +$$line " $(LIBERTY_FAULT)/slow.rpt \
+	    || { echo "check-liberty-fault: the check failed, but not on $$line"; \
+	         tail -20 $(LIBERTY_FAULT)/check.log; exit 1; }; \
+	done
+	@echo "check-liberty-fault: the check failed on $(LIBERTY_FAULT_OUT) and $(LIBERTY_FAULT_IN) as it must"
