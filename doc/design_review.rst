@@ -16,7 +16,9 @@ The changes to the specification that followed were reviewed in a third round
 in the same way, against the requirements and the changed specification. Where
 a later round changed an earlier fix, the later case gives the design as it
 stands. A fourth round reviewed the corrected placed size and the planned reset
-tree, sections 4.1 and 11.8 of the specification.
+tree, sections 4.1 and 11.8 of the specification. A fifth round reviewed
+the clock gates added for power to each link's pin data register and to the
+configuration registers, sections 3.3, 5.1 and 10 of the specification.
 
 
 2 Cases
@@ -25,8 +27,8 @@ tree, sections 4.1 and 11.8 of the specification.
 Table 1 lists every case with its severity, the fix or the reason for none,
 and the testbench run (``+test=``) or flow run that covers it. Cases 1.1 to
 1.11 come from the first round, cases 2.1 to 2.6 from the second round
-against the corrected plan, cases 3.1 to 3.11 from the third round, and cases
-4.1 to 4.11 from the fourth.
+against the corrected plan, cases 3.1 to 3.11 from the third round, cases
+4.1 to 4.11 from the fourth and cases 5.1 to 5.4 from the fifth.
 
 .. list-table:: Table 1. Review cases
    :header-rows: 1
@@ -311,11 +313,53 @@ against the corrected plan, cases 3.1 to 3.11 from the third round, and cases
      - Fixed in *Event Builder Interface*, section 11: assertion takes effect
        within 5 ns. Not tested, because the RTL testbench has no delays.
      - none
+   * - 5.1
+     - The text said the configuration gate opens on a configuration word
+       without saying at which stage. Opened by the word at the pin, it would
+       close before the word reaches the registers two edges later, and the
+       write would be lost. Nor did it say that the valid bits stay on the
+       free clock; a gated pin valid bit would push a channel word again on
+       every idle cycle.
+     - serious (text)
+     - Fixed. Section 3.3 names the cycle of each gate's opening and the
+       registers that stay on the free clock. The RTL already did this.
+     - ``+test=config``, ``+test=seeds``
+   * - 5.2
+     - The two new gate enables had no budget. ``link_valid`` reaches a gate
+       whose clock is ahead of the registers, and the configuration gate's
+       enable gathers status bits from every unit.
+     - minor
+     - Fixed. Table 9 gives both, and sign-off times clock gating checks.
+     - sign-off slack
+   * - 5.3
+     - The figures of sections 4.1 and 10 and Tables 6, 7 and 10 came from
+       runs without the new gates.
+     - minor
+     - Fixed. They come from the release 1.1 run.
+     - none (text)
+   * - 5.4
+     - The pin data register has no reset and stays unknown until its link's
+       first valid word, so link 0's decode register can be unknown when a
+       status bit opens the configuration gate. The four-state test drove
+       every link from the start and never reached that state.
+     - minor
+     - No fault: every use of the decode register is qualified by its valid
+       bit. The four-state test now keeps link 0 silent while a cut header on
+       link 3 sets a status bit.
+     - ``make xcheck``
 
 The third round also recomputed the area and floorplan arithmetic, the pins
 per edge, the port and path budgets, the reset release, the free space against
 issued reads, the streaming of the output buffer, the range of the sequence
 numbers and the event rate, and found no fault there.
+
+The fifth round also worked a configuration write beside a hardware status
+set, a status clear in the cycle of a set, a read while one is pending, a
+read-back taken without a configuration word, the read-back values, long idle
+stretches on a link, a disable or flush while idle, configuration on a
+disabled link 0, scan shift and capture, and the reset, and found no
+functional fault. Every gated register changes only in the cycles in which
+its gate is open.
 
 The fourth round also checked the sink counts against the rest of the
 specification, the sum of the derivation, the fanout at every level of the

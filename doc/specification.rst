@@ -132,7 +132,14 @@ synchronizer outputs follow ``rst_n``, and the tester holds ``rst_n`` high.
 Clock gates are the kit's ``sg13g2_slgcp_1`` inside the clock-gate wrapper,
 with the test input on ``scan_en``. They gate the FIFO and queue entries, the
 in-flight table entries, each bank's input and read registers, the output
-buffer entries and the register that takes an event header's lengths.
+buffer entries, the register that takes an event header's lengths, each
+link's pin data register and the configuration unit's registers. The pin data
+gate is open in the cycle in which ``link_valid`` is high at the pin. The
+configuration gate is open during reset, in the cycle in which link 0's
+decode register holds an accepted configuration word, in the cycle in which
+the readout takes the pending read-back record, and in any cycle in which a
+registered status set signal is high. The bunch counter, the pin valid bits
+and the decode valid bit stay on the free clock.
 
 
 4 Units
@@ -301,7 +308,10 @@ them, and is left to a later layout.
 5.1 Decoders and FIFOs
 ----------------------
 
-A link word is registered at the pin (W0) and decoded (W1). The decoder gives
+A link word is registered at the pin (W0) and decoded (W1). The pin data
+register loads only when ``link_valid`` is high, so that the decode and the
+inputs of the FIFO entries hold still on idle cycles, whose data the decoder
+never uses. The decoder gives
 every header that it pushes into the header queue the next 6-bit fragment
 sequence number, and stores each kept channel word in the FIFO together with
 the sequence number of its fragment. A header queue entry holds the tag, the
@@ -700,6 +710,12 @@ registers (section 11.7), which the table counts.
                                            east corridor
    Allocation loop                         12-bit add and free-space compare,                8.08 ns
                                            about 2.5 ns of logic
+   ``link_valid`` pin to pin data gate     8.333 - 3.3 input delay - 0.25 - gate setup,      4.2 ns with the
+                                           less the gate's clock ahead of the registers      gate beside the
+                                           (about 0.35 ns)                                   link's pins
+   Status set registers, configuration     one cycle from the unit registers, less two       6.8 ns
+   word, read-back taken to the            buffer levels below a 146-sink gate
+   configuration gate                      (about 1 ns)
    Core reset synchronizer to clear pins   8.333 - 0.25 - recovery time, launched by the     8.08 ns less
    (recovery)                              synchronizer's second stage, at most 3.44 ns      recovery time
                                            of tree and repeaters (r12)

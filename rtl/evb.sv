@@ -118,6 +118,7 @@ module evb
     ) u_link (
       .clk          (clk),
       .rst_n        (core_rst_n),
+      .scan_en      (scan_en),
       .link_valid   (link_valid[link]),
       .link_data    (link_data[32*link +: 32]),
       .enable       (link_enable[link]),
@@ -187,6 +188,7 @@ module evb
   evb_config u_config (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .cfg_valid       (cfg_valid),
     .cfg_write       (cfg_write),
     .cfg_addr        (cfg_addr),

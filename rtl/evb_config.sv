@@ -7,6 +7,7 @@ module evb_config
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
   input  logic                              cfg_valid,
   input  logic                              cfg_write,
   input  logic [4:0]                        cfg_addr,
@@ -42,10 +43,31 @@ module evb_config
   assign unused_data = ^cfg_data[15:8];
 
   // --------------------------------------------------------------------------
+  // Register clock
+  // --------------------------------------------------------------------------
+
+  // Every register here changes only on a configuration word, a read-back
+  // or a status event, so it is clocked only then. The gate is open during
+  // reset as well, so that the registers also load their reset values at
+  // clock edges, as they did before the gate, for a simulation that starts
+  // in reset without a falling edge.
+  logic config_clk;
+  logic config_event;
+
+  assign config_event = ~rst_n | cfg_valid | rb_taken | (|status_set) | (|link_status_set);
+
+  evb_clock_gate u_gate (
+    .clk     (clk),
+    .en      (config_event),
+    .scan_en (scan_en),
+    .gclk    (config_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Read-write registers
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       link_enable   <= 8'hFF;
       tag_window    <= 8'd32;
@@ -68,7 +90,7 @@ module evb_config
   assign limit_data = (cfg_data[5:0] > COUNT_W'(COUNT_MAX)) ? COUNT_W'(COUNT_MAX) : cfg_data[5:0];
 
   for (genvar i = 0; i < NUM_LINKS; i++) begin : g_limit
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge config_clk or negedge rst_n) begin
       if (!rst_n) begin
         count_limit[i] <= COUNT_W'(COUNT_MAX);
       end else if (write_strobe && cfg_addr == REG_COUNT_LIMIT + 5'(i)) begin
@@ -88,7 +110,7 @@ module evb_config
 
   assign status_clear = (write_strobe && cfg_addr == REG_STATUS) ? cfg_data[3:0] : 4'b0000;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       status <= '0;
     end else begin
@@ -101,7 +123,7 @@ module evb_config
 
     assign clear = (write_strobe && cfg_addr == REG_LINK_STATUS + 5'(i)) ? cfg_data[6:0] : 7'b0;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge config_clk or negedge rst_n) begin
       if (!rst_n) begin
         link_status[i] <= '0;
       end else begin
@@ -117,7 +139,7 @@ module evb_config
   // A read in the cycle that the pending record is taken replaces it
   assign read_lost = read_strobe & rb_pending & ~rb_taken;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       rb_pending <= 1'b0;
       rb_addr    <= '0;

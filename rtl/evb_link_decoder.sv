@@ -9,6 +9,7 @@ module evb_link_decoder
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               link_valid,
   input  logic [31:0]        link_data,
   input  logic               enable,
@@ -48,7 +49,18 @@ module evb_link_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The data register takes valid words only, so that the decode and the
+  // FIFO inputs hold still on idle cycles.
+  logic pin_clk;
+
+  evb_clock_gate u_gate_pin (
+    .clk     (clk),
+    .en      (link_valid),
+    .scan_en (scan_en),
+    .gclk    (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
     pin_data <= link_data;
   end
 

@@ -91,6 +91,17 @@ module evb_xcheck_tb;
     repeat (3) @(negedge clk);
     checking = 1'b1;
 
+    // Link 0 silent at first, so that its pin data register is still unknown
+    // when a cut header on link 3 sets a status bit and opens the clock gate
+    // of the configuration registers
+    link_valid = 8'b1111_1110;
+    for (int link = 1; link < 8; link++) begin
+      link_data[32*link +: 32] = header_word(90, (link == 3) ? 63 : 0);
+    end
+    @(negedge clk);
+    link_valid = '0;
+    repeat (20) @(negedge clk);
+
     // One event a crossing, a header and two channel words on every link
     for (int event_index = 0; event_index < EVENTS; event_index++) begin
       for (int slot = 0; slot < 3; slot++) begin
