@@ -124,10 +124,13 @@ floorplan_INPUTS := $(NETLIST) flow/floorplan.tcl flow/pins.tcl $(SYNTH_DIR)/are
 scan_INPUTS      := $(BUILD)/floorplan/$(TOP).odb flow/scan_replace.tcl
 grid_INPUTS      := $(BUILD)/scan/$(TOP).odb flow/grid.tcl
 gplace_INPUTS    := $(BUILD)/grid/$(TOP).odb flow/global_place.tcl flow/scan_stitch.tcl
-place_INPUTS     := $(BUILD)/gplace/$(TOP).odb flow/detail_place.tcl flow/reset_tree.tcl flow/timing.tcl
+place_INPUTS     := $(BUILD)/gplace/$(TOP).odb flow/detail_place.tcl flow/planned_tree.tcl flow/reset_tree.tcl \
+                    flow/scan_tree.tcl flow/timing.tcl
 cts_INPUTS       := $(BUILD)/place/$(TOP).odb flow/clock_tree.tcl flow/clock_report.tcl flow/timing.tcl
-route_INPUTS     := $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/clock_report.tcl flow/timing.tcl
-eco_INPUTS       := $(BUILD)/route/$(TOP).odb flow/eco.tcl $(ROUTED_REPAIR) flow/clock_report.tcl flow/timing.tcl
+route_INPUTS     := $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/series_buffers.tcl flow/clock_report.tcl \
+                    flow/timing.tcl
+eco_INPUTS       := $(BUILD)/route/$(TOP).odb flow/eco.tcl $(ROUTED_REPAIR) flow/same_net_gaps.tcl \
+                    flow/clock_report.tcl flow/timing.tcl
 final_INPUTS     := $(BUILD)/eco/$(TOP).odb flow/finish.tcl
 
 define stage_rules
@@ -211,6 +214,19 @@ reset-report-fault: $(BUILD)/final/$(TOP).odb flow/reset_report.tcl
 	grep "reset_report: FAIL net .* over the limit" $(BUILD)/checks/reset_fault.log
 	@echo "PASS reset fault: a leaf of 16 clear pins is caught"
 
+# Same-net gaps under the spacing that the ECO stage bridges. The routed
+# stage before it has them, so the check must fail there.
+gap-check: $(BUILD)/final/$(TOP).odb flow/gap_check.tcl flow/same_net_gaps.tcl
+	STAGE=final BUILD=$(BUILD) $(LAYOUT_RUN) -log $(BUILD)/final/gap_check.log flow/gap_check.tcl > /dev/null 2>&1 \
+	  || { grep "gap_check\|Error" $(BUILD)/final/gap_check.log | tail -3; exit 1; }
+	@grep "gap_check: PASS" $(BUILD)/final/gap_check.log
+
+gap-check-fault: $(BUILD)/route/$(TOP).odb flow/gap_check.tcl flow/same_net_gaps.tcl
+	@mkdir -p $(BUILD)/checks
+	! STAGE=route BUILD=$(BUILD) $(LAYOUT_RUN) -log $(BUILD)/checks/gap_fault.log flow/gap_check.tcl > /dev/null 2>&1
+	grep "gap_check: FAIL .* gaps under the spacing in the route stage" $(BUILD)/checks/gap_fault.log
+	@echo "PASS gap fault: the gaps of the routed stage before bridging are caught"
+
 # The project's own checks run on the final views even when the sign-off
 # command fails, and the target fails if any of them did. SIGNOFF_FLAGS can
 # add --record.
@@ -222,8 +238,11 @@ signoff: setup
 	status=0; \
 	signoff run signoff/evb.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock-report SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) cell-goal || status=1; \
+	$(MAKE) cell-goal-fault cell-report-fault || status=1; \
 	$(MAKE) power-report power-report-fault || status=1; \
 	$(MAKE) reset-report reset-report-fault SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) gap-check gap-check-fault || status=1; \
 	$(MAKE) reset-noise reset-noise-fault NOISE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) latency latency-fault || status=1; \
 	$(MAKE) measure measure-netlist measure-fault MEASURE_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
@@ -236,7 +255,7 @@ signoff: setup
 	$(MAKE) check-liberty check-liberty-fault || status=1; \
 	exit $$status
 
-.PHONY: gds signoff-timing signoff clock-report reset-report reset-report-fault handoff
+.PHONY: gds signoff-timing signoff clock-report reset-report reset-report-fault gap-check gap-check-fault handoff
 
 # =============================================================================
 # Timing, pictures and the early sign-off

@@ -94,8 +94,10 @@ proc master_class {master} {
 
 set layout_names {
   {^clkbuf_}                           clock      {buffer inverter}
+  {^bunch_delay_[0-9]+$}               clock      {buffer}
   {^sram_clock_buffer_[0-9]+$}         sram_clock {buffer}
   {^reset_tree_}                       reset_tree {buffer inverter}
+  {^scan_tree_}                        scan_tree  {buffer}
   {^(input|output)[0-9]+$}             port       {buffer}
   {^(fanout|load_slew|max_cap)[0-9]+$} repair     {buffer inverter}
   {^rebuffer[0-9]+$}                   rebuffer   {buffer inverter}

@@ -7,7 +7,10 @@ CELL_REPORT_DIR ?= $(CELL_BUILD)/final
 CELL_FAULT_DIR  ?= build/cell_report/fault
 CELL_STAGES     := synth $(STAGES)
 
-.PHONY: cell-report cell-report-fault
+.PHONY: cell-report cell-report-fault cell-goal cell-goal-fault
+
+# Placed cells of the final layout, the goal of release 1.1
+CELL_GOAL       ?= 48600
 
 # One run per stage, each writing the inventory of its own database; the
 # final run compares them and writes both reports.
@@ -45,3 +48,23 @@ cell-report-fault: $(CELL_BUILD)/final/$(TOP).odb flow/cell_report.tcl
 	fi
 	grep "unclassed_latch (sg13g2_dlhq_1)" $(CELL_FAULT_DIR)/unknown.log
 	@echo "PASS cell report faults: a missing stage and a cell in no class are caught"
+
+# The final column of the report against the goal
+cell_goal_run = placed=$$(awk '/^Placed cells/ {print $$NF}' $(1)/cells_by_stage.rpt 2>/dev/null); \
+	case "$$placed" in ''|*[!0-9]*) echo "cell-goal: FAIL no placed cell count in $(1)/cells_by_stage.rpt"; exit 1;; esac; \
+	if [ $$placed -gt $(2) ]; then echo "cell-goal: FAIL $$placed placed cells, over the goal of $(2)"; exit 1; fi; \
+	echo "cell-goal: PASS $$placed placed cells, within the goal of $(2)"
+
+cell-goal: cell-report
+	@$(call cell_goal_run,$(CELL_REPORT_DIR),$(CELL_GOAL))
+
+# The goal check must fail on a goal under the count and on a report without
+# its count.
+cell-goal-fault: cell-report
+	@if ( $(call cell_goal_run,$(CELL_REPORT_DIR),30000) ) > /dev/null 2>&1; then \
+	  echo "cell-goal-fault: the check passed a goal of 30,000 cells"; exit 1; fi
+	@mkdir -p $(CELL_FAULT_DIR)/goal && grep -v "^Placed cells" $(CELL_REPORT_DIR)/cells_by_stage.rpt \
+	  > $(CELL_FAULT_DIR)/goal/cells_by_stage.rpt
+	@if ( $(call cell_goal_run,$(CELL_FAULT_DIR)/goal,$(CELL_GOAL)) ) > /dev/null 2>&1; then \
+	  echo "cell-goal-fault: the check passed a report without its count"; exit 1; fi
+	@echo "PASS cell goal faults: a goal under the count and a missing count are caught"

@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 # The Liberty fanout limit of 8 binds clock nets too, so no cluster of sinks
 # is larger.
 clock_tree_synthesis -sink_clustering_size $max_fanout -buf_list $clock_buffers \
-  -root_buf $clock_root_buffer
+  -root_buf $clock_root_buffer -sink_clustering_buffer $clock_leaf_buffer -max_slew $clock_slew_aim
 
 # =============================================================================
 # Early SRAM clock
@@ -49,7 +49,7 @@ set register_mean [mean_clock_arrival clk slow]
 
 proc pin_arrival {pin} {
   with_output_to_variable text {report_arrival -scene slow -digits 6 $pin}
-  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     return [expr {($early + $late) / 2}]
   }
   return ""
@@ -113,6 +113,98 @@ dict for {column members} $pairs {
       [join [lmap member $pair {[lindex $member 0] getName}] ", "] [[lindex $best 0] getName] [lindex $best 2]]
     incr index
   }
+}
+detailed_placement
+
+# =============================================================================
+# Bunch clock alignment
+# =============================================================================
+
+# The tree builder holds the bunch clock's registers back to the arrival of
+# the core registers, so that paths between the two clocks keep their hold,
+# and builds that delay as a string of buffers (CTS-0957 in its log). Delay
+# cells give the same arrival with fewer cells: the string between the port
+# buffer and the buffer that drives the registers is replaced by as many delay
+# cells as come nearest to the arrival that the string gave.
+proc clock_chain {net} {
+  set chain {}
+  while {1} {
+    set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} break
+    lappend chain $inst
+    set net [[$inst findITerm X] getNet]
+  }
+  return $chain
+}
+
+proc delay_string {count} {
+  global block delay_master source_net last x0 y0 x1 y1
+  foreach inst [$block getInsts] {
+    if {[string match bunch_delay_* [$inst getName]]} {
+      set net [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  set net $source_net
+  for {set index 0} {$index < $count} {incr index} {
+    set cell [odb::dbInst_create $block $delay_master bunch_delay_$index]
+    set output [odb::dbNet_create $block bunch_delay_${index}_net]
+    $output setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $output
+    set share [expr {($index + 1.0) / ($count + 1)}]
+    $cell setLocation [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]
+    $cell setPlacementStatus PLACED
+    set net $output
+  }
+  [$last findITerm A] disconnect
+  [$last findITerm A] connect $net
+  estimate_parasitics -placement
+  return [expr {[pin_arrival [get_pins [$last getName]/A]] - [pin_arrival [get_pins [$::first getName]/X]]}]
+}
+
+set chain [clock_chain [[$block findBTerm bx_clk] getNet]]
+if {[llength $chain] < 4} {
+  puts "clock_tree: the bunch clock has [llength $chain] buffers in series, left as built"
+} else {
+  set first  [lindex $chain 0]
+  set last   [lindex $chain end]
+  set inner  [lrange $chain 1 end-1]
+  estimate_parasitics -placement
+  set target [expr {[pin_arrival [get_pins [$last getName]/A]] - [pin_arrival [get_pins [$first getName]/X]]}]
+  lassign [$first getLocation] x0 y0
+  lassign [$last getLocation] x1 y1
+
+  set delay_master [[ord::get_db] findMaster $bunch_delay_cell]
+  set source_net   [[$first findITerm X] getNet]
+  set sink_net     [[$last findITerm A] getNet]
+  foreach inst $inner {
+    set net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne $sink_net} {
+      odb::dbNet_destroy $net
+    }
+  }
+  [$last findITerm A] disconnect
+  odb::dbNet_destroy $sink_net
+
+  set guess [expr {max(1, round($target / $bunch_delay_estimate))}]
+  set best  ""
+  foreach candidate [list [expr {$guess - 1}] $guess [expr {$guess + 1}]] {
+    if {$candidate < 1} continue
+    set delay [delay_string $candidate]
+    if {$best eq "" || abs($delay - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $candidate $delay]
+    }
+  }
+  lassign $best count delay
+  delay_string $count
+  puts [format "clock_tree: bunch clock string of %d buffers, %.3f ns, replaced by %d delay cells, %.3f ns" \
+    [llength $inner] $target $count $delay]
 }
 detailed_placement
 

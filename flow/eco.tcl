@@ -14,40 +14,32 @@ load_stage route both
 source $::env(ROUTED_REPAIR)
 
 # =============================================================================
-# Pin access
+# Same-net gaps
 # =============================================================================
 
+source [file dirname [info script]]/same_net_gaps.tcl
+
+# A bridge can stand closer than the spacing to a third shape, which the next
+# round bridges in turn.
 set block [ord::get_db_block]
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $routing_adjust {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-foreach name $flipped_cells {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: no cell $name to flip; the layout is not the one it was chosen on"
+set round 0
+while {[set bridged [bridge_gaps $block]] > 0} {
+  incr round
+  puts "eco: round $round bridged $bridged same-net gaps"
+  if {$round == $gap_bridge_rounds} {
+    break
   }
-  set orient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
-  lassign [$inst getLocation] x y
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: $name flipped to $orient"
 }
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc [stage_dir eco]/drc.rpt
+if {[set open [bridge_gaps $block 0]] > 0} {
+  error "eco: $open same-net gaps still open after $round rounds"
+}
 
 # =============================================================================
 # Reports
 # =============================================================================
 
 check_placement -verbose
+drt::check_drc -output_file [stage_dir eco]/drc.rpt
 extract_for_timing [stage_dir eco]/$design.spef
 set timing_title "Timing after the routed repair, slow and fast corners, extracted"
 source [file dirname [info script]]/timing.tcl

@@ -51,7 +51,11 @@ set corridor_pair [expr {2 * $strap_tm1_width + $ring_spacing}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -spacing $ring_spacing \
   -pitch [expr {2 * $corridor_pair}] -offset [expr {$corridor_mid - $corridor_pair / 2 - $core_margin_x}] \
   -number_of_straps 1 -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each rail reaches a TopMetal1 strap through a via stack whose pads on
+# Metal2 to Metal4 are as wide as the strap, which took five vertical tracks
+# of both vertical layers at every other rail along each strap. Two cuts a
+# layer carry the rails' current, and leave most of those tracks free.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # =============================================================================

@@ -23,6 +23,7 @@ estimate_parasitics -global_routing
 repair_design -max_utilization 70
 repair_timing -setup -setup_margin 0 -max_utilization 70
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70
+source [file dirname [info script]]/series_buffers.tcl
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -allow_congestion

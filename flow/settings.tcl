@@ -28,14 +28,18 @@ set keepout_x_share  0.25
 set keepout_y_share  [expr {1.0 / 3.0}]
 
 # Cell area of the synthesized netlist, with every flop counted as the scan
-# flop, and the macro area. Synthesis writes them, and the estimate of the
-# plan stands in until it has run once.
-set measured_scan_area  810000.0
-set measured_macro_area 745444.3
+# flop, and the macro area. Synthesis writes them for the floorplan report.
+set measured_scan_area  0.0
+set measured_macro_area 0.0
 set area_file $::env(BUILD)/synth/area.tcl
 if {[file exists $area_file]} {
   source $area_file
 }
+
+# The outline was fixed at RTL freeze from the areas of that netlist, and
+# later netlists keep it.
+set outline_scan_area   938674.4
+set outline_macro_area  745444.3
 
 # The core is notched around the keep-out with a clearance that holds the
 # core ring, so that the ring never enters it.
@@ -47,7 +51,7 @@ set keepout_clear_y  22.68
 # and the keep-out is a quarter of the die width by a third of its height, so
 #   (W - 2mx)(H - 2my) - (W/4 - mx + cx)(H/3 - my + cy) = (cells + macros) / 0.47
 # which is solved for W by bisection.
-set usable_target [expr {($measured_scan_area + $measured_macro_area) / $util_target}]
+set usable_target [expr {($outline_scan_area + $outline_macro_area) / $util_target}]
 set low  500.0
 set high 10000.0
 while {$high - $low > 0.01} {
@@ -134,21 +138,33 @@ set macro_strap_pitch  20.0
 # Placement
 # =============================================================================
 
+# About 750 nets cross the inner edge of each write select region, most of
+# them lane bits. At 420 um the region's width left the vertical tracks
+# across that edge full, so the region is wider and the crossing spreads.
+# The gap between the regions and the array carries the wires between the
+# allocator and the lanes past the array's south-west corner, which 40 um
+# left full.
 set place_density    0.60
 set mouth_density    0.5
 set mouth_depth      60.0
-set crossbar_width   420.0
-set crossbar_gap     40.0
+set crossbar_width   480.0
+set crossbar_gap     60.0
 set crossbar_reach   30.0
 set scan_chains      16
 set bunch_chain      15
 set max_fanout       8
 set routing_adjust   {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set series_reach     10.0
 
 # Reset tree, by level: eight clear pins at the leaves, and long wires above
 set reset_leaf_buffer   sg13g2_buf_2
 set reset_branch_buffer sg13g2_buf_8
 set reset_root_buffer   sg13g2_buf_16
+
+# Scan enable tree, sized for the shift clock
+set scan_leaf_buffer    sg13g2_buf_1
+set scan_branch_buffer  sg13g2_buf_4
+set scan_root_buffer    sg13g2_buf_8
 
 # =============================================================================
 # Clock tree
@@ -156,10 +172,24 @@ set reset_root_buffer   sg13g2_buf_16
 
 set clock_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer       sg13g2_buf_16
+
+# Sign-off bounds the slew at clock pins to 150 ps at the typical corner.
+# The tree's own aim of 84 ps at the slow corner took a quarter of the clock
+# power in leaf buffers of size 8. An aim of 150 ps at the slow corner keeps
+# the typical slew near 110 ps and lets leaves of size 4 drive full clusters.
+set clock_leaf_buffer       sg13g2_buf_4
+set clock_slew_aim          0.15
+
+# The SRAMs are clocked ahead of the registers, which gives the read path
+# time and the macro inputs their hold. At 0.5 ns the macro inputs still took
+# 533 hold buffers while their setup had 5.7 ns to spare, so the lead is
+# larger. The read registers then need more hold buffers, fewer in all.
 set sram_clock_buffer       sg13g2_buf_8
-set sram_clock_lead         0.5
+set sram_clock_lead         0.8
 set sram_clock_buffer_delay 0.15
 set sram_clock_wire_cost    0.0005
+set bunch_delay_cell        sg13g2_dlygate4sd3_1
+set bunch_delay_estimate    0.6
 set hold_margin             0.1
 
 # =============================================================================
@@ -167,15 +197,19 @@ set hold_margin             0.1
 # =============================================================================
 
 # Sign-off reads the fast corner with 0.88 times the extracted capacitance,
-# which the flow's single extraction does not, so the last hold repair keeps
-# that much more in hand.
-set eco_hold_margin         0.05
+# which the flow's single extraction does not, and its hold slack came out
+# 0.024 ns under the flow's on release 1.0. The block keeps 0.05 ns at
+# sign-off, so the last hold repair aims at 0.08 ns.
+set eco_hold_margin         0.08
 
-# The router reaches pin B1 of this gate with two wires of its net 45 nm
-# apart, which leaves a hole in the net's Metal2 that the routing check of
-# run r11 marked (same-net spacing). The gate is flipped in place and its
-# nets are routed again.
-set flipped_cells           {_47814_}
+# The block keeps 0.5 ns of setup slack for the chip's flat timing. Sign-off
+# read 0.06 ns less than the flow's last extraction on release 1.0, so the
+# last repair aims 0.1 ns above the 0.5 ns.
+set eco_setup_margin        0.6
+
+# Most rounds of bridging same-net gaps, since a bridge can leave a new gap
+# beside it
+set gap_bridge_rounds       4
 
 # =============================================================================
 # Routing

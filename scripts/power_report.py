@@ -51,6 +51,7 @@ MASTER_KINDS = [
 # step gives them.
 CLOCK_NAMES = [
     (r"^clkbuf_",                  "clock"),
+    (r"^bunch_delay_\d+$",         "clock"),
     (r"^sram_clock_buffer_\d+$",   "sram_clock"),
 ]
 
@@ -88,7 +89,7 @@ DESIGN_UNITS = [
 
 LAYOUT_UNITS = [
     ("flat",       r"^_\d+_$",                      "Logic without hierarchy",        {"logic", "buffer", "delay", "tie"}),
-    ("clock",      r"^clkbuf_",                     "Clock tree (clkbuf)",            {"clock"}),
+    ("clock",      r"^(clkbuf_|bunch_delay_)",      "Clock tree (clkbuf, bunch_delay)", {"clock"}),
     ("sram_clock", r"^sram_clock_buffer_\d+$",      "SRAM clock buffers",             {"sram_clock"}),
     ("reset_tree", r"^reset_tree_",                 "Reset tree (reset_tree)",        {"buffer"}),
     ("scan_tree",  r"^scan_tree_",                  "Scan enable tree (scan_tree)",   {"buffer"}),
@@ -188,7 +189,7 @@ def master_kind(name, master, options):
         return "gate"
     for pattern, kind in MASTER_KINDS:
         if re.match(pattern, master):
-            if kind == "buffer":
+            if kind in ("buffer", "delay"):
                 for name_pattern, clock_kind in CLOCK_NAMES:
                     if re.match(name_pattern, name):
                         return clock_kind

@@ -103,6 +103,33 @@ from   = ["rst_n"]
 reason = "asynchronous reset pin, released through a two-stage synchronizer in each clock domain"
 
 # =============================================================================
+# Goals of release 1.1
+# =============================================================================
+
+# Power on the sustained workload. Holding the link data on idle cycles and
+# gating the configuration registers took the first layout of this release
+# from 50.57 mW to 37.28 mW, so the goal stands there with 3 % in hand
+# rather than at 48.0 mW, 5 % under release 1.0.
+[[goal]]
+figure = "power_mw"
+max    = 38.5
+
+# Standard-cell area, 1.5 % under release 1.0's 1,065,508 um2
+[[goal]]
+figure = "cell_area_um2"
+max    = 1050000
+
+# Setup slack kept for the chip's flat timing and its scaling of the block's
+# parasitics, and hold slack beyond sign-off's own margin
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.50
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.05
+
+# =============================================================================
 # Decks
 # =============================================================================
 
