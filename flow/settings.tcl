@@ -170,8 +170,11 @@ set scan_root_buffer    sg13g2_buf_8
 # Clock tree
 # =============================================================================
 
+# The tree builder puts the root cell at the root of every gated clock as
+# well, and 282 of the 289 gates drive fewer than 40 registers, so the root
+# cell is of size 4 and the builder adds larger cells where a trunk needs them.
 set clock_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_root_buffer       sg13g2_buf_16
+set clock_root_buffer       sg13g2_buf_4
 
 # Sign-off bounds the slew at clock pins to 150 ps at the typical corner.
 # The tree's own aim of 84 ps at the slow corner took a quarter of the clock
