@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
   if {$clock eq "bx_clk"} {
     lappend bunch_flops [list $inst {*}[centre $inst]]
   } elseif {$clock eq "clk"} {
-    lappend core_flops [list $inst {*}[centre $inst]]
+    lappend core_flops [list $inst {*}[centre $inst] [[[$inst findITerm CLK] getNet] getName]]
   } else {
     error "scan_stitch: [$inst getName] is clocked from '$clock'"
   }
@@ -86,6 +86,18 @@ foreach inst $first_stages {
 # The clk flops are cut into vertical stripes of equal count, chain 0 in the
 # west. Each chain runs north up the west half of its stripe and back south
 # down the east half, so that both ends lie near its pins on the south edge.
+# Within each band of rows a chain takes the flops of one clock net, a gate's
+# or the free clock's, one after the other, so that few shift paths cross
+# between branches of the tree, whose skew they would need hold buffers for.
+proc chain_order {items direction} {
+  set band [expr {round($::scan_band * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set keyed [lmap item $items {list [expr {[lindex $item 2] / $band}] [lindex $item 3] [lindex $item 2] [lindex $item 0]}]
+  set keyed [lsort -integer $direction -index 2 $keyed]
+  set keyed [lsort -index 1 $keyed]
+  set keyed [lsort -integer $direction -index 0 $keyed]
+  return [lmap entry $keyed {list [lindex $entry 3]}]
+}
+
 set core_chains [expr {$scan_chains - 1}]
 set by_x  [lsort -integer -index 1 $core_flops]
 set total [llength $by_x]
@@ -95,8 +107,8 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set last  [expr {($chain + 1) * $total / $core_chains - 1}]
   set stripe [lrange $by_x $first $last]
   set half   [expr {[llength $stripe] / 2}]
-  set north  [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
-  set south  [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
+  set north  [chain_order [lrange $stripe 0 [expr {$half - 1}]] -increasing]
+  set south  [chain_order [lrange $stripe $half end] -decreasing]
   lappend chains [lmap item [concat $north $south] {lindex $item 0}]
 }
 

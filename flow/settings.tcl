@@ -152,6 +152,9 @@ set crossbar_gap     60.0
 set crossbar_reach   30.0
 set scan_chains      16
 set bunch_chain      15
+
+# Height of the bands of rows in which a chain keeps to one clock net at a time
+set scan_band        40.0
 set max_fanout       8
 set routing_adjust   {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set series_reach     10.0
