@@ -122,10 +122,10 @@ detailed_placement
 
 # The tree builder holds the bunch clock's registers back to the arrival of
 # the core registers, so that paths between the two clocks keep their hold,
-# and builds that delay as a string of buffers (CTS-0957 in its log). Delay
-# cells give the same arrival with fewer cells: the string between the port
-# buffer and the buffer that drives the registers is replaced by as many delay
-# cells as come nearest to the arrival that the string gave.
+# and builds that delay as a string of buffers. Delay cells give the same
+# arrival with fewer cells: the string between the port buffer and the buffer
+# that drives the registers is replaced by as many delay cells as come nearest
+# to the arrival that the string gave.
 proc clock_chain {net} {
   set chain {}
   while {1} {
