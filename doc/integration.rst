@@ -19,10 +19,10 @@ The serializer may drop ``out_ready`` in any cycle. The block keeps
 ``out_valid`` and the word until the word is taken, and never loses or
 repeats one.
 
-Every figure below comes from run r13 unless another run is named. The
-layout figures are read from its final DEF, and the timing, drop and check
-figures from its sign-off and its hand-off checks. Run r13 gave SIGNOFF PASS
-(section 11).
+Every figure below comes from run r16, the layout of release 1.1, unless
+another run is named. The layout figures are read from its final DEF, and the
+timing, drop and check figures from its sign-off and its hand-off checks. Run
+r16 gave SIGNOFF PASS (section 11).
 
 
 2 Outline and keep-out
@@ -106,7 +106,8 @@ the layers of the block's grid.
    Layer           Direction    Width (µm)   Pitch (µm)                Use
    ==============  ===========  ===========  ========================  =================================
    Metal1          east-west    0.44         3.78, one row             cell rails, joined to TopMetal1
-                                                                       by via stacks
+                                                                       by via stacks of two cuts a
+                                                                       layer
    Metal5          east-west    1.0          90.72 a net, VSS and VDD  core straps
                                              45.36 apart
    Metal5          east-west    2.0          20.0 a net                straps over each macro onto its
@@ -161,34 +162,36 @@ Liberty views hold no path inside the block. In scan shift both clocks run at
 40 ns, in phase.
 
 The clock tree starts at the north pins. Table 5 gives the insertion delay at
-the register and macro clock pins, from the clock report of run r13
+the register and macro clock pins, from the clock report of run r16
 (``make clock-report``) on the final layout with the sign-off parasitics of
 each corner. The insertion delay of a pin is the mean of its early and late
 arrival, and skew is the spread over the registers. The figures hold at the
 slow corner (1.08 V, 125 °C) and at the fast corner (1.32 V, -40 °C). The
 report leaves out the typical corner, at which sign-off's own clock check
-gives a mean arrival of 1.127 ns for ``clk`` and 1.156 ns for ``bx_clk``.
+gives a mean arrival of 1.139 ns for ``clk`` and 0.927 ns for ``bx_clk``.
 
-.. table:: Table 5. Clock insertion delay (run r13)
+.. table:: Table 5. Clock insertion delay (run r16)
 
    ==========  ======  =========  ======  ========  =========  ========  =========
    Clock       Corner  Sinks      Count   Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
    ==========  ======  =========  ======  ========  =========  ========  =========
-   ``clk``     slow    registers  10,699  1.651     1.757      1.879     0.227
-   ``clk``     slow    macros     8       1.248     1.272      1.297     0.049
-   ``bx_clk``  slow    registers  7       1.845     1.846      1.846     0.001
-   ``clk``     fast    registers  10,699  0.706     0.766      0.849     0.143
-   ``clk``     fast    macros     8       0.553     0.565      0.578     0.025
-   ``bx_clk``  fast    registers  7       0.793     0.794      0.794     0.001
+   ``clk``     slow    registers  10,699  1.621     1.727      1.903     0.282
+   ``clk``     slow    macros     8       0.908     1.034      1.192     0.284
+   ``bx_clk``  slow    registers  7       1.478     1.479      1.479     0.000
+   ``clk``     fast    registers  10,699  0.731     0.803      0.903     0.172
+   ``clk``     fast    macros     8       0.438     0.496      0.555     0.117
+   ``bx_clk``  fast    registers  7       0.630     0.630      0.630     0.000
    ==========  ======  =========  ======  ========  =========  ========  =========
 
 The macro clock pins are taken from an earlier point of the tree, aimed at
-0.5 ns ahead of the registers (*Event Builder Specification*, section 11.7).
-The lead, the register mean less each macro's insertion delay, is 0.460 to
-0.509 ns at the slow corner and 0.188 to 0.213 ns at the fast corner. It is
-the only intended skew. The ``bx_clk`` registers are clocked 0.089 ns after
-the ``clk`` register mean at the slow corner and 0.028 ns after it at the
-fast corner.
+0.8 ns ahead of the registers (*Event Builder Specification*, section 11.7).
+The lead, the register mean less each macro's insertion delay, is 0.535 to
+0.818 ns at the slow corner and 0.247 to 0.365 ns at the fast corner. It is
+the only intended skew. The ``bx_clk`` registers are clocked 0.248 ns before
+the ``clk`` register mean at the slow corner and 0.173 ns before it at the
+fast corner. Release 1.0 (run r13) had a register skew of 0.227 ns at the
+slow corner, a macro lead of 0.460 to 0.509 ns, and its ``bx_clk`` registers
+0.089 ns after the ``clk`` mean.
 
 
 6 Reset
@@ -224,7 +227,7 @@ by one edge.
 
 The synchronized ``clk`` reset reaches its 2,961 clear pins through a planned
 buffer tree (*Event Builder Specification*, section 11.8), whose recovery
-paths sign-off times. The ``bx_clk`` reset drives seven clear pins. In scan
+paths sign-off times. The ``bx_clk`` reset drives five clear pins. In scan
 mode ``scan_mode`` bypasses both synchronizers, and ``rst_n`` reaches every
 clear pin directly within one 40 ns shift period. The tester then holds it
 high.
@@ -263,9 +266,10 @@ budgets as numbers from the clock pins.
 ======
 
 The block has full scan on 16 chains, stitched by placement. Table 8 gives the
-chains of the final netlist of run r13.
+chains of the final netlist of run r16. Within each 40 µm band of rows a
+chain takes the flip-flops of one clock net after another.
 
-.. table:: Table 8. Scan chains (run r13)
+.. table:: Table 8. Scan chains (run r16)
 
    ========  ==========  ========================================  ====================================
    Chains    Clock       Flip-flops                                Pins
@@ -291,7 +295,7 @@ any other number than two. The second stages are on the chains, one on a
 observed by scan.
 
 The shift simulation of the final netlist (``make check-scan-chains``)
-shifts through every chain. In run r13 all 16 chains shifted their 10,704
+shifts through every chain. In run r16 all 16 chains shifted their 10,704
 flip-flops.
 
 
@@ -299,23 +303,25 @@ flip-flops.
 =========
 
 Sign-off checks the static drop of each rail at the power of the sustained
-workload, 50.57 mW at the typical corner (1.20 V, 25 °C). It feeds each rail
+workload, 37.03 mW at the typical corner (1.20 V, 25 °C). It feeds each rail
 as an ideal supply over all of its TopMetal1 pin shapes, along their whole
 length. Table 9 gives the result.
 
-.. table:: Table 9. Static IR drop (run r13)
+.. table:: Table 9. Static IR drop (run r16)
 
    ====  =========  ========  ===================================
    Rail  Drop (mV)  Drop (%)  Worst point (µm)
    ====  =========  ========  ===================================
-   VDD   1.19       0.099     x 729.36, y 778.17, a clock buffer
-   VSS   0.893      0.074     x 746.37, y 774.69, a repair buffer
+   VDD   1.66       0.139     x 27.08, y 779.00, a port buffer
+   VSS   1.16       0.097     x 27.08, y 774.69, a port buffer
    ====  =========  ========  ===================================
 
-Both worst points lie just west of the macro array. The specification's limit
+Both worst points lie at the link pins of the west edge, between two
+TopMetal1 straps. The rail via stacks of two cuts a layer raised the drop from
+release 1.0's 1.19 mV at 50.57 mW. The specification's limit
 of 3 % per rail holds for the whole path from the chip's supply to the block's
 cells, because the drops of the chip and the block add. At 1.20 V the limit is
-36 mV. The block takes 1.19 mV of it and leaves 34.8 mV (2.9 %) to the chip,
+36 mV. The block takes 1.66 mV of it and leaves 34.3 mV (2.86 %) to the chip,
 counted from the chip's supply to every point of the block's TopMetal1 straps.
 The drop along those straps between the chip's TopVia2 arrays lies outside the
 block's figure and falls in the chip's share.
@@ -363,7 +369,7 @@ LEF's.
                                               stitched                                 simulation and timing,
                                                                                        ``make check-scan-chains``
    SPEF      ``evb.spef``                     nominal parasitics (section 10)          not checked
-   Liberty   ``evb_slow.lib``,                timing views, each written in a run of   not checked
+   Liberty   ``evb_slow.lib``,                timing views, each written in a run of   ``make check-liberty``
              ``evb_typ.lib``,                 its own with that corner's libraries
              ``evb_fast.lib``                 alone
    LEF       ``evb.lef``                      abstract with the block's own pins,      ``make check-abstract``
@@ -380,9 +386,10 @@ slow, typical and fast corners, and ran DRC and LVS on the GDS. Its
 equivalence check holds ``scan_en`` and ``scan_mode`` at 0 and leaves the
 ``scan_out`` ports out, which the shift simulation covers. The macros are
 black boxes to DRC and LVS, which leave their inside to the kit. The whole run
-leaves out the kit's extra-rule decks and the density rules. In run r13 the
-kit's DRC deck found no marker and every routing rule passed. The extra-rule
-decks were run once on the same layout (*Run record*, section 2.11).
+leaves out the kit's extra-rule decks and the density rules. In run r16 the
+kit's DRC deck found no marker in 590 rules and every routing rule passed.
+The extra-rule decks were run once on the same layout (*Run record*,
+section 3.9).
 
 The hand-off SDC is written for each mode and corner from the project's SDC.
 In the project's SDC each port delay counts from the clock arrival at the
@@ -402,9 +409,9 @@ the hand-off SDC, on the timer that sign-off runs. It compares the setup and
 hold slack of every port and passes when all agree within 0.002 ns. A copy
 with one port delay 0.5 ns off must fail on that port
 (``make check-handoff-sdc-fault``). Only port slacks are compared, because the
-hand-off SDC keeps every other line of the project's SDC unchanged. In run r13
+hand-off SDC keeps every other line of the project's SDC unchanged. In run r16
 all six files passed over the 372 signal ports, with no difference above
-0.0006 ns, and the copy with ``out_ready`` moved failed on that port by
+0.0008 ns, and the copy with ``out_ready`` moved failed on that port by
 0.5 ns.
 
 ``make check-abstract`` compares the abstract with the final DEF: the outline,
@@ -413,15 +420,35 @@ signal pins, the supply pins on TopMetal1 alone, the keep-out open on every
 layer, the obstructions on Metal1 to TopMetal1, and no shape on TopVia2 or
 TopMetal2. ``make check-abstract-fault`` plants a moved pin, a TopMetal2
 obstruction, an obstruction in the keep-out and supply shapes on Metal5, which
-it must find. In run r13 the abstract passed every item, and all four faults
+it must find. In run r16 the abstract passed every item, and all four faults
 were caught.
 
 The Liberty views are written under the functional constraints, without a
 driving cell at the inputs, each from sign-off's parasitics of its own corner,
 so with the capacitance scaled as in section 10. They hold the paths at the
-block's ports only. The following are not checked:
+block's ports only, with delays that carry no derate, so the chip applies the
+hand-off SDC's 5 % early and late derates to the block's arcs as to its own
+cells.
 
-- the Liberty views against flat timing of the netlist with its parasitics,
+``make check-liberty`` times, at each corner in a run of its own, the final
+netlist on sign-off's parasitics and then the corner's view alone in a
+wrapper, both under the hand-off SDC of functional mode. It compares every
+port's arrival, required time and slack, late and early, and the clock pins'
+period limit, pulse width and insertion delay, and fails beyond 25 ps, half
+the hold uncertainty, which covers the view's table interpolation and its
+pin capacitances in place of the RC nets. A copy of the slow view with two
+ports' tables moved by 0.2 ns must fail on both
+(``make check-liberty-fault``). In run r16 every quantity agreed within
+3.9 ps at every corner (the port arrivals and required times within 3.2 ps),
+and the fault case failed on both ports. The views hold ``rst_n`` as a
+recovery arc to the clock pins that includes the synchronizers' clock
+latency, so a bound that ignores clock latency, as the project's SDC sets it,
+reads 0.6 to 1.4 ns more slack from a view than in flat timing (7.98 ns flat
+against 9.38 ns from the slow view). The check lists that bound apart, and
+the chip must check it in flat timing. ``scan_en`` and ``scan_mode`` carry no
+arcs, and the views cover functional mode only, so scan shift must be timed
+flat as well. The following are not checked:
+
 - the antenna data of the abstract's pins, which the layout tool writes and
   no check compares with the layout,
 - the hand-off SPEF against the sign-off parasitics.

@@ -126,7 +126,11 @@ Table 3 lists the two modes.
 Scan is full. Every flip-flop except the first stages of the reset
 synchronizers is on one of 16 chains. The ``bx_clk`` flip-flops form chain 15
 on their own, so no chain mixes clocks. Chains are stitched by location after
-the first global placement. In ``shift`` mode ``scan_mode`` is 1, the
+the first global placement. Within each 40 µm band of rows a chain takes the
+flip-flops of one clock net after another, so that few shift paths cross
+between branches of the clock tree, whose skew would need hold buffers. The
+scan enable reaches every flip-flop and clock gate through a planned tree of
+fanout 8 with ``sg13g2_buf_1`` leaves, which suits the 40 ns shift clock. In ``shift`` mode ``scan_mode`` is 1, the
 synchronizer outputs follow ``rst_n``, and the tester holds ``rst_n`` high.
 
 Clock gates are the kit's ``sg13g2_slgcp_1`` inside the clock-gate wrapper,
@@ -234,72 +238,76 @@ the layout of run r10 needed on the same netlist::
    repair allowance, 15 % of the netlist                +5,745
    planned                                             ~51,500
 
-The planned size is therefore about 51,500 placed cells. Table 6 gives the
-placed cells of the final layout by unit, and Table 7 what layout adds by
-kind, both from the cell report (``make cell-report``) of the final database
-of run r12. The layout holds 50,485 placed cells, 2 % under the plan.
+The planned size is therefore about 51,500 placed cells, which release 1.0
+met with 50,485. Release 1.1 keeps the netlist's logic and outline and
+removes what the kit does not force: the scan enable and the parked SRAM pins
+get planned trees and shared ties of fanout 8, repair buffers in series after
+the route stage's repair go, the gated clocks' roots are of size 4, and the
+scan chains keep to one clock net within each 40 µm band of rows, which
+spares most hold buffers on shift paths between clock branches. Its goal is
+48,600 placed cells and 1,050,000 µm² of cell area.
 
-.. table:: Table 6. Placed cells by unit (run r12)
+Table 6 gives the placed cells of the final layout by unit, and Table 7 what
+layout adds by kind, both from the cell report (``make cell-report``) of the
+final database of run r16 (release 1.1), with run r12's (release 1.0, the
+layout of r13) beside them. The layout holds 48,215 placed cells of
+1,036,873 µm².
 
-   ====================================  ===========  ========  ===========  =============
-   Unit                                  Synthesized  Placed    Added        Area (µm²)
-   ====================================  ===========  ========  ===========  =============
-   Decoder, configuration, fast command  2,920        4,342     1,505        77,041
-   De-randomizing FIFO                   11,446       12,520    1,657        401,950
-   Allocator                             3,250        3,426     342          45,837
-   Occupancy accumulator                 1,498        1,720     256          30,560
-   Event table                           1,693        1,817     206          51,772
-   Queues                                3,593        3,950     463          91,110
-   Scatter lane                          4,296        4,467     534          81,766
-   Crossbar                              5,736        6,065     1,863        59,402
-   Bank slices, readout, resets, gates   3,852        7,577     3,909        159,591
-   Clock tree                            0            2,181     2,181        47,751
-   Reset tree                            0            425       425          4,661
-   Scan enable tree                      16           1,995     1,995        14,067
-   Total                                 38,300       50,485    15,336       1,065,508
-   ====================================  ===========  ========  ===========  =============
+.. table:: Table 6. Placed cells by unit (runs r16 and r12)
+
+   ====================================  ===========  ========  ========  =============  ========
+   Unit                                  Synthesized  Placed    Added     Area (µm²)     Placed,
+                                         r16          r16       r16       r16            r12
+   ====================================  ===========  ========  ========  =============  ========
+   Decoder, configuration, fast command  2,884        4,177     1,392     76,081         4,342
+   De-randomizing FIFO                   11,409       12,449    1,488     400,946        12,520
+   Allocator                             3,272        3,389     335       45,516         3,426
+   Occupancy accumulator                 1,515        1,760     297       31,055         1,720
+   Event table                           1,699        1,864     231       52,079         1,817
+   Queues                                3,588        3,918     493       90,762         3,950
+   Scatter lane                          4,346        4,535     478       82,430         4,467
+   Crossbar                              5,708        5,857     1,662     58,095         6,065
+   Bank slices, readout, resets, gates   3,953        6,244     2,463     150,423        7,577
+   Clock tree                            0            2,007     2,007     31,732         2,181
+   Reset tree                            0            425       425       4,661          425
+   Scan enable tree and chains           16           1,590     1,590     13,093         1,995
+   Total                                 38,390       48,215    12,861    1,036,873      50,485
+   ====================================  ===========  ========  ========  =============  ========
 
 Cells of synthesis are given to a unit by their names where they keep them
 (flip-flops, clock gates, macros), and otherwise to the unit whose registers
 alone feed them, the select logic ahead of the bank input registers to the
 crossbar, and else to the nearest unit that they feed. The split of unnamed
-logic between units is therefore an estimate. The placed column counts 3,151
-fewer synthesized cells than the first, because layout rebuilds 1,769 cells
-of logic and replaces 1,380 synthesis buffers and 2 tie cells. The scan enable
-row also holds 16 port buffers, 5 hold buffers and one repair buffer of the
-scan ports.
+logic between units is therefore an estimate. The synthesized netlist of
+release 1.1 holds 90 more cells than release 1.0's, nine of them clock gates.
 
-.. table:: Table 7. Cells added by layout (run r12)
+.. table:: Table 7. Cells added by layout (runs r16 and r12)
 
-   ==========================================  ======  ===========  ==========================
-   Kind                                        Cells   Area (µm²)   Stage
-   ==========================================  ======  ===========  ==========================
-   Clock tree and SRAM clock buffers           2,181   47,751       clock tree
-   Scan enable tree                            1,973   13,837       placement, clock tree
-   Reset tree                                  425     4,661        placement
-   Tie cells                                   2,738   19,871       placement
-   Port buffers                                368     4,551        placement
-   Fanout and slew repair of data nets         3,404   27,212       placement to route
-   Setup repair, buffers                       3,084   20,338       placement, clock tree
-   Setup repair, rebuilt logic                 253     2,428        placement
-   Hold buffers                                909     8,664        clock tree to ECO
-   Antenna diodes                              1       5            route
-   Total                                       15,336  149,318
-   ==========================================  ======  ===========  ==========================
+   ==========================================  ======  ===========  ======  ===========
+   Kind                                        Cells   Area (µm²)   Cells   Area (µm²)
+                                               r16     r16          r12     r12
+   ==========================================  ======  ===========  ======  ===========
+   Clock tree and SRAM clock buffers           2,007   31,732       2,181   47,751
+   Scan enable tree                            1,573   12,862       1,973   13,837
+   Reset tree                                  425     4,661        425     4,661
+   Tie cells                                   1,292   9,377        2,738   19,871
+   Port buffers                                368     5,211        368     4,551
+   Fanout and slew repair of data nets         3,316   26,467       3,404   27,212
+   Setup repair, buffers                       2,848   18,592       3,084   20,338
+   Setup repair, rebuilt logic                 184     1,784        253     2,428
+   Hold buffers                                847     8,109        909     8,664
+   Antenna diodes                              1       5            1       5
+   ==========================================  ======  ===========  ======  ===========
 
-The cell report also lists cells that may serve no function. Strings of two
-to four repair buffers in series, each the only load of the one before and
-within 10 µm, hold 78 cells that could go (0.15 %). Taking out every buffer
-of such strings after the route stage's repair also took out clock, hold and
-port buffers, and the routed repair put 45 strings back, so the flow keeps
-them. The scan enable tree has 1,973 buffers where a tree of fanout 8 needs
-1,571, because design repair buffers it for slew. The bunch clock reaches its
-seven registers through 17 buffers in series, which the tree builder adds to
-align it with ``clk``. Elsewhere a tie cell serves several neighbouring
-loads, but the layout tool splits a tie cell shared by parked SRAM pins
-again, so 1,432 of the 1,648 tie cells at the SRAMs would not be needed at a
-fanout of 8. Keeping repair off shared tie nets of the SRAM pins would save
-them, and is left to a later layout.
+The scan enable tree has 1,375, 172, 22 and 3 buffers of ``sg13g2_buf_1``,
+``sg13g2_buf_4`` at the branches and one ``sg13g2_buf_8`` root at the port,
+one buffer over the least tree, whose top level the port would drive. The
+216 tie cells at the SRAMs serve one to eight neighbouring pins of one value
+each, and their nets are fixed, since the layout tool would split them again.
+The bunch clock reaches its seven registers through two buffers and two delay
+cells (17 buffers in release 1.0). The cell report still finds 27 buffers in
+series that could go (78 in release 1.0), which the ECO stage's repair adds
+after the route stage's removal.
 
 
 5 Write pipeline
@@ -311,10 +319,10 @@ them, and is left to a later layout.
 A link word is registered at the pin (W0) and decoded (W1). The pin data
 register loads only when ``link_valid`` is high, so that the decode and the
 inputs of the FIFO entries hold still on idle cycles, whose data the decoder
-never uses. The decoder gives
-every header that it pushes into the header queue the next 6-bit fragment
-sequence number, and stores each kept channel word in the FIFO together with
-the sequence number of its fragment. A header queue entry holds the tag, the
+never uses. The pin valid bit and link 0's decode valid bit take every clock
+edge. The decoder gives every header that it pushes into the header queue the
+next 6-bit fragment sequence number, and stores each kept channel word in the
+FIFO together with the sequence number of its fragment. A header queue entry holds the tag, the
 count already cut to the link's limit, a cut bit and a prior-loss bit, 20 bits
 in all. The decoder also publishes which sequence number is open, on the same
 edge as the FIFO push, so that a lane sees the FIFO and the decoder in a
@@ -686,7 +694,7 @@ at build time and changes nothing else.
 =================
 
 Table 9 gives the budget of each critical path at the slow corner. The macro
-clock is taken from an earlier point of the tree, about 0.5 ns ahead of the
+clock is taken from an earlier point of the tree, about 0.8 ns ahead of the
 registers (section 11.7), which the table counts.
 
 .. table:: Table 9. Path budgets at the slow corner
@@ -700,10 +708,10 @@ registers (section 11.7), which the table counts.
    pointers
    ``fcmd`` pin to ``bx_clk`` register     24.999 - 12.5 input delay - 0.25                  12.25 ns
    Macro read data to read register        8.333 - 0.25 - 5.45 x 1.05 derate                 2.2 ns of wire,
-                                           - register setup, + 0.5 early macro clock         2.7 ns with the
+                                           - register setup, + 0.8 early macro clock         3.0 ns with the
                                                                                              early clock
-   Bank input register to macro pins       8.333 - 0.25 - 0.85 macro setup - 0.5             6.7 ns, hold
-                                           early macro clock                                 1.05 ns less 0.5
+   Bank input register to macro pins       8.333 - 0.25 - 0.85 macro setup - 0.8             6.4 ns, hold
+                                           early macro clock                                 1.05 ns less 0.8
    Lane register, crossbar, bank input     one cycle, about 1.6 mm of wire,                  8.08 ns
    register                                grant registered a cycle ahead
    Read register, bank mux, output buffer  one cycle, about 2.1 mm of wire through the       8.08 ns
@@ -717,17 +725,17 @@ registers (section 11.7), which the table counts.
    word, read-back taken to the            buffer levels below a 146-sink gate
    configuration gate                      (about 1 ns)
    Core reset synchronizer to clear pins   8.333 - 0.25 - recovery time, launched by the     8.08 ns less
-   (recovery)                              synchronizer's second stage, at most 3.44 ns      recovery time
-                                           of tree and repeaters (r12)
-   Core reset synchronizer to clear pins   tree delay against 0.05 + removal time + skew,    about 1 ns of
-   (removal, fast corner)                  at least 1.03 ns of tree at the fast corner       tree to spare
-                                           (r12)
+   (recovery)                              synchronizer's second stage, at most 3.05 ns      recovery time
+                                           of tree and repeaters (r16)
+   Core reset synchronizer to clear pins   tree delay against 0.05 + removal time + skew,    about 0.8 ns of
+   (removal, fast corner)                  at least 0.86 ns of tree at the fast corner       tree to spare
+                                           (r16)
    ======================================  ================================================  ================
 
 The requirements give ``out_ready`` no budget of its own. It is given the
 serializer interface's 3.75 ns. The rest of the macro input hold, about
-0.6 ns with the hold uncertainty, is covered by hold buffers on the 600 macro
-inputs (75 a bank).
+0.3 ns with the hold uncertainty, is covered by hold buffers on the macro
+inputs (339 in run r16).
 
 
 11 Floorplan
@@ -806,6 +814,12 @@ mouth carries four banks' inputs, about 300 wires. The allocator,
 configuration and fast-command logic take the rest of the south band and the
 north-west corner.
 
+The write select of each channel is held during global placement in a region
+west of its mouth, 480 µm wide and 60 µm clear of the array. About 750 nets,
+most of them lane bits, cross the inner edge of each region. At 420 µm the
+vertical tracks along that edge were full, and at 40 µm the gap to the array
+was full with the wires between the allocator and the lanes.
+
 11.5 Pins
 ---------
 
@@ -822,6 +836,9 @@ edge is given in *Event Builder Integration Notes*, section 3.
 
 The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
 straps, which end at the keep-out, with a core ring on the same two layers.
+The rails reach the TopMetal1 straps through via stacks of two cuts a layer,
+so that a stack takes about two vertical tracks on Metal2 and Metal4 rather
+than the strap's width.
 Metal5 straps cross each macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
 ``VSS!``). TopMetal1 carries the block's supply pins. TopMetal2 belongs to the
 chip and holds no shape of the block. Signals route on Metal2 to Metal5. The
@@ -831,10 +848,22 @@ static IR drop limit is 3 % per rail.
 ---------------
 
 The clock enters from the north. The tree keeps to the Liberty fanout limit of
-8. The macro clock pins are taken from an earlier point of the tree, aimed at
-about 0.5 ns ahead of the registers, which lengthens the macro read path's
-budget and covers about half of the macro input hold. This is the only
-intended skew.
+8, with leaf buffers of size 4 and a slew aim of 150 ps at the slow corner,
+about 110 ps at the typical one, inside sign-off's 150 ps there. The macro
+clock pins are taken from an earlier point of the tree, aimed at about 0.8 ns
+ahead of the registers, which lengthens the macro read path's budget and
+covers most of the macro input hold. With the lead of 0.5 ns of release 1.0,
+a layout of this release took 533 hold buffers at the macro inputs while
+their setup had 5.7 ns to spare (*Run record*, section 3.3). The larger lead
+moves part of the hold work to the read registers, and needs fewer hold
+buffers in all. This is the only intended skew.
+
+The bunch clock's seven registers are held back by the tree builder to the
+arrival of the ``clk`` registers, so that the paths between the two clocks
+keep their hold. The builder does this with a string of buffers (17 in
+release 1.0). The flow replaces the string between the port buffer and the
+buffer that drives the registers by the number of delay cells
+(``sg13g2_dlygate4sd3_1``) that comes nearest to the same arrival.
 
 11.8 Reset tree
 ---------------
