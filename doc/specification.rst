@@ -215,13 +215,14 @@ set to 8, which is also the depth that the requirements plan.
 ---------------
 
 The requirements estimate about 29,000 standard cells as placed. The frozen
-netlist alone holds 38,300 cells, 10,706 of them flip-flops, and no logic is
-added or taken out to reach a size, so the estimate is corrected here from
-that netlist and the kit's rules.
+netlist of release 1.0 alone holds 38,300 cells, 10,706 of them flip-flops,
+and no logic is added or taken out to reach a size, so the estimate is
+corrected here from that netlist and the kit's rules.
 
 Layout adds the cells that the kit forces. Every cell of the library has a
-fanout limit of 8, so each net with more loads needs a buffer tree, and the
-layout tool keeps a tie cell for every parked SRAM pin. The least trees are
+fanout limit of 8, so each net with more loads needs a buffer tree, and in
+release 1.0 the layout tool kept a tie cell for every parked SRAM pin. The
+least trees are
 counted on the scan netlist, with every sink at the same depth and the source
 driving the top level. The repairs beyond them (slew, load and coupled noise
 on long nets, setup and hold), less the synthesized cells that layout
