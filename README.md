@@ -70,7 +70,7 @@ source.
 | No control output unknown after reset | four-state simulation | pass, 401 words, link 0 silent at first | pass, 360 words |
 | Withdrawn 512x64 shape | absent from library list and netlist | absent | absent |
 | Keep-out, TopMetal2, pins, macros, layers | empty keep-out, no TopMetal2 shape | all pass | all pass |
-| DRC, LVS | no marker | 0 markers in 590 rules; LVS pass; the extra-rule decks were started on this layout and have no verdict yet | 0 in 590, 0 in 862 with the extra-rule decks; LVS pass |
+| DRC, LVS | no marker | 0 markers in 590 rules; LVS pass; with the extra-rule decks 0 markers in 862 rules (`runs/r16_extra_decks.txt`) | 0 in 590, 0 in 862 with the extra-rule decks; LVS pass |
 | Global routing | no overflow before detailed routing | 2 tracks over the adjusted capacity on 2 gcell edges at the ECO stage, 1 at the route stage, within free tracks; 0 router violations | 1 track |
 | Reset-tree noise | no clear net over its noise margin (goal of 1.1) | worst 0.362 of the supply against 0.451 (fast), `make reset-noise` | not checked |
 | Timing views against flat timing | within 25 ps (goal of 1.1) | every port and clock pin within 3.9 ps at every corner, `rst_n`'s latency-free bound apart, `make check-liberty` | not checked |
@@ -97,7 +97,9 @@ clean checkout gave SIGNOFF PASS with every project script passing, and
 `signoff run signoff/evb.toml --release` on the same checkout gave SIGNOFF
 PASS. The one missed target of the specification, global-route overflow,
 stays open in `signoff/pending`, so the design is not declared signed off. The
-record of this release, with each change, its cause and figures, and what was
+extra-rule decks, which a release of this size leaves out, were run once on
+the same layout through the sign-off command, which passed DRC with 862 rules
+and no marker (record 3.9). The record of this release, with each change, its cause and figures, and what was
 tried and dropped, is section 3 of `runs/README.rst`.
 
 `make handoff`, after `make signoff`, builds the hand-off views in
@@ -144,8 +146,6 @@ on this machine during release 1.1.
 - 2,264 flip-flops still run at the full clock rate (11.6 mW), most of them
   in the allocator and the scatter lanes, whose enables synthesis does not
   gate (record 3.3).
-- The kit's extra-rule decks run once on the release 1.1 layout; the run was
-  started and has no verdict yet (record 3.9).
 - DRC density was not checked, since the block has no metal fill. The reset's
   assertion delay (within 5 ns) is not checked by any run.
 - The hand-off SDC follows sign-off's reading of an output's reference
