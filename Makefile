@@ -359,3 +359,6 @@ include tests/latency/latency.mk
 
 # Sustained-run measurement of read latency and event rate
 include tests/measure/measure.mk
+
+# Event counter ECO of release 1.2
+include eco/eco1.mk

@@ -147,7 +147,9 @@ read 0 and ignore writes.
    0x02      ``ALLOC_TIMEOUT``  ``[7:0]``   rw      64     allocation timeout in ``clk`` cycles
    0x03      ``FRAG_TIMEOUT``   ``[7:0]``   rw      16     fragment timeout in ``clk`` cycles
    0x04      ``STATUS``         ``[3:0]``   rw1c    0      block status (Table 6)
-   0x05      ``BUNCH_COUNT``    ``[11:0]``  ro      0      bunch counter (section 10)
+   0x05      ``BUNCH_COUNT``    ``[11:0]``  ro      0      bunch counter (section 10.1)
+   0x06      ``EVENT_COUNT``    ``[15:0]``  ro      0      event counter (section 10.2), from
+                                                           release 1.2
    0x08 + i  ``COUNT_LIMIT``    ``[5:0]``   rw      62     channel-word limit of link ``i``
    0x10 + i  ``LINK_STATUS``    ``[6:0]``   rw1c    0      sticky errors of link ``i`` (Table 7)
    ========  =================  ==========  ======  =====  =====================================
@@ -165,7 +167,7 @@ Table 6 gives the bits of ``STATUS``.
    ===  ======================  =====================================================
    Bit  Name                    Set when
    ===  ======================  =====================================================
-   0    orbit error             a BCR arrives off the orbit (section 10)
+   0    orbit error             a BCR arrives off the orbit (section 10.1)
    1    read-back lost          a read request arrives while one is pending
    2    resynchronized          a decision moves the expected tag (section 7.3)
    3    ring full seen          an event waits for ring space (section 8)
@@ -452,14 +454,50 @@ expires. At another ``FIFO_DEPTH`` the lags scale as the derivation shows.
 10 Fast commands
 ================
 
-``fcmd`` is sampled on every rising edge of ``bx_clk``. Code ``4'h1`` is BCR.
-Every other code is ignored.
+``fcmd`` is sampled on every rising edge of ``bx_clk``. Code ``4'h1`` is BCR
+(bunch counter reset) and code ``4'h2`` is ECR (event counter reset). Every
+other code is ignored. ECR and the event counter were added in release 1.2.
+
+10.1 Bunch counter
+------------------
 
 The 12-bit bunch counter advances by one every crossing and wraps from 4,095
 to 0 when no BCR arrives. A BCR sets it to 0 in its crossing. If a BCR arrives
 when a BCR has been seen since reset and the counter does not read 3,563, then
 ``STATUS[0]`` is set. A regular orbit therefore gives a BCR every 3,564
 crossings and no error. ``BUNCH_COUNT`` reads the counter.
+
+10.2 Event counter
+------------------
+
+The 16-bit event counter counts the event records that enter the output
+buffer, and wraps from 65,535 to 0. An event record enters the output buffer
+with its header word. Read-back records are not counted. ``EVENT_COUNT``
+reads the counter, and like every register it shows the count at the cycle in
+which the read-back record enters the output buffer (section 5).
+
+An ECR restarts the count in build order, not at the output. Let ``T`` be the
+rising edge of ``clk`` at which ``bx_clk`` samples the ECR. The ECR marks the
+first event built by a decision at ``T`` + 4 or later. An event built by a
+decision from ``T`` + 1 to ``T`` + 3 can be marked instead, in which case it
+is the first event built from that decision on (the order is free there, as
+for enables in section 7.4). When the header of the marked event enters the
+output buffer, the counter is set to 1. Events built before the marked event
+count on the old count, however long back pressure holds them in the ring.
+
+A read-back record of ``EVENT_COUNT`` therefore carries the number of event
+records ahead of it in the output stream from the marked event of the last
+ECR on, modulo 65,536, whatever ``out_ready`` did. Before the first marked
+event has entered the output buffer it carries the number of event records
+since reset.
+
+One mark is kept. An ECR that arrives while the event marked by an earlier
+ECR has not entered the output buffer moves the mark to the event that the
+later ECR marks, so the count restarts once, at the later mark, and the events
+between the two marks count on the old count. ECRs before the next decision
+that builds an event mark that same event. Fast commands are ignored in reset
+(section 11), so an ECR sampled before the third ``bx_clk`` edge that samples
+``rst_n`` high has no effect, and the counter reads 0 after reset.
 
 
 11 Reset
@@ -532,6 +570,24 @@ Table 10 gives the outcome wherever requests meet on one address or resource.
    entering the output buffer
    A read-back record and an event being   the record follows that event and goes ahead of the
    read                                    next
+   An ECR and a decision that builds an    a decision from ``T`` + 1 to ``T`` + 3 may build the
+   event, ``T`` the edge that samples the  marked event or not (order free), the first event
+   ECR                                     built at ``T`` + 4 or later is marked otherwise
+   An ECR and a read-back of               the record shows the count when it enters the
+   ``EVENT_COUNT``                         output buffer, restarted only if the marked event
+                                           entered before it (section 10.2)
+   Two ECRs before the marked event        the later ECR moves the mark, the count restarts
+   enters the output buffer                once, at the event that the later ECR marks
+   Two ECRs before the next event is       both mark the same event
+   built
+   An ECR in the crossing after a BCR      each acts as it would alone, the BCR on the bunch
+                                           counter and the ECR on the event counter
+   An ECR while ``rst_n`` is low, or       ignored, the counter reads 0 after reset
+   before the third ``bx_clk`` edge that
+   samples ``rst_n`` high
+   An ECR in the first crossing whose      marks the first event built after it, the counter
+   command is used after reset             reads 1 once that event's header has entered the
+                                           output buffer, as without the ECR
    A channel word and a full FIFO          the word is stored if a word leaves in the same
                                            cycle, otherwise dropped, later words are kept if
                                            there is room, the fragment is padded and flagged

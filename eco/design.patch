@@ -1,0 +1,10 @@
+--- a/design.json
++++ b/design.json
+@@ -10,6 +10,7 @@
+     "rtl/evb_derand_fifo.sv",
+     "rtl/evb_config.sv",
+     "rtl/evb_fast_cmd.sv",
++    "rtl/evb_event_count.sv",
+     "rtl/evb_occupancy.sv",
+     "rtl/evb_event_table.sv",
+     "rtl/evb_allocator.sv",
