@@ -149,7 +149,11 @@ $(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha
 $(1): $(BUILD)/$(1)/$(TOP).odb
 endef
 
+# The ECO's folder is laid out by the ECO's own steps (eco/eco1.mk), so the
+# flow's stage rules stay out of it when checks run there with BUILD set.
+ifneq ($(BUILD),build/eco1)
 $(foreach s,$(STAGES),$(eval $(call stage_rules,$(s))))
+endif
 
 # =============================================================================
 # GDS and sign-off
@@ -160,11 +164,13 @@ GDS          := $(BUILD)/final/$(TOP).gds
 SIGNOFF_OUT  ?= build/signoff
 
 # The GDS is streamed from the final DEF by KLayout with the kit's layer map.
+ifneq ($(BUILD),build/eco1)
 $(GDS): $(BUILD)/final/$(TOP).odb flow/gds_merge.py
 	DEF_FILE=$(BUILD)/final/$(TOP).def GDS_FILE=$@ CELL_GDS="$(CELL_GDS)" \
 	  klayout -zz -r flow/gds_merge.py > $(BUILD)/final/gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/final/gds.log; exit 1; }
 	@tail -1 $(BUILD)/final/gds.log
+endif
 
 gds: $(GDS)
 
@@ -229,7 +235,8 @@ gap-check-fault: $(BUILD)/route/$(TOP).odb flow/gap_check.tcl flow/same_net_gaps
 
 # The project's own checks run on the final views even when the sign-off
 # command fails, and the target fails if any of them did. SIGNOFF_FLAGS can
-# add --record.
+# add --record. Release 1.1 is built and signed off first, then the event
+# counter ECO on its database (eco/eco1.mk).
 SIGNOFF_FLAGS ?=
 
 signoff: setup
@@ -253,6 +260,8 @@ signoff: setup
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-handoff-sdc check-handoff-sdc-fault check-abstract check-abstract-fault || status=1; \
 	$(MAKE) check-liberty check-liberty-fault || status=1; \
+	$(MAKE) eco1-build || status=1; \
+	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
 .PHONY: gds signoff-timing signoff clock-report reset-report reset-report-fault gap-check gap-check-fault handoff

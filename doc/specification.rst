@@ -534,10 +534,33 @@ link can always be enabled again.
 7.4 Fast commands
 -----------------
 
-The one fast command that the builder acts on is BCR, which restarts the bunch
-counter at zero. The counter is checked against the orbit of 3,564 crossings,
-and a miss sets a status bit. The codes and the check are given in *Event
-Builder Interface*, section 10.
+Two fast commands are acted on. BCR restarts the bunch counter at zero. The
+counter is checked against the orbit of 3,564 crossings, and a miss sets a
+status bit. ECR, added in release 1.2, restarts the event counter. The codes,
+the check and the counter's rules are given in *Event Builder Interface*,
+section 10.
+
+Both commands are decoded from the ``bx_clk`` capture register in the first
+``clk`` cycle of the crossing, as a timed path between the related clocks.
+The event counter (``evb_event_count``) keeps the ECR in build order with
+three registers beside the 16-bit count:
+
+- ``in_flight`` (12 bits) counts the events built whose headers have not
+  entered the output buffer. It rises at each decision that builds an event
+  (the allocator's ``event_built``) and falls at each header that the readout
+  writes into the output buffer (``header_enter``). The ring holds at most
+  2,048 events of one word each and the in-flight table eight more, so 12 bits
+  do not wrap.
+- ``reset_wait`` is set by the ECR and cleared by the next event built.
+- ``mark_ahead`` (12 bits) is loaded with the events still ahead of the
+  marked event when that event is built, and falls at each header that enters
+  the output buffer. The header that enters at 0 sets the count to 1.
+
+The ECR sets ``reset_wait`` at the edge after its crossing's first cycle, so
+the first event built two cycles after the ``bx_clk`` edge is marked. The
+interface states a window of three cycles, as for enables. One mark is kept,
+and a later ECR moves it. The count reaches the read-back multiplexer as one
+more 16-bit input at address 0x06.
 
 
 8 Sizes and margins

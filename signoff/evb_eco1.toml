@@ -111,7 +111,7 @@ reason = "asynchronous reset pin, released through a two-stage synchronizer in e
 # the clock, reset and scan-enable trees and the new logic changes the
 # netlist.
 [frozen]
-start  = "build/evb/final/evb.odb"
+start  = "build/evb/final/evb.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 except = []
 reason = "to be filled"
