@@ -462,7 +462,9 @@ other code is ignored. ECR and the event counter were added in release 1.2.
 ------------------
 
 The 12-bit bunch counter advances by one every crossing and wraps from 4,095
-to 0 when no BCR arrives. A BCR sets it to 0 in its crossing. If a BCR arrives
+to 0 when no BCR arrives. A BCR sets it to 0 at the ``clk`` edge after the one
+at which ``bx_clk`` samples it, so a read-back record that enters the output
+buffer at a later edge reads the new value. If a BCR arrives
 when a BCR has been seen since reset and the counter does not read 3,563, then
 ``STATUS[0]`` is set. A regular orbit therefore gives a BCR every 3,564
 crossings and no error. ``BUNCH_COUNT`` reads the counter.
@@ -481,23 +483,32 @@ rising edge of ``clk`` at which ``bx_clk`` samples the ECR. The ECR marks the
 first event built by a decision at ``T`` + 4 or later. An event built by a
 decision from ``T`` + 1 to ``T`` + 3 can be marked instead, in which case it
 is the first event built from that decision on (the order is free there, as
-for enables in section 7.4). When the header of the marked event enters the
-output buffer, the counter is set to 1. Events built before the marked event
-count on the old count, however long back pressure holds them in the ring.
+for enables in section 7.4). Decisions are not seen at the ports, so a bench
+bounds them from the cycles at which the headers of each event reach the pins,
+as it does for enables. When the header of the marked event enters the output
+buffer, the counter is set to 1. A header enters the output buffer at the edge
+at which it is written there, and a record that enters at a later edge sees
+the new count. Events built before the marked event count on the old count,
+however long back pressure holds them in the ring.
 
 A read-back record of ``EVENT_COUNT`` therefore carries the number of event
-records ahead of it in the output stream from the marked event of the last
-ECR on, modulo 65,536, whatever ``out_ready`` did. Before the first marked
-event has entered the output buffer it carries the number of event records
-since reset.
+records ahead of it in the output stream, counted from the last marked event
+ahead of it and modulo 65,536, whatever ``out_ready`` did. With no marked event
+ahead of it since reset, it carries the number of event records since reset.
 
-One mark is kept. An ECR that arrives while the event marked by an earlier
-ECR has not entered the output buffer moves the mark to the event that the
-later ECR marks, so the count restarts once, at the later mark, and the events
-between the two marks count on the old count. ECRs before the next decision
-that builds an event mark that same event. Fast commands are ignored in reset
-(section 11), so an ECR sampled before the third ``bx_clk`` edge that samples
-``rst_n`` high has no effect, and the counter reads 0 after reset.
+One mark is kept. A later ECR drops a mark whose event has not entered the
+output buffer, and marks the event that the later ECR marks, so the count
+restarts once, at the later mark, and the events between the two count on the
+old count. A marked event whose header has left on ``out_data`` by the later
+ECR's edge ``T`` + 1 has restarted the count. One whose header leaves later may
+have restarted it or not (the order is free). ECRs sampled at least four
+cycles before the next decision that builds an event all mark that event. An
+ECR sampled closer to that decision may move the mark to the following event
+(the order is free).
+
+Fast commands are ignored in reset (section 11), so an ECR sampled before the
+third ``bx_clk`` edge that samples ``rst_n`` high has no effect, and the
+counter reads 0 after reset.
 
 
 11 Reset
@@ -574,20 +585,23 @@ Table 10 gives the outcome wherever requests meet on one address or resource.
    event, ``T`` the edge that samples the  marked event or not (order free), the first event
    ECR                                     built at ``T`` + 4 or later is marked otherwise
    An ECR and a read-back of               the record shows the count when it enters the
-   ``EVENT_COUNT``                         output buffer, restarted only if the marked event
-                                           entered before it (section 10.2)
-   Two ECRs before the marked event        the later ECR moves the mark, the count restarts
-   enters the output buffer                once, at the event that the later ECR marks
-   Two ECRs before the next event is       both mark the same event
-   built
+   ``EVENT_COUNT``                         output buffer, restarted only if the marked event's
+                                           header entered before it (section 10.2)
+   Two ECRs before the marked event        the later ECR drops the earlier mark, the count
+   enters the output buffer                restarts once, at the event that the later ECR
+                                           marks, a marked header that left by ``T`` + 1 of
+                                           the later ECR has restarted it (order free after)
+   Two ECRs before the next event is       both mark that event if sampled at least four cycles
+   built                                   before its decision, a closer one may move the
+                                           mark to the following event (order free)
    An ECR in the crossing after a BCR      each acts as it would alone, the BCR on the bunch
                                            counter and the ECR on the event counter
    An ECR while ``rst_n`` is low, or       ignored, the counter reads 0 after reset
    before the third ``bx_clk`` edge that
    samples ``rst_n`` high
-   An ECR in the first crossing whose      marks the first event built after it, the counter
-   command is used after reset             reads 1 once that event's header has entered the
-                                           output buffer, as without the ECR
+   An ECR in the first crossing whose      as any ECR, events built before ``T`` + 1 count
+   command is used after reset             from reset, the first event built at ``T`` + 4 or
+                                           later is marked
    A channel word and a full FIFO          the word is stored if a word leaves in the same
                                            cycle, otherwise dropped, later words are kept if
                                            there is room, the fragment is padded and flagged

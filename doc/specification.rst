@@ -542,25 +542,36 @@ section 10.
 
 Both commands are decoded from the ``bx_clk`` capture register in the first
 ``clk`` cycle of the crossing, as a timed path between the related clocks.
-The event counter (``evb_event_count``) keeps the ECR in build order with
-three registers beside the 16-bit count:
+The event counter (``evb_event_count``, 43 flip-flops) keeps the ECR in build
+order with these registers beside the 16-bit count:
 
+- ``built`` registers the allocator's strobe of a decision that builds an
+  event (``event_built``), which comes late in its cycle. A header needs far
+  more than one cycle from its decision to the output buffer, so the delay
+  keeps the order of builds and headers.
 - ``in_flight`` (12 bits) counts the events built whose headers have not
-  entered the output buffer. It rises at each decision that builds an event
-  (the allocator's ``event_built``) and falls at each header that the readout
-  writes into the output buffer (``header_enter``). The ring holds at most
-  2,048 events of one word each and the in-flight table eight more, so 12 bits
-  do not wrap.
-- ``reset_wait`` is set by the ECR and cleared by the next event built.
-- ``mark_ahead`` (12 bits) is loaded with the events still ahead of the
-  marked event when that event is built, and falls at each header that enters
-  the output buffer. The header that enters at 0 sets the count to 1.
+  entered the output buffer: ``in_flight`` + ``built`` - ``header_enter``.
+  ``header_enter`` is the readout's write of a header into the output buffer,
+  taken from the length fields' OR rather than their sum. The count is at
+  most about 2,060: 2,048 one-word events in the ring, the decisions that wait
+  in the allocator for space, and the header reads in flight. The in-flight
+  table's events hold ring words already. An assertion holds it under 2,100.
+- ``reset_wait`` is set by the ECR, and cleared by the next event built. The
+  set wins when both fall on one edge.
+- ``mark_valid`` and ``mark_ahead`` (12 bits) hold the marked event. When an
+  event is built while ``reset_wait`` is set, ``mark_ahead`` is loaded with
+  ``in_flight`` - ``header_enter``, the events still ahead of it, and
+  ``mark_valid`` is set. Each header that enters the output buffer lowers
+  ``mark_ahead``. The header that enters while ``mark_valid`` is set and
+  ``mark_ahead`` is 0 sets the count to 1 and clears ``mark_valid``. An ECR
+  clears ``mark_valid``, so one mark is kept and a later ECR moves it.
 
-The ECR sets ``reset_wait`` at the edge after its crossing's first cycle, so
-the first event built two cycles after the ``bx_clk`` edge is marked. The
-interface states a window of three cycles, as for enables. One mark is kept,
-and a later ECR moves it. The count reaches the read-back multiplexer as one
-more 16-bit input at address 0x06.
+The ECR sets ``reset_wait`` at ``T`` + 1, and ``built`` follows the decision by
+one edge, so the first event built by a decision at ``T`` + 2 or later is
+marked. The interface leaves ``T`` + 1 to ``T`` + 3 free, as for enables. The
+count reaches the read-back multiplexer as one more 16-bit input at address
+0x06. The new flip-flops join the clock, reset and scan-enable trees and a
+scan chain as section 14 gives.
 
 
 8 Sizes and margins

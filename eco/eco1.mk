@@ -7,24 +7,28 @@ ECO1_SRC     := $(ECO1)/src
 ECO1_DESIGN  := $(ECO1)/design.json
 ECO1_PATCHES := eco/rtl.patch eco/tb.patch eco/design.patch
 
+# The frozen sources, whatever DESIGN_JSON names in a call for the ECO
+ECO1_FROZEN  := design.json
+ECO1_FROZEN_RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_FROZEN))
+
 # =============================================================================
 # Patched copy of the sources
 # =============================================================================
 
 # The frozen sources are copied and patched under build/, and the copy's
 # design file names the patched files by their path from the project root.
-$(ECO1)/source.sha: $(ECO1_PATCHES) $(DESIGN_JSON) $(RTL_FILES) $(wildcard tb/*) FORCE
+$(ECO1)/source.sha: $(ECO1_PATCHES) $(ECO1_FROZEN) $(ECO1_FROZEN_RTL) $(wildcard tb/*) FORCE
 	$(call stamp,"eco=eco1")
 
 $(ECO1_DESIGN): $(ECO1)/source.sha
 	rm -rf $(ECO1_SRC)
 	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb $(DESIGN_JSON) $(ECO1_SRC)/
+	cp -r rtl tb $(ECO1_FROZEN) $(ECO1_SRC)/
 	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch; done
 	python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); p=lambda f: sys.argv[2]+"/"+f; \
 	  d["files"]=[p(f) for f in d["files"]]; d["bench"]["files"]=[p(f) for f in d["bench"]["files"]]; \
 	  d["model"]=p(d["model"]); json.dump(d,open(sys.argv[3],"w"),indent=2)' \
-	  $(ECO1_SRC)/$(notdir $(DESIGN_JSON)) $(ECO1_SRC) $@
+	  $(ECO1_SRC)/$(ECO1_FROZEN) $(ECO1_SRC) $@
 
 eco1-source: $(ECO1_DESIGN)
 
@@ -36,7 +40,7 @@ eco1-source: $(ECO1_DESIGN)
 
 # Each step reads the database of the one before under build/eco1/<step>/
 # and saves its own. The first starts from release 1.1's final database.
-ECO1_STEPS   := logic place trees route repair final
+ECO1_STEPS   := logic place trees buffer route repair final
 ECO1_BASE    := build/evb
 ECO1_START   := $(ECO1_BASE)/final/$(TOP).odb
 ECO1_PATCH   := $(ECO1)/patch.json
@@ -48,7 +52,8 @@ $(ECO1)/patch.tcl: $(ECO1_PATCH) scripts/eco_patch_tcl.py
 logic_ECO1_INPUTS := $(ECO1_START) eco/logic.tcl $(ECO1)/patch.tcl
 trees_ECO1_INPUTS := $(ECO1)/place/$(TOP).odb eco/trees.tcl flow/planned_tree.tcl eco/legalize.tcl
 place_ECO1_INPUTS := $(ECO1)/logic/$(TOP).odb eco/place.tcl eco/legalize.tcl
-route_ECO1_INPUTS  := $(ECO1)/trees/$(TOP).odb eco/route.tcl flow/timing.tcl
+buffer_ECO1_INPUTS := $(ECO1)/trees/$(TOP).odb eco/buffer.tcl eco/legalize.tcl flow/timing.tcl
+route_ECO1_INPUTS  := $(ECO1)/buffer/$(TOP).odb eco/route.tcl flow/timing.tcl
 repair_ECO1_INPUTS := $(ECO1)/route/$(TOP).odb eco/repair.tcl flow/same_net_gaps.tcl flow/timing.tcl \
                       flow/clock_report.tcl
 final_ECO1_INPUTS  := $(ECO1)/repair/$(TOP).odb eco/final.tcl

@@ -6,10 +6,17 @@
 # the new cells take sites. Fill gives way and is placed again afterwards.
 proc legalize_new {names} {
   set block [ord::get_db_block]
+  set names [lmap name $names {
+    if {[$block findInst $name] eq "NULL"} continue
+    set name
+  }]
   remove_fillers
+  foreach name $names {
+    set is_new($name) 1
+  }
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getName] in $names || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[info exists is_new([$inst getName])] || [$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

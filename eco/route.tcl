@@ -6,7 +6,7 @@ source [file dirname [info script]]/../flow/common.tcl
 source [file dirname [info script]]/settings.tcl
 
 set ::clock_tree_built 1
-load_stage trees both
+load_stage buffer both
 set block [ord::get_db_block]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -15,7 +15,8 @@ foreach {layer adjustment} $routing_adjust {
 }
 
 set names {}
-foreach list [list [stage_dir logic]/touched_nets.txt [stage_dir trees]/touched_nets.txt] {
+foreach list [list [stage_dir logic]/touched_nets.txt [stage_dir trees]/touched_nets.txt \
+    [stage_dir buffer]/touched_nets.txt] {
   set file [open $list]
   foreach name [split [string trim [read $file]] "\n"] {
     lappend names $name

@@ -98,7 +98,7 @@ diff -ruN a/rtl/evb_config.sv b/rtl/evb_config.sv
 diff -ruN a/rtl/evb_event_count.sv b/rtl/evb_event_count.sv
 --- a/rtl/evb_event_count.sv
 +++ b/rtl/evb_event_count.sv
-@@ -0,0 +1,93 @@
+@@ -0,0 +1,127 @@
 +// ----------------------------------------------------------------------------
 +// evb_event_count.sv : event counter with its reset in build order
 +// ----------------------------------------------------------------------------
@@ -118,18 +118,38 @@ diff -ruN a/rtl/evb_event_count.sv b/rtl/evb_event_count.sv
 +  // Events in flight
 +  // --------------------------------------------------------------------------
 +
++  // The decision strobe is registered once, since it comes late from the
++  // allocator. A header needs many more cycles than that to reach the
++  // output buffer, so the order of builds and headers is kept.
++  logic built;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      built <= 1'b0;
++    end else begin
++      built <= event_built;
++    end
++  end
++
 +  // Events built whose headers have not entered the output buffer. The ring
-+  // holds at most 2,048 of them, one word each, plus the in-flight table.
++  // holds at most 2,048 of them, one word each. header_enter comes late in
++  // its cycle, so it only selects among sums formed ahead of it.
 +  logic [PTR_W-1:0] in_flight;
++  logic [PTR_W-1:0] in_flight_less;
++  logic [PTR_W-1:0] in_flight_more;
 +  logic [PTR_W-1:0] ahead;
 +
-+  assign ahead = in_flight - PTR_W'(header_enter);
++  assign in_flight_less = in_flight - 1'b1;
++  assign in_flight_more = in_flight + 1'b1;
++  assign ahead          = header_enter ? in_flight_less : in_flight;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      in_flight <= '0;
++    end else if (built) begin
++      in_flight <= header_enter ? in_flight : in_flight_more;
 +    end else begin
-+      in_flight <= ahead + PTR_W'(event_built);
++      in_flight <= ahead;
 +    end
 +  end
 +
@@ -138,13 +158,18 @@ diff -ruN a/rtl/evb_event_count.sv b/rtl/evb_event_count.sv
 +  // --------------------------------------------------------------------------
 +
 +  // An ECR marks the next event built and counts the events ahead of it to
-+  // the output buffer. A later ECR moves the mark, since one is kept.
++  // the output buffer. One mark is kept, so a later ECR drops a mark that
++  // has not reached the buffer and marks the next event built instead.
 +  logic             reset_wait;
 +  logic             mark_valid;
 +  logic [PTR_W-1:0] mark_ahead;
++  logic [PTR_W-1:0] mark_less;
++  logic             mark_due;
 +  logic             mark_enter;
 +
-+  assign mark_enter = header_enter && mark_valid && (mark_ahead == '0);
++  assign mark_less  = mark_ahead - 1'b1;
++  assign mark_due   = mark_valid && (mark_ahead == '0);
++  assign mark_enter = header_enter && mark_due;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -154,17 +179,17 @@ diff -ruN a/rtl/evb_event_count.sv b/rtl/evb_event_count.sv
 +    end else begin
 +      if (count_reset) begin
 +        reset_wait <= 1'b1;
-+      end else if (event_built) begin
++      end else if (built) begin
 +        reset_wait <= 1'b0;
 +      end
 +
-+      if (event_built && reset_wait) begin
++      if (built && reset_wait) begin
 +        mark_valid <= 1'b1;
 +        mark_ahead <= ahead;
-+      end else if (mark_enter) begin
++      end else if (mark_enter || count_reset) begin
 +        mark_valid <= 1'b0;
 +      end else if (header_enter && mark_valid) begin
-+        mark_ahead <= mark_ahead - 1'b1;
++        mark_ahead <= mark_less;
 +      end
 +    end
 +  end
@@ -173,13 +198,15 @@ diff -ruN a/rtl/evb_event_count.sv b/rtl/evb_event_count.sv
 +  // Count at the output buffer
 +  // --------------------------------------------------------------------------
 +
++  logic [15:0] count_next;
++
++  assign count_next = mark_due ? 16'd1 : event_count + 1'b1;
++
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      event_count <= '0;
-+    end else if (mark_enter) begin
-+      event_count <= 16'd1;
 +    end else if (header_enter) begin
-+      event_count <= event_count + 1'b1;
++      event_count <= count_next;
 +    end
 +  end
 +
@@ -190,6 +217,13 @@ diff -ruN a/rtl/evb_event_count.sv b/rtl/evb_event_count.sv
 +  a_in_flight : assert property (@(posedge clk) disable iff (!rst_n)
 +    header_enter |-> (in_flight != '0))
 +    else $error("event header entered with no event in flight");
++
++  // The ring's 2,048 one-word events, the allocator's decisions waiting for
++  // space and the header reads in flight keep the count near 2,060, far
++  // below the wrap.
++  a_in_flight_bound : assert property (@(posedge clk) disable iff (!rst_n)
++    in_flight <= PTR_W'(2100))
++    else $error("events in flight beyond the bound of the ring");
 +
 +endmodule
 diff -ruN a/rtl/evb_fast_cmd.sv b/rtl/evb_fast_cmd.sv
@@ -240,14 +274,17 @@ diff -ruN a/rtl/evb_readout.sv b/rtl/evb_readout.sv
    output logic [63:0]       out_data,
    output logic              out_valid,
    output logic              out_last,
-@@ -181,6 +182,7 @@
-   assign word_header   = (words_left == '0);
+@@ -182,6 +183,10 @@
    assign header_single = (length_sum == '0);
    assign arrive_last   = record_arrive || (read_arrive && (words_left == SUM_W'(1)));
-+  assign header_enter  = read_arrive && word_header;
  
++  // The header that enters the buffer is known from the length fields' OR,
++  // not from their sum, to keep the adder off the event counter's paths.
++  assign header_enter  = read_arrive && (header_fresh ? !(|header_lengths) : (remaining == '0));
++
    // The length fields are taken straight from the bank mux through a gated
    // clock and summed in the next cycle, to keep the mux stage free of logic.
+   evb_clock_gate u_gate_header (
 diff -ruN a/rtl/evb_write_path.sv b/rtl/evb_write_path.sv
 --- a/rtl/evb_write_path.sv
 +++ b/rtl/evb_write_path.sv

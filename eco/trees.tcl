@@ -53,8 +53,8 @@ proc driver_inst {net} {
 
 # The new flip-flops get leaf buffers of their own, grouped by location as
 # the tree builder groups them, each driven from the parent of the nearest
-# ungated core clock leaf with a free place. The tree keeps its depth, and
-# each new leaf is as loaded as its neighbours.
+# ungated core clock leaf whose parent has a free place. The tree keeps its
+# depth, and each new leaf is as loaded as its neighbours.
 proc ungated_root {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     foreach term [$net getBTerms] {
@@ -101,14 +101,13 @@ foreach group [split_by_location $items $max_fanout] {
     set parent [[$driver findITerm A] getNet]
     if {[load_count $parent] >= $max_fanout} continue
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$distance > $tree_reach} continue
     if {$best eq "" || $distance < $best_distance} {
       set best $driver
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "trees: no clock leaf parent with a free place within reach of ($x, $y)"
+    error "trees: no clock leaf parent with a free place for the group at ($x, $y)"
   }
   set parent [[$best findITerm A] getNet]
   set name   eco1_clock_leaf_$position
