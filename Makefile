@@ -371,3 +371,4 @@ include tests/measure/measure.mk
 
 # Event counter ECO of release 1.2
 include eco/eco1.mk
+include eco/patch.mk
