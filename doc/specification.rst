@@ -1021,3 +1021,63 @@ proof of the last netlist of that flow against the RTL. The full sign-off
 rebuilds the block from a clean checkout to GDS and runs the command and the
 scripts. Each miss stands on the pending list with its figure until it is
 closed.
+
+
+14 Event counter ECO
+====================
+
+Release 1.2 adds the ECR and ``EVENT_COUNT`` (section 7.4) as a functional
+ECO on the routed database of release 1.1. The RTL and the scripts of release
+1.1 stay as they are, so that make rebuilds that database. The change of the
+RTL, the testbench and the model stands as patches that make applies to a copy
+of the sources, and the ECO is a sequence of layout steps on the database.
+Nothing that the change does not need moves or is routed again.
+
+14.1 Logic patch
+----------------
+
+The patched copy is synthesized as release 1.1's sources were. The patch is
+taken from that netlist and the netlist of release 1.1's final layout. Both
+are simulated with the same random values at their ports and at the registers
+that both have, and a net of the new netlist is matched to an old net with
+the same response, each match used by the patch proved by a solver. A
+register or macro input whose driver differs gets a new driver: an old net
+where one matches, otherwise the new netlist's logic back to matched nets.
+Old gates that then drive nothing are removed. New registers keep the names
+that synthesis gives them, so that equivalence maps them, and every new
+flip-flop is a scan flip-flop with the design's reset.
+
+14.2 Layout steps
+-----------------
+
+Table 15 gives the steps. Each saves its database under ``build/eco1``.
+
+.. table:: Table 15. Steps of the ECO
+
+   ==========  ==========================================================================
+   Step        Work
+   ==========  ==========================================================================
+   ``logic``   removes the replaced gates, adds the new cells and nets, rewires the
+               changed pins, and starts each new cell at the mean of the pins it joins
+   ``place``   legalizes the new cells with every kept cell locked, fill placed again
+   ``trees``   new clock, reset and scan-enable leaves, the scan chain, legalized
+   ``buffer``  design and timing repair of the new logic, every other cell and net held
+   ``route``   incremental global route and detailed route of the new and changed nets
+   ``repair``  bridges of same-net gaps, extracted timing
+   ``final``   final database, DEF, netlist and GDS
+   ==========  ==========================================================================
+
+14.3 Trees and scan
+-------------------
+
+The trees of section 11 are built to a fanout of 8 and are nearly full. The
+new flip-flops are grouped by location into groups of at most eight, as the
+tree builder groups sinks. Each group gets a clock leaf buffer of the
+neighbouring leaves' size, driven by the parent of the nearest ungated core
+clock leaf whose parent has a free place, so the new leaves sit at the tree's
+depth. The reset and scan-enable trees get new leaves of their own leaf size.
+Where no branch within 300 µm has room for them, they are grouped again one
+level up under a branch with a free place, so each tree keeps its depth. The
+new reset nets keep the reset tree's double spacing and are fixed like the
+rest of the tree. The new flip-flops join the scan chain after the core
+flip-flop nearest to them, in nearest-neighbour order.

@@ -107,22 +107,24 @@ eco1-build:
 	$(MAKE) eco1
 
 # Placed cells of the ECO, counted through release 1.1's stages with the
-# ECO's synthesis and final layout in their places
-ECO1_CELL_GOAL ?= 48215
+# ECO's final layout in the last place. The goal is release 1.1's 48,215
+# placed cells plus the goal of cells added (signoff/evb_eco1.toml).
+ECO1_CELL_GOAL ?= 48949
 ECO1_CELLS     := $(ECO1)/cells
 
 eco1-cell-goal:
 	rm -rf $(ECO1_CELLS)
 	mkdir -p $(ECO1_CELLS)
 	for stage in $(STAGES); do ln -s $(abspath $(ECO1_BASE))/$$stage $(ECO1_CELLS)/$$stage; done
-	ln -s $(abspath $(ECO1))/synth $(ECO1_CELLS)/synth
+	ln -s $(abspath $(ECO1_BASE))/synth $(ECO1_CELLS)/synth
 	rm $(ECO1_CELLS)/final
 	ln -s $(abspath $(ECO1))/final $(ECO1_CELLS)/final
 	$(MAKE) --no-print-directory cell-goal CELL_BUILD=$(ECO1_CELLS) CELL_REPORT_DIR=$(ECO1)/cell_report \
 	  CELL_GOAL=$(ECO1_CELL_GOAL)
 
 # Sign-off of the ECO's layout, then the project's own checks on it. The
-# checks run even when the sign-off command fails.
+# checks run even when the sign-off command fails. The ECO has no floorplan
+# database of its own, so utilization is taken from its placed DEF.
 eco1-signoff:
 	status=0; \
 	signoff run signoff/evb_eco1.toml --out $(ECO1_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -135,7 +137,7 @@ eco1-signoff:
 	$(MAKE) latency latency-fault LATENCY_RTL="$(ECO1_FILES)" LATENCY_DIR=$(ECO1)/latency || status=1; \
 	$(MAKE) measure measure-netlist measure-fault MEASURE_RTL="$(ECO1_FILES)" MEASURE_TB="$(ECO1_BENCH)" \
 	  MEASURE_NETLIST=$(ECO1)/final/$(TOP).v MEASURE_DIR=$(ECO1)/measure || status=1; \
-	$(MAKE) check-floorplan CHECK_DEF=$(ECO1)/final/$(TOP).def CHECK_DIR=$(ECO1)/checks || status=1; \
+	$(MAKE) check-floorplan CHECK_INPUTS="--def $(ECO1)/final/$(TOP).def --settings $(CHECK_SETTINGS)" || status=1; \
 	$(MAKE) check-scan-chains CHECK_NETLIST=$(ECO1)/final/$(TOP).v CHECK_DIR=$(ECO1)/checks || status=1; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(ECO1)/final/$(TOP).v XCHECK_DIR=$(ECO1)/xcheck || status=1; \
 	$(ECO1_MAKE) check-withdrawn || status=1; \

@@ -50,12 +50,34 @@ foreach name $eco_remove {
 }
 
 # =============================================================================
-# New nets and cells
+# New nets
 # =============================================================================
 
 foreach name $eco_nets {
   odb::dbNet_create $block [db_name $name]
 }
+
+# =============================================================================
+# Rewired pins of kept cells
+# =============================================================================
+
+# A kept cell's output can move to a new net, so that new logic can drive
+# the old one.
+foreach connection $eco_connect {
+  lassign $connection name pin net
+  set iterm [[find_inst $name] findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend touched [$old getName]
+    $iterm disconnect
+  }
+  $iterm connect [find_net $net]
+  lappend touched [db_name $net]
+}
+
+# =============================================================================
+# New cells
+# =============================================================================
 
 # New flip-flops are scan flops from the start, with the reset, clock and
 # scan pins left for the tree step.
@@ -84,22 +106,6 @@ foreach flop $eco_flops {
   }
   lappend added $inst
   lappend flops [list [$inst getName] $clock $reset]
-}
-
-# =============================================================================
-# Rewired pins of kept cells
-# =============================================================================
-
-foreach connection $eco_connect {
-  lassign $connection name pin net
-  set iterm [[find_inst $name] findITerm $pin]
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    lappend touched [$old getName]
-    $iterm disconnect
-  }
-  $iterm connect [find_net $net]
-  lappend touched [db_name $net]
 }
 
 # Nets left without pins go with their wires

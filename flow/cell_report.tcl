@@ -103,6 +103,9 @@ set layout_names {
   {^rebuffer[0-9]+$}                   rebuffer   {buffer inverter}
   {^remap[0-9]+$}                      remap      {logic inverter buffer}
   {^hold[0-9]+$}                       hold       {buffer}
+  {^eco[0-9]+_clock_leaf_[0-9]+$}      clock      {buffer}
+  {^eco[0-9]+_g[0-9]+$}                eco        {logic inverter buffer}
+  {.}                                  eco        {flop}
 }
 
 proc instance_kind {name class} {
@@ -307,7 +310,7 @@ foreach root [dict keys $tree_roots] {
 
 set units {decoder fifo allocator occupancy table queues lane crossbar write read clock reset scan}
 set unit_rules {
-  {^u_(decoder|config|fast_cmd)[.\[]}                 decoder
+  {^u_(decoder|config|fast_cmd|event_count)[.\[]}     decoder
   {^u_fifo[.\[]}                                      fifo
   {^u_write\.u_allocator\.u_occupancy\.}              occupancy
   {^u_write\.u_allocator\.u_table\.}                  table
@@ -701,6 +704,7 @@ set added_columns {
   Clock    {clock sram_clock}
   Reset    reset_tree
   Diodes   antenna
+  ECO      eco
 }
 set added_tally [dict create]
 foreach name $cells {
@@ -725,8 +729,8 @@ proc added_counts {members} {
     set count
   }
 }
-unit_table $report [format "%-38s %8s %8s %8s %8s %8s %8s %8s %8s %8s" Unit {*}[dict keys $added_columns]] \
-  "%-38s %8d %8d %8d %8d %8d %8d %8d %8d %8d" added_counts
+unit_table $report [format "%-38s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s" Unit {*}[dict keys $added_columns]] \
+  "%-38s %8d %8d %8d %8d %8d %8d %8d %8d %8d %8d" added_counts
 puts $report "Cells that are not placed cells"
 puts $report ""
 puts $report [format "%-38s %10s %14s" Class Cells "Area (um2)"]
@@ -760,6 +764,7 @@ set kind_rows {
   sram_clock "SRAM clock buffers"
   reset_tree "Reset tree step"
   antenna    "Antenna diodes"
+  eco        "ECO logic and flip-flops"
 }
 
 set changes [dict create]
