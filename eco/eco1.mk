@@ -128,6 +128,7 @@ eco1-cell-goal:
 eco1-signoff:
 	status=0; \
 	signoff run signoff/evb_eco1.toml --out $(ECO1_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco1-patch-check eco1-patch-check-fault || status=1; \
 	$(ECO1_MAKE) clock-report SPEF_DIR=$(ECO1_SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) eco1-cell-goal || status=1; \
 	$(ECO1_MAKE) power-report power-report-fault || status=1; \
@@ -148,3 +149,12 @@ eco1-signoff:
 	exit $$status
 
 .PHONY: eco1-build eco1-cell-goal eco1-signoff
+
+# Picture of the ECO's layout, the cells that release 1.1 lacks marked
+doc/evb_eco1_layout.png: $(ECO1)/final/$(TOP).odb scripts/layout_picture.py
+	python3 scripts/layout_picture.py --def $(ECO1)/final/$(TOP).def --lef $(CELL_LEF) $(MACRO_LEF) \
+	  --scale 2.5 --new-against $(ECO1_BASE)/final/$(TOP).def --out $@
+
+eco1-picture: doc/evb_eco1_layout.png
+
+.PHONY: eco1-picture

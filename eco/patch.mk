@@ -3,11 +3,11 @@
 # -----------------------------------------------------------------------------
 
 ECO1_PATCH       := $(ECO1)/patch.json
-ECO1_OLD_NETLIST := $(BUILD)/final/$(TOP).v
-ECO1_OLD_DEF     := $(BUILD)/final/$(TOP).def
+ECO1_OLD_NETLIST := $(ECO1_BASE)/final/$(TOP).v
+ECO1_OLD_DEF     := $(ECO1_BASE)/final/$(TOP).def
 ECO1_NEW_NETLIST := $(ECO1)/synth/$(TOP).v
 ECO1_CHECK       := $(ECO1)/check
-ECO1_EQUIV_OUT   ?= build/so_equiv
+ECO1_EQUIV_OUT   ?= $(ECO1)/so_equiv
 ECO1_PATCH_RUN    = python3 scripts/eco_patch.py --old $(ECO1_OLD_NETLIST) --new $(ECO1_NEW_NETLIST) \
                     --liberty $(LIB_SLOW)
 
@@ -16,10 +16,7 @@ ECO1_PATCH_RUN    = python3 scripts/eco_patch.py --old $(ECO1_OLD_NETLIST) --new
 # =============================================================================
 
 # The new netlist is the synthesis of the patched copy, made by
-# make synth BUILD=$(ECO1) DESIGN_JSON=$(ECO1_DESIGN).
-$(ECO1_NEW_NETLIST):
-	@echo "eco1-patch: FAIL no $@, synthesize the patched sources first"; exit 1
-
+# make synth BUILD=$(ECO1) DESIGN_JSON=$(ECO1_DESIGN) (make eco1-build).
 $(ECO1_PATCH): $(ECO1_OLD_NETLIST) $(ECO1_NEW_NETLIST) scripts/eco_patch.py
 	$(ECO1_PATCH_RUN) --out $@ --report $(ECO1)/patch.txt
 

@@ -24,6 +24,7 @@ OTHER    = (110, 110, 110)
 MACRO    = ( 40,  60, 150)
 OUTLINE  = (200, 200, 200)
 PIN      = (255, 255,   0)
+MARK     = (255,   0, 255)
 SKIPPED  = re.compile(r"fill|tap|decap", re.IGNORECASE)
 
 
@@ -94,6 +95,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--scale", type=float, default=2.0, help="um per pixel")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--new-against", help="DEF of the start layout: cells not in it are marked")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -129,6 +131,20 @@ def main():
     if missing:
         sys.exit("layout_picture: no LEF size for " + ", ".join(sorted(missing)))
 
+    # Cells that the start layout lacks get a square of five pixels, since
+    # most are a pixel or two wide at this scale.
+    marked = 0
+    if args.new_against:
+        start = {name for name, *_ in read_def(args.new_against)[1]}
+        for name, master, x, y, orient in components:
+            if name in start or SKIPPED.search(master):
+                continue
+            size_x, size_y = sizes[master]
+            centre_x, centre_y = x + size_x / 2, y + size_y / 2
+            fill(centre_x - 2 * args.scale, centre_y - 2 * args.scale,
+                 centre_x + 2 * args.scale, centre_y + 2 * args.scale, MARK)
+            marked += 1
+
     for x0, y0, x1, y1 in ((die[0], die[1], die[2], die[1]), (die[0], die[3], die[2], die[3]),
                            (die[0], die[1], die[0], die[3]), (die[2], die[1], die[2], die[3])):
         fill(x0, y0, x1, y1, OUTLINE)
@@ -145,7 +161,8 @@ def main():
         picture.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
         picture.write(chunk(b"IDAT", zlib.compress(raw, 9)))
         picture.write(chunk(b"IEND", b""))
-    print(f"layout_picture: {args.out}, {width} x {height} pixels, {drawn} cells")
+    text = f", {marked} new cells marked" if args.new_against else ""
+    print(f"layout_picture: {args.out}, {width} x {height} pixels, {drawn} cells{text}")
 
 
 if __name__ == "__main__":

@@ -109,12 +109,20 @@ reason = "asynchronous reset pin, released through a two-stage synchronizer in e
 # The ECO starts from release 1.1's final database. The clock tree and the
 # netlist are left out of keep, because the new flip-flops are new sinks of
 # the clock, reset and scan-enable trees and the new logic changes the
-# netlist.
+# netlist. The cells under except are gates of the read-back multiplexer and
+# of the output buffer's entry logic, and four slew buffers on their nets,
+# which the patch replaces with logic that takes the count at 0x06. They
+# drive nothing once the new logic is in, so they are removed.
 [frozen]
 start  = "build/evb/final/evb.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "to be filled"
+except = [
+  "load_slew12825", "load_slew12827", "load_slew12829", "load_slew12831", "_33898_", "_33945_",
+  "_33990_", "_34102_", "_34173_", "_34175_", "_34177_", "_34178_",
+  "_34207_", "_34210_", "_34223_", "_34224_", "_34242_", "_34251_",
+  "_34274_", "_34292_", "_34303_", "_34316_", "_45807_",
+]
+reason = "gates replaced by the ECO's logic, left without loads and removed"
 
 # =============================================================================
 # Goals of release 1.2
@@ -137,9 +145,22 @@ min    = 0.50
 figure = "hold_slack_ns"
 min    = 0.05
 
+# The ECO's own goals. The estimate of the run record counts 367 cells (the
+# patch's 304 gates and 43 flip-flops taken from the two syntheses, and 20
+# new tree buffers) and 527 nets (331 new nets, 124 kept nets that the new
+# logic joins, 72 nets of the trees and the scan chain); each goal is twice
+# that.
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 734
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1054
 
 # =============================================================================
 # Decks
