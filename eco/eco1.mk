@@ -34,6 +34,9 @@ eco1-source: $(ECO1_DESIGN)
 
 .PHONY: eco1-source
 
+# Wrap of the event counter, in a bench of its own
+include eco/wrap.mk
+
 # =============================================================================
 # Layout steps on the release 1.1 database
 # =============================================================================
@@ -137,7 +140,8 @@ eco1-signoff:
 	$(ECO1_MAKE) reset-noise reset-noise-fault NOISE_SPEF_DIR=$(ECO1_SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) latency latency-fault LATENCY_RTL="$(ECO1_FILES)" LATENCY_DIR=$(ECO1)/latency || status=1; \
 	$(MAKE) measure measure-netlist measure-fault MEASURE_RTL="$(ECO1_FILES)" MEASURE_TB="$(ECO1_BENCH)" \
-	  MEASURE_NETLIST=$(ECO1)/final/$(TOP).v MEASURE_DIR=$(ECO1)/measure || status=1; \
+	  MEASURE_NETLIST=$(ECO1)/final/$(TOP).v MEASURE_PACKAGE=$(ECO1_SRC)/rtl/evb_pkg.sv \
+	  MEASURE_DIR=$(ECO1)/measure || status=1; \
 	$(MAKE) check-floorplan CHECK_INPUTS="--def $(ECO1)/final/$(TOP).def --settings $(CHECK_SETTINGS)" || status=1; \
 	$(MAKE) check-scan-chains CHECK_NETLIST=$(ECO1)/final/$(TOP).v CHECK_DIR=$(ECO1)/checks || status=1; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(ECO1)/final/$(TOP).v XCHECK_DIR=$(ECO1)/xcheck || status=1; \

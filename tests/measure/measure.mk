@@ -8,6 +8,7 @@ MEASURE_REPORT   := tclsh tests/measure/measure_report.tcl
 MEASURE_RTL      ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
 MEASURE_TB       ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
 MEASURE_NETLIST  ?= build/evb/final/evb.v
+MEASURE_PACKAGE  ?= rtl/evb_pkg.sv
 
 # Workload seed, and the output stalls of the second run: out_ready low in a
 # random MEASURE_STALL_PERCENT of the cycles
@@ -70,8 +71,8 @@ measure-netlist:
 	done
 	@mkdir -p $(MEASURE_DIR)/netlist
 	sha256sum $(MEASURE_NETLIST) > $(MEASURE_DIR)/netlist/netlist.sha256
-	$(call measure_run,rtl/evb_pkg.sv $(MEASURE_NETLIST) $(MEASURE_TB),0,$(MEASURE_DIR)/netlist/stalls_off.log)
-	$(call measure_run,rtl/evb_pkg.sv $(MEASURE_NETLIST) $(MEASURE_TB),$(MEASURE_STALL_PERCENT),$(MEASURE_DIR)/netlist/stalls_on.log)
+	$(call measure_run,$(MEASURE_PACKAGE) $(MEASURE_NETLIST) $(MEASURE_TB),0,$(MEASURE_DIR)/netlist/stalls_off.log)
+	$(call measure_run,$(MEASURE_PACKAGE) $(MEASURE_NETLIST) $(MEASURE_TB),$(MEASURE_STALL_PERCENT),$(MEASURE_DIR)/netlist/stalls_on.log)
 	$(MEASURE_REPORT) $(MEASURE_DIR)/netlist/measure.rpt $(MEASURE_DIR)/netlist/stalls_off.log \
 	  $(MEASURE_DIR)/netlist/stalls_on.log
 
