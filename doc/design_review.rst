@@ -18,7 +18,10 @@ a later round changed an earlier fix, the later case gives the design as it
 stands. A fourth round reviewed the corrected placed size and the planned reset
 tree, sections 4.1 and 11.8 of the specification. A fifth round reviewed
 the clock gates added for power to each link's pin data register and to the
-configuration registers, sections 3.3, 5.1 and 10 of the specification.
+configuration registers, sections 3.3, 5.1 and 10 of the specification. A
+sixth round reviewed the ECR and the event counter of release 1.2 against the
+requirements and the changed sections (*Event Builder Interface*, sections
+4, 10 and 12, and *Event Builder Specification*, section 7.4).
 
 
 2 Cases
@@ -28,7 +31,9 @@ Table 1 lists every case with its severity, the fix or the reason for none,
 and the testbench run (``+test=``) or flow run that covers it. Cases 1.1 to
 1.11 come from the first round, cases 2.1 to 2.6 from the second round
 against the corrected plan, cases 3.1 to 3.11 from the third round, cases
-4.1 to 4.11 from the fourth and cases 5.1 to 5.4 from the fifth.
+4.1 to 4.11 from the fourth, cases 5.1 to 5.4 from the fifth and cases 6.1
+to 6.17 from the sixth. Cases 6.15 to 6.17 are the cases that the change was
+asked to cover, each with its test.
 
 .. list-table:: Table 1. Review cases
    :header-rows: 1
@@ -348,6 +353,139 @@ against the corrected plan, cases 3.1 to 3.11 from the third round, cases
        link 3 sets a status bit.
      - ``make xcheck``
 
+   * - 6.1
+     - The plan named no register that tells a pending mark with no event
+       ahead from no mark at all. After reset and without any ECR, the first
+       header at distance 0 set the count to 1, and every later one again.
+     - serious
+     - Fixed in the text. The design holds ``mark_valid``, which is set when
+       the marked event is built and cleared when its header enters the
+       output buffer or an ECR arrives. Section 7.4 now names it.
+     - ``stalls``, ``bcr``, wrap bench
+   * - 6.2
+     - A second ECR before the marked event entered the output buffer left
+       the first mark in place until the next event was built. With no event
+       built in between, the count restarted at the first mark, which the
+       interface said it must not.
+     - serious
+     - Fixed. An ECR clears a pending mark. The first RTL of the change failed
+       this case in the bench (the count read 2, the interface gives 16).
+     - ``overflow``
+   * - 6.3
+     - The marked event was stated in decision cycles, which the ports do not
+       show, so a bench could not bound it.
+     - serious
+     - Fixed in the text as for enables. The interface says that a bench
+       bounds decisions from the cycles at which each event's headers reach
+       the pins. The bench takes the window widened by its two cycles of
+       slack and requires the count to restart at exactly one candidate.
+     - ``stalls``, ``config``, ``overflow``
+   * - 6.4
+     - The ECR's set and the next event's clear of the waiting register could
+       fall on one edge, with no priority given, and the interface said both
+       that two ECRs mark the same event and that the window is free.
+     - serious
+     - Fixed. The set wins. ECRs at least four cycles before the next
+       decision mark that event, and a closer one may move the mark (order
+       free).
+     - ``config``
+   * - 6.5
+     - The read-back value's path from the read-back address register is the
+       layout's worst setup path (+0.821 ns), and the new input at 0x06 adds
+       logic on it and on the output buffer's entry, with no budget.
+     - serious
+     - Measured. The ECO's layout keeps every setup path in sign-off (Run
+       record, section 4). The count's path into the output buffer stays
+       single-cycle, since a record can enter one cycle after a header.
+     - sign-off slack of the ECO
+   * - 6.6
+     - Whether a later ECR moves the mark depends on when the marked header
+       entered the output buffer, which the ports do not show under back
+       pressure.
+     - minor
+     - Fixed in the text. A marked header that left the port by the later
+       ECR's ``T`` + 1 has restarted the count, and a later one may have or
+       not (order free).
+     - ``overflow``
+   * - 6.7
+     - A marked event built in the cycle in which an earlier header enters
+       the output buffer could be given one event too many ahead of it.
+     - minor
+     - No fault in the design, which loads ``in_flight`` less the entering
+       header. Section 7.4 now gives the arithmetic.
+     - ``stalls``
+   * - 6.8
+     - The plan gave no clock, reset or scan hookup for the new flip-flops,
+       while the trees are nearly full.
+     - minor
+     - Fixed. New leaves at each tree's depth and a scan chain place,
+       specification section 14.3.
+     - ``make reset-report``, ``make check-scan-chains``, sign-off clocks
+   * - 6.9
+     - The row for an ECR in the first used crossing after reset promised the
+       count of no ECR, which fails when an event is built before that
+       crossing.
+     - minor
+     - Fixed in the text. The general rule applies, and events built before
+       ``T`` + 1 count from reset.
+     - ``reset``
+   * - 6.10
+     - The bound of ``in_flight`` counted the in-flight table twice and left
+       out the decisions waiting for ring space and the header reads in
+       flight.
+     - minor
+     - Fixed. About 2,060, well under the 12-bit wrap, with an assertion at
+       2,100 in every run.
+     - every run (assertion)
+   * - 6.11
+     - The edge at which a header counts was not stated, so a record entering
+       just after a header-only event could show the count without it.
+     - minor
+     - Fixed in the text. A header counts at its write into the output
+       buffer, and a record entering at a later edge sees it.
+     - ``stalls``, ``config``
+   * - 6.12
+     - "From the marked event of the last ECR on" was ambiguous when the last
+       ECR's event is still behind the record.
+     - minor
+     - Fixed in the text: counted from the last marked event ahead of the
+       record.
+     - ``overflow``
+   * - 6.13
+     - No run covered the ECR or ``EVENT_COUNT``, and the wrap needs 65,536
+       events.
+     - minor
+     - Fixed. Cases in the existing runs, and a wrap bench of its own.
+     - ``bcr``, ``config``, ``reset``, ``stalls``, ``overflow``, wrap bench
+   * - 6.14
+     - The bunch counter was said to be 0 in the BCR's crossing, a cycle
+       earlier than a record can see it.
+     - minor
+     - Fixed in the text. It is 0 from the edge after the BCR's sampling
+       edge.
+     - ``bcr``
+   * - 6.15
+     - The count must restart in build order, not at the output: a full ring
+       under back pressure across an ECR.
+     - none
+     - Tested. 80 events of 25 words held in the ring across two ECRs, with
+       reads ahead of both marks, between them and after the drain.
+     - ``overflow``
+   * - 6.16
+     - The new flip-flops must stay within the fanout of 8 of the reset,
+       scan-enable and clock trees.
+     - none
+     - Tested on the ECO's layout: the reset tree's shape check, the sign-off
+       fanout limit on every net, and the clock report.
+     - ``make reset-report``, sign-off electrical and clocks
+   * - 6.17
+     - The wrap from 65,535 to 0 needs 65,536 real events, more than the
+       twelve runs can send.
+     - none
+     - Tested in a bench of its own on the patched RTL and the ECO's final
+       netlist, with a fault case.
+     - ``make eco1-wrap``, ``eco1-wrap-netlist``, ``eco1-wrap-fault``
+
 The third round also recomputed the area and floorplan arithmetic, the pins
 per edge, the port and path budgets, the reset release, the free space against
 issued reads, the streaming of the output buffer, the range of the sequence
@@ -365,3 +503,9 @@ The fourth round also checked the sink counts against the rest of the
 specification, the sum of the derivation, the fanout at every level of the
 reset tree, the minimum reset length and the renumbered tables, and found no
 fault there.
+
+The sixth round also worked a read-back around the marked header with the
+output stalled and free, a marked header at the count of 65,535, an ECR at
+reset release and a reset with a mark pending, the ECR's path from the
+``bx_clk`` capture into ``clk``, an ECR in the crossing after a BCR and an ECR
+with the ring full for thousands of cycles, and found no other fault.

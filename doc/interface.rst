@@ -390,7 +390,10 @@ bits of ``LINK_STATUS``.
 =======================
 
 An event needs ``L`` words of the 2,048-word ring, a free entry of the eight
-events in flight, and room in every lane's assignment queue. An in-flight
+events in flight, and room in every lane's assignment queue. It waits for
+them after its decision, and one more event can be decided behind it before
+decisions stop, so an ECR during a wait marks an event decided after the
+waiting ones (section 10.2). An in-flight
 entry is freed when its event is complete in the ring, before the event is
 read. While one of these is missing the builder waits. A wait for ring space
 sets ``STATUS[3]``, while a wait for an in-flight entry or for room in an

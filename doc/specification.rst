@@ -960,7 +960,13 @@ this specification and *Event Builder Interface*. Table 11 lists its runs.
    ``+test=seeds``      random traffic and configuration over several seeds
    ===================  ==========================================================
 
-The runs stay within twelve and 40 s in all.
+The runs stay within twelve and 40 s in all. Release 1.2 adds its cases
+of the ECR and ``EVENT_COUNT`` to the ``stalls``, ``overflow``, ``config``,
+``reset`` and ``bcr`` runs through the ECO's patch of the testbench. The wrap
+of the count from 65,535 to 0 needs 65,536 events, more than the runs can
+send, so a wrap testbench of its own (``evb_wrap_tb``) sends 65,544
+header-only events, one a cycle, and runs on the patched RTL and on the ECO's
+final netlist.
 
 12.2 Sustained workload
 -----------------------
