@@ -192,9 +192,14 @@ $(HANDOFF)/$(TOP)_%.lib: $(BUILD)/final/$(TOP).odb flow/handoff.tcl flow/common.
 	CORNER=$* BUILD=$(BUILD) SPEF_DIR=$(HANDOFF_SPEF_DIR) $(LAYOUT_RUN) -log $(HANDOFF)/$*.log flow/handoff.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(HANDOFF)/$*.log; exit 1; }
 
-handoff: $(HANDOFF_VIEWS) $(GDS) $(HANDOFF_SDCS)
+handoff-views: $(HANDOFF_VIEWS) $(GDS) $(HANDOFF_SDCS)
 	cp $(BUILD)/final/$(TOP).v $(GDS) $(HANDOFF)/
 	@ls $(HANDOFF)
+
+# The hand-off views of the current release come from the ECO's database
+handoff:
+	$(MAKE) --no-print-directory handoff-views BUILD=$(ECO1) DESIGN_JSON=$(ECO1_DESIGN) \
+	  SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT)
 
 # Clock insertion delay and skew of the final layout by corner, with the
 # sign-off run's parasitics when SPEF_DIR names them
@@ -257,14 +262,15 @@ signoff: setup
 	$(MAKE) check-scan-chains CHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
 	$(MAKE) check-withdrawn || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff-views || status=1; \
 	$(MAKE) check-handoff-sdc check-handoff-sdc-fault check-abstract check-abstract-fault || status=1; \
 	$(MAKE) check-liberty check-liberty-fault || status=1; \
 	$(MAKE) eco1-build || status=1; \
 	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
-.PHONY: gds signoff-timing signoff clock-report reset-report reset-report-fault gap-check gap-check-fault handoff
+.PHONY: gds signoff-timing signoff clock-report reset-report reset-report-fault gap-check gap-check-fault \
+        handoff handoff-views
 
 # =============================================================================
 # Timing, pictures and the early sign-off

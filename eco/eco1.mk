@@ -146,7 +146,7 @@ eco1-signoff:
 	$(MAKE) check-scan-chains CHECK_NETLIST=$(ECO1)/final/$(TOP).v CHECK_DIR=$(ECO1)/checks || status=1; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(ECO1)/final/$(TOP).v XCHECK_DIR=$(ECO1)/xcheck || status=1; \
 	$(ECO1_MAKE) check-withdrawn || status=1; \
-	$(ECO1_MAKE) handoff || status=1; \
+	$(ECO1_MAKE) handoff-views || status=1; \
 	$(ECO1_MAKE) check-handoff-sdc check-handoff-sdc-fault check-abstract check-abstract-fault || status=1; \
 	$(ECO1_MAKE) check-liberty check-liberty-fault || status=1; \
 	$(MAKE) eco1-wrap eco1-wrap-netlist eco1-wrap-fault ECO1_WRAP_NETLIST=$(ECO1)/final/$(TOP).v || status=1; \
