@@ -53,6 +53,7 @@ CLOCK_NAMES = [
     (r"^clkbuf_",                  "clock"),
     (r"^bunch_delay_\d+$",         "clock"),
     (r"^sram_clock_buffer_\d+$",   "sram_clock"),
+    (r"^eco\d+_clock_leaf_\d+$",   "clock"),
 ]
 
 # Groups of the power check, and the kinds that make up each
@@ -84,12 +85,13 @@ DESIGN_UNITS = [
     ("write",      r"^u_write[.\[]",                "Write path around the units",    DESIGN_KINDS),
     ("bank",       r"^u_bank[.\[]",                 "Bank slices",                    DESIGN_KINDS),
     ("readout",    r"^u_readout[.\[]",              "Readout",                        DESIGN_KINDS),
+    ("event_count", r"^u_event_count[.\[]",         "Event counter (ECO)",            DESIGN_KINDS),
     ("reset_sync", r"^u_reset_(core|bx)[.\[]",      "Reset synchronizers",            DESIGN_KINDS),
 ]
 
 LAYOUT_UNITS = [
     ("flat",       r"^_\d+_$",                      "Logic without hierarchy",        {"logic", "buffer", "delay", "tie"}),
-    ("clock",      r"^(clkbuf_|bunch_delay_)",      "Clock tree (clkbuf, bunch_delay)", {"clock"}),
+    ("clock",      r"^(clkbuf_|bunch_delay_|eco\d+_clock_leaf_)", "Clock tree (clkbuf, bunch_delay, eco)", {"clock"}),
     ("sram_clock", r"^sram_clock_buffer_\d+$",      "SRAM clock buffers",             {"sram_clock"}),
     ("reset_tree", r"^reset_tree_",                 "Reset tree (reset_tree)",        {"buffer"}),
     ("scan_tree",  r"^scan_tree_",                  "Scan enable tree (scan_tree)",   {"buffer"}),
@@ -99,6 +101,7 @@ LAYOUT_UNITS = [
     ("max_cap",    r"^max_cap\d+$",                 "Capacitance repair (max_cap)",   REPAIR_KINDS),
     ("rebuffer",   r"^(rebuffer|split)\d+$",        "Setup repair (rebuffer, split)", REPAIR_KINDS),
     ("remap",      r"^remap\d+$",                   "Rebuilt logic (remap)",          {"logic", "buffer"}),
+    ("eco",        r"^eco\d+_g\d+$",                "ECO logic (eco1_g)",             {"logic", "buffer", "delay", "tie"}),
     ("hold",       r"^hold\d+$",                    "Hold buffers (hold)",            REPAIR_KINDS),
     ("tie",        r"",                             "Tie cells",                      {"tie"}),
     ("fill",       r"",                             "Fill cells and antenna diodes",  {"fill"}),
