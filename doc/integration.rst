@@ -19,10 +19,13 @@ The serializer may drop ``out_ready`` in any cycle. The block keeps
 ``out_valid`` and the word until the word is taken, and never loses or
 repeats one.
 
-Every figure below comes from run r16, the layout of release 1.1, unless
-another run is named. The layout figures are read from its final DEF, and the
-timing, drop and check figures from its sign-off and its hand-off checks. Run
-r16 gave SIGNOFF PASS (section 11).
+Release 1.2 adds the ECR fast command and the ``EVENT_COUNT`` register as an
+ECO on the layout of release 1.1. Section 12 gives what it changes and its
+figures, from run r18. Every other figure comes from run r16, the layout of
+release 1.1, unless another run is named, and holds for release 1.2 unless
+section 12 says otherwise. The layout figures are read from the final DEF,
+and the timing, drop and check figures from the sign-off and the hand-off
+checks. Runs r16 and r18 gave SIGNOFF PASS (section 11).
 
 
 2 Outline and keep-out
@@ -452,3 +455,61 @@ flat as well. The following are not checked:
 - the antenna data of the abstract's pins, which the layout tool writes and
   no check compares with the layout,
 - the hand-off SPEF against the sign-off parasitics.
+
+
+12 Release 1.2
+==============
+
+Release 1.2 adds one register and one fast command. Ports, pins, pin order,
+outline, supplies and every other behaviour are those of release 1.1.
+
+.. table:: Table 12. Additions of release 1.2
+
+   ========================  ==============================================================
+   Item                      Function
+   ========================  ==============================================================
+   ``fcmd`` = ``4'h2``       ECR, event counter reset, sampled on ``bx_clk`` as BCR is
+   ``EVENT_COUNT`` (0x06)    ``[15:0]``, read-only, reset 0: the event records that entered
+                             the output buffer since reset or since the last restart,
+                             wrapping from 65,535 to 0
+   ========================  ==============================================================
+
+The count restarts in build order. An ECR marks the first event built after
+it, and the count is set to 1 when that event's header enters the output
+buffer, so events built before the ECR count on the old count however long
+back pressure holds them. A read-back record of ``EVENT_COUNT`` carries the
+number of event records ahead of it in the output stream, from the last
+marked event ahead of it, modulo 65,536. The serializer can therefore number
+the event records that follow a read-back record and compare them with the
+trigger's count after its ECR. The window in which the marked event is free,
+the rules for two ECRs and the cases at reset are given in *Event Builder
+Interface*, section 10.2 and Table 10. One mark is kept, so the trigger
+should not send a second ECR while events built before the first can still
+be in the ring (at most about 2,060 events).
+
+The ECO adds 430 cells and removes 23. No cell of release 1.1 moved, and 665
+nets were routed again. Table 13 gives what changes for the chip.
+
+.. table:: Table 13. Changes from release 1.1 (run r18 against r16)
+
+   ===============================  ================================  ================================
+   Item                             Release 1.2                       Release 1.1
+   ===============================  ================================  ================================
+   Setup slack, func, slow          +0.686 ns, in the event counter   +0.821 ns
+   Hold slack, fast                 +0.073 ns                         +0.071 ns
+   Clock skew, insertion (slow)     0.285 ns, 1.731 ns                0.282 ns, 1.727 ns
+   Clock slew, typical, worst       146 ps, one new leaf              74 ps
+   Port register skew               0.155 ns                          0.157 ns
+   Power, sustained workload        37.49 mW                          37.03 mW
+   IR drop, VDD                     0.139 %                           0.139 %
+   Placed cells, cell area          48,622, 1,042,875 µm²             48,215, 1,036,873 µm²
+   Scan chain 12                    756 flip-flops                    713
+   Reset tree clear pins            3,004                             2,961
+   ===============================  ================================  ================================
+
+The 43 new flip-flops are on ``clk`` and the core reset, with clock leaves of
+their own at the clock tree's depth, and on scan chain 12, between the same
+two pins as before. The other chains and Table 8 are unchanged. The
+hand-off views of release 1.2 are made from the ECO's database by ``make
+handoff`` (``build/eco1/handoff``), with the same checks as in section 11.
+

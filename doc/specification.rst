@@ -1087,3 +1087,29 @@ level up under a branch with a free place, so each tree keeps its depth. The
 new reset nets keep the reset tree's double spacing and are fixed like the
 rest of the tree. The new flip-flops join the scan chain after the core
 flip-flop nearest to them, in nearest-neighbour order.
+
+14.4 Size of the change
+-----------------------
+
+The estimate is taken from the two syntheses before any layout step: the
+patch's 304 gates and 43 flip-flops, and 20 tree buffers for 43 new sinks at
+a fanout of 8 (six leaves and a branch on the reset and scan-enable trees,
+six clock leaves), 367 cells in all. Its nets are the patch's 331 new nets,
+the 124 kept nets that the new logic joins and the 72 nets of the trees and
+the scan chain, 527 in all. The ECO's goals allow twice these. Table 16
+gives the estimate against run r18.
+
+.. table:: Table 16. Size of the ECO
+
+   ====================  ==========  ==============  =======
+   Figure                Estimate    Goal            r18
+   ====================  ==========  ==============  =======
+   Cells added           367         at most 734     430
+   Cells moved           0           0               0
+   Nets rerouted         527         at most 1,054   665
+   ====================  ==========  ==============  =======
+
+The 63 cells beyond the estimate are the repair's buffers and sizes on the
+new logic, whose wires run up to a millimetre between the readout, the
+allocator and the configuration unit. The router touches about 30 nets
+beyond those it is given, through the same-net bridges and neighbours.

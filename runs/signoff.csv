@@ -13,3 +13,17 @@ evb,setup_slack_ns,0.821154
 evb,synth_cells,38390
 evb,timed_endpoints,50700
 evb,wire_length_um,4.61503e+06
+evb_eco1,bench_cycles_per_event,3
+evb_eco1,cell_area_um2,1.04288e+06
+evb_eco1,core_area_um2,3.93192e+06
+evb_eco1,die_area_um2,4.14416e+06
+evb_eco1,excepted_endpoints,6040
+evb_eco1,exceptions,8
+evb_eco1,hold_slack_ns,0.072595
+evb_eco1,max_delays_ns,48.333
+evb_eco1,period_ns,8.333
+evb_eco1,power_mw,37.4935
+evb_eco1,setup_slack_ns,0.685783
+evb_eco1,synth_cells,38650
+evb_eco1,timed_endpoints,50958
+evb_eco1,wire_length_um,4.68749e+06
