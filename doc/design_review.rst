@@ -394,8 +394,9 @@ asked to cover, each with its test.
        layout's worst setup path (+0.821 ns), and the new input at 0x06 adds
        logic on it and on the output buffer's entry, with no budget.
      - serious
-     - Measured. The ECO's layout keeps every setup path in sign-off (Run
-       record, section 4). The count's path into the output buffer stays
+     - Measured. On the ECO's layout the read-back path keeps +0.751 ns and
+       the worst path, into the counter, +0.686 ns at the slow corner (Run
+       record, section 4.4). The count's path into the output buffer stays
        single-cycle, since a record can enter one cycle after a header.
      - sign-off slack of the ECO
    * - 6.6
