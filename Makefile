@@ -198,8 +198,8 @@ handoff-views: $(HANDOFF_VIEWS) $(GDS) $(HANDOFF_SDCS)
 
 # The hand-off views of the current release come from the ECO's database
 handoff:
-	$(MAKE) --no-print-directory handoff-views BUILD=$(ECO1) DESIGN_JSON=$(ECO1_DESIGN) \
-	  SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory handoff-views BUILD=$(ECO2) DESIGN_JSON=$(ECO1_DESIGN) \
+	  SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT)
 
 # Clock insertion delay and skew of the final layout by corner, with the
 # sign-off run's parasitics when SPEF_DIR names them
@@ -240,15 +240,37 @@ gap-check-fault: $(BUILD)/route/$(TOP).odb flow/gap_check.tcl flow/same_net_gaps
 
 # The project's own checks run on the final views even when the sign-off
 # command fails, and the target fails if any of them did. SIGNOFF_FLAGS can
-# add --record. Release 1.1 is built and signed off first, then the event
-# counter ECO on its database (eco/eco1.mk).
-SIGNOFF_FLAGS ?=
+# add --record. Releases 1.1, 1.2 and 1.3 are built in turn, each ECO on the
+# database of the one before (eco/eco1.mk, eco/eco2.mk). Their sign-off runs
+# then go side by side, each on its own share of the cores, and the checks
+# of each release follow.
+SIGNOFF_FLAGS   ?=
+SIGNOFF_THREADS ?= 5
 
 signoff: setup
 	$(MAKE) clean
 	$(MAKE) gds
 	status=0; \
-	signoff run signoff/evb.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	{ $(MAKE) eco1-build && $(MAKE) eco2-build; } || status=1; \
+	$(MAKE) -k -j 3 --no-print-directory signoff-runs || status=1; \
+	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) eco1-checks || status=1; \
+	$(MAKE) eco2-checks || status=1; \
+	exit $$status
+
+# Each run keeps its report in a log beside its folder, printed when it ends
+SIGNOFF_RUNS := signoff-run-evb eco1-signoff-run eco2-signoff-run
+
+signoff-runs: $(SIGNOFF_RUNS)
+
+signoff-run-evb:
+	status=0; \
+	signoff run signoff/evb.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	  > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	cat $(SIGNOFF_OUT).log; exit $$status
+
+signoff-checks:
+	status=0; \
 	$(MAKE) clock-report SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) cell-goal || status=1; \
 	$(MAKE) cell-goal-fault cell-report-fault || status=1; \
@@ -265,9 +287,9 @@ signoff: setup
 	$(MAKE) handoff-views || status=1; \
 	$(MAKE) check-handoff-sdc check-handoff-sdc-fault check-abstract check-abstract-fault || status=1; \
 	$(MAKE) check-liberty check-liberty-fault || status=1; \
-	$(MAKE) eco1-build || status=1; \
-	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
+
+.PHONY: signoff-runs signoff-run-evb signoff-checks
 
 .PHONY: gds signoff-timing signoff clock-report reset-report reset-report-fault gap-check gap-check-fault \
         handoff handoff-views
@@ -330,12 +352,14 @@ FORCE:
 
 # Layout checks of the floorplan and the scan chains
 include scripts/checks.mk
+include scripts/spares.mk
 
 # Cell accounting by unit and by layout stage
 include flow/cells.mk
 
 # Power of the sign-off run by unit and by cell kind
 include scripts/power.mk
+include scripts/clock_slew.mk
 
 # =============================================================================
 # Continuous integration
@@ -360,6 +384,7 @@ ci-function:
 ci-eco:
 	$(MAKE) eco1-source
 	signoff run signoff/evb_eco1.toml --only $(CI_ECO_SIGNOFF) --out build/signoff_ci_eco1 -j 4
+	signoff run signoff/evb_eco2.toml --only lock --out build/signoff_ci_eco2 -j 1
 
 ci-layout:
 	$(MAKE) -j 1 ci-flow place THREADS=$(CI_THREADS)
@@ -384,3 +409,4 @@ include tests/measure/measure.mk
 # Event counter ECO of release 1.2
 include eco/eco1.mk
 include eco/patch.mk
+include eco/eco2.mk

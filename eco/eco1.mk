@@ -130,7 +130,18 @@ eco1-cell-goal:
 # database of its own, so utilization is taken from its placed DEF.
 eco1-signoff:
 	status=0; \
-	signoff run signoff/evb_eco1.toml --out $(ECO1_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco1-signoff-run SIGNOFF_THREADS=$(THREADS) || status=1; \
+	$(MAKE) eco1-checks || status=1; \
+	exit $$status
+
+eco1-signoff-run:
+	status=0; \
+	signoff run signoff/evb_eco1.toml --out $(ECO1_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	  > $(ECO1_SIGNOFF_OUT).log 2>&1 || status=1; \
+	cat $(ECO1_SIGNOFF_OUT).log; exit $$status
+
+eco1-checks:
+	status=0; \
 	$(MAKE) eco1-patch-check eco1-patch-check-fault || status=1; \
 	$(ECO1_MAKE) clock-report SPEF_DIR=$(ECO1_SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) eco1-cell-goal || status=1; \
@@ -152,7 +163,7 @@ eco1-signoff:
 	$(MAKE) eco1-wrap eco1-wrap-netlist eco1-wrap-fault ECO1_WRAP_NETLIST=$(ECO1)/final/$(TOP).v || status=1; \
 	exit $$status
 
-.PHONY: eco1-build eco1-cell-goal eco1-signoff
+.PHONY: eco1-build eco1-cell-goal eco1-signoff eco1-signoff-run eco1-checks
 
 # Picture of the ECO's layout, the cells that release 1.1 lacks marked
 doc/evb_eco1_layout.png: $(ECO1)/final/$(TOP).odb scripts/layout_picture.py

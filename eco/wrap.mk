@@ -4,7 +4,7 @@
 
 include tools/wrap.mk
 
-ECO1_WRAP_DIR     := $(ECO1)/wrap
+ECO1_WRAP_DIR     ?= $(ECO1)/wrap
 ECO1_WRAP_BENCH   := $(ECO1_SRC)/tb/evb_wrap_tb.sv
 ECO1_WRAP_NETLIST ?= $(ECO1)/synth/evb.v
 

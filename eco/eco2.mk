@@ -1,0 +1,133 @@
+# -----------------------------------------------------------------------------
+# eco2.mk : spare-cell ECO on the release 1.2 database
+# -----------------------------------------------------------------------------
+
+ECO2         ?= build/eco2
+ECO2_STEPS   := spares trees buffer route repair final
+ECO2_BASE    := $(ECO1)
+ECO2_START   := $(ECO2_BASE)/final/$(TOP).odb
+ECO2_COMMON  := eco/eco2/settings.tcl eco/eco2/arrivals.tcl eco/legalize.tcl flow/settings.tcl flow/common.tcl \
+                $(SDC_FUNC) $(ECO1_BASE)/libraries.txt
+
+# =============================================================================
+# Layout steps on the release 1.2 database
+# =============================================================================
+
+# Each step reads the database of the one before under build/eco2/<step>/
+# and saves its own. The first starts from release 1.2's final database.
+spares_ECO2_INPUTS := $(ECO2_START) eco/eco2/spares.tcl
+trees_ECO2_INPUTS  := $(ECO2)/spares/$(TOP).odb eco/eco2/trees.tcl flow/planned_tree.tcl
+buffer_ECO2_INPUTS := $(ECO2)/trees/$(TOP).odb eco/eco2/buffer.tcl flow/timing.tcl
+route_ECO2_INPUTS  := $(ECO2)/buffer/$(TOP).odb eco/eco2/route.tcl flow/timing.tcl
+repair_ECO2_INPUTS := $(ECO2)/route/$(TOP).odb eco/eco2/repair.tcl flow/same_net_gaps.tcl flow/timing.tcl \
+                      flow/clock_report.tcl
+final_ECO2_INPUTS  := $(ECO2)/repair/$(TOP).odb eco/final.tcl
+
+define eco2_rules
+$(ECO2)/$(1)/inputs.sha: $$($(1)_ECO2_INPUTS) $(ECO2_COMMON) FORCE
+	$$(call stamp,"eco2=$(1)")
+
+$(ECO2)/$(1)/$(TOP).odb: $(ECO2)/$(1)/inputs.sha
+	@echo "== eco2 $(1)"
+	@rm -f $$@ $(ECO2)/$(1)/$(TOP).def
+	@start=$$$$(date +%s); \
+	STAGE=$(1) BUILD=$(ECO2) ECO_START=$(ECO2_START) \
+	  $(LAYOUT_RUN) -log $(ECO2)/$(1)/run.log $$(word 2,$$($(1)_ECO2_INPUTS)) > /dev/null 2>&1 \
+	  || { tail -40 $(ECO2)/$(1)/run.log; exit 1; }; \
+	echo "eco2 $(1): $$$$(( $$$$(date +%s) - start )) s" | tee $(ECO2)/$(1)/runtime.txt
+
+eco2-$(1): $(ECO2)/$(1)/$(TOP).odb
+endef
+
+$(foreach s,$(ECO2_STEPS),$(eval $(call eco2_rules,$(s))))
+
+ECO2_GDS     := $(ECO2)/final/$(TOP).gds
+
+$(ECO2_GDS): $(ECO2)/final/$(TOP).odb flow/gds_merge.py
+	DEF_FILE=$(ECO2)/final/$(TOP).def GDS_FILE=$@ CELL_GDS="$(CELL_GDS)" \
+	  klayout -zz -r flow/gds_merge.py > $(ECO2)/final/gds.log 2>&1 \
+	  || { tail -20 $(ECO2)/final/gds.log; exit 1; }
+	@tail -1 $(ECO2)/final/gds.log
+
+eco2: $(ECO2_GDS)
+
+.PHONY: eco2 $(addprefix eco2-,$(ECO2_STEPS))
+
+# =============================================================================
+# Build and sign-off of the ECO
+# =============================================================================
+
+ECO2_SIGNOFF_OUT ?= build/signoff_eco2
+ECO2_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO2) DESIGN_JSON=$(ECO1_DESIGN) SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT)
+
+# The spare cells change no logic: release 1.2's patched sources, synthesis
+# and bench stand for release 1.3.
+eco2-build:
+	rm -rf $(ECO2)
+	$(MAKE) eco2
+
+# Placed cells of the ECO, counted through release 1.1's stages with the
+# ECO's final layout in the last place. The goal is release 1.2's 48,622
+# placed cells plus the goal of cells added (signoff/evb_eco2.toml).
+ECO2_CELL_GOAL ?= 53750
+ECO2_CELLS     := $(ECO2)/cells
+
+eco2-cell-goal:
+	rm -rf $(ECO2_CELLS)
+	mkdir -p $(ECO2_CELLS)
+	for stage in $(STAGES); do ln -s $(abspath $(ECO1_BASE))/$$stage $(ECO2_CELLS)/$$stage; done
+	ln -s $(abspath $(ECO1_BASE))/synth $(ECO2_CELLS)/synth
+	rm $(ECO2_CELLS)/final
+	ln -s $(abspath $(ECO2))/final $(ECO2_CELLS)/final
+	$(MAKE) --no-print-directory cell-goal CELL_BUILD=$(ECO2_CELLS) CELL_REPORT_DIR=$(ECO2)/cell_report \
+	  CELL_GOAL=$(ECO2_CELL_GOAL)
+
+eco2-signoff:
+	status=0; \
+	$(MAKE) eco2-signoff-run SIGNOFF_THREADS=$(THREADS) || status=1; \
+	$(MAKE) eco2-checks || status=1; \
+	exit $$status
+
+eco2-signoff-run:
+	status=0; \
+	signoff run signoff/evb_eco2.toml --out $(ECO2_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	  > $(ECO2_SIGNOFF_OUT).log 2>&1 || status=1; \
+	cat $(ECO2_SIGNOFF_OUT).log; exit $$status
+
+# The clock slew binds the pins on and below the ECOs' clock cells, release
+# 1.1's tree being listed in signoff/pending.
+eco2-checks:
+	status=0; \
+	$(MAKE) spare-reach spare-reach-fault || status=1; \
+	$(ECO2_MAKE) clock-report SPEF_DIR=$(ECO2_SIGNOFF_OUT)/parasitics || status=1; \
+	$(ECO2_MAKE) clock-slew CLOCK_SLEW_PINS=eco SPEF_DIR=$(ECO2_SIGNOFF_OUT)/parasitics || status=1; \
+	$(ECO2_MAKE) clock-slew-fault || status=1; \
+	$(MAKE) eco2-cell-goal || status=1; \
+	$(ECO2_MAKE) power-report power-report-fault || status=1; \
+	$(ECO2_MAKE) reset-report reset-report-fault SPEF_DIR=$(ECO2_SIGNOFF_OUT)/parasitics || status=1; \
+	$(ECO2_MAKE) gap-check gap-check-fault || status=1; \
+	$(ECO2_MAKE) reset-noise reset-noise-fault NOISE_SPEF_DIR=$(ECO2_SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) latency latency-fault LATENCY_RTL="$(ECO1_FILES)" LATENCY_DIR=$(ECO2)/latency || status=1; \
+	$(MAKE) measure measure-netlist measure-fault MEASURE_RTL="$(ECO1_FILES)" MEASURE_TB="$(ECO1_BENCH)" \
+	  MEASURE_NETLIST=$(ECO2)/final/$(TOP).v MEASURE_PACKAGE=$(ECO1_SRC)/rtl/evb_pkg.sv \
+	  MEASURE_DIR=$(ECO2)/measure || status=1; \
+	$(MAKE) check-floorplan CHECK_INPUTS="--def $(ECO2)/final/$(TOP).def --settings $(CHECK_SETTINGS)" || status=1; \
+	$(MAKE) check-scan-chains CHECK_NETLIST=$(ECO2)/final/$(TOP).v CHECK_DIR=$(ECO2)/checks || status=1; \
+	$(MAKE) xcheck XCHECK_NETLIST=$(ECO2)/final/$(TOP).v XCHECK_DIR=$(ECO2)/xcheck || status=1; \
+	$(ECO2_MAKE) check-withdrawn || status=1; \
+	$(ECO2_MAKE) handoff-views || status=1; \
+	$(ECO2_MAKE) check-handoff-sdc check-handoff-sdc-fault check-abstract check-abstract-fault || status=1; \
+	$(ECO2_MAKE) check-liberty check-liberty-fault || status=1; \
+	$(MAKE) eco1-wrap-netlist ECO1_WRAP_NETLIST=$(ECO2)/final/$(TOP).v ECO1_WRAP_DIR=$(ECO2)/wrap || status=1; \
+	exit $$status
+
+.PHONY: eco2-build eco2-cell-goal eco2-signoff eco2-signoff-run eco2-checks
+
+# Picture of the ECO's layout, the cells that release 1.2 lacks marked
+doc/evb_eco2_layout.png: $(ECO2)/final/$(TOP).odb scripts/layout_picture.py
+	python3 scripts/layout_picture.py --def $(ECO2)/final/$(TOP).def --lef $(CELL_LEF) $(MACRO_LEF) \
+	  --scale 2.5 --new-against $(ECO2_BASE)/final/$(TOP).def --out $@
+
+eco2-picture: doc/evb_eco2_layout.png
+
+.PHONY: eco2-picture

@@ -1,0 +1,71 @@
+# -----------------------------------------------------------------------------
+# settings.tcl : settings of the spare-cell ECO
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Groups
+# =============================================================================
+
+# Tile pitch of the open area and groups per channel, in micrometres
+set spare_pitch          180.0
+set spare_channel_groups 11
+set spare_channel_min    100.0
+
+# A group needs this much free site area (um2) in a window of this width
+# (um) around its point, about twice its own cells
+set spare_room   1300.0
+set spare_window 60
+
+# Cells of one group: kind, master and count
+set spare_kinds {
+  inv   sg13g2_inv_1      4
+  nand  sg13g2_nand2_1    5
+  nor   sg13g2_nor2_1     4
+  aoi   sg13g2_a22oi_1    6
+  oai   sg13g2_o21ai_1    5
+  mux   sg13g2_mux2_1     2
+  xor   sg13g2_xor2_1     2
+  buf   sg13g2_buf_4      2
+  diode sg13g2_antennanp  2
+  flop  sg13g2_sdfrbpq_1  4
+}
+set spare_tie        sg13g2_tielo
+set spare_tie_loads  8
+
+# =============================================================================
+# Clock gates and trees
+# =============================================================================
+
+set spare_gate        sg13g2_slgcp_1
+set spare_gate_buffer sg13g2_buf_4
+set spare_gate_groups 2
+
+# Gates per new clock leaf, and the masters of the new leaf and branch
+set spare_clock_fanout 2
+set spare_clock_leaf   sg13g2_buf_8
+set spare_clock_branch sg13g2_buf_16
+
+# Slow-corner slew aim of the clock pins, and the most that an upper net may
+# show at its loads to take a new branch (ns)
+set spare_clock_aim   0.150
+set spare_parent_slew 0.120
+set spare_parent_drivers {sg13g2_buf_8 sg13g2_buf_16}
+
+# New clock buffers join an upper net whose nearest pin lies within this
+# distance (um), or are grouped again one level up
+set spare_clock_reach 300
+
+# New reset and scan-enable leaves join branches with a free place within
+# this distance (database units), or are grouped again one level up.
+set tree_reach 300000
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+set repair_setup_margin 0.6
+set repair_hold_margin  0.08
+
+# A register whose fast-corner clock arrival moves by more than this (ns)
+# opens its data nets to the repair
+set arrival_move 0.001

@@ -1,0 +1,718 @@
+# -----------------------------------------------------------------------------
+# trees.tcl : spare clock gates, tree leaves and scan chains
+# -----------------------------------------------------------------------------
+
+source [file dirname [info script]]/../../flow/common.tcl
+source [file dirname [info script]]/../../flow/planned_tree.tcl
+source [file dirname [info script]]/../legalize.tcl
+source [file dirname [info script]]/settings.tcl
+
+set ::clock_tree_built 1
+load_stage spares both
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dir   [stage_dir trees]
+file mkdir $dir
+
+set touched {}
+set added   {}
+
+# Spares are fixed against repair, and open for their connections here
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match "spare_*" [$inst getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend spares $inst
+  }
+}
+
+# Slews of the existing tree from the start's extracted wires
+read_spef -corner slow [stage_dir spares]/start.spef
+read_spef -corner fast [stage_dir spares]/start.spef
+
+proc pin_slew {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq ""} {
+    return 0.0
+  }
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc mean_point {items} {
+  set x [expr {round([tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]] / double([llength $items]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / double([llength $items]))}]
+  return [list $x $y]
+}
+
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc new_cell {master name x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend ::added $name
+  return $inst
+}
+
+proc new_net {name {type SIGNAL}} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType $type
+  lappend ::touched $name
+  return $net
+}
+
+# =============================================================================
+# Groups
+# =============================================================================
+
+set groups {}
+set file [open [stage_dir spares]/groups.txt]
+foreach line [split [string trim [read $file]] "\n"] {
+  lassign $line group
+  set flops {}
+  for {set k 0} {[set flop [$block findInst spare_${group}_flop_$k]] ne "NULL"} {incr k} {
+    lappend flops $flop
+  }
+  lappend groups [list {*}[mean_point [lmap flop $flops {centre $flop}]] $group $flops]
+}
+close $file
+
+# =============================================================================
+# Spare clock gates
+# =============================================================================
+
+# Neighbouring groups are paired by location, and a buffer behind each gate
+# drives the pair's flip-flops, since the gate alone is too weak for them.
+# The enable comes from the first of those flip-flops, which the reset
+# clears, so the gate stays shut in function mode. A tied enable would leave
+# the spares without a clock in that mode, and their pins unconstrained.
+set gates {}
+set pair 0
+foreach members [split_by_location $groups $spare_gate_groups] {
+  lassign [mean_point $members] x y
+  set gate   [new_cell $spare_gate spare_gate_$pair $x $y]
+  set buffer [new_cell $spare_gate_buffer spare_gate_${pair}_buf $x [expr {$y + round($row_height * 1000)}]]
+
+  set flop [lindex $members 0 3 0]
+  set enable [[$flop findITerm Q] getNet]
+  if {$enable eq "NULL"} {
+    set enable [odb::dbNet_create $block [$flop getName]_q]
+    [$flop findITerm Q] connect $enable
+  }
+  [$gate findITerm GATE] connect $enable
+  lappend touched [$enable getName]
+
+  set gated [new_net spare_gate_${pair}_clock CLOCK]
+  [$gate findITerm GCLK] connect $gated
+  [$buffer findITerm A] connect $gated
+  set leaf [new_net spare_gate_${pair}_net CLOCK]
+  [$buffer findITerm X] connect $leaf
+  foreach member $members {
+    foreach flop [lindex $member 3] {
+      [$flop findITerm CLK] connect $leaf
+    }
+  }
+  lappend gates $gate
+  incr pair
+}
+puts "trees: [llength $gates] spare clock gates"
+
+# =============================================================================
+# Clock tree depth
+# =============================================================================
+
+# Depth of each net of the clk tree, counted in buffers from the port, and
+# the buffers that drive a sink directly (the leaves)
+set clock_port [$block findBTerm clk]
+set depth [dict create [[$clock_port getNet] getName] 0]
+set leaves [dict create]
+set front [list [$clock_port getNet]]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    set level [dict get $depth [$net getName]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL"} continue
+      dict set depth [$output getName] [expr {$level + 1}]
+      lappend next $output
+      foreach load [$output getITerms] {
+        if {[$load isOutputSignal]} continue
+        if {![string match "sg13g2_buf_*" [[[$load getInst] getMaster] getName]]} {
+          dict set leaves [$inst getName] 1
+        }
+      }
+    }
+  }
+  set front $next
+}
+
+# Depth of the existing clock gates
+set counts [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $spare_gate || [string match "spare_gate_*" [$inst getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {[dict exists $depth [$net getName]]} {
+    dict incr counts [dict get $depth [$net getName]]
+  }
+}
+set gate_depth [lindex [lsort -integer -stride 2 -index 1 -decreasing $counts] 0]
+puts "trees: existing clock gates sit at depth $gate_depth ([dict get $counts $gate_depth] gates)"
+
+# Upper nets at a depth with a free place, a strong driver and only branch
+# buffers as loads. A weak driver's whole subtree would move with the load.
+proc branch_parents {level} {
+  set parents {}
+  set slow_nets 0
+  set full 0
+  set weak 0
+  set with_leaf 0
+  dict for {name net_level} $::depth {
+    if {$net_level != $level} continue
+    set net [$::block findNet $name]
+    if {[load_count $net] >= $::max_fanout} {
+      incr full
+      continue
+    }
+    set driver [driver_inst $net]
+    if {$driver eq "" || [[$driver getMaster] getName] ni $::spare_parent_drivers} {
+      incr weak
+      continue
+    }
+    set ok 1
+    set points {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend points [centre $inst]
+      if {[$iterm isOutputSignal]} continue
+      if {[dict exists $::leaves [$inst getName]] || ![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+        set ok 0
+        break
+      }
+    }
+    if {!$ok} {
+      incr with_leaf
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set worst [expr {max($worst, [pin_slew $iterm])}]
+      }
+    }
+    if {$worst <= $::spare_parent_slew} {
+      lappend parents [list $net $points]
+    } else {
+      incr slow_nets
+    }
+  }
+  puts "trees: depth $level nets: [llength $parents] open, $full full, $weak weak, $with_leaf with a leaf, $slow_nets over the slew"
+  return $parents
+}
+
+# The parent nearest to a point along x plus y, measured to its nearest pin,
+# within a reach if one is given
+proc nearest_parent {parents x y plan {reach ""}} {
+  set best ""
+  foreach parent $parents {
+    lassign $parent net points
+    set room [expr {$::max_fanout - [load_count $net]}]
+    if {[dict exists $plan [$net getName]] && [dict get $plan [$net getName]] >= $room} continue
+    foreach point $points {
+      lassign $point px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$reach ne "" && $distance > $reach} continue
+      if {$best eq "" || $distance < $best_distance} {
+        set best [list $net $px $py]
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+proc connect_parent {net iterm} {
+  set fixed [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $fixed
+  lappend ::touched [$net getName]
+}
+
+proc new_buffer {master name x y members} {
+  set buffer [new_cell $master $name $x $y]
+  set net    [new_net ${name}_net CLOCK]
+  [$buffer findITerm X] connect $net
+  foreach item $members {
+    [lindex $item 2] connect $net
+  }
+  return $buffer
+}
+
+# Pins that must hang at a depth of the tree get new leaves, grouped by
+# location at the middle of their pins. A leaf joins an upper net with a free
+# place whose nearest pin lies within reach. Where the leaves don't all find
+# one, they are grouped again one level up by branches that stand at their
+# parent's nearest pin, so that the parent takes a short stub and the branch
+# drives the long wire. The pins keep their depth.
+proc hang_clock {items level prefix fanout leaf_master branch_master} {
+  set next {}
+  set position 0
+  foreach members [split_by_location $items $fanout] {
+    lassign [mean_point $members] x y
+    set buffer [new_buffer $leaf_master ${prefix}_0_$position $x $y $members]
+    lappend next [list $x $y [$buffer findITerm A]]
+    incr position
+  }
+  set tier 0
+  while {1} {
+    incr level -1
+    if {$level < 1} {
+      error "trees: no upper clock net with a free place for $prefix"
+    }
+    set parents [branch_parents $level]
+    set groups [expr {$tier == 0 ? [lmap item $next {list $item}] : [split_by_location $next $::max_fanout]}]
+    set plan   [dict create]
+    set chosen {}
+    foreach members $groups {
+      lassign [mean_point $members] x y
+      set parent [nearest_parent $parents $x $y $plan [expr {$tier == 0 ? $::spare_clock_reach * 1000 : ""}]]
+      if {$parent eq ""} {
+        set chosen ""
+        break
+      }
+      dict incr plan [[lindex $parent 0] getName]
+      lappend chosen [list $members {*}$parent]
+    }
+    if {$chosen ne ""} {
+      set position 0
+      foreach entry $chosen {
+        lassign $entry members net px py
+        if {$tier == 0} {
+          set iterm [lindex $members 0 2]
+          lassign [lindex $members 0] x y
+        } else {
+          set buffer [new_buffer $branch_master ${prefix}_${tier}_$position $px $py $members]
+          set iterm [$buffer findITerm A]
+          lassign [mean_point $members] x y
+          incr position
+        }
+        connect_parent $net $iterm
+        puts [format "trees: %s on %s at depth %d, %.1f um from the middle of its loads" \
+          [[$iterm getInst] getName] [$net getName] $level [expr {(abs($px - $x) + abs($py - $y)) / 1000.0}]]
+      }
+      return
+    }
+    puts "trees: $prefix tier $tier finds no parents at depth $level, grouped again"
+    incr tier
+    if {$tier > 1} {
+      set items $next
+      set next {}
+      set position 0
+      foreach members [split_by_location $items $::max_fanout] {
+        lassign [mean_point $members] x y
+        set buffer [new_buffer $branch_master ${prefix}_[expr {$tier - 1}]_$position $x $y $members]
+        lappend next [list $x $y [$buffer findITerm A]]
+        incr position
+      }
+    }
+  }
+}
+
+# =============================================================================
+# Clock branches of the spare gates
+# =============================================================================
+
+# The gates hang at the depth of the existing gates. No existing leaf's
+# parent takes a load.
+set items [lmap gate $gates {list {*}[centre $gate] [$gate findITerm CLK]}]
+hang_clock $items $gate_depth eco2_clock $spare_clock_fanout $spare_clock_leaf $spare_clock_branch
+
+# =============================================================================
+# Release 1.2's clock leaves
+# =============================================================================
+
+# An ECO leaf whose input slew or load slew is over the aim is hung again at
+# its depth from a branch of its own, the worst input first. A leaf whose
+# loads see a slew over the aim is split by location first, and both halves
+# hang from the branch.
+set eco_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match "eco1_clock_leaf_*" [$inst getName]]} {
+    lappend eco_leaves [list [pin_slew [$inst findITerm A]] $inst]
+  }
+}
+foreach entry [lsort -real -decreasing -index 0 $eco_leaves] {
+  set inst [lindex $entry 1]
+  set old [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  lassign [centre $inst] x y
+  lassign [centre [driver_inst $old]] dx dy
+  set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+  set input_slew [pin_slew [$inst findITerm A]]
+  set load_slew 0.0
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load_slew [expr {max($load_slew, [pin_slew $iterm])}]
+    lappend loads [list {*}[centre [$iterm getInst]] $iterm]
+  }
+  puts [format "trees: %s input slew %.1f ps, load slew %.1f ps, parent driver %.1f um away" [$inst getName] \
+    [expr {$input_slew * 1000}] [expr {$load_slew * 1000}] [expr {$distance / 1000.0}]]
+  if {$input_slew <= $spare_clock_aim && $load_slew <= $spare_clock_aim} continue
+
+  set suffix [string range [$inst getName] [string length eco1_clock_leaf_] end]
+  set level  [dict get $depth [$old getName]]
+  set items  {}
+  set fixed [$old isDoNotTouch]
+  $old setDoNotTouch 0
+  [$inst findITerm A] disconnect
+  $old setDoNotTouch $fixed
+  lappend touched [$old getName]
+  lappend items [list $x $y [$inst findITerm A]]
+  if {$load_slew > $spare_clock_aim} {
+    lassign [split_by_location $loads [expr {([llength $loads] + 1) / 2}]] kept half
+    lassign [mean_point $half] hx hy
+    set split [new_buffer [[$inst getMaster] getName] eco2_clock_split_$suffix $hx $hy $half]
+    lappend touched [$output getName]
+    lappend items [list $hx $hy [$split findITerm A]]
+    puts "trees: [llength $half] of the loads of [$inst getName] moved to eco2_clock_split_$suffix"
+  }
+  hang_clock $items $level eco2_clock_redrive_$suffix $max_fanout \
+    [[[driver_inst $old] getMaster] getName] $spare_clock_branch
+}
+
+# =============================================================================
+# Reset and scan enable
+# =============================================================================
+
+# New leaves join the existing buffers of the next level that have a free
+# place within reach. Where they don't all fit, the new buffers are grouped
+# again one level up, so the tree keeps its depth.
+proc extend_tree {prefix pins leaf_master branch_master reach} {
+  set block [ord::get_db_block]
+  set items {}
+  foreach iterm $pins {
+    lappend items [list {*}[centre [$iterm getInst]] $iterm]
+  }
+  set level 0
+  set nets  {}
+  set cells {}
+  while {1} {
+    set master [expr {$level == 0 ? $leaf_master : $branch_master}]
+    set position 0
+    while {[$block findNet ${prefix}_${level}_${position}_net] ne "NULL"} {
+      incr position
+    }
+    set next {}
+    foreach group [split_by_location $items $::max_fanout] {
+      lassign [mean_point $group] x y
+      set name   ${prefix}_${level}_$position
+      set buffer [new_cell $master $name $x $y]
+      set output [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm X] connect $output
+      foreach item $group {
+        [lindex $item 2] connect $output
+      }
+      lappend nets  $output
+      lappend cells $buffer
+      lappend next [list $x $y [$buffer findITerm A]]
+      incr position
+    }
+
+    # Parents one level up with a free place
+    set parents {}
+    set upper [expr {$level + 1}]
+    foreach net [$block getNets] {
+      if {![string match "${prefix}_${upper}_*_net" [$net getName]]} continue
+      set room [expr {$::max_fanout - [load_count $net]}]
+      if {$room <= 0} continue
+      lappend parents [list $net {*}[centre [driver_inst $net]] $room]
+    }
+    set plan {}
+    foreach item $next {
+      lassign $item x y iterm
+      set best ""
+      foreach parent $parents {
+        lassign $parent net px py room
+        if {[dict exists $plan $net] && [llength [dict get $plan $net]] >= $room} continue
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$level == 0 && $distance > $reach} continue
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        set plan ""
+        break
+      }
+      dict lappend plan $best $iterm
+    }
+    if {$plan ne ""} {
+      dict for {net iterms} $plan {
+        set fixed [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        foreach iterm $iterms {
+          $iterm connect $net
+        }
+        $net setDoNotTouch $fixed
+        lappend nets $net
+        puts "trees: [llength $iterms] new level $level buffers on [$net getName]"
+      }
+      break
+    }
+    if {[llength $parents] == 0 && [llength $next] == 1} {
+      error "trees: $prefix has no parent with a free place"
+    }
+    set items $next
+    incr level
+  }
+  return [list $nets $cells]
+}
+
+set spare_flops [concat {*}[lmap item $groups {lindex $item 3}]]
+set reset_pins  [lmap flop $spare_flops {$flop findITerm RESET_B}]
+set enable_pins [concat [lmap flop $spare_flops {$flop findITerm SCE}] [lmap gate $gates {$gate findITerm SCE}]]
+
+lassign [extend_tree reset_tree_0 $reset_pins $reset_leaf_buffer $reset_branch_buffer $tree_reach] \
+  reset_nets reset_cells
+foreach net $reset_nets {
+  assign_ndr -ndr reset_spacing -net [$net getName]
+}
+lassign [extend_tree scan_tree $enable_pins $scan_leaf_buffer $scan_branch_buffer $tree_reach] \
+  enable_nets enable_cells
+foreach net [concat $reset_nets $enable_nets] {
+  $net setDoNotTouch 1
+  lappend touched [$net getName]
+}
+foreach cell [concat $reset_cells $enable_cells] {
+  $cell setDoNotTouch 1
+}
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+
+# A chain is traced from its scan input through each flop's SCD and Q. Hold
+# buffers of the repair may stand between two flops, so each flop is reached
+# through a head pin on its predecessor's output net: its SCD, or the input
+# of the first buffer before it.
+proc chain_step {net} {
+  set front [list [list $net ""]]
+  for {set hop 0} {$hop < 32 && [llength $front]} {incr hop} {
+    set next {}
+    foreach item $front {
+      lassign $item net head
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set first [expr {$head eq "" ? $iterm : $head}]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          return [list $inst $first]
+        }
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [list [$output getNet] $first]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return ""
+}
+
+set chains {}
+set heads [dict create]
+for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
+  set flops {}
+  set net [$port getNet]
+  while {[set step [chain_step $net]] ne ""} {
+    lassign $step flop head
+    lappend flops $flop
+    dict set heads [$flop getName] $head
+    set net [[$flop findITerm Q] getNet]
+  }
+  lappend chains $flops
+}
+set clk_chains [expr {[llength $chains] - 1}]
+puts "trees: chains hold [lmap flops $chains {llength $flops}] flops"
+
+# Release 1.2's flops leave their chain. Each run of them hands its input net
+# to the flop after it.
+set moved {}
+foreach flops $chains {
+  set run {}
+  foreach flop [concat $flops [list ""]] {
+    if {$flop ne "" && [string match "u_event_count.*" [$flop getName]]} {
+      lappend run $flop
+      continue
+    }
+    if {[llength $run] && $flop ne ""} {
+      set input [[dict get $heads [[lindex $run 0] getName]] getNet]
+      [dict get $heads [$flop getName]] connect $input
+      lappend touched [$input getName]
+    }
+    set moved [concat $moved $run]
+    set run {}
+  }
+}
+if {[llength $moved] != 43} {
+  error "trees: [llength $moved] flops of release 1.2 in the chains, 43 expected"
+}
+
+# Targets: the clk chains share their flops, the moved ones and the spares
+# equally, within one
+set bases {}
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  set flops [lindex $chains $chain]
+  lappend bases [llength [lsearch -all -inline -not -glob [lmap flop $flops {$flop getName}] "u_event_count.*"]]
+}
+set total [expr {[tcl::mathop::+ {*}$bases] + [llength $moved] + [llength $spare_flops]}]
+set needs {}
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  set target [expr {$total / $clk_chains + ($chain < $total % $clk_chains ? 1 : 0)}]
+  lappend needs [expr {$target - [lindex $bases $chain]}]
+}
+
+# Each group's flops go as one run, then the moved flops one by one. The
+# group capacity of a chain is its need in whole groups, trimmed to the
+# number of groups.
+set group_size [llength [lindex $groups 0 3]]
+set capacity [lmap need $needs {expr {$need / $group_size}}]
+while {[tcl::mathop::+ {*}$capacity] > [llength $groups]} {
+  set chain [lindex [lsort -integer -decreasing -indices $capacity] 0]
+  lset capacity $chain [expr {[lindex $capacity $chain] - 1}]
+}
+if {[tcl::mathop::+ {*}$capacity] < [llength $groups]} {
+  error "trees: the chains' needs $needs hold fewer than [llength $groups] groups"
+}
+
+# Units go to the nearest chain with room, nearest pairs first, each before
+# the nearest original flop of that chain
+proc nearest_flop {flops x y} {
+  set best ""
+  foreach flop $flops {
+    if {[string match "u_event_count.*" [$flop getName]]} continue
+    lassign [centre $flop] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+proc assign_units {units capacity} {
+  set pairs {}
+  set index 0
+  foreach unit $units {
+    lassign $unit x y
+    for {set chain 0} {$chain < $::clk_chains} {incr chain} {
+      lassign [nearest_flop [lindex $::chains $chain] $x $y] flop distance
+      lappend pairs [list $distance $index $chain $flop]
+    }
+    incr index
+  }
+  set done [dict create]
+  set result {}
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair distance index chain flop
+    if {[dict exists $done $index] || [lindex $capacity $chain] <= 0} continue
+    dict set done $index 1
+    lset capacity $chain [expr {[lindex $capacity $chain] - 1}]
+    lappend result [list $index $chain $flop]
+  }
+  if {[dict size $done] != [llength $units]} {
+    error "trees: [expr {[llength $units] - [dict size $done]}] scan units without a chain"
+  }
+  return $result
+}
+
+proc insert_run {run before} {
+  set head  [dict get $::heads [$before getName]]
+  set input [$head getNet]
+  lappend ::touched [$input getName]
+  foreach flop $run {
+    set pin [expr {[dict exists $::heads [$flop getName]] ? [dict get $::heads [$flop getName]] : [$flop findITerm SCD]}]
+    $pin connect $input
+    set input [[$flop findITerm Q] getNet]
+    if {$input eq "NULL"} {
+      set input [odb::dbNet_create $::block [$flop getName]_q]
+      [$flop findITerm Q] connect $input
+    }
+    lappend ::touched [$input getName]
+  }
+  $head connect $input
+}
+
+set counts [lrepeat $clk_chains 0]
+set units [lmap item $groups {list [lindex $item 0] [lindex $item 1] [lindex $item 3]}]
+foreach entry [assign_units $units $capacity] {
+  lassign $entry index chain flop
+  insert_run [lsort [lindex $units $index 2]] $flop
+  lset counts $chain [expr {[lindex $counts $chain] + $group_size}]
+}
+set capacity {}
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  lappend capacity [expr {[lindex $needs $chain] - [lindex $counts $chain]}]
+}
+set units [lmap flop $moved {list {*}[centre $flop] [list $flop]}]
+foreach entry [assign_units $units $capacity] {
+  lassign $entry index chain flop
+  insert_run [lindex $units $index 2] $flop
+  lset counts $chain [expr {[lindex $counts $chain] + 1}]
+}
+set lengths {}
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  lappend lengths [expr {[lindex $bases $chain] + [lindex $counts $chain]}]
+}
+puts "trees: clk chains now hold $lengths flops"
+
+foreach inst $spares {
+  $inst setDoNotTouch 1
+}
+
+# =============================================================================
+# Records
+# =============================================================================
+
+set file [open $dir/touched_nets.txt w]
+puts $file [join [lsort -unique $touched] "\n"]
+close $file
+set file [open $dir/tree_cells.txt w]
+puts $file [join $added "\n"]
+close $file
+
+legalize_new $added
+
+save_stage trees
