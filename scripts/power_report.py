@@ -48,12 +48,13 @@ MASTER_KINDS = [
 ]
 
 # Buffers of the clock network are known by the names that the clock tree
-# step gives them.
+# step and the ECOs give them.
 CLOCK_NAMES = [
     (r"^clkbuf_",                  "clock"),
     (r"^bunch_delay_\d+$",         "clock"),
     (r"^sram_clock_buffer_\d+$",   "sram_clock"),
-    (r"^eco\d+_clock_leaf_\d+$",   "clock"),
+    (r"^eco\d+_clock_\w+$",        "clock"),
+    (r"^spare_gate_\d+_buf$",      "clock"),
 ]
 
 # Groups of the power check, and the kinds that make up each
@@ -70,6 +71,7 @@ SIGNOFF_GROUPS = [
 
 DESIGN_KINDS = {"flop", "gate", "buffer", "delay", "logic", "macro", "tie"}
 REPAIR_KINDS = {"buffer", "delay"}
+SPARE_KINDS  = {"logic", "buffer", "flop", "tie", "fill"}
 
 # Synthesis keeps the hierarchical names of registers, clock gates and
 # macros, and layout names tie cells after their loads. The first rule that
@@ -91,7 +93,7 @@ DESIGN_UNITS = [
 
 LAYOUT_UNITS = [
     ("flat",       r"^_\d+_$",                      "Logic without hierarchy",        {"logic", "buffer", "delay", "tie"}),
-    ("clock",      r"^(clkbuf_|bunch_delay_|eco\d+_clock_leaf_)", "Clock tree (clkbuf, bunch_delay, eco)", {"clock"}),
+    ("clock",      r"^(clkbuf_|bunch_delay_|eco\d+_clock_)", "Clock tree (clkbuf, bunch_delay, eco)", {"clock"}),
     ("sram_clock", r"^sram_clock_buffer_\d+$",      "SRAM clock buffers",             {"sram_clock"}),
     ("reset_tree", r"^reset_tree_",                 "Reset tree (reset_tree)",        {"buffer"}),
     ("scan_tree",  r"^scan_tree_",                  "Scan enable tree (scan_tree)",   {"buffer"}),
@@ -103,6 +105,9 @@ LAYOUT_UNITS = [
     ("remap",      r"^remap\d+$",                   "Rebuilt logic (remap)",          {"logic", "buffer"}),
     ("eco",        r"^eco\d+_g\d+$",                "ECO logic (eco1_g)",             {"logic", "buffer", "delay", "tie"}),
     ("hold",       r"^hold\d+$",                    "Hold buffers (hold)",            REPAIR_KINDS),
+    ("spare_gate", r"^spare_gate_\d+(_buf)?$",       "Spare clock gates (spare_gate)", {"gate", "clock"}),
+    ("spare",      r"^spare_\d+_(inv|nand|nor|aoi|oai|mux|xor|buf|diode|flop|tie)_\d+$",
+                                                    "Spare cells (spare)",            SPARE_KINDS),
     ("tie",        r"",                             "Tie cells",                      {"tie"}),
     ("fill",       r"",                             "Fill cells and antenna diodes",  {"fill"}),
 ]

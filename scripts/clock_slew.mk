@@ -1,0 +1,54 @@
+# -----------------------------------------------------------------------------
+# clock_slew.mk : clock slew of the final layout by corner and mode
+# -----------------------------------------------------------------------------
+
+CLOCK_SLEW_DIR     = $(BUILD)/final/clock_slew
+CLOCK_SLEW_REPORT  = $(BUILD)/final/clock_slew.rpt
+CLOCK_SLEW_MODES  := func shift
+CLOCK_SLEW_CORNERS := slow typ
+
+# Pins that the aim binds: all, or eco for those on and below the ECOs'
+# clock cells
+CLOCK_SLEW_PINS    ?= all
+
+# Release 1.2's layout has a clock leaf over the aim at the slow corner.
+CLOCK_SLEW_FAULT_BUILD    ?= $(ECO1)
+CLOCK_SLEW_FAULT_SPEF_DIR ?= $(ECO1_SIGNOFF_OUT)/parasitics
+CLOCK_SLEW_FAULT_DIR       = $(BUILD)/checks/clock_slew_fault
+
+# One layout session for each corner and mode
+clock_slew_run = BUILD=$(1) SPEF_DIR=$(2) SLEW_CORNER=$(3) SLEW_MODE=$(4) SLEW_SDC=constraints/evb_$(4).sdc \
+	SLEW_PINS=$(6) SLEW_REPORT=$(5).rpt $(LAYOUT_RUN) -log $(5).log scripts/clock_slew.tcl > /dev/null 2>&1
+
+.PHONY: clock-slew clock-slew-fault
+
+# Every session runs even after one has failed, so that the report is whole.
+clock-slew: scripts/clock_slew.tcl
+	rm -rf $(CLOCK_SLEW_DIR) $(CLOCK_SLEW_REPORT)
+	mkdir -p $(CLOCK_SLEW_DIR)
+	status=0; \
+	for mode in $(CLOCK_SLEW_MODES); do \
+	  for corner in $(CLOCK_SLEW_CORNERS); do \
+	    part=$(CLOCK_SLEW_DIR)/$${mode}_$${corner}; \
+	    $(call clock_slew_run,$(BUILD),$(SPEF_DIR),$$corner,$$mode,$$part,$(CLOCK_SLEW_PINS)) || status=1; \
+	    if ! grep -q "^clock_slew: \(PASS\|FAIL\)" $$part.log; then \
+	      tail -5 $$part.log; echo "clock_slew: FAIL $$mode $$corner session ended without a verdict"; status=1; \
+	    elif grep "^clock_slew: FAIL" $$part.log; then \
+	      status=1; \
+	    fi; \
+	    if [ -f $$part.rpt ]; then cat $$part.rpt >> $(CLOCK_SLEW_REPORT); fi; \
+	  done; \
+	done; \
+	grep -h "^clock_slew: PASS" $(CLOCK_SLEW_DIR)/*.log || true; \
+	echo "Report: $(CLOCK_SLEW_REPORT)"; \
+	exit $$status
+
+# Release 1.2's layout at the slow corner must fail on the pins of its own
+# clock leaves alone, whatever release 1.1's tree gives.
+clock-slew-fault: scripts/clock_slew.tcl
+	rm -rf $(CLOCK_SLEW_FAULT_DIR)
+	mkdir -p $(CLOCK_SLEW_FAULT_DIR)
+	! $(call clock_slew_run,$(CLOCK_SLEW_FAULT_BUILD),$(CLOCK_SLEW_FAULT_SPEF_DIR),slow,func,$(CLOCK_SLEW_FAULT_DIR)/func_slow,eco)
+	grep "^clock_slew: FAIL func slow worst .* driven by eco1_clock_leaf_[0-9]* (pins: eco), [0-9]* pins over the aim" \
+	  $(CLOCK_SLEW_FAULT_DIR)/func_slow.log
+	@echo "PASS clock slew fault: the clock leaf of release 1.2 over the aim is caught"
