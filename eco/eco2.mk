@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 ECO2         ?= build/eco2
-ECO2_STEPS   := spares trees buffer route repair final
+ECO2_STEPS   := spares trees buffer route repair fix final
 ECO2_BASE    := $(ECO1)
 ECO2_START   := $(ECO2_BASE)/final/$(TOP).odb
 ECO2_COMMON  := eco/eco2/settings.tcl eco/eco2/arrivals.tcl eco/legalize.tcl flow/settings.tcl flow/common.tcl \
@@ -21,7 +21,8 @@ buffer_ECO2_INPUTS := $(ECO2)/trees/$(TOP).odb eco/eco2/buffer.tcl flow/timing.t
 route_ECO2_INPUTS  := $(ECO2)/buffer/$(TOP).odb eco/eco2/route.tcl flow/timing.tcl
 repair_ECO2_INPUTS := $(ECO2)/route/$(TOP).odb eco/eco2/repair.tcl flow/same_net_gaps.tcl flow/timing.tcl \
                       flow/clock_report.tcl
-final_ECO2_INPUTS  := $(ECO2)/repair/$(TOP).odb eco/final.tcl
+fix_ECO2_INPUTS    := $(ECO2)/repair/$(TOP).odb eco/eco2/fix.tcl $(ECO2)/timing/done flow/same_net_gaps.tcl
+final_ECO2_INPUTS  := $(ECO2)/fix/$(TOP).odb eco/final.tcl
 
 define eco2_rules
 $(ECO2)/$(1)/inputs.sha: $$($(1)_ECO2_INPUTS) $(ECO2_COMMON) FORCE
@@ -31,7 +32,7 @@ $(ECO2)/$(1)/$(TOP).odb: $(ECO2)/$(1)/inputs.sha
 	@echo "== eco2 $(1)"
 	@rm -f $$@ $(ECO2)/$(1)/$(TOP).def
 	@start=$$$$(date +%s); \
-	STAGE=$(1) BUILD=$(ECO2) ECO_START=$(ECO2_START) \
+	STAGE=$(1) BUILD=$(ECO2) ECO_START=$(ECO2_START) ECO_TIMING=$(ECO2)/timing \
 	  $(LAYOUT_RUN) -log $(ECO2)/$(1)/run.log $$(word 2,$$($(1)_ECO2_INPUTS)) > /dev/null 2>&1 \
 	  || { tail -40 $(ECO2)/$(1)/run.log; exit 1; }; \
 	echo "eco2 $(1): $$$$(( $$$$(date +%s) - start )) s" | tee $(ECO2)/$(1)/runtime.txt
@@ -40,6 +41,21 @@ eco2-$(1): $(ECO2)/$(1)/$(TOP).odb
 endef
 
 $(foreach s,$(ECO2_STEPS),$(eval $(call eco2_rules,$(s))))
+
+# Sign-off's timing of the repaired layout, whose parasitics and constraints
+# the fix step reads. Its hold may fail, which is what the fix step repairs,
+# so only the views it leaves are required.
+ECO2_TIMING_VIEWS := $(ECO2)/timing/parasitics/fast_1p32V_m40C.spef \
+                     $(ECO2)/timing/timing/func/fast_1p32V_m40C/effective.sdc
+
+$(ECO2)/timing/done: $(ECO2)/repair/$(TOP).odb
+	@echo "== eco2 timing"
+	rm -rf $(ECO2)/timing
+	signoff run signoff/evb_eco2.toml -D build=$(ECO2) -D stage=repair --only parasitics,slack --out $(ECO2)/timing \
+	  -j $(THREADS) > $(ECO2)/timing.log 2>&1 || true
+	@tail -8 $(ECO2)/timing.log
+	ls $(ECO2_TIMING_VIEWS) > /dev/null
+	sha256sum $(ECO2_TIMING_VIEWS) > $@
 
 ECO2_GDS     := $(ECO2)/final/$(TOP).gds
 
@@ -69,7 +85,7 @@ eco2-build:
 # Placed cells of the ECO, counted through release 1.1's stages with the
 # ECO's final layout in the last place. The goal is release 1.2's 48,622
 # placed cells plus the goal of cells added (signoff/evb_eco2.toml).
-ECO2_CELL_GOAL ?= 53750
+ECO2_CELL_GOAL ?= 54876
 ECO2_CELLS     := $(ECO2)/cells
 
 eco2-cell-goal:

@@ -100,6 +100,7 @@ foreach {step list} {trees tree_cells.txt buffer repair_cells.txt} {
   }
   close $file
 }
+remove_fillers
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $new [$inst getName]] || [$inst isDoNotTouch]} continue
@@ -115,7 +116,7 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) 1
 }
 repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin $repair_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 foreach object $held {
   $object setDoNotTouch 0
 }
@@ -137,15 +138,29 @@ puts $file [join $added "\n"]
 close $file
 puts "repair: [llength $added] cells added by the repair"
 
+# The repair drops the wires of nets that it tries and gives up, so every
+# loaded net without wires is routed again as well
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL" || [llength [$net getITerms]] < 2} continue
+  lappend nets $net
+  incr unrouted
+}
+puts "repair: $unrouted nets without wires"
+
 # Their nets are routed again, with the gaps closed after
-if {[llength $added]} {
-  legalize_new $added
+if {[llength $nets]} {
+  if {[llength $added]} {
+    legalize_new $added
+  }
   global_route -start_incremental
   foreach net [lsort -unique $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    set net_fixed [$net isDoNotTouch]
+    $net setDoNotTouch 0
     foreach iterm [$net getITerms] {
       set inst  [$iterm getInst]
       set fixed [$inst isDoNotTouch]
@@ -154,11 +169,16 @@ if {[llength $added]} {
       $iterm connect $net
       $inst setDoNotTouch $fixed
     }
+    $net setDoNotTouch $net_fixed
   }
   global_route -end_incremental -allow_congestion -verbose
   detailed_route -output_drc $dir/route_drc.rpt -verbose 1
   close_gaps
   extract_for_timing $dir/$design.spef
+}
+if {![llength $added]} {
+  filler_placement $fill_cells
+  global_connect
 }
 set file [open $dir/touched_nets.txt w]
 puts $file [join [lsort -unique [lmap net $nets {$net getName}]] "\n"]

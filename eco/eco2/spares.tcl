@@ -97,18 +97,27 @@ proc free {x y} {
   return 1
 }
 
-# Standard cells by tile, and their area by bin of 10 um
+# A tile group's point keeps clear of the macro strips, the keep-out and the
+# channels, so that its cells do not straddle a channel mouth
+set clearance [expr {round($spare_clearance * $units)}]
+set kept_clear [lmap box [concat $blocked $channels] {
+  lassign $box x0 y0 x1 y1
+  list [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]
+}]
+
+proc clear {x y} {
+  expr {[free $x $y] && ![inside $x $y $::kept_clear]}
+}
+
+# Area of the placed cells by bin of 10 um
 set pitch [expr {round($spare_pitch * $units)}]
 set bin   [expr {10 * $units}]
-set tile_cells [dict create]
 set used [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE" || [$master getName] in $fill_cells} continue
   lassign [$inst getLocation] x y
   dict incr used "[expr {$x / $bin}] [expr {$y / $bin}]" [expr {[$master getWidth] * [$master getHeight]}]
-  if {[inside $x $y $channels]} continue
-  dict incr tile_cells "[expr {($x - [$core xMin]) / $pitch}] [expr {($y - [$core yMin]) / $pitch}]"
 }
 
 # Free site area in the window around a point, in square micrometres
@@ -134,8 +143,8 @@ proc room {x y} {
 
 # One group at each tile centre. A centre without room for a group (in a
 # macro, the keep-out, a channel or among dense logic) moves to the nearest
-# point of its tile that has room, if the tile holds standard cells outside
-# the channels.
+# point of its tile that has room, or else to its nearest free point, if the
+# tile holds standard-cell rows outside the channels.
 set groups {}
 set step [expr {10 * $units}]
 set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
@@ -146,17 +155,17 @@ for {set i 0} {$i < $columns} {incr i} {
     set y0 [expr {[$core yMin] + $j * $pitch}]
     set cx [expr {$x0 + $pitch / 2}]
     set cy [expr {$y0 + $pitch / 2}]
-    if {[free $cx $cy] && ![inside $cx $cy $channels] && [room $cx $cy] >= $spare_room} {
+    if {[clear $cx $cy] && ![inside $cx $cy $channels] && [room $cx $cy] >= $spare_room} {
       lappend groups [list $cx $cy tile]
       continue
     }
-    if {![dict exists $tile_cells "$i $j"]} continue
     set best ""
     set fallback ""
     for {set x $x0} {$x <= $x0 + $pitch} {incr x $step} {
       for {set y $y0} {$y <= $y0 + $pitch} {incr y $step} {
         if {![free $x $y] || [inside $x $y $channels]} continue
         set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {![clear $x $y]} continue
         if {$fallback eq "" || $distance < $fallback_distance} {
           set fallback [list $x $y moved]
           set fallback_distance $distance

@@ -90,12 +90,13 @@ proc new_net {name {type SIGNAL}} {
 set groups {}
 set file [open [stage_dir spares]/groups.txt]
 foreach line [split [string trim [read $file]] "\n"] {
-  lassign $line group
+  lassign $line group px py kind
   set flops {}
   for {set k 0} {[set flop [$block findInst spare_${group}_flop_$k]] ne "NULL"} {incr k} {
     lappend flops $flop
   }
-  lappend groups [list {*}[mean_point [lmap flop $flops {centre $flop}]] $group $flops]
+  set region [expr {$kind eq "channel" ? "channel $py" : "open"}]
+  lappend groups [list {*}[mean_point [lmap flop $flops {centre $flop}]] $group $flops $region]
 }
 close $file
 
@@ -103,14 +104,50 @@ close $file
 # Spare clock gates
 # =============================================================================
 
-# Neighbouring groups are paired by location, and a buffer behind each gate
-# drives the pair's flip-flops, since the gate alone is too weak for them.
-# The enable comes from the first of those flip-flops, which the reset
-# clears, so the gate stays shut in function mode. A tied enable would leave
-# the spares without a clock in that mode, and their pins unconstrained.
+# Neighbouring groups of one region (the open area or one channel) are
+# paired, nearest pairs first, and a buffer behind each gate drives the
+# flip-flops of its pair, since the gate alone is too weak for them. A group
+# left without a partner gets a gate of its own. The enable comes from the
+# first of the flip-flops, which the reset clears, so the gate stays shut in
+# function mode. A tied enable would leave the spares without a clock in that
+# mode, and their pins unconstrained.
+# Items as x, y and further fields, paired nearest first within a reach and
+# a region (the field at the given index, or none)
+proc pair_nearest {items reach {region_index ""}} {
+  set candidates {}
+  for {set i 0} {$i < [llength $items]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $items]} {incr j} {
+      lassign [lindex $items $i] xi yi
+      lassign [lindex $items $j] xj yj
+      if {$region_index ne "" && [lindex $items $i $region_index] ne [lindex $items $j $region_index]} continue
+      set distance [expr {abs($xi - $xj) + abs($yi - $yj)}]
+      if {$distance <= $reach} {
+        lappend candidates [list $distance $i $j]
+      }
+    }
+  }
+  set partner [dict create]
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance i j
+    if {[dict exists $partner $i] || [dict exists $partner $j]} continue
+    dict set partner $i $j
+    dict set partner $j $i
+  }
+  set pairs {}
+  for {set i 0} {$i < [llength $items]} {incr i} {
+    if {![dict exists $partner $i]} {
+      lappend pairs [list [lindex $items $i]]
+    } elseif {[dict get $partner $i] > $i} {
+      lappend pairs [list [lindex $items $i] [lindex $items [dict get $partner $i]]]
+    }
+  }
+  return $pairs
+}
+
+set pairs [pair_nearest $groups [expr {$spare_pair_reach * 1000}] 4]
 set gates {}
 set pair 0
-foreach members [split_by_location $groups $spare_gate_groups] {
+foreach members $pairs {
   lassign [mean_point $members] x y
   set gate   [new_cell $spare_gate spare_gate_$pair $x $y]
   set buffer [new_cell $spare_gate_buffer spare_gate_${pair}_buf $x [expr {$y + round($row_height * 1000)}]]
@@ -171,6 +208,24 @@ while {[llength $front]} {
   }
   set front $next
 }
+
+# Depth of the inputs of the ungated leaves, which drive flip-flops
+set counts [dict create]
+dict for {name yes} $leaves {
+  set inst [$block findInst $name]
+  set output [[$inst findITerm X] getNet]
+  set flops 0
+  foreach load [$output getITerms] {
+    if {[[$load getMTerm] getName] eq "CLK" && [string match "sg13g2_sdf*" [[[$load getInst] getMaster] getName]]} {
+      set flops 1
+    }
+  }
+  if {$flops} {
+    dict incr counts [dict get $depth [[[$inst findITerm A] getNet] getName]]
+  }
+}
+set leaf_depth [lindex [lsort -integer -stride 2 -index 1 -decreasing $counts] 0]
+puts "trees: ungated leaves take their clock at depth $leaf_depth ([dict get $counts $leaf_depth] leaves)"
 
 # Depth of the existing clock gates
 set counts [dict create]
@@ -348,19 +403,63 @@ proc hang_clock {items level prefix fanout leaf_master branch_master} {
 # Clock branches of the spare gates
 # =============================================================================
 
-# The gates hang at the depth of the existing gates. No existing leaf's
-# parent takes a load.
+# The spare gates take the place of ungated leaves, at their depth, so that
+# the spare flip-flops are clocked one stage after the ungated ones. Their
+# tree is cut by location, two gates to a leaf and a few loads to a branch,
+# each buffer at the middle of its loads, up to the depth of the upper nets
+# where it joins the clock tree. There the top branches stand at the nearest
+# pin of a net with a free place, so that the net takes a short stub. No
+# existing leaf's parent takes a load.
 set items [lmap gate $gates {list {*}[centre $gate] [$gate findITerm CLK]}]
-hang_clock $items $gate_depth eco2_clock $spare_clock_fanout $spare_clock_leaf $spare_clock_branch
+set level $leaf_depth
+set tier  0
+while {$level - 1 > $spare_clock_join} {
+  set master [expr {$tier == 0 ? $spare_clock_leaf : $spare_clock_branch}]
+  if {$tier == 0} {
+    set clusters [pair_nearest $items [expr {$spare_pair_reach * 1000}]]
+  } else {
+    set clusters [split_by_location $items $spare_branch_fanout]
+  }
+  set next {}
+  set position 0
+  foreach members $clusters {
+    lassign [mean_point $members] x y
+    set buffer [new_buffer $master eco2_clock_${tier}_$position $x $y $members]
+    lappend next [list $x $y [$buffer findITerm A]]
+    incr position
+  }
+  set items $next
+  incr level -1
+  incr tier
+}
+set parents [branch_parents $spare_clock_join]
+set plan [dict create]
+set position 0
+foreach members [split_by_location $items $spare_branch_fanout] {
+  lassign [mean_point $members] x y
+  set parent [nearest_parent $parents $x $y $plan]
+  if {$parent eq ""} {
+    error "trees: no clock net at depth $spare_clock_join with a free place for the spare gates"
+  }
+  lassign $parent net px py
+  dict incr plan [$net getName]
+  set buffer [new_buffer $spare_clock_branch eco2_clock_${tier}_$position $px $py $members]
+  connect_parent $net [$buffer findITerm A]
+  puts [format "trees: eco2_clock_%d_%d on %s at depth %d, %.1f um from the middle of its loads" $tier $position \
+    [$net getName] $spare_clock_join [expr {(abs($px - $x) + abs($py - $y)) / 1000.0}]]
+  incr position
+}
 
 # =============================================================================
 # Release 1.2's clock leaves
 # =============================================================================
 
-# An ECO leaf whose input slew or load slew is over the aim is hung again at
-# its depth from a branch of its own, the worst input first. A leaf whose
-# loads see a slew over the aim is split by location first, and both halves
-# hang from the branch.
+# An ECO leaf whose loads see a slew over the aim at their clock pins keeps
+# the loads near it, the others go to new leaves of its size by location,
+# and all hang again at its depth from a branch of their own, which keeps
+# their arrival near the old one. A leaf whose
+# input alone is slow keeps its parent, since a new branch higher up would
+# move its loads' arrival by more than the repair may mend.
 set eco_leaves {}
 foreach inst [$block getInsts] {
   if {[string match "eco1_clock_leaf_*" [$inst getName]]} {
@@ -384,7 +483,7 @@ foreach entry [lsort -real -decreasing -index 0 $eco_leaves] {
   }
   puts [format "trees: %s input slew %.1f ps, load slew %.1f ps, parent driver %.1f um away" [$inst getName] \
     [expr {$input_slew * 1000}] [expr {$load_slew * 1000}] [expr {$distance / 1000.0}]]
-  if {$input_slew <= $spare_clock_aim && $load_slew <= $spare_clock_aim} continue
+  if {$load_slew <= $spare_clock_aim} continue
 
   set suffix [string range [$inst getName] [string length eco1_clock_leaf_] end]
   set level  [dict get $depth [$old getName]]
@@ -396,12 +495,22 @@ foreach entry [lsort -real -decreasing -index 0 $eco_leaves] {
   lappend touched [$old getName]
   lappend items [list $x $y [$inst findITerm A]]
   if {$load_slew > $spare_clock_aim} {
-    lassign [split_by_location $loads [expr {([llength $loads] + 1) / 2}]] kept half
-    lassign [mean_point $half] hx hy
-    set split [new_buffer [[$inst getMaster] getName] eco2_clock_split_$suffix $hx $hy $half]
+    set far {}
+    foreach item $loads {
+      lassign $item lx ly
+      if {abs($lx - $x) + abs($ly - $y) > $spare_leaf_keep * 1000} {
+        lappend far $item
+      }
+    }
+    set position 0
+    foreach half [split_by_location $far $max_fanout] {
+      lassign [mean_point $half] hx hy
+      set split [new_buffer [[$inst getMaster] getName] eco2_clock_split_${suffix}_$position $hx $hy $half]
+      lappend items [list $hx $hy [$split findITerm A]]
+      puts "trees: [llength $half] of the loads of [$inst getName] moved to eco2_clock_split_${suffix}_$position"
+      incr position
+    }
     lappend touched [$output getName]
-    lappend items [list $hx $hy [$split findITerm A]]
-    puts "trees: [llength $half] of the loads of [$inst getName] moved to eco2_clock_split_$suffix"
   }
   hang_clock $items $level eco2_clock_redrive_$suffix $max_fanout \
     [[[driver_inst $old] getMaster] getName] $spare_clock_branch
@@ -414,12 +523,8 @@ foreach entry [lsort -real -decreasing -index 0 $eco_leaves] {
 # New leaves join the existing buffers of the next level that have a free
 # place within reach. Where they don't all fit, the new buffers are grouped
 # again one level up, so the tree keeps its depth.
-proc extend_tree {prefix pins leaf_master branch_master reach} {
+proc extend_tree {prefix leaf_groups leaf_master branch_master reach} {
   set block [ord::get_db_block]
-  set items {}
-  foreach iterm $pins {
-    lappend items [list {*}[centre [$iterm getInst]] $iterm]
-  }
   set level 0
   set nets  {}
   set cells {}
@@ -429,8 +534,26 @@ proc extend_tree {prefix pins leaf_master branch_master reach} {
     while {[$block findNet ${prefix}_${level}_${position}_net] ne "NULL"} {
       incr position
     }
+    if {$level == 0} {
+      set clusters [lmap pins $leaf_groups {lmap iterm $pins {list {*}[centre [$iterm getInst]] $iterm}}]
+    } else {
+      # As many branches as the level above has free places, where it can
+      # take them all at the fanout limit
+      set room 0
+      foreach net [$block getNets] {
+        if {[string match "${prefix}_[expr {$level + 1}]_*_net" [$net getName]]} {
+          incr room [expr {max(0, $::max_fanout - [load_count $net])}]
+        }
+      }
+      set count [llength $items]
+      set limit $::spare_tree_fanout
+      if {$room * $::max_fanout >= $count} {
+        set limit [expr {max($limit, ($count + $room - 1) / $room)}]
+      }
+      set clusters [split_by_location $items $limit]
+    }
     set next {}
-    foreach group [split_by_location $items $::max_fanout] {
+    foreach group $clusters {
       lassign [mean_point $group] x y
       set name   ${prefix}_${level}_$position
       set buffer [new_cell $master $name $x $y]
@@ -479,6 +602,22 @@ proc extend_tree {prefix pins leaf_master branch_master reach} {
         set fixed [$net isDoNotTouch]
         $net setDoNotTouch 0
         foreach iterm $iterms {
+          # A new branch stands at its parent's nearest pin, so that the
+          # parent, which serves the existing tree, takes a short stub
+          if {$level > 0} {
+            set buffer [$iterm getInst]
+            lassign [centre $buffer] x y
+            set best ""
+            foreach pin [$net getITerms] {
+              lassign [centre [$pin getInst]] px py
+              set distance [expr {abs($px - $x) + abs($py - $y)}]
+              if {$best eq "" || $distance < $best_distance} {
+                set best [list $px $py]
+                set best_distance $distance
+              }
+            }
+            $buffer setLocation {*}$best
+          }
           $iterm connect $net
         }
         $net setDoNotTouch $fixed
@@ -496,16 +635,29 @@ proc extend_tree {prefix pins leaf_master branch_master reach} {
   return [list $nets $cells]
 }
 
+# A leaf serves the flip-flops of one gate's groups, which stand close
+# together, and the gates' scan enables get leaves by location. New branches
+# are cut smaller than the fanout limit and take the larger buffer, since
+# the spares spread over the whole core.
 set spare_flops [concat {*}[lmap item $groups {lindex $item 3}]]
-set reset_pins  [lmap flop $spare_flops {$flop findITerm RESET_B}]
-set enable_pins [concat [lmap flop $spare_flops {$flop findITerm SCE}] [lmap gate $gates {$gate findITerm SCE}]]
+set reset_groups {}
+set enable_groups {}
+foreach members $pairs {
+  set flops [concat {*}[lmap member $members {lindex $member 3}]]
+  lappend reset_groups  [lmap flop $flops {$flop findITerm RESET_B}]
+  lappend enable_groups [lmap flop $flops {$flop findITerm SCE}]
+}
+set gate_items [lmap gate $gates {list {*}[centre $gate] [$gate findITerm SCE]}]
+foreach cluster [split_by_location $gate_items $max_fanout] {
+  lappend enable_groups [lmap item $cluster {lindex $item 2}]
+}
 
-lassign [extend_tree reset_tree_0 $reset_pins $reset_leaf_buffer $reset_branch_buffer $tree_reach] \
+lassign [extend_tree reset_tree_0 $reset_groups $reset_leaf_buffer $spare_tree_branch $tree_reach] \
   reset_nets reset_cells
 foreach net $reset_nets {
   assign_ndr -ndr reset_spacing -net [$net getName]
 }
-lassign [extend_tree scan_tree $enable_pins $scan_leaf_buffer $scan_branch_buffer $tree_reach] \
+lassign [extend_tree scan_tree $enable_groups $scan_leaf_buffer $spare_tree_branch $tree_reach] \
   enable_nets enable_cells
 foreach net [concat $reset_nets $enable_nets] {
   $net setDoNotTouch 1
@@ -521,25 +673,24 @@ foreach cell [concat $reset_cells $enable_cells] {
 
 # A chain is traced from its scan input through each flop's SCD and Q. Hold
 # buffers of the repair may stand between two flops, so each flop is reached
-# through a head pin on its predecessor's output net: its SCD, or the input
-# of the first buffer before it.
+# through a head pin: the input of the string of buffers and inverters that
+# serves its SCD alone, or the SCD itself. Moving a head pin then moves no
+# functional load.
 proc chain_step {net} {
-  set front [list [list $net ""]]
+  set front [list $net]
   for {set hop 0} {$hop < 32 && [llength $front]} {incr hop} {
     set next {}
-    foreach item $front {
-      lassign $item net head
+    foreach net $front {
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        set first [expr {$head eq "" ? $iterm : $head}]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
-          return [list $inst $first]
+          return [list $inst [chain_head $iterm]]
         }
         if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [list [$output getNet] $first]
+              lappend next [$output getNet]
             }
           }
         }
@@ -548,6 +699,29 @@ proc chain_step {net} {
     set front $next
   }
   return ""
+}
+
+proc chain_head {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {[load_count $net] != 1} {
+      return $iterm
+    }
+    set driver [driver_inst $net]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
+      return $iterm
+    }
+    set input ""
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        set input $pin
+      }
+    }
+    if {$input eq ""} {
+      return $iterm
+    }
+    set iterm $input
+  }
 }
 
 set chains {}
@@ -578,8 +752,9 @@ foreach flops $chains {
     }
     if {[llength $run] && $flop ne ""} {
       set input [[dict get $heads [[lindex $run 0] getName]] getNet]
-      [dict get $heads [$flop getName]] connect $input
-      lappend touched [$input getName]
+      set head [dict get $heads [$flop getName]]
+      lappend touched [[$head getNet] getName] [$input getName]
+      $head connect $input
     }
     set moved [concat $moved $run]
     set run {}
@@ -664,6 +839,9 @@ proc insert_run {run before} {
   lappend ::touched [$input getName]
   foreach flop $run {
     set pin [expr {[dict exists $::heads [$flop getName]] ? [dict get $::heads [$flop getName]] : [$flop findITerm SCD]}]
+    if {[$pin getNet] ne "NULL"} {
+      lappend ::touched [[$pin getNet] getName]
+    }
     $pin connect $input
     set input [[$flop findITerm Q] getNet]
     if {$input eq "NULL"} {
@@ -672,6 +850,7 @@ proc insert_run {run before} {
     }
     lappend ::touched [$input getName]
   }
+  lappend ::touched [[$head getNet] getName]
   $head connect $input
 }
 
