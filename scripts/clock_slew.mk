@@ -11,26 +11,37 @@ CLOCK_SLEW_CORNERS := slow typ
 # clock cells
 CLOCK_SLEW_PINS    ?= all
 
+# Report folder of an earlier layout's run, whose lists of pins over the aim
+# hold every pin outside the scope
+CLOCK_SLEW_AGAINST      ?=
+CLOCK_SLEW_AGAINST_NAME ?= release 1.2
+
 # Release 1.2's layout has a clock leaf over the aim at the slow corner.
 CLOCK_SLEW_FAULT_BUILD    ?= $(ECO1)
 CLOCK_SLEW_FAULT_SPEF_DIR ?= $(ECO1_SIGNOFF_OUT)/parasitics
 CLOCK_SLEW_FAULT_DIR       = $(BUILD)/checks/clock_slew_fault
 
+# Release 1.1's parasitics lack the nets that release 1.2 added.
+CLOCK_SLEW_FAULT_OLD_SPEF_DIR ?= build/signoff/parasitics
+
 # One layout session for each corner and mode
 clock_slew_run = BUILD=$(1) SPEF_DIR=$(2) SLEW_CORNER=$(3) SLEW_MODE=$(4) SLEW_SDC=constraints/evb_$(4).sdc \
-	SLEW_PINS=$(6) SLEW_REPORT=$(5).rpt $(LAYOUT_RUN) -log $(5).log scripts/clock_slew.tcl > /dev/null 2>&1
+	SLEW_PINS=$(6) SLEW_AGAINST=$(7) SLEW_AGAINST_NAME='$(CLOCK_SLEW_AGAINST_NAME)' SLEW_REPORT=$(5).rpt $(LAYOUT_RUN) -log $(5).log scripts/clock_slew.tcl > /dev/null 2>&1
 
 .PHONY: clock-slew clock-slew-fault
 
 # Every session runs even after one has failed, so that the report is whole.
 clock-slew: scripts/clock_slew.tcl
+	@if [ -n "$(CLOCK_SLEW_AGAINST)" ] && [ "$(abspath $(CLOCK_SLEW_AGAINST))" = "$(abspath $(CLOCK_SLEW_DIR))" ]; then \
+	  echo "clock_slew: FAIL CLOCK_SLEW_AGAINST is this run's own report folder"; exit 1; fi
 	rm -rf $(CLOCK_SLEW_DIR) $(CLOCK_SLEW_REPORT)
 	mkdir -p $(CLOCK_SLEW_DIR)
 	status=0; \
 	for mode in $(CLOCK_SLEW_MODES); do \
 	  for corner in $(CLOCK_SLEW_CORNERS); do \
 	    part=$(CLOCK_SLEW_DIR)/$${mode}_$${corner}; \
-	    $(call clock_slew_run,$(BUILD),$(SPEF_DIR),$$corner,$$mode,$$part,$(CLOCK_SLEW_PINS)) || status=1; \
+	    against=$(if $(CLOCK_SLEW_AGAINST),$(CLOCK_SLEW_AGAINST)/$${mode}_$${corner}.tsv); \
+	    $(call clock_slew_run,$(BUILD),$(SPEF_DIR),$$corner,$$mode,$$part,$(CLOCK_SLEW_PINS),$$against) || status=1; \
 	    if ! grep -q "^clock_slew: \(PASS\|FAIL\)" $$part.log; then \
 	      tail -5 $$part.log; echo "clock_slew: FAIL $$mode $$corner session ended without a verdict"; status=1; \
 	    elif grep "^clock_slew: FAIL" $$part.log; then \
@@ -44,7 +55,9 @@ clock-slew: scripts/clock_slew.tcl
 	exit $$status
 
 # Release 1.2's layout at the slow corner must fail on the pins of its own
-# clock leaves alone, whatever release 1.1's tree gives.
+# clock leaves alone, whatever release 1.1's tree gives. Held to its own list
+# with one tree pin planted 10 ps lower, it must fail on that pin. With
+# release 1.1's parasitics, its new clock nets must fail the annotation.
 clock-slew-fault: scripts/clock_slew.tcl
 	rm -rf $(CLOCK_SLEW_FAULT_DIR)
 	mkdir -p $(CLOCK_SLEW_FAULT_DIR)
@@ -52,3 +65,13 @@ clock-slew-fault: scripts/clock_slew.tcl
 	grep "^clock_slew: FAIL func slow worst .* driven by eco1_clock_leaf_[0-9]* (pins: eco), [0-9]* pins over the aim" \
 	  $(CLOCK_SLEW_FAULT_DIR)/func_slow.log
 	@echo "PASS clock slew fault: the clock leaf of release 1.2 over the aim is caught"
+
+	awk -F '\t' -v OFS='\t' '!planted && $$1 ~ /^clkbuf_/ { $$2 = sprintf("%.2f", $$2 - 10); planted = $$1 } \
+	  { print } END { exit !planted }' $(CLOCK_SLEW_FAULT_DIR)/func_slow.tsv > $(CLOCK_SLEW_FAULT_DIR)/planted.tsv
+	! $(call clock_slew_run,$(CLOCK_SLEW_FAULT_BUILD),$(CLOCK_SLEW_FAULT_SPEF_DIR),slow,func,$(CLOCK_SLEW_FAULT_DIR)/against,eco,$(CLOCK_SLEW_FAULT_DIR)/planted.tsv)
+	grep "^clock_slew: FAIL func slow .*, 1 pins worse than $(CLOCK_SLEW_AGAINST_NAME)$$" $(CLOCK_SLEW_FAULT_DIR)/against.log
+	@echo "PASS clock slew fault: a tree pin worse than the earlier layout is caught"
+
+	! $(call clock_slew_run,$(CLOCK_SLEW_FAULT_BUILD),$(CLOCK_SLEW_FAULT_OLD_SPEF_DIR),slow,func,$(CLOCK_SLEW_FAULT_DIR)/annotation,eco)
+	grep "^clock_slew: FAIL [1-9][0-9]* loaded drivers without parasitics" $(CLOCK_SLEW_FAULT_DIR)/annotation.log
+	@echo "PASS clock slew fault: loaded drivers without parasitics are caught"

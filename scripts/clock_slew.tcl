@@ -56,22 +56,84 @@ set ::clock_tree_built 1
 read_sdc $::env(SLEW_SDC)
 set_propagated_clock [all_clocks]
 
-# Every driver must take its wires from the sign-off parasitics.
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  fail "no parasitic annotation report"
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# Every driver must take its wires from the sign-off parasitics. A driver
+# without a net, or whose net has no load, has no wire to extract, so the
+# open outputs of spare cells are passed over.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set section ""
+set counts [dict create]
+set listed [dict create unannotated {} partial {}]
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+    set section unannotated
+    dict set counts $section $count
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+    set section partial
+    dict set counts $section $count
+  } elseif {$section ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
+    dict lappend listed $section $name
+  } elseif {[string trim $line] ne ""} {
+    fail "unparsed line '$line' in the parasitic annotation report"
+  }
 }
-if {$unannotated || $partial} {
-  fail "$unannotated drivers without parasitics and $partial partly without, in $spef"
+if {![dict exists $counts unannotated] || ![dict exists $counts partial]
+    || [llength [dict get $listed unannotated]] != [dict get $counts unannotated]} {
+  fail "no whole parasitic annotation report"
+}
+
+proc database_net {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1} {
+    set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    if {$iterm eq "NULL"} {
+      fail "no pin $name in the database"
+    }
+    return [$iterm getNet]
+  }
+  set port [$::block findBTerm $name]
+  if {$port eq "NULL"} {
+    fail "unannotated driver $name not found"
+  }
+  return [$port getNet]
+}
+
+proc has_loads {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] in {INPUT INOUT}} {
+      return 1
+    }
+  }
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] in {OUTPUT INOUT}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set open_drivers 0
+set unannotated {}
+foreach name [dict get $listed unannotated] {
+  set net [database_net $name]
+  if {$net eq "NULL" || ![has_loads $net]} {
+    incr open_drivers
+  } else {
+    lappend unannotated $name
+  }
+}
+set partial [dict get $counts partial]
+if {[llength $unannotated] || $partial} {
+  fail "[llength $unannotated] loaded drivers without parasitics (first [lindex $unannotated 0])\
+    and $partial partly without, in $spef"
 }
 
 # =============================================================================
 # Clock network
 # =============================================================================
-
-set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
 
 proc box_centre {box} {
   list [expr {[$box xCenter] / double($::micron)}] [expr {[$box yCenter] / double($::micron)}]
@@ -206,24 +268,37 @@ foreach class {register tree} {
   }
 }
 
+proc picoseconds {seconds} {
+  format %.1f [expr {$seconds * 1000.0}]
+}
+
+set clocked_pins [lsort -real -decreasing -index 0 [concat {*}[dict values [dict remove $groups eco]]]]
+
 # The aim binds every pin of the clock network, or with SLEW_PINS=eco only
-# the pins on and below the ECOs' clock cells. The second holds an ECO to
-# the aim on its own pins while release 1.1's tree stays as it was built.
+# the clock pins of registers, gates and SRAMs on and below the ECOs' clock
+# cells. The second holds an ECO to the aim on its own clock pins while
+# release 1.1's tree stays as it was built. The ECOs' buffer inputs are
+# reported.
 set scope all
 if {[info exists ::env(SLEW_PINS)] && $::env(SLEW_PINS) ne ""} {
   set scope $::env(SLEW_PINS)
 }
 switch -- $scope {
-  all     { set bound [lsort -real -decreasing -index 0 [concat {*}[dict values [dict remove $groups eco]]]] }
-  eco     { set bound [expr {[dict exists $groups eco] ? [dict get $groups eco] : {}}] }
+  all     { set bound $clocked_pins }
+  eco     {
+    set bound {}
+    if {[dict exists $groups eco]} {
+      foreach entry [dict get $groups eco] {
+        if {[lindex $entry 4] in {register gate sram}} {
+          lappend bound $entry
+        }
+      }
+    }
+  }
   default { fail "unknown pin scope '$scope'" }
 }
 if {![llength $bound]} {
   fail "no clocked pin in the scope '$scope'"
-}
-
-proc picoseconds {seconds} {
-  format %.1f [expr {$seconds * 1000.0}]
 }
 
 proc pin_line {entry} {
@@ -236,6 +311,9 @@ set file [open $report w]
 puts $file "$mode mode, $corner corner ($corner_name), parasitics $spef"
 puts $file "Slew in ps, the larger of rise and fall. The aim of [picoseconds $clock_slew_aim] ps binds at the slow corner."
 puts $file "Distance is from the driver's pin, |dx| + |dy|."
+if {$open_drivers} {
+  puts $file "$open_drivers drivers have no parasitics because their pin has no net or no load."
+}
 puts $file ""
 puts $file [format "  %-26s %6s %5s  %7s %7s %7s  %-58s %-36s %8s" \
   class pins over worst rise fall "worst pin" driver distance]
@@ -285,6 +363,85 @@ if {[llength $over_aim]} {
   }
 }
 
+close $file
+
+# =============================================================================
+# Comparison with an earlier layout
+# =============================================================================
+
+# Every clocked pin over the aim, whatever the scope, so that a later layout
+# can be held to this one
+set over_list [file rootname $report].tsv
+set over_title "# $mode $corner_name, pins over the aim of [picoseconds $clock_slew_aim] ps"
+set file [open $over_list w]
+puts $file $over_title
+puts $file "pin\tslew_ps"
+foreach entry $clocked_pins {
+  if {[lindex $entry 0] <= $clock_slew_aim} break
+  puts $file "[lindex $entry 3]\t[format %.2f [expr {[lindex $entry 0] * 1000.0}]]"
+}
+close $file
+
+# With SLEW_AGAINST, a pin outside the scope may be over the aim only where
+# the earlier layout had it over the aim too, and at most 5 ps lower. A pin
+# missing from the earlier list was either under the aim there or new.
+set tolerance 5.0
+set worse {}
+if {[info exists ::env(SLEW_AGAINST)] && $::env(SLEW_AGAINST) ne ""} {
+  set against $::env(SLEW_AGAINST)
+  set against_name "the earlier layout"
+  if {[info exists ::env(SLEW_AGAINST_NAME)] && $::env(SLEW_AGAINST_NAME) ne ""} {
+    set against_name $::env(SLEW_AGAINST_NAME)
+  }
+  if {![file exists $against]} {
+    fail "no list of pins over the aim in $against"
+  }
+  set channel [open $against]
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  if {[lindex $lines 0] ne $over_title || [lindex $lines 1] ne "pin\tslew_ps"} {
+    fail "$against does not start as a $mode $corner_name list of pins over the aim"
+  }
+  set earlier [dict create]
+  foreach line [lrange $lines 2 end] {
+    set fields [split $line \t]
+    if {[llength $fields] != 2 || ![string is double -strict [lindex $fields 1]]} {
+      fail "unparsed line '$line' in $against"
+    }
+    dict set earlier {*}$fields
+  }
+
+  foreach entry $clocked_pins {
+    lassign $entry slew - - name - - eco
+    if {$slew <= $clock_slew_aim} break
+    if {$scope eq "all" || $eco} continue
+    set now [format %.2f [expr {$slew * 1000.0}]]
+    set before [expr {[dict exists $earlier $name] ? [dict get $earlier $name] : ""}]
+    if {$before eq "" || $before < $now - $tolerance} {
+      lappend worse [list {*}$entry $before]
+    }
+  }
+
+  set file [open $report a]
+  puts $file ""
+  puts $file "  Compared with $against_name ($against): [dict size $earlier] pins over the aim there."
+  if {[llength $worse]} {
+    puts $file "  Pins outside the scope over the aim and worse than $against_name by more than $tolerance ps,"
+    puts $file "  or not over the aim there, at most fifty:"
+    puts $file [format "    %7s %7s  %-58s %-36s %8s" now before pin driver distance]
+    foreach entry [lrange $worse 0 49] {
+      lassign $entry slew - - name - - - driver driver_master distance before
+      set before [expr {$before eq "" ? "under" : [format %.1f $before]}]
+      puts $file [format "    %7s %7s  %-58s %-36s %5.0f um" [picoseconds $slew] $before $name \
+        "$driver ($driver_master)" $distance]
+    }
+    if {[llength $worse] > 50} {
+      puts $file "    and [expr {[llength $worse] - 50}] more"
+    }
+  }
+  close $file
+}
+
 # =============================================================================
 # Verdict
 # =============================================================================
@@ -293,11 +450,21 @@ if {[llength $over_aim]} {
 # and sign-off holds its own limit there.
 lassign [lindex $bound 0] worst - - worst_pin - - - worst_driver
 set summary "$mode $corner worst [picoseconds $worst] ps at $worst_pin driven by $worst_driver (pins: $scope)"
-if {$corner eq "slow" && [llength $over_aim]} {
-  set verdict "FAIL $summary, [llength $over_aim] pins over the aim of [picoseconds $clock_slew_aim] ps"
+set failures {}
+if {[llength $over_aim]} {
+  lappend failures "[llength $over_aim] pins over the aim of [picoseconds $clock_slew_aim] ps"
+}
+if {[llength $worse]} {
+  lappend failures "[llength $worse] pins worse than $against_name"
+}
+if {$corner eq "slow" && [llength $failures]} {
+  set verdict "FAIL $summary, [join $failures {, }]"
+} elseif {[llength $worse]} {
+  set verdict "PASS $summary, [llength $worse] pins worse than $against_name (reported only)"
 } else {
   set verdict "PASS $summary"
 }
+set file [open $report a]
 puts $file ""
 puts $file "  clock_slew: $verdict"
 puts $file ""

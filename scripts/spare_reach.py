@@ -13,24 +13,24 @@ import sys
 # -----------------------------------------------------------------------------
 
 GROUP_KINDS = {
-    "inv":   ("sg13g2_inv_1",     4),
+    "inv":   ("sg13g2_inv_1",     7),
     "nand":  ("sg13g2_nand2_1",   5),
     "nor":   ("sg13g2_nor2_1",    4),
-    "aoi":   ("sg13g2_a22oi_1",   6),
-    "oai":   ("sg13g2_o21ai_1",   5),
+    "aoi":   ("sg13g2_a22oi_1",   8),
+    "oai":   ("sg13g2_o21ai_1",   6),
     "mux":   ("sg13g2_mux2_1",    2),
     "xor":   ("sg13g2_xor2_1",    2),
     "buf":   ("sg13g2_buf_4",     2),
     "diode": ("sg13g2_antennanp", 2),
     "flop":  ("sg13g2_sdfrbpq_1", 4),
-    "tie":   ("sg13g2_tielo",    10),
+    "tie":   ("sg13g2_tielo",    12),
 }
 GATE_KINDS      = ["inv", "nand", "nor", "aoi", "oai", "mux", "xor", "buf"]
 TIE_PIN         = "L_LO"
 TIE_LOADS       = 8
 
 CLOCK_GATE      = "sg13g2_slgcp_1"
-GATE_BUFFER     = "sg13g2_buf_4"
+GATE_BUFFER     = "sg13g2_buf_8"
 GATED_SINKS     = 8
 GATE_GROUPS     = 2
 
@@ -147,8 +147,9 @@ def unescape(name):
 
 
 def read_def(path, masters):
-    """Placed components by name: master, centre in um, placement status."""
-    units, declared, cells = None, None, {}
+    """Placed components by name (master, centre in um, status), macro boxes
+    and hard placement blockages."""
+    units, declared, cells, macros = None, None, {}, {}
     statement, start, inside = "", 0, False
     with open_text(path) as file:
         for number, line in enumerate(file, 1):
@@ -180,23 +181,56 @@ def read_def(path, masters):
                 width, height = cell.width, cell.height
                 if place.group(4) in ROTATED:
                     width, height = height, width
-                x = int(place.group(2)) / units + width / 2
-                y = int(place.group(3)) / units + height / 2
-                cells[name] = (master, (x, y), place.group(1))
+                left, bottom = int(place.group(2)) / units, int(place.group(3)) / units
+                cells[name] = (master, (left + width / 2, bottom + height / 2), place.group(1))
+                if cell.cell_class.startswith("BLOCK"):
+                    macros[name] = (left, bottom, left + width, bottom + height)
             statement = ""
         else:
             raise Unreadable(f"{path}: no complete COMPONENTS section")
-    if units is None:
-        raise Unreadable(f"{path}: no UNITS DISTANCE MICRONS line")
-    if len(cells) != declared:
-        raise Unreadable(f"{path}: COMPONENTS declares {declared}, {len(cells)} read")
+        if units is None:
+            raise Unreadable(f"{path}: no UNITS DISTANCE MICRONS line")
+        if len(cells) != declared:
+            raise Unreadable(f"{path}: COMPONENTS declares {declared}, {len(cells)} read")
+        blockages = read_blockages(path, file, units)
 
     # The rest of the file is not read, but a cut file is still caught
     with open(path, "rb") as file:
         file.seek(max(0, os.path.getsize(path) - 200))
         if not file.read().decode(errors="replace").rstrip().endswith("END DESIGN"):
             raise Unreadable(f"{path}: does not end with END DESIGN")
-    return cells
+    return cells, macros, blockages
+
+
+RECT_RE = re.compile(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+
+
+def read_blockages(path, file, units):
+    """Rectangles of the hard placement blockages, in um; soft and partial ones are skipped."""
+    rectangles, statement, inside = [], "", False
+    for line in file:
+        text = line.strip()
+        if not inside:
+            if text.startswith("BLOCKAGES "):
+                inside = True
+            continue
+        if text == "END BLOCKAGES":
+            return rectangles
+        statement = f"{statement} {text}".strip()
+        if not statement.endswith(";"):
+            continue
+        words = statement.split()
+        if words[:2] == ["-", "PLACEMENT"] and "SOFT" not in words and "PARTIAL" not in words:
+            found = RECT_RE.findall(statement)
+            if not found or "POLYGON" in words:
+                raise Unreadable(f"{path}: unparsed placement blockage: {statement[:100]}")
+            for rectangle in found:
+                x0, y0, x1, y1 = (int(value) / units for value in rectangle)
+                rectangles.append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+        statement = ""
+    if inside:
+        raise Unreadable(f"{path}: no complete BLOCKAGES section")
+    return rectangles
 
 # -----------------------------------------------------------------------------
 # Connectivity
@@ -480,6 +514,68 @@ class Netlist:
             net = self.pin_net(hits[0], "Q")
 
 # -----------------------------------------------------------------------------
+# Macro bands and channels
+# -----------------------------------------------------------------------------
+
+
+def touching(first, second):
+    return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
+
+
+def macro_bands(macros, blockages):
+    """Boxes of the macros merged with the hard placement blockages that touch them."""
+    clusters = [[box] for box in macros.values()] + [[box] for box in blockages]
+    merged = True
+    while merged:
+        merged = False
+        for first in range(len(clusters)):
+            for second in range(first + 1, len(clusters)):
+                if any(touching(a, b) for a in clusters[first] for b in clusters[second]):
+                    clusters[first] += clusters.pop(second)
+                    merged = True
+                    break
+            if merged:
+                break
+    bands = []
+    for cluster in clusters:
+        if not any(box in cluster for box in macros.values()):
+            continue
+        bands.append((min(box[0] for box in cluster), min(box[1] for box in cluster),
+                      max(box[2] for box in cluster), max(box[3] for box in cluster)))
+    return sorted(bands, key=lambda band: (band[1], band[0]))
+
+
+def channels_between(bands):
+    """Gaps between bands that face each other across y with no band in between."""
+    channels = []
+    for lower in bands:
+        for upper in bands:
+            x0, x1 = max(lower[0], upper[0]), min(lower[2], upper[2])
+            if upper[1] < lower[3] or x1 <= x0:
+                continue
+            between = [band for band in bands if band not in (lower, upper) and band[0] < x1 and band[2] > x0
+                       and band[1] < upper[1] and band[3] > lower[3]]
+            if not between:
+                channels.append((x0, lower[3], x1, upper[1]))
+    return sorted(channels, key=lambda channel: (channel[1], channel[0]))
+
+
+def blocked_distance(first, second, bands):
+    # A band that spans both points in x and lies between them in y cuts every
+    # straight route, so the distance is taken round the nearer end of the band
+    # (a channel mouth), and likewise with x and y swapped.  Where several bands
+    # cut, the longest such route counts, which is exact while the bands share
+    # their ends as the two macro columns do.
+    (ax, ay), (bx, by) = first, second
+    distance = abs(ax - bx) + abs(ay - by)
+    for x0, y0, x1, y1 in bands:
+        if x0 < min(ax, bx) and max(ax, bx) < x1 and min(ay, by) <= y0 and y1 <= max(ay, by):
+            distance = max(distance, abs(ay - by) + min(ax + bx - 2 * x0, 2 * x1 - ax - bx))
+        elif y0 < min(ay, by) and max(ay, by) < y1 and min(ax, bx) <= x0 and x1 <= max(ax, bx):
+            distance = max(distance, abs(ax - bx) + min(ay + by - 2 * y0, 2 * y1 - ay - by))
+    return distance
+
+# -----------------------------------------------------------------------------
 # Design
 # -----------------------------------------------------------------------------
 
@@ -487,7 +583,9 @@ class Netlist:
 class Design:
     def __init__(self, def_file, netlist_file, lefs, reach):
         self.masters = read_lefs(lefs)
-        self.placed = read_def(def_file, self.masters)
+        self.placed, self.macros, blockages = read_def(def_file, self.masters)
+        self.bands = macro_bands(self.macros, blockages)
+        self.channels = channels_between(self.bands)
         self.netlist = Netlist(netlist_file, self.masters)
         self.reach = reach
         self.groups = {}
@@ -508,6 +606,16 @@ class Design:
         points = [self.placed[name][1] for kind in self.groups[group].values() for name in kind.values()
                   if self.placed[name][1] is not None]
         return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+    def distance(self, first, second):
+        return blocked_distance(first, second, self.bands)
+
+    def channel(self, place):
+        """Index of the channel that holds a point, or None."""
+        for index, (x0, y0, x1, y1) in enumerate(self.channels):
+            if x0 <= place[0] <= x1 and y0 <= place[1] <= y1:
+                return index
+        return None
 
     def members(self, group):
         return [name for kind in self.groups[group].values() for name in kind.values()]
@@ -592,44 +700,74 @@ def check_groups(design, lines):
 def check_reach(design, lines):
     if not design.groups:
         return False, "no spare groups, so no cell is within reach", []
-    centres = [(group, *design.centre(group)) for group in sorted(design.groups)]
+    if not design.bands:
+        return False, "no macro in the DEF, so the macro bands and channels are unknown", []
+    centres = [(group, design.centre(group)) for group in sorted(design.groups)]
     cells = design.served()
     if not cells:
         return False, "no standard cell in the DEF", []
 
     reach = design.reach
-    counts = [0] * 5
-    worst = (-1.0, None, None)
-    missed = []
-    for name, (x, y) in cells:
-        near, nearest, hits = None, None, 0
-        for group, gx, gy in centres:
-            distance = abs(x - gx) + abs(y - gy)
+    counts = {"all": [0] * 5, "channel": [0] * 5}
+    worst = {"all": (-1.0, None, None), "channel": (-1.0, None, None)}
+    missed, detoured = [], 0
+    for name, place in cells:
+        near, nearest, straight, hits = None, None, None, 0
+        for group, centre in centres:
+            distance = design.distance(place, centre)
             if distance <= reach:
                 hits += 1
             if near is None or distance < near:
                 near, nearest = distance, group
-        counts[min(hits, 4)] += 1
-        if near > worst[0]:
-            worst = (near, name, nearest)
+                straight = abs(place[0] - centre[0]) + abs(place[1] - centre[1])
+        if near > straight:
+            detoured += 1
+        kinds = ["all"] if design.channel(place) is None else ["all", "channel"]
+        for kind in kinds:
+            counts[kind][min(hits, 4)] += 1
+            if near > worst[kind][0]:
+                worst[kind] = (near, name, nearest)
         if hits == 0:
             missed.append((near, name, nearest))
 
-    far, name, group = worst
-    x, y = design.placed[name][1]
-    where = f"{name} at ({x:.1f}, {y:.1f}) from group {group}"
-    lines.append(f"cells within {reach:g} um of 0, 1, 2, 3 and 4 or more groups: "
-                 + ", ".join(f"{count:,}" for count in counts))
+    def where(kind):
+        far, name, group = worst[kind]
+        if name is None:
+            return "no cell"
+        x, y = design.placed[name][1]
+        return f"{far:.1f} um ({name} at ({x:.1f}, {y:.1f}) from group {group})"
+
+    def span(box):
+        return f"x {box[0]:.2f} to {box[2]:.2f}, y {box[1]:.2f} to {box[3]:.2f}"
+
+    in_channels = sum(counts["channel"])
+    lines += [f"macro band {index}: {span(band)}" for index, band in enumerate(design.bands)]
+    lines += [f"channel {index}: {span(channel)}" for index, channel in enumerate(design.channels)]
+    lines += [f"cells within {reach:g} um of 0, 1, 2, 3 and 4 or more groups: "
+              + ", ".join(f"{count:,}" for count in counts["all"]),
+              f"channel cells within {reach:g} um of 0, 1, 2, 3 and 4 or more groups: "
+              + ", ".join(f"{count:,}" for count in counts["channel"]),
+              f"nearest group at most {where('all')}",
+              f"nearest group of a channel cell at most {where('channel')}",
+              f"cells whose nearest group lies round a macro band: {detoured:,}"]
     for distance, cell, nearest in sorted(missed, reverse=True):
         cx, cy = design.placed[cell][1]
-        lines.append(f"out of reach {distance:7.1f} um  {cell} at ({cx:.1f}, {cy:.1f}), nearest group {nearest}")
-    printed = lines[1:11]
+        channel = design.channel((cx, cy))
+        inside = "" if channel is None else f" in channel {channel}"
+        lines.append(f"out of reach {distance:7.1f} um  {cell} at ({cx:.1f}, {cy:.1f}){inside}, "
+                     f"nearest group {nearest}")
+    printed = lines[-len(missed):][:10] if missed else []
     if len(missed) > 10:
         printed.append(f"{len(missed) - 10} more in the report")
-    text = (f"{len(cells):,} cells, nearest group at most {far:.1f} um ({where}); "
-            f"within {reach:g} um of 1, 2, 3, 4+ groups: " + ", ".join(f"{count:,}" for count in counts[1:]))
+
+    text = (f"{len(cells):,} cells ({in_channels:,} in {len(design.channels)} channels), distance round the "
+            f"{len(design.bands)} macro bands, nearest group at most {where('all')}, for a channel cell at most "
+            f"{where('channel')}; within {reach:g} um of 1, 2, 3, 4+ groups: "
+            + ", ".join(f"{count:,}" for count in counts["all"][1:]))
     if missed:
-        text = f"{len(missed):,} of {len(cells):,} cells out of reach of every group, worst {far:.1f} um ({where})"
+        text = (f"{len(missed):,} of {len(cells):,} cells out of reach of every group "
+                f"({counts['channel'][0]:,} in the channels), worst {where('all')}, "
+                f"for a channel cell {where('channel')}")
     return not missed, text, printed
 
 

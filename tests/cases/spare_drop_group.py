@@ -14,16 +14,31 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "scripts"))
 import spare_reach as checker
 
 
-def sole_group(design):
-    """Group that is the only one within reach of the most cells, and those cells."""
-    centres = [(group, *design.centre(group)) for group in sorted(design.groups)]
+def sole_group(design, channel_only=False):
+    """Group that is the only one within reach of the most cells, and those cells
+    as (distance to the next group, straight distance to the next group, name)."""
+    centres = [(group, design.centre(group)) for group in sorted(design.groups)]
+    candidates = {group for group, centre in centres if not channel_only or design.channel(centre) is not None}
     alone = {}
     for name, place in design.served():
-        distances = sorted((abs(place[0] - x) + abs(place[1] - y), group) for group, x, y in centres)
-        if distances[0][0] <= design.reach < distances[1][0]:
-            alone.setdefault(distances[0][1], []).append((distances[1][0], name))
+        if channel_only and design.channel(place) is None:
+            continue
+        distances = sorted((design.distance(place, centre), group) for group, centre in centres)
+        if distances[0][0] <= design.reach < distances[1][0] and distances[0][1] in candidates:
+            straight = min(abs(place[0] - x) + abs(place[1] - y) for group, (x, y) in centres
+                           if group != distances[0][1])
+            alone.setdefault(distances[0][1], []).append((distances[1][0], straight, name))
     if not alone:
         return None, []
+
+    # A channel group is chosen, where one exists, for the cells that a straight
+    # measure would still give to a group across a macro band.
+    def hidden(group):
+        return sum(1 for _, straight, _ in alone[group] if straight <= design.reach)
+
+    if channel_only and any(hidden(group) for group in alone):
+        group = max(alone, key=lambda each: (hidden(each), -each))
+        return group, sorted(alone[group], key=lambda cell: (cell[1], cell[2]))
     group = max(alone, key=lambda each: (len(alone[each]), -each))
     return group, sorted(alone[group], reverse=True)
 
@@ -83,6 +98,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", default=checker.DEFAULT_LEFS)
     parser.add_argument("--reach", type=float, default=200.0)
+    parser.add_argument("--channel", action="store_true", help="drop a group of a macro channel")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -92,9 +108,10 @@ def main():
         sys.exit(f"FAIL spare_drop_group: {error}")
     if len(design.groups) < 2:
         sys.exit(f"FAIL spare_drop_group: {len(design.groups)} spare groups in {args.def_file}")
-    group, cells = sole_group(design)
+    group, cells = sole_group(design, args.channel)
     if group is None:
-        sys.exit("FAIL spare_drop_group: no cell is within reach of exactly one group, so no group can be dropped")
+        where = "channel cell" if args.channel else "cell"
+        sys.exit(f"FAIL spare_drop_group: no {where} is within reach of exactly one group, so no group can be dropped")
 
     names = set(design.members(group))
     os.makedirs(args.out, exist_ok=True)
@@ -105,13 +122,19 @@ def main():
     if in_def != len(names) or in_netlist != len(names):
         sys.exit(f"FAIL spare_drop_group: group {group} has {len(names)} cells, "
                  f"{in_def} left the DEF and {in_netlist} the netlist")
-    # The check's report must list the cell that is farthest from every other group
-    distance, cell = cells[0]
+    # Cell that the check's report must list
+    distance, straight, cell = cells[0]
+    cx, cy = design.placed[cell][1]
+    channel = design.channel((cx, cy))
+    inside = "" if channel is None else f" in channel {channel}"
     with open(os.path.join(args.out, "expected.txt"), "w") as file:
-        file.write(f"um  {cell} at (\n")
+        file.write(f"um  {cell} at ({cx:.1f}, {cy:.1f}){inside}, \n")
     x, y = design.centre(group)
-    print(f"Dropped group {group} at ({x:.1f}, {y:.1f}) um, {len(names)} cells, the only group within "
-          f"{args.reach:g} um of {len(cells)} cells, {cell} is {distance:.1f} um from the next")
+    where = design.channel((x, y))
+    where = "" if where is None else f" in channel {where}"
+    print(f"Dropped group {group} at ({x:.1f}, {y:.1f}) um{where}, {len(names)} cells, the only group within "
+          f"{args.reach:g} um of {len(cells)} cells, {cell}{inside} is {distance:.1f} um from the next "
+          f"({straight:.1f} um straight)")
 
 
 if __name__ == "__main__":
