@@ -1,0 +1,164 @@
+# -----------------------------------------------------------------------------
+# evb_eco2.toml : sign-off of the spare-cell ECO
+# -----------------------------------------------------------------------------
+
+include = ["signoff/evb.limits.toml", "signoff/decks_$decks.toml"]
+# The spare cells change no logic, so release 1.2's patched design, bench
+# and synthesis stand.
+design  = "build/eco1/design.json"
+
+# The bunch clock is exactly three core periods and shares its source.
+related_clocks = [["clk", "bx_clk"]]
+
+# =============================================================================
+# Views
+# =============================================================================
+
+[files]
+synth = "build/eco1/synth/evb.v"
+def   = "$build/$stage/evb.def"
+gds   = "$build/$stage/evb.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# =============================================================================
+# Port budgets beyond the specification's
+# =============================================================================
+
+# Scan ports get half of the 8.333 ns period in functional mode. The bx_clk
+# chain has 12.5 ns, which the SDC sets above this bound.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.17]
+output_ns = [0.0, 4.17]
+
+# The tester drives the scan ports at half of the 40 ns shift period.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# Shift mode keeps the functional budgets on the other ports, at the 40 ns
+# shift clock, so that no port goes unbounded in either mode.
+[[timing.port]]
+name     = "link_*"
+modes    = ["shift"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name     = "fcmd*"
+modes    = ["shift"]
+input_ns = [0.0, 12.5]
+
+# Drivers and loads of every port in both modes
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/evb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/evb_shift.sdc"]
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# =============================================================================
+# Reset
+# =============================================================================
+
+# In shift mode scan_mode bypasses the synchronizers and the tester holds
+# rst_n high.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "scan_mode routes rst_n around the synchronizers while the tester holds it high"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "asynchronous reset pin, released through a two-stage synchronizer in each clock domain"
+
+# =============================================================================
+# Frozen layout
+# =============================================================================
+
+# The ECO starts from release 1.2's final database and adds cells only. The
+# clock tree is left out of keep, because the spare clock gates hang on new
+# branches and two of release 1.2's clock leaves are driven again. Logic is
+# left out, because the spares add gates and registers that the netlist of
+# the start lacks.
+[frozen]
+start  = "build/eco1/final/evb.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# =============================================================================
+# Goals of release 1.3
+# =============================================================================
+
+[[goal]]
+figure = "power_mw"
+max    = 38.5
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.50
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.05
+
+# The pool is area spent for later changes, planned in the specification
+# (section 15.7): release 1.2's 1,042,875 um2 plus the pool's 76,274 um2 and
+# the allowance of 1,500 um2 for the repair of its nets. Release 1.1's area
+# goal stays with releases 1.1 and 1.2.
+[[goal]]
+figure = "cell_area_um2"
+max    = 1120649
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# The planned pool of 5,685 cells with its ties and tree cells, plus a tenth
+[[goal]]
+figure = "cells_added"
+max    = 6254
+
+# =============================================================================
+# Decks
+# =============================================================================
+
+# The whole run leaves the kit's extra-rule decks out, because they run on
+# one core for about two and a half hours on this die. They run once on the
+# release layout with -D decks=extra.
+[vars]
+decks = "release"
+# The ECO's fix step times an earlier step's layout with -D stage=NAME
+build = "build/eco2"
+stage = "final"
