@@ -21,7 +21,10 @@ the clock gates added for power to each link's pin data register and to the
 configuration registers, sections 3.3, 5.1 and 10 of the specification. A
 sixth round reviewed the ECR and the event counter of release 1.2 against the
 requirements and the changed sections (*Event Builder Interface*, sections
-4, 10 and 12, and *Event Builder Specification*, section 7.4).
+4, 10 and 12, and *Event Builder Specification*, section 7.4). A seventh
+round reviewed the spare-cell pool of release 1.3 against the requirements
+and the new sections (*Event Builder Specification*, section 15, and *Event
+Builder Integration Notes*, section 13), with sections 11 and 14 as context.
 
 
 2 Cases
@@ -31,9 +34,12 @@ Table 1 lists every case with its severity, the fix or the reason for none,
 and the testbench run (``+test=``) or flow run that covers it. Cases 1.1 to
 1.11 come from the first round, cases 2.1 to 2.6 from the second round
 against the corrected plan, cases 3.1 to 3.11 from the third round, cases
-4.1 to 4.11 from the fourth, cases 5.1 to 5.4 from the fifth and cases 6.1
-to 6.17 from the sixth. Cases 6.15 to 6.17 are the cases that the change was
-asked to cover, each with its test.
+4.1 to 4.11 from the fourth, cases 5.1 to 5.4 from the fifth, cases 6.1
+to 6.17 from the sixth and cases 7.1 to 7.18 from the seventh. Cases 6.15 to
+6.17 and 7.15 to 7.18 are the cases that each change was asked to cover,
+each with its test or run. The seventh round worked the plan's text with
+the arithmetic of its figures and without the layout, so its slews and
+arrivals are estimates, and the runs named give the measured figures.
 
 .. list-table:: Table 1. Review cases
    :header-rows: 1
@@ -487,6 +493,143 @@ asked to cover, each with its test.
        netlist, with a fault case.
      - ``make eco1-wrap``, ``eco1-wrap-netlist``, ``eco1-wrap-fault``
 
+   * - 7.1
+     - The spare gates' tree was grouped by count: three branches at one
+       upper net reached leaves up to 1,000 µm away, about 2 mm of wire
+       each, so the leaves' inputs would see far over 150 ps at the slow
+       corner.
+     - serious
+     - Fixed in part. The tree is cut by location in tiers down from depth
+       3, branches stand at their parent's nearest pin, and the gates hang
+       at the depth of the ungated leaves. The clock pins of the gates and
+       spare flip-flops are held to the aim. Some inputs of the new tree
+       buffers stay over it and are reported (open item).
+     - ``make clock-slew`` on release 1.3
+   * - 7.2
+     - A load on an upper net moves every sink below it, and re-hanging
+       release 1.2's leaves moves their flip-flops by an unbounded amount,
+       through nets that the repair may not touch.
+     - serious
+     - Fixed in part. Only the split leaf is re-hung, from a net within
+       300 µm; re-hanging ``eco1_clock_leaf_2`` moved its loads by 157 ps in
+       a trial and was dropped. Every register whose fast-corner arrival
+       moves by more than 1 ps opens its data nets to the repair, and the
+       fix step repairs hold in sign-off's view. The arrival change is
+       recorded, not bounded.
+     - ``repair`` step's arrival report, run record
+   * - 7.3
+     - Each inserted run adds two shift paths between clock branches of
+       unrelated arrival, with hold buffers beyond the repair allowance.
+     - moderate
+     - Fixed. The shift links are changed nets, repaired before routing and
+       by the fix step; shift-mode hold is timed by sign-off, and the
+       allowance is taken from the measured repair.
+     - sign-off ``slack`` (shift mode), ``make check-scan-chains``
+   * - 7.4
+     - Section 15.5 kept the counts of 90 groups (360 spares, 740 or 741),
+       and balance does not follow from placing runs by location alone.
+     - moderate
+     - Fixed. Each chain takes whole groups up to its share, nearest pairs
+       first, and release 1.2's flip-flops fill the rest; counts restated for
+       99 groups (742 or 743).
+     - ``make spare-reach`` (chains), ``make check-scan-chains``
+   * - 7.5
+     - A ``sg13g2_buf_4`` behind the spare gate drives eight flip-flops over
+       about 250 µm, near 160 to 190 ps at the slow corner.
+     - moderate
+     - Fixed. The gated buffer is ``sg13g2_buf_8``.
+     - ``make clock-slew`` on release 1.3
+   * - 7.6
+     - Pairing by repeated halving leaves sets of three, and can pair a
+       lower-channel group with the upper channel's across a macro strip.
+     - moderate
+     - Fixed. Groups pair nearest first within 260 µm and within their
+       region; a group without a partner has a gate of its own.
+     - ``make spare-reach`` (flops)
+   * - 7.7
+     - The reach was measured straight through the macro strips, so a cell
+       in a channel counted a group below the strip 128 µm away that is
+       430 µm away round the mouth.
+     - moderate
+     - Fixed. The reach goes round the strips through the mouths, channel
+       cells are reported apart, and a fault case drops a channel group.
+     - ``make spare-reach``, ``spare-reach-fault``
+   * - 7.8
+     - The tile rule did not say which tiles get a group, and a strip of
+       rows beside the keep-out had no group while a later cell there was
+       out of reach.
+     - moderate
+     - Fixed. Every tile that holds standard-cell rows outside the channels
+       gets a group; 99 groups.
+     - ``make spare-reach``
+   * - 7.9
+     - Section 15.2 tied the gate's enable while section 15.4 drove it from a
+       flip-flop.
+     - minor
+     - Fixed in the text.
+     - none
+   * - 7.10
+     - The count of new clock leaves did not match the gates.
+     - minor
+     - Fixed in the text from the layout's rule.
+     - none
+   * - 7.11
+     - Six AOI22 and four inverters do not hold a tenth of the patch, which
+       needs about 8.5 AOI22 equivalents and 5.6 inverters.
+     - moderate
+     - Fixed. A group holds 8 AOI22, 6 OAI21 and 7 inverters, 36 gates.
+     - ``make spare-reach`` (groups)
+   * - 7.12
+     - Equivalence with 396 registers and 56 clock gates that the RTL lacks
+       was not addressed.
+     - moderate
+     - Sign-off's equivalence passes with the spares in the netlist, since
+       they reach no output in function mode. A metal-only change that uses
+       a spare flip-flop must name the register it stands for.
+     - sign-off ``equiv``
+   * - 7.13
+     - A spare buffer as a new clock leaf on an existing leaf's parent would
+       break the no-load rule in a metal-only change.
+     - minor
+     - Fixed in the text. A spare buffer serves as a clock leaf only behind
+       a spare clock gate.
+     - none
+   * - 7.14
+     - The slew aim did not say which pins it binds, and existing pins near
+       a new load could get worse unseen.
+     - moderate
+     - The aim binds the clock pins of registers, gates and SRAMs on and
+       below the ECOs' clock cells; the ECOs' buffer inputs and every other
+       pin are reported by class, and a comparison against release 1.2 can
+       be asked for. Pins that got worse are not bound (open item).
+     - ``make clock-slew``
+   * - 7.15
+     - Spare flip-flops on ungated leaves would take about 1 mW of the
+       1.01 mW under the power goal.
+     - serious
+     - The spares sit behind spare gates that the reset shuts. Case worked:
+       after reset, before reset (one cycle loads the tied 0), in shift and
+       in capture.
+     - sign-off ``power``, ``make spare-reach`` (flops)
+   * - 7.16
+     - A slice cell at the edge row midway between two channel groups is
+       74.2 + 118 = 192.2 µm away; a cell by the mouth reaches outside only
+       round the strip.
+     - none
+     - Holds with 8 µm of margin; the reach is measured round the strips.
+     - ``make spare-reach``
+   * - 7.17
+     - New clock branches by wire length with the slew at the slow corner,
+       and no load on an existing leaf's parent.
+     - none
+     - As cases 7.1 and 7.2.
+     - ``make clock-slew``, arrival report of the ``repair`` step
+   * - 7.18
+     - Chain balance by restitching, not by the pool's size.
+     - none
+     - As case 7.4.
+     - ``make check-scan-chains`` chain table
+
 The third round also recomputed the area and floorplan arithmetic, the pins
 per edge, the port and path budgets, the reset release, the free space against
 issued reads, the streaming of the output buffer, the range of the sequence
@@ -510,3 +653,8 @@ output stalled and free, a marked header at the count of 65,535, an ECR at
 reset release and a reset with a mark pending, the ECR's path from the
 ``bx_clk`` capture into ``clk``, an ECR in the crossing after a BCR and an ECR
 with the ring full for thousands of cycles, and found no other fault.
+
+The seventh round also worked a metal-only change that opens a pair's gate
+by a tie-high enable (the unused flip-flops load 0 and only add clock
+power), the tie fanout, the group and goal arithmetic and the gate's enable
+before reset and in capture, and found no other fault.

@@ -21,11 +21,13 @@ repeats one.
 
 Release 1.2 adds the ECR fast command and the ``EVENT_COUNT`` register as an
 ECO on the layout of release 1.1. Section 12 gives what it changes and its
-figures, from run r18. Every other figure comes from run r16, the layout of
-release 1.1, unless another run is named, and holds for release 1.2 unless
-section 12 says otherwise. The layout figures are read from the final DEF,
-and the timing, drop and check figures from the sign-off and the hand-off
-checks. Runs r16 and r18 gave SIGNOFF PASS (section 11).
+figures, from run r18. Release 1.3 adds a pool of spare cells to the layout
+of release 1.2, so that later changes can be made in the metal layers alone
+(section 13). Every other figure comes from run r16, the layout of release
+1.1, unless another run is named, and holds for releases 1.2 and 1.3 unless
+section 12 or 13 says otherwise. The layout figures are read from the final
+DEF, and the timing, drop and check figures from the sign-off and the
+hand-off checks. Runs r16 and r18 gave SIGNOFF PASS (section 11).
 
 
 2 Outline and keep-out
@@ -513,3 +515,77 @@ two pins as before. The other chains and Table 8 are unchanged. The
 hand-off views of release 1.2 are made from the ECO's database by ``make
 handoff`` (``build/eco1/handoff``), with the same checks as in section 11.
 
+
+13 Release 1.3
+==============
+
+Release 1.3 adds a pool of spare cells as a placement ECO on the routed
+layout of release 1.2 (*Event Builder Specification*, section 15). Function,
+ports, pins, pin order, outline, supplies and power grid are those of release
+1.2, and no cell of release 1.2 moves. The spare cells are static in
+function mode, since their inputs are tied low and their clock gates stay
+closed after reset.
+
+The pool consists of 99 groups of 54 cells, each with 36 gates and buffers,
+two antenna diodes, four scan flip-flops and twelve ties. One group stands at
+the centre of each 180 µm tile of the core, counted from the core's
+lower-left corner at x = 24.96, y = 26.46, where that centre has room among
+the placed cells. Other centres move to the nearest point of their tile
+that has room, never into the keep-out or a macro channel. Each channel
+holds eleven groups of its own on its middle row, 148.45 µm apart. Every
+standard cell lies within 200 µm (x plus y, round the macro strips) of a
+group's centre. The cells
+of a group are named ``spare_G_*`` with ``G`` the group number, and the
+clock gate that two neighbouring groups share is ``spare_gate_P`` with its
+buffer ``spare_gate_P_buf``. Their places are in the final DEF.
+
+The final layout of release 1.3 is the base for every later change of the
+block. Such a change is made in the metal and via layers alone (Metal1 to
+TopMetal1, whose shapes the block owns), by rewiring spare cells. It keeps
+the cells and their places, the filler cells included, and the ports, pins,
+pin order and outline, and its sign-off checks that they are unchanged. The
+chip can therefore take a later revision of the block with new metal and via
+masks and the base layers of release 1.3. A change that needs a new port or
+pin, a cell kind that no group holds, or more logic than the spare cells
+within reach hold, is not a metal-only change. A change that uses a spare
+flip-flop opens its clock gate by moving the gate's enable from the first
+spare flip-flop behind it to a constant high or to an enable of its own.
+
+The spare flip-flops and the 43 flip-flops of release 1.2 are on the
+``clk`` chains, placed by location, so the chain lengths change. The scan
+ports, their pins and their order do not. Table 14 gives the chains.
+
+.. table:: Table 14. Scan chains of release 1.3
+
+   ========  ==========  ========================================  ====================================
+   Chains    Clock       Flip-flops                                Pins
+   ========  ==========  ========================================  ====================================
+   0 to 14   ``clk``     742 or 743                                ``scan_in[i]`` to ``scan_out[i]``
+   15        ``bx_clk``  6                                         ``scan_in[15]`` to ``scan_out[15]``
+   ========  ==========  ========================================  ====================================
+
+A load or unload takes 743 shift cycles, against 756 in release 1.2, whose
+chain 12 was the longest. The spare flip-flops shift with their chains,
+since ``scan_en`` opens their clock gates, and are cleared by ``rst_n`` like
+every control flip-flop.
+
+The hand-off views of release 1.3 are made from its final database by
+``make handoff``, with the checks of section 11. Table 15 gives what changes
+for the chip from release 1.2. The figures for timing, power, IR drop, cells
+and area that the ECO run measured are in *Run record*, section 5.
+
+.. table:: Table 15. Changes from release 1.2
+
+   ===============================  ================================  ================================
+   Item                             Release 1.3                       Release 1.2
+   ===============================  ================================  ================================
+   Ports, pins and pin order        unchanged                         as release 1.1
+   Flip-flops                       11,145                            10,749
+   Scan chains 0 to 14              742 or 743 flip-flops             713 or 714, 756 on chain 12
+   Spare cell groups                99 of 54 cells                    none
+   ===============================  ================================  ================================
+
+The loads of release 1.2's clock leaf ``eco1_clock_leaf_1``, which saw the
+typical-corner slew of 146 ps in run r18, are split between it and a new
+leaf, and both hang from a new branch at their depth (*Event Builder
+Specification*, section 15.4).

@@ -1113,3 +1113,350 @@ The 63 cells beyond the estimate are the repair's buffers and sizes on the
 new logic, whose wires run up to a millimetre between the readout, the
 allocator and the configuration unit. The router touches about 30 nets
 beyond those it is given, through the same-net bridges and neighbours.
+
+
+15 Spare cells
+==============
+
+Release 1.3 adds a pool of spare cells to the routed database of release
+1.2, so that later logic changes can be made in the metal and via layers
+alone. It also gives release 1.2's sixth clock leaf a nearer parent (section
+15.4) and balances the scan chains again (section 15.5). The RTL, the
+testbench and the scripts of releases 1.1 and 1.2 stay as they are, so that
+make rebuilds both databases, and the ECO is a sequence of layout steps on
+release 1.2's final database.
+
+15.1 Purpose and freeze
+-----------------------
+
+A change that is found after the base layers are made can only rewire cells
+that the layout already holds. The pool places groups of unused gates,
+buffers, diodes and flip-flops over the whole core, with their inputs tied
+and their outputs open, so that such a change takes its cells from the
+nearest group and connects them in metal.
+
+Release 1.3 is a placement ECO on the final database of release 1.2. No
+cell of release 1.2 moves. The spare cells are legalized around their planned
+points with every kept cell locked, the fill is placed again, and the new
+nets and the changed tree and chain nets of sections 15.4 and 15.5 are routed
+incrementally.
+
+The final database of release 1.3 is the base of every later metal-only
+change. The sign-off configuration of such a change starts from that
+database and keeps its base layers (``base_layers`` in the ``keep`` list of
+its ``[frozen]`` table), that is the same cells in the same places, the fill
+cells included.
+
+15.2 Group contents
+-------------------
+
+A group holds what a tenth of release 1.2's patch needed. That patch had 304
+gates and 43 flip-flops (section 14.4), so a tenth is about 30 gates and 4
+flip-flops. Its kinds, counted as the group's cells can build them, give the
+mix. A tenth of the patch has 5.3 OAI21, 4.8 AOI22, 2.5 AOI21 and 0.5 AOI221
+(an AOI22 with one input pair joined or tied builds an AOI21), 4.4
+inverters, 3.9 NAND and 3.3 NOR gates of two to four inputs, 1.5 XOR and
+XNOR, and 1.2 AO21 and about 1 OR and AND, each of which an AOI or a NAND
+takes with an inverter. That makes 8 AOI22, 6 OAI21 and 7 inverters, with 5
+NAND2, 4 NOR2 and 2 XOR2. Two multiplexers stand for the select logic of the
+control units. Two buffers of size 4, the size of the clock tree's leaf
+buffers (section 11.7), can drive a long wire or serve as a new clock leaf
+under a spare clock gate, and two antenna diodes can protect the gate inputs
+on the long new nets of a change. Table 17 gives the cells of one group.
+
+.. table:: Table 17. Cells of one spare group
+
+   ===========  ====================  =====  ====================
+   Kind         Cell                  Count  Instance name
+   ===========  ====================  =====  ====================
+   Inverter     ``sg13g2_inv_1``      7      ``spare_G_inv_K``
+   NAND2        ``sg13g2_nand2_1``    5      ``spare_G_nand_K``
+   NOR2         ``sg13g2_nor2_1``     4      ``spare_G_nor_K``
+   AOI22        ``sg13g2_a22oi_1``    8      ``spare_G_aoi_K``
+   OAI21        ``sg13g2_o21ai_1``    6      ``spare_G_oai_K``
+   MUX2         ``sg13g2_mux2_1``     2      ``spare_G_mux_K``
+   XOR2         ``sg13g2_xor2_1``     2      ``spare_G_xor_K``
+   Buffer       ``sg13g2_buf_4``      2      ``spare_G_buf_K``
+   Diode        ``sg13g2_antennanp``  2      ``spare_G_diode_K``
+   Flip-flop    ``sg13g2_sdfrbpq_1``  4      ``spare_G_flop_K``
+   Tie low      ``sg13g2_tielo``      12     ``spare_G_tie_K``
+   Total                              54
+   ===========  ====================  =====  ====================
+
+``G`` is the group number from 0 and ``K`` the index within the kind. The
+87 inputs of the 36 spare gates and buffers and the data inputs of the four
+spare flip-flops are tied low. A tie serves at most eight neighbouring pins,
+as the ties at the SRAMs do (section 4.1), so a group has twelve. The output
+of every spare gate is then constant. Gate outputs and the pins of the
+diodes are left open.
+
+A spare flip-flop is the design's scan flip-flop with reset. Its clear
+(``RESET_B``) is on a new leaf of the reset tree and its scan enable
+(``SCE``) on a new leaf of the scan-enable tree, its scan input and output
+are in a scan chain, its data input is tied low, and its clock comes from a
+spare clock gate (section 15.4). A reset therefore clears it like the
+control flip-flops, and scan controls and observes it.
+
+The cell area of a group is 691.3 µm² from the cell sizes of the kit,
+254.0 µm² of it in the four flip-flops.
+
+Near the outline, at the macro edges and in the channels many cells reach
+only one group (section 15.3), and a change there must take all of its
+cells from that group. Each group therefore holds the whole tenth of the
+patch.
+
+15.3 Placement
+--------------
+
+Table 18 gives the areas that decide where groups are placed, from release
+1.2's final DEF.
+
+.. table:: Table 18. Areas for the spare groups
+
+   ===============  =====================  ==================================  ===========================
+   Area             x (µm)                 y (µm)                              Groups
+   ===============  =====================  ==================================  ===========================
+   Core             24.96 to 2,466.72      26.46 to 1,636.74                   one per 180 µm tile
+   Keep-out         1,868.64 and above     555.66 and below                    none
+   Macro bands      775.76 to 2,408.72     659.62 to 782.40,                   none
+                                           1,018.40 to 1,279.96,
+                                           1,515.96 to 1,638.74
+   Lower channel    775.76 to 2,408.72     782.40 to 1,018.40                  11 on the middle row
+   Upper channel    775.76 to 2,408.72     1,279.96 to 1,515.96                11 on the middle row
+   ===============  =====================  ==================================  ===========================
+
+Every standard cell of the core must lie within 200 µm, measured along x
+plus y, of a group. A cell of a square tile of side ``p`` is at most ``p``
+from the tile's centre by that measure, at the tile's corners. The cells of
+a group spread around its point when they are legalized, and some points
+move off their centres (below), so the tile keeps a margin of 20 µm::
+
+   p = 200 - 20 = 180 µm
+
+The core is cut into tiles of 180 by 180 µm from its lower-left corner, 14
+columns by 9 rows, with a last column 101.76 µm wide and a last row
+170.28 µm high, and each tile gets one group.
+
+A group needs room for its 54 cells, 691.3 µm² of them, among the kept
+cells. A point has room when the free site area in the 60 by 60 µm window
+around it is at least 1,300 µm², about twice the group. A tile centre on
+standard-cell rows with room takes a group there. A centre without room (in
+a macro band, in the keep-out, outside the core or among dense logic) moves
+to the nearest point of its tile that has room, or else to the nearest free
+point of the tile, if the tile holds standard-cell rows outside the
+channels. A tile that holds only a strip of rows beside the keep-out or a
+macro therefore gets a group too, so that a cell placed there later is in
+reach.
+The channel interiors are left to the channel groups. The rows beside the
+keep-out end at x = 1,843.68 below y = 578.34, so no group lies in the
+keep-out.
+
+Each channel is 236 µm high, and its bank slices sit up to about 118 µm from
+its middle row. A line of groups on that row at a pitch ``p`` reaches every
+slice cell when ``p`` / 2 + 118 is at most 200 µm, which bounds the pitch::
+
+   p <= 2 x (200 - 118)          = 164 µm
+   ten groups over 1,632.96 µm   = 163.30 µm
+   eleven groups                 = 148.45 µm
+
+Ten groups would leave 0.7 µm for slice cells beyond the estimate of 118 µm,
+so each channel takes eleven, the first half a pitch (74.2 µm) east of the
+west mouth. On release 1.2's layout the rule gives 44 groups at tile
+centres, 33 at moved centres and 22 in the channels, 99 in all.
+
+The planned point of a group is its tile centre, its moved centre or its
+point on a channel's middle row. Its cells are legalized around that point
+with the kept cells locked, so they spread over some tens of microns. The
+reach is judged from a group's centre, the mean of its cells' centres, on
+the final layout, along a path that goes round the macro strips through the
+channel mouths.
+
+15.4 Clock gates and trees
+--------------------------
+
+Groups of one region (the open area or one channel) are paired, nearest
+pairs first, where their centres lie within 260 µm, and each pair shares
+one spare clock gate (``sg13g2_slgcp_1``, ``spare_gate_P``, with ``P`` the
+gate number). A group without a partner in reach has a gate of its own. On
+release 1.2's layout the 99 groups make 43 pairs and 13 single groups, 56
+gates in all. The gate's test enable (``SCE``) is on the scan-enable tree,
+and its enable (``GATE``) is the output of the first spare flip-flop behind
+it. The reset clears that flip-flop, so in function mode the gate stays
+closed and the spare flip-flops hold 0. In shift mode ``scan_en`` opens the
+gate, and they shift with their chains. An enable tied low would be a
+constant in timing analysis, so the spare flip-flops would have no clock in
+function mode and their pins would be unconstrained endpoints.
+
+The gate drives one ``sg13g2_buf_8`` (``spare_gate_P_buf``), which drives
+the flip-flops behind it, at most eight. At the slow corner the gate's
+output reaches a slew of 163 ps at 23 fF, and eight clock pins alone are
+22 fF, before up to 260 µm of wire between the two groups. The gate
+therefore cannot drive them within the aim of 150 ps.
+
+The spare gates take the place of ungated clock leaves: their clock pins
+hang at the depth of the leaves' inputs, depth 8 counted in buffers from
+the port, so that a spare flip-flop is clocked one stage after the ungated
+flip-flops. No new load goes on the parent of an existing leaf. It would
+move the fast-corner arrival of that leaf's sinks, and hold on paths through
+nets that the ECO leaves unchanged would lose margin, which the ECO's repair
+cannot restore because it touches only new and changed nets. An upper net
+may take a new load only if it has a free place, a driver of size 8 or 16
+and only branch buffers as loads, and its loads see at most 120 ps at the
+slow corner. A weaker driver would move its whole subtree with the load.
+
+The spare gates' tree is cut by location. A new leaf (``sg13g2_buf_8``)
+takes two gates within 260 µm, a new branch (``sg13g2_buf_16``) three loads,
+and each stands at the middle of its loads, up to depth 3. There the top
+branches join such an upper net at its nearest pin, so that the net takes a
+short stub and the branch drives the long wire. On release 1.2's layout the
+tree has 28 leaves and joins one net at depth 3 through one branch. The new
+buffers are named ``eco2_clock_T_N``, with ``T`` the tier from the leaves
+and ``N`` the index.
+
+Release 1.2's six clock leaves were judged at the slow corner on the
+extracted wires of its final layout. The typical-corner slew of 146 ps that
+sign-off read in run r18 lies at the loads of ``eco1_clock_leaf_1``, whose
+eight flip-flops spread over about 300 µm (218 ps at the slow corner). A
+leaf whose loads see more than 150 ps is split by location, its second half
+gets a new leaf of the same size (``eco2_clock_split_N``), and both halves
+hang again at its depth from a new branch (``eco2_clock_redrive_N_T_M``)
+that joins an upper net within 300 µm. This keeps their arrival within a
+few picoseconds of the old one. The input of ``eco1_clock_leaf_2`` sees
+209 ps, since its parent drives eight loads over 206 µm, and
+``eco1_clock_leaf_5``, whose parent's driver stands 519 µm away, sees 116 ps
+at its input and 51 ps at its loads. Both keep their parents, because their
+loads' clock pins are within the aim, and a new branch for
+``eco1_clock_leaf_2`` moved its loads' arrival by 157 ps in a trial and cost
+the event counter's paths 0.44 ns of setup slack.
+
+The reset and scan-enable trees get new leaves at their leaf depth,
+``sg13g2_buf_2`` for the clears and ``sg13g2_buf_1`` for the scan enables.
+A leaf serves the spare flip-flops behind one spare gate, which stand close
+together, and the gates' scan enables get leaves of eight by location. As
+in release 1.2 (section 14.3), leaves that find no branch with a free place
+within 300 µm are grouped again one level up, so both trees keep their
+depth. The new branches are ``sg13g2_buf_16`` with at most four loads, or as
+many as the level above has free places for, and stand at their parent's
+nearest pin, since the spares spread over the whole core. The new buffers
+continue the trees' names (``reset_tree_0_L_N``, ``scan_tree_L_N``). The new
+reset nets keep the reset tree's double spacing and are fixed like the rest
+of the tree (section 11.8).
+
+At the slow corner the slew must stay within 150 ps in both modes at every
+clock pin on and below the ECOs' clock cells: the clock pins of the spare
+clock gates and flip-flops and of release 1.2's flip-flops. The inputs of
+the new tree buffers are reported beside them. The tree of release 1.1
+misses this aim at the inputs of some of its own buffers and at four clock
+gates of the banks, which is listed as an open item.
+
+15.5 Scan chains
+----------------
+
+Release 1.2 put its 43 flip-flops on chain 12, which holds 756 against 713
+or 714 on the other ``clk`` chains. Release 1.3 takes them off chain 12 and
+puts them and the spare flip-flops on chains 0 to 14 by location. The four
+flip-flops of a group go in as one run, ahead of the nearest flip-flop of the
+chain that takes them. With 90 groups the ``clk`` chains hold the 10,698
+flip-flops of release 1.1, the 43 of release 1.2 and 360 spares, 11,101 in
+all. The lengths of chains 0 to 14 must differ by at most one, which gives
+740 or 741. Chain 15 keeps its six ``bx_clk`` flip-flops. The scan ports and
+their order do not change.
+
+15.6 Metal-only changes
+-----------------------
+
+A change after release 1.3 is made in the metal and via layers of release
+1.3's database, with the cells of the groups within reach of the logic that
+it changes. A change can:
+
+- use spare gates and buffers, with their inputs taken off the ties and
+  wired to the change's nets and their outputs wired to the loads,
+- put a spare diode on a new net that needs one for its antenna ratio,
+- use a spare flip-flop, with its data input and output wired and the
+  clock gate opened, by moving its enable from the first spare flip-flop
+  to a constant high (a spare inverter whose input stays tied low gives
+  one) or to an enable of the change's own.
+
+The flip-flop keeps its reset leaf and its place in the scan chain. Its
+instance name stays ``spare_G_flop_K``, so the change's equivalence setup
+must map it to the register of the changed RTL that it stands for. Note that
+an open clock gate clocks all flip-flops behind it, at most eight. The
+unused ones load their tied-low data and stay at 0, and add only clock
+power.
+
+A metal-only change cannot add a macro pin or a port of the block, use a cell
+kind that no group holds, drive a load beyond a spare cell's drive, or be
+larger than the groups within reach of its logic. Where a cell reaches only
+one group, that is a tenth of the patch of release 1.2. Besides the base
+layers (section 15.1), the ``[frozen]`` table of a metal-only change
+therefore keeps the ports, pins, pin order and outline.
+
+15.7 Layout steps
+-----------------
+
+Table 19 gives the steps of the ECO. Each saves its database under
+``build/eco2``.
+
+.. table:: Table 19. Steps of the spare-cell ECO
+
+   ==========  ==========================================================================
+   Step        Work
+   ==========  ==========================================================================
+   ``spares``  extracts the start and records its clock arrivals, finds the channels and
+               the free area, places the groups on the grid, ties their inputs, and
+               legalizes them with every kept cell locked, fill placed again
+   ``trees``   spare clock gates and their tree, release 1.2's clock leaf over the aim,
+               reset and scan-enable leaves, the scan chains, legalized
+   ``buffer``  design and timing repair of the new nets, every other cell and net held
+   ``route``   incremental global route and detailed route of the new and changed nets
+   ``repair``  bridges of same-net gaps, the clock arrival of every register against
+               the start, timing and hold repair of the changed nets and the data nets of
+               the registers whose arrival moved, in the flow's view
+   ``fix``     hold repair of the same nets in sign-off's view of the fast corner
+               (sign-off's parasitics and constraints of the repaired layout), and a
+               new route of the nets that sign-off found open
+   ``final``   final database, DEF, netlist and GDS
+   ==========  ==========================================================================
+
+Sign-off takes as the reference of the port budgets the register whose
+clock arrival lies nearest the mean, and the new registers and the moved
+clocks change that pick. In a trial, the new pick arrived 31 ps before the
+mean at the fast corner, and five input paths of link 0 and link 6 missed
+hold by up to 26 ps in sign-off while the flow's own view gave them
++102 ps. The ``fix`` step therefore repairs hold from sign-off's own timing
+of the repaired layout, with a margin of 0.07 ns, above the release's hold
+goal of 0.05 ns. It runs only where sign-off's worst hold slack is under
+that margin.
+
+15.8 Cost
+---------
+
+The cost of the pool follows from the rules above on release 1.2's layout,
+with the cell sizes of the kit: 99 groups of Table 17, 56 clock gates with
+their buffers, and the new buffers of the three trees. The repair of the new
+and changed nets (about 2,400) is allowed 1,500 µm², about one buffer of
+11 µm² for one net in eighteen, against 95 cells and 847 µm² in the ECO's
+last trial. Table 20 gives the plan.
+
+.. table:: Table 20. Planned cost of the spare pool
+
+   ==========================================  ======  ===========  ====================================
+   Part                                        Cells   Area (µm²)   Power, sustained workload
+   ==========================================  ======  ===========  ====================================
+   Spare groups, 99 of 54 cells                5,346   68,437       leakage only, inputs tied and clocks
+                                                                    stopped
+   Clock gates and their buffers               112     3,048        clock pins of the gates
+   New clock leaves and branches               74      2,281        0.3 to 0.8 mW with the gates
+   New reset and scan-enable buffers           153     2,508        none in function mode
+   Pool                                        5,685   76,274       0.3 to 0.8 mW
+   Repair allowance                                    1,500
+   ==========================================  ======  ===========  ====================================
+
+Only the clock gates' clock pins and the new clock buffers and wires toggle
+in function mode. Release 1.2 draws 37.49 mW on the sustained workload (run
+r18), so release 1.3 is planned at 37.8 to 38.3 mW against the power goal of
+38.5 mW. The goals of the release allow no moved cell, at most 6,254 added
+cells (1.1 times the pool), a cell area of at most 1,042,875 + 76,274 +
+1,500 = 1,120,649 µm², and the setup and hold goals of release 1.2 (0.50
+and 0.05 ns). The measured figures of release 1.3 are given in *Run
+record*, section 5.
