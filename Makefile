@@ -241,28 +241,25 @@ gap-check-fault: $(BUILD)/route/$(TOP).odb flow/gap_check.tcl flow/same_net_gaps
 # The project's own checks run on the final views even when the sign-off
 # command fails, and the target fails if any of them did. SIGNOFF_FLAGS can
 # add --record. Releases 1.1, 1.2 and 1.3 are built in turn, each ECO on the
-# database of the one before (eco/eco1.mk, eco/eco2.mk). Their sign-off runs
-# then go side by side, each on its own share of the cores, and the checks
-# of each release follow.
+# database of the one before (eco/eco1.mk, eco/eco2.mk). Each release's
+# sign-off run then goes side by side with the previous release's checks.
+# Two sign-off runs side by side ran out of memory when their coverage
+# builds met (about 13 GB each), so they run one at a time.
 SIGNOFF_FLAGS   ?=
-SIGNOFF_THREADS ?= 5
+SIGNOFF_THREADS ?= $(THREADS)
 
 signoff: setup
 	$(MAKE) clean
 	$(MAKE) gds
 	status=0; \
 	{ $(MAKE) eco1-build && $(MAKE) eco2-build; } || status=1; \
-	$(MAKE) -k -j 3 --no-print-directory signoff-runs || status=1; \
-	$(MAKE) signoff-checks || status=1; \
-	$(MAKE) eco1-checks || status=1; \
+	$(MAKE) signoff-run-evb || status=1; \
+	$(MAKE) -k -j 2 --no-print-directory eco1-signoff-run signoff-checks || status=1; \
+	$(MAKE) -k -j 2 --no-print-directory eco2-signoff-run eco1-checks || status=1; \
 	$(MAKE) eco2-checks || status=1; \
 	exit $$status
 
 # Each run keeps its report in a log beside its folder, printed when it ends
-SIGNOFF_RUNS := signoff-run-evb eco1-signoff-run eco2-signoff-run
-
-signoff-runs: $(SIGNOFF_RUNS)
-
 signoff-run-evb:
 	status=0; \
 	signoff run signoff/evb.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
@@ -289,7 +286,7 @@ signoff-checks:
 	$(MAKE) check-liberty check-liberty-fault || status=1; \
 	exit $$status
 
-.PHONY: signoff-runs signoff-run-evb signoff-checks
+.PHONY: signoff-run-evb signoff-checks
 
 .PHONY: gds signoff-timing signoff clock-report reset-report reset-report-fault gap-check gap-check-fault \
         handoff handoff-views
