@@ -1120,8 +1120,9 @@ beyond those it is given, through the same-net bridges and neighbours.
 
 Release 1.3 adds a pool of spare cells to the routed database of release
 1.2, so that later logic changes can be made in the metal and via layers
-alone. It also gives release 1.2's sixth clock leaf a nearer parent (section
-15.4) and balances the scan chains again (section 15.5). The RTL, the
+alone. It also splits the release 1.2 clock leaf whose loads saw a clock
+slew over the aim (section 15.4) and balances the scan chains again
+(section 15.5). The RTL, the
 testbench and the scripts of releases 1.1 and 1.2 stay as they are, so that
 make rebuilds both databases, and the ECO is a sequence of layout steps on
 release 1.2's final database.
@@ -1354,13 +1355,17 @@ gates of the banks, which is listed as an open item.
 
 Release 1.2 put its 43 flip-flops on chain 12, which holds 756 against 713
 or 714 on the other ``clk`` chains. Release 1.3 takes them off chain 12 and
-puts them and the spare flip-flops on chains 0 to 14 by location. The four
-flip-flops of a group go in as one run, ahead of the nearest flip-flop of the
-chain that takes them. With 90 groups the ``clk`` chains hold the 10,698
-flip-flops of release 1.1, the 43 of release 1.2 and 360 spares, 11,101 in
-all. The lengths of chains 0 to 14 must differ by at most one, which gives
-740 or 741. Chain 15 keeps its six ``bx_clk`` flip-flops. The scan ports and
-their order do not change.
+puts them and the spare flip-flops on chains 0 to 14 by location. A chain
+takes as many whole groups as its share allows, nearest pairs of group and
+chain first, and release 1.2's flip-flops fill the rest one by one. The
+four flip-flops of a group go in as one run, ahead of the nearest flip-flop
+of the chain that takes them. A run joins its chain at the head of the
+string of buffers that serves the next flip-flop's scan input alone, so
+that no functional load moves. With 99 groups the ``clk`` chains hold the
+10,698 flip-flops of release 1.1, the 43 of release 1.2 and 396 spares,
+11,137 in all. The lengths of chains 0 to 14 must differ by at most one,
+which gives 742 or 743. Chain 15 keeps its six ``bx_clk`` flip-flops. The
+scan ports and their order do not change.
 
 15.6 Metal-only changes
 -----------------------
