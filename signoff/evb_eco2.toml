@@ -112,7 +112,9 @@ reason = "asynchronous reset pin, released through a two-stage synchronizer in e
 # clock tree is left out of keep, because the spare clock gates hang on new
 # branches and two of release 1.2's clock leaves are driven again. Logic is
 # left out, because the spares add gates and registers that the netlist of
-# the start lacks.
+# the start lacks. No cell of the start is replaced or removed: the clock
+# leaf whose loads were over the slew aim keeps its place and gets a new
+# parent, so nothing stands under except.
 [frozen]
 start  = "build/eco1/final/evb.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
