@@ -381,7 +381,7 @@ ci-function:
 ci-eco:
 	$(MAKE) eco1-source
 	signoff run signoff/evb_eco1.toml --only $(CI_ECO_SIGNOFF) --out build/signoff_ci_eco1 -j 4
-	signoff run signoff/evb_eco2.toml --only lock --out build/signoff_ci_eco2 -j 1
+	signoff run signoff/evb_eco2.toml --only lock,design --out build/signoff_ci_eco2 -j 1
 
 ci-layout:
 	$(MAKE) -j 1 ci-flow place THREADS=$(CI_THREADS)

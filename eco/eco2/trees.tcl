@@ -636,7 +636,8 @@ proc extend_tree {prefix leaf_groups leaf_master branch_master reach} {
 }
 
 # A leaf serves the flip-flops of one gate's groups, which stand close
-# together, and the gates' scan enables get leaves by location. New branches
+# together, and the gates' scan enables get leaves of two neighbours, since
+# the gates stand hundreds of microns apart. New branches
 # are cut smaller than the fanout limit and take the larger buffer, since
 # the spares spread over the whole core.
 set spare_flops [concat {*}[lmap item $groups {lindex $item 3}]]
@@ -648,7 +649,7 @@ foreach members $pairs {
   lappend enable_groups [lmap flop $flops {$flop findITerm SCE}]
 }
 set gate_items [lmap gate $gates {list {*}[centre $gate] [$gate findITerm SCE]}]
-foreach cluster [split_by_location $gate_items $max_fanout] {
+foreach cluster [pair_nearest $gate_items [expr {$spare_pair_reach * 1000}]] {
   lappend enable_groups [lmap item $cluster {lindex $item 2}]
 }
 
