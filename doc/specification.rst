@@ -1440,8 +1440,8 @@ The cost of the pool follows from the rules above on release 1.2's layout,
 with the cell sizes of the kit: 99 groups of Table 17, 56 clock gates with
 their buffers, and the new buffers of the three trees. The repair of the new
 and changed nets (about 2,400) is allowed 1,500 µm², about one buffer of
-11 µm² for one net in eighteen, against 139 cells and 1,216 µm² in the ECO's
-last trial. Table 20 gives the plan.
+11 µm² for one net in eighteen, against 134 cells and 1,179 µm² in run
+r19. Table 20 gives the plan.
 
 .. table:: Table 20. Planned cost of the spare pool
 
@@ -1452,16 +1452,16 @@ last trial. Table 20 gives the plan.
                                                                     stopped
    Clock gates and their buffers               112     3,048        clock pins of the gates
    New clock leaves and branches               73      2,257        0.3 to 0.8 mW with the gates
-   New reset and scan-enable buffers           153     2,508        none in function mode
-   Pool                                        5,684   76,250       0.3 to 0.8 mW
+   New reset and scan-enable buffers           209     3,562        none in function mode
+   Pool                                        5,740   77,304       0.3 to 0.8 mW
    Repair allowance                                    1,500
    ==========================================  ======  ===========  ====================================
 
 Only the clock gates' clock pins and the new clock buffers and wires toggle
 in function mode. Release 1.2 draws 37.49 mW on the sustained workload (run
 r18), so release 1.3 is planned at 37.8 to 38.3 mW against the power goal of
-38.5 mW. The goals of the release allow no moved cell, at most 6,253 added
-cells (1.1 times the pool), a cell area of at most 1,042,875 + 76,250 +
-1,500 = 1,120,625 µm², and the setup and hold goals of release 1.2 (0.50
+38.5 mW. The goals of the release allow no moved cell, at most 6,314 added
+cells (1.1 times the pool), a cell area of at most 1,042,875 + 77,304 +
+1,500 = 1,121,679 µm², and the setup and hold goals of release 1.2 (0.50
 and 0.05 ns). The measured figures of release 1.3 are given in *Run
 record*, section 5.
