@@ -7,39 +7,42 @@ RM_IHPSG13_1P_256x64_c2_bm_bist macros, interleaved on the low address bits.
 The block runs at 120 MHz on IHP SG13G2, with a 40 MHz bunch clock from the
 same PLL, full scan on 16 chains and clock gating.
 
-![Final placement](doc/evb_eco1_layout.png)
+![Final placement](doc/evb_eco2_layout.png)
 
-The picture shows the final placement of release 1.2 (run r18), each cell
+The picture shows the final placement of release 1.3 (run r19), each cell
 coloured by its unit: link decoders orange, FIFOs light blue, write lanes
 green, the crossbar's arbiters yellow, the allocator pink, the bank slices
 white in their channels, the readout red-orange, configuration and fast
 commands lilac, clock buffers red, and unnamed gates of flat synthesis grey
-(the grey blocks west of the channel mouths are the write select). The 430
-cells that the event counter ECO added to release 1.1's layout are marked in
-magenta, most of them beside the readout and the allocator. The eight macros
-are dark blue in facing pairs in the north-east, the links enter on the west
-edge, the output interface is on the east edge, and the keep-out for the
-serializer PLL is the empty south-east corner. It is made from the final DEF
-by `make eco1-picture` (`scripts/layout_picture.py`); `make picture` draws
-release 1.1's layout (`doc/evb_layout.png`).
+(the grey blocks west of the channel mouths are the write select). The
+5,874 cells that release 1.3 added to release 1.2's layout are marked in
+magenta: the 99 spare groups on their 180 µm grid and along the middle of
+the two macro channels, with their clock gates and tree buffers between
+them. The eight macros are dark blue in facing pairs in the north-east, the
+links enter on the west edge, the output interface is on the east edge, and
+the keep-out for the serializer PLL is the empty south-east corner. It is
+made from the final DEF by `make eco2-picture`
+(`scripts/layout_picture.py`); `make eco1-picture` and `make picture` draw
+the layouts of releases 1.2 and 1.1.
 
 ## Status
 
-Release 1.2 is run r18, made on commit `44400fd`. It adds the ECR fast
-command and the `EVENT_COUNT` register as a functional ECO on the routed
-database of release 1.1. `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a
-clean clone rebuilt release 1.1 and gave **SIGNOFF PASS** on
-`signoff/evb.toml`, then built the ECO and gave **SIGNOFF PASS** on
-`signoff/evb_eco1.toml`, with the `[frozen]` check and the ECO's goals met
-(`runs/r18_signoff.txt`). Every project script on both layouts passed but the
-power report on the ECO's, which did not know the ECO's cell names; commit
-`f0e5429` gives them classes, and the report and its fault cases then passed
-on r18's build. On the same clone, at `f0e5429`, `signoff run --release`
-gave **SIGNOFF PASS** on both configurations (`runs/r18_release.txt`). The
-commits after `f0e5429` change only documents and the run record. One
-target that the sign-off command does not judge, no global-route overflow,
-is still missed by two tracks in release 1.1's layout, which the ECO keeps,
-and stays in `signoff/pending`, so the design is not declared signed off
+Release 1.3 is run r19. It adds a pool of spare cells as a placement ECO on
+the routed database of release 1.2. `make signoff SIGNOFF_FLAGS=--record
+THREADS=8` on a clean clone of `7337f46` under the project folder rebuilt
+releases 1.1 and 1.2 byte for byte and gave **SIGNOFF PASS** on
+`signoff/evb.toml` and `signoff/evb_eco1.toml`, with lock compared, and
+release 1.1's scripts passed. Release 1.3's sign-off then failed on nine
+spare gates' scan enables, and the run stopped when the disk filled. After
+commits `1ff00e9` and `0cfcba7`, the same clone rebuilt release 1.3 and ran
+its sign-off and the scripts of releases 1.2 and 1.3: release 1.2's scripts
+passed, and release 1.3's sign-off passed 29 checks, the `[frozen]` check
+among them, and failed one goal, **power 39.415 mW against 38.5 mW**, which
+stands in `signoff/pending` (`runs/r19_signoff.txt`, record 5.4). Release
+1.3 is therefore not signed off. Its `--release` run and the extra-rule
+decks on its layout have not run. The target that the sign-off command does
+not judge, no global-route overflow, is still missed by a few tracks and
+stays in `signoff/pending`, so the design is not declared signed off
 against its full list of targets.
 
 **RTL.** The RTL was frozen at commit `89a4883` for release 1.0, and release
@@ -49,48 +52,98 @@ change of the RTL, the testbench and the model stands as patches in `eco/`,
 which make applies to a copy under `build/eco1` (section 14 of the
 specification). Ports, pins, pin order and outline are unchanged. The
 patched synthesis has 38,650 standard cells against release 1.1's 38,390.
+Release 1.3 changes no logic: its spare cells are tied off, and it is
+signed off against release 1.2's patched sources and synthesis.
 
-Table 1 gives each target against its measured result in release 1.2 and in
-release 1.1. Every figure of the release 1.2 column comes from run r18
-(`runs/r18_signoff.txt`), and every figure of the release
-1.1 column from run r16 (commit `abb368b`), unless the row names another
-source. Release 1.0's figures are in section 3 of `runs/README.rst`.
+Table 1 gives each target against its measured result in release 1.3 and in
+release 1.2. Every figure of the release 1.3 column comes from run r19
+(`runs/r19_signoff.txt`, commit `0cfcba7` for release 1.3), and every
+figure of the release 1.2 column from run r18 (commit `44400fd`), unless the
+row names another source. Release 1.1's figures are in section 3.9 of
+`runs/README.rst`, and those of release 1.0 before it.
 
-| Target | Requirements or goal | Release 1.2 (r18) | Release 1.1 (r16) |
+| Target | Requirements or goal | Release 1.3 (r19) | Release 1.2 (r18) |
 |---|---|---|---|
-| Setup, 120 MHz, 5 % OCV, extracted | slack >= 0; goal >= 0.5 ns | +0.686 ns (func, slow), +17.721 ns (shift) | +0.821 ns, +17.721 ns |
-| Hold, every corner and mode | slack >= 0; goal >= 0.05 ns | +0.073 ns (fast), +0.237 ns (slow) | +0.071 ns, +0.235 ns |
-| Reset recovery and removal | slack >= 0 | recovery +3.907 ns (slow), removal +0.294 ns (fast) | +3.896 ns, +0.292 ns |
-| Clock uncertainty | 250 ps setup, 50 ps hold | as specified in both modes | as specified |
-| Port budgets | links 3.3 ns in, `out_*` 3.75 ns, `fcmd` 12.5 ns | as specified; port register skew 0.155 ns | as specified; 0.157 ns |
-| Clock tree | fanout 8, SRAM clock 0.8 ns early, slew at most 150 ps (typical) | skew 0.285 ns, insertion 1.731 ns (slow); SRAM lead 0.54 to 0.82 ns; slew 146 ps at the flip-flops of one new clock leaf, 74 ps elsewhere | 0.282 ns, 1.727 ns; 0.54 to 0.82 ns; 74 ps |
-| Read latency, request to output port | at most 5 cycles | 5 cycles on every word of the sustained run with the output never stalled, patched RTL and ECO netlist | the same |
-| Next-event allocation | one cycle | one reservation per cycle by design; back-to-back header-only events in the bench | the same |
-| Event rate | at most 3.0 cycles per event | 3.00 (bench), 2.999 (measurement) | the same |
-| Event counter (release 1.2) | ECR and `EVENT_COUNT` as *Event Builder Interface*, section 10.2 | bench 16 of 16 with the counter's cases; wrap from 65,535 to 0 on the patched RTL and the ECO netlist (`make eco1-wrap`) | not present |
-| Power, sustained workload | goal <= 38.5 mW | 37.49 mW | 37.03 mW |
-| Static IR drop | 3 % per rail | 0.139 % (1.66 mV) on VDD, supplies ideal at the TopMetal1 pins | 0.139 % |
-| Bench, coverage, mutants | 90 % of lines and branches | 16 of 16; 100 % lines, 99.69 % branches; mutants 30 of 30 and 20 of 20 | 16 of 16; 100 %, 99.66 %; the same |
-| Scan | 16 chains, every flop | 16 chains shift 10,747 flops (chain 12 holds the 43 new ones) | 10,704 |
+| Setup, 120 MHz, 5 % OCV, extracted | slack >= 0; goal >= 0.5 ns | +0.564 ns (func, slow), +17.706 ns (shift) | +0.686 ns (func, slow), +17.721 ns (shift) |
+| Hold, every corner and mode | slack >= 0; goal >= 0.05 ns | +0.078 ns (fast), +0.263 ns (slow) | +0.073 ns (fast), +0.237 ns (slow) |
+| Reset recovery and removal | slack >= 0 | met in every mode and corner (sign-off slack) | recovery +3.907 ns (slow), removal +0.294 ns (fast) |
+| Clock uncertainty | 250 ps setup, 50 ps hold | as specified in both modes | as specified in both modes |
+| Port budgets | links 3.3 ns in, `out_*` 3.75 ns, `fcmd` 12.5 ns | as specified | as specified; port register skew 0.155 ns |
+| Clock tree | fanout 8, SRAM clock 0.8 ns early, slew at most 150 ps (typical) | skew 0.400 ns, insertion 1.750 ns (slow); slew 140 ps (typical) at the worst register; the spare flip-flops one stage after the ungated ones | skew 0.285 ns, insertion 1.731 ns (slow); SRAM lead 0.54 to 0.82 ns; slew 146 ps at the flip-flops of one new clock leaf, 74 ps elsewhere |
+| Read latency, request to output port | at most 5 cycles | 5 cycles (latency check on the same RTL), and the measurement on the release 1.3 netlist passes | 5 cycles on every word of the sustained run with the output never stalled, patched RTL and ECO netlist |
+| Next-event allocation | one cycle | the same RTL as release 1.2 | one reservation per cycle by design; back-to-back header-only events in the bench |
+| Event rate | at most 3.0 cycles per event | 3.00 (bench); the measurement on the release 1.3 netlist passes | 3.00 (bench), 2.999 (measurement) |
+| Event counter (release 1.2) | ECR and `EVENT_COUNT` as *Event Builder Interface*, section 10.2 | the same RTL as release 1.2; wrap bench on the release 1.3 netlist (65,544 events) passes | bench 16 of 16 with the counter's cases; wrap from 65,535 to 0 on the patched RTL and the ECO netlist (`make eco1-wrap`) |
+| Power, sustained workload | goal <= 38.5 mW | 39.42 mW, goal missed (`signoff/pending`) | 37.49 mW |
+| Static IR drop | 3 % per rail | 0.154 % (1.85 mV) on VDD, supplies ideal at the TopMetal1 pins | 0.139 % (1.66 mV) on VDD, supplies ideal at the TopMetal1 pins |
+| Bench, coverage, mutants | 90 % of lines and branches | 16 of 16; 100 % lines, 99.69 % branches; mutants 100 % | 16 of 16; 100 % lines, 99.69 % branches; mutants 30 of 30 and 20 of 20 |
+| Scan | 16 chains, every flop | 16 chains shift 11,143 flops; chains 0 to 14 hold 742 or 743, with the 396 spare flops | 16 chains shift 10,747 flops (chain 12 holds the 43 new ones) |
 | No control output unknown after reset | four-state simulation | pass, 401 words | pass, 401 words |
 | Withdrawn 512x64 shape | absent from library list and netlist | absent | absent |
-| Keep-out, TopMetal2, pins, macros, layers | empty keep-out, no TopMetal2 shape | all pass | all pass |
-| DRC, LVS | no marker | 0 markers in 590 rules; LVS pass (483,287 instances, 49,425 nets); extra-rule decks: eight of nine without a marker, the ninth stopped by the time-out (`runs/r18_extra_decks.txt`) | 0 in 590, 0 in 862 with the extra-rule decks; LVS pass |
-| Global routing | no overflow before detailed routing | release 1.1's routes kept; the ECO's incremental global route of 564 nets adds no track over capacity, and its detailed route ends with 0 violations | 2 tracks over the adjusted capacity at the ECO stage, within free tracks |
-| Reset-tree noise | no clear net over its noise margin | 1,517 nets within their margins at each corner, `make reset-noise` | 1,510 nets |
-| Timing views against flat timing | within 25 ps | every quantity within 3.9 ps at every corner (ports within 3.2 ps), `rst_n`'s latency-free bound apart, `make check-liberty` | within 3.9 ps |
-| ECO: `[frozen]` | ports, pins, pin order, outline and placement kept | pass; 23 replaced cells under `except` | not applicable |
-| ECO: cells moved, added, nets rerouted | moved 0; added <= 734, rerouted <= 1,054 (twice the estimate) | 0; 430 added (23 removed); 665 rerouted | not applicable |
-| Size | about 29,000 cells as placed; goal <= 48,215 + 734 for the ECO | 48,622 placed cells (`make eco1-cell-goal`) | 48,215 (goal 48,600) |
-| Cell area | goal <= 1,050,000 µm² | 1,042,875 µm² | 1,036,873 µm² |
-| Outline | 3:2, fixed at RTL freeze | 2,491.68 by 1,663.20 µm, unchanged | the same |
-| Starting utilization | 47 % | 46.6 % (outline of RTL freeze) | 46.6 % |
+| Keep-out, TopMetal2, pins, macros, layers | empty keep-out, no TopMetal2 shape | keep-out, TopMetal2, pins, macros, layers and scan pass; the utilization item fails at 49.1 % against 47 ± 2 %, measured on the placed cells with the pool | all pass |
+| DRC, LVS | no marker | 0 markers; LVS pass; extra-rule decks not run on this layout | 0 markers in 590 rules; LVS pass (483,287 instances, 49,425 nets); extra-rule decks: eight of nine without a marker, the ninth stopped by the time-out (`runs/r18_extra_decks.txt`) |
+| Global routing | no overflow before detailed routing | release 1.2's routes kept; the ECO's incremental global route of 2,243 nets leaves 3 tracks over the adjusted capacity on 3 gcell edges, within free tracks, and its detailed route ends with 0 violations | release 1.1's routes kept; the ECO's incremental global route of 564 nets adds no track over capacity, and its detailed route ends with 0 violations |
+| Reset-tree noise | no clear net over its noise margin | 1,589 nets within their margins at each corner, `make reset-noise` | 1,517 nets within their margins at each corner, `make reset-noise` |
+| Timing views against flat timing | within 25 ps | not run: the hand-off SDC stopped on the 3,564 spare gate outputs that have no net | every quantity within 3.9 ps at every corner (ports within 3.2 ps), `rst_n`'s latency-free bound apart, `make check-liberty` |
+| ECO: `[frozen]` | ports, pins, pin order, outline and placement kept | pass against release 1.2: ports, pins, pin order, outline and placement kept | pass; 23 replaced cells under `except` |
+| ECO: cells moved, added, nets rerouted | moved 0; added <= 734, rerouted <= 1,054 (twice the estimate) | 0 moved; 5,676 added (goal at most 6,314), none removed; 3,839 rerouted | 0; 430 added (23 removed); 665 rerouted |
+| Size | about 29,000 cells as placed; goal <= 48,215 + 734 for the ECO | 54,496 placed cells (goal at most 54,936, `make eco2-cell-goal` stopped: the cell report does not class the spare cells) | 48,622 placed cells (`make eco1-cell-goal`) |
+| Cell area | goal <= 1,050,000 µm² | 1,121,359 µm² (goal at most 1,121,679 µm²) | 1,042,875 µm² |
+| Outline | 3:2, fixed at RTL freeze | 2,491.68 by 1,663.20 µm, unchanged | 2,491.68 by 1,663.20 µm, unchanged |
+| Starting utilization | 47 % | 46.6 % (outline of RTL freeze) | 46.6 % (outline of RTL freeze) |
 
 The IR-drop figure is the block's own drop with ideal supplies at its pins.
 In the chip the chip's grid adds its own drop, so the 3 % is shared between
 the levels (*Event Builder Integration Notes*). The requirements' 29,000 cells
 is corrected to about 51,500 by the specification (section 4.1), from the
 netlist and the kit's rules.
+
+## Release 1.3
+
+Release 1.3 is run r19, whose release 1.3 part stands at commit `0cfcba7`. It adds a pool of spare cells to
+the routed database of release 1.2, so that a later change of the block
+costs metal and via masks only, and makes that database the base that such
+changes keep (*Event Builder Specification*, section 15). It also splits
+the release 1.2 clock leaf whose flip-flops saw 146 ps of clock slew at the
+typical corner, and balances the scan chains again. A seventh design review
+round worked the new sections (*Event Builder Design Review*, cases 7.1 to
+7.18).
+
+The pool holds 99 groups of 54 cells on a grid of 180 µm tiles over the
+standard-cell area, with a line of eleven groups along each macro channel.
+Each group holds a tenth of release 1.2's patch as its cells build it: 36
+gates (7 inverters, 5 NAND2, 4 NOR2, 8 AOI22, 6 OAI21, 2 MUX2, 2 XOR2 and 2
+buffers of size 4), two antenna diodes, four scan flip-flops with reset and
+twelve ties that hold every input low, 54 cells and 691 µm². Every standard cell lies within
+200 µm of a group, measured along x plus y round the macro strips
+(`make spare-reach`). The spare flip-flops sit on the scan chains and on the
+reset and scan-enable trees, behind 56 spare clock gates whose enable comes
+from a spare flip-flop that the reset clears, so they shift in scan mode and
+stand still in function mode. The gates hang at the depth of the ungated
+clock leaves from a new tree that joins an upper clock net with a free place;
+no parent of an existing leaf takes a load.
+
+`make eco2` runs the steps of `eco/eco2/` on release 1.2's final database,
+each saving its database under `build/eco2`: the groups and their ties,
+the gates and the three trees and the chains, repair of the new nets, an
+incremental route, the same-net bridges and a repair held to the changed
+nets and the data nets of the registers whose clock arrival moved, a hold
+repair in sign-off's own view of the fast corner, and the final views.
+`signoff/evb_eco2.toml` is its configuration: the same locked limits,
+release 1.2's patched design and bench, a `[frozen]` table whose start is
+release 1.2's final DEF, and goals from the planned pool (section 15.8 of
+the specification). The record is section 5 of `runs/README.rst`.
+
+`make handoff`, after `make signoff`, builds the hand-off views of release
+1.3 in `build/eco2/handoff` from the ECO's database. The integration notes
+give the pool, the base-layer freeze and the changes from release 1.2 in
+section 13.
+
+Releases 1.2 and 1.1 are rebuilt unchanged from the same checkout: `make
+eco1-build` and `make gds` build their databases in `build/eco1` and
+`build/evb`, and `make signoff` signs them off with `signoff/evb_eco1.toml`
+and `signoff/evb.toml` before release 1.3. r19 rebuilt r18's and r16's final
+DEFs byte for byte.
 
 ## Release 1.2
 
@@ -177,31 +230,57 @@ on this machine during release 1.1.
 
 ## Open items
 
-- The extra-rule decks ran once on the ECO's layout through the sign-off
-  command, started early in the session. Eight of the nine decks ended
-  without a marker, and the ninth (`extra4`), which took 159 minutes alone on
-  release 1.1's layout, was stopped by the command's time-out of 180 minutes
-  while the sign-off runs of this release loaded the machine. It was not run
-  again, so the extra-rule DRC of release 1.2 is not complete
-  (`runs/r18_extra_decks.txt`).
+- The extra-rule decks have not run on release 1.3's layout. They need
+  about three hours alone on the machine, started early in a session; the
+  configuration now triples the command's time-outs for them
+  (`signoff/decks_extra.toml`). On release 1.2's layout eight of the nine
+  decks ended without a marker and the ninth (`extra4`) was stopped by the
+  time-out (`runs/r18_extra_decks.txt`).
+- `signoff run signoff/evb_eco2.toml --release` has not run on release
+  1.3.
+- Release 1.3 misses its power goal: 39.415 mW against 38.5 mW, since the
+  spare clock tree toggles (clock power 8.68 to 10.44 mW). A clock gate at
+  the root of the spare tree has not been tried (`signoff/pending`).
+- Five of release 1.3's project scripts fail on r19's layout: the clock
+  slew at the slow corner (230 ps at five flip-flops of the new leaf that
+  took the far loads of `eco1_clock_leaf_1`; 140 ps at the typical corner),
+  the cell goal and the reset report (the flow's cell and reset reports do
+  not know the spare cells and the new tree shape), the floorplan check's
+  utilization item (49.1 % with the pool against 47 ± 2 %), and the hand-off
+  SDC with the timing-view check, which stop on the spare gates' open
+  outputs. The spare reach, power report, gaps, reset noise, latency,
+  measurement, scan, four-state, withdrawn shape and wrap bench pass.
+- Release 1.1's clock tree misses the specification's slow-corner slew aim
+  of 150 ps at 162 inputs of its own buffers (up to 246 ps) and at four
+  clock gates of the banks (up to 195 ps), while its register clock pins
+  stay within 117 ps and sign-off's typical-corner limit holds. It is listed
+  in `signoff/pending`. The new tree buffers of release 1.3 are reported
+  beside it and some of their inputs are over the aim too; the aim binds the
+  clock pins on and below the ECOs' clock cells (`make clock-slew`).
+- `eco1_clock_leaf_2` keeps its parent and its input slew of 209 ps at the
+  slow corner, and `eco1_clock_leaf_5` keeps its parent 519 µm away, since
+  their loads' clock pins are within the aim and a new branch for the first
+  moved its loads' clock by 157 ps in a trial (record 5.2).
+- The ECO moves the fast-corner clock arrival of the existing registers by
+  +6 ps on average and up to +20 ps; the repair opens their data nets, but
+  no bound is set (record 5.3). Sign-off's reference register for the port
+  budgets moves with the new registers, which is why the `fix` step reads
+  sign-off's own timing of the repaired layout.
+- `eco/eco2/buffer.tcl` and `route.tcl` repeat release 1.2's steps with
+  other step names, since release 1.2's scripts stay as they are.
 - The ECO keeps one mark, so two ECRs before the first marked event reaches
   the output buffer restart the count once, at the later mark (*Event Builder
   Interface*, section 10.2). The bench does not check which of the free
   candidates an ECR marks, only that the count restarts at exactly one, and
   an ECR in the first used crossing after reset can give the count of an
   ignored one (`tb/README.rst` in the patched copy, section 6).
-- The ECO puts its 43 flip-flops on scan chain 12, which now holds 756
-  flip-flops against 713 or 714 on the others, so shift takes 6 % longer.
-- The ECO's sixth clock leaf drives three flip-flops of the event counter
-  from a parent 469 µm away, since no nearer parent of an ungated leaf had a
-  free place. Their clock slew is 146 ps at the typical corner, against the
-  limit of 150 ps and 74 ps everywhere else. A parent chosen by the new
-  leaf's wire rather than by the nearest sibling was not tried.
-- `signoff/pending` lists one missed target: global routing of release 1.1
-  leaves two tracks over the adjusted capacity on two gcell edges at the ECO
-  stage, at the south-west corner of bank 5, within free tracks, and detailed
-  routing ends with no violation. Release 1.2 keeps those routes and adds no
-  track over capacity. Wider and moved write select regions and narrower rail
+- `signoff/pending` lists one missed target of the specification: global
+  routing of release 1.1 leaves two tracks over the adjusted capacity on two
+  gcell edges at the ECO stage, at the south-west corner of bank 5, within
+  free tracks, and detailed routing ends with no violation. Release 1.2 keeps
+  those routes and adds no track over capacity; release 1.3's incremental
+  route leaves three tracks over on three edges, with free tracks, before a
+  detailed route with no violation. Wider and moved write select regions and narrower rail
   via stacks took the first routes' overflow down by a third and moved the
   last tracks there from the select regions' edge (record 3.4).
 - The reset-noise check is a model of the project's own, since the layout
@@ -227,14 +306,14 @@ The design has one level, `evb`, so no flat timing across levels applies.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, mutants and coverage in the sign-off command, the ECO's lock, design and bench on its patched copy, beside the flow through placement with its constraint checks, equivalence of the placed netlist with the RTL, the early sign-off, the floorplan, scan, withdrawn-shape, four-state, read latency and measurement checks with their fault cases |
+| `make ci` | The test command: lock, design, bench, mutants and coverage in the sign-off command, the event counter ECO's lock, design and bench on its patched copy and the spare-cell ECO's lock and design, beside the flow through placement with its constraint checks, equivalence of the placed netlist with the RTL, the early sign-off, the floorplan, scan, withdrawn-shape, four-state, read latency and measurement checks with their fault cases |
 | `make setup` | Removes the withdrawn RM_IHPSG13_1P_512x64_c2_bm_bist views from the installed kit |
 | `make synth`, `make place` | Synthesis, then floorplan, scan, grid, global and detailed placement with the reset tree |
 | `make gds` | The whole flow to the final database, DEF, netlist and GDS, with the ECO stage that repairs the routed layout |
-| `make signoff` | From clean to GDS, the whole sign-off run of release 1.1 in both modes at every corner, then the clock, reset, cell and power reports, the cell goal, gap and noise checks, read latency, measurement, floorplan, scan, four-state and withdrawn-shape checks and the hand-off views with their checks, each with its fault case; then the ECO, its sign-off and the same scripts on its layout with the patch check and the wrap bench; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | From clean to GDS, the whole sign-off run of release 1.1 in both modes at every corner, then the clock, reset, cell and power reports, the cell goal, gap and noise checks, read latency, measurement, floorplan, scan, four-state and withdrawn-shape checks and the hand-off views with their checks, each with its fault case; then the event counter ECO and the spare-cell ECO, each sign-off run one at a time beside the previous release's scripts, and the same scripts on their layouts with the patch check, the wrap bench, the spare reach and the clock slew; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `signoff run signoff/evb.toml --release` | The release bars, after `make signoff` |
 | `signoff run signoff/evb.toml --only drc -D decks=extra --out DIR` | DRC with the kit's extra-rule decks as well (about three hours) |
-| `make handoff` | Hand-off views of release 1.2 in `build/eco1/handoff` (GDS, LEF abstract, Liberty at three corners, SPEF, netlist, SDC of each mode and corner), after a sign-off run (`doc/integration.rst`); `make handoff-views` makes those of release 1.1 in `build/evb/handoff` |
+| `make handoff` | Hand-off views of release 1.3 in `build/eco2/handoff` (GDS, LEF abstract, Liberty at three corners, SPEF, netlist, SDC of each mode and corner), after a sign-off run (`doc/integration.rst`); `make handoff-views` makes those of release 1.1 in `build/evb/handoff`, and with `BUILD=build/eco1` those of release 1.2 |
 | `make check-handoff-sdc`, `make check-abstract` | The hand-off SDC against the project's by port slack, and the abstract against the final DEF, each with a `-fault` case |
 | `make clock-report`, `make reset-report` | Clock insertion delay and skew, and the reset tree's shape and insertion delay, by corner |
 | `make cell-report`, `make cell-goal` | Placed cells by unit and the cells that each layout stage adds; the placed cells against the goal of 48,600 |
@@ -250,7 +329,12 @@ The design has one level, `evb`, so no flat timing across levels applies.
 | `make eco1-signoff` | After `make eco1-build`, the ECO's sign-off and project scripts (part of `make signoff`) |
 | `signoff run signoff/evb_eco1.toml --release` | The release bars of release 1.2, after `make signoff` |
 | `make eco1-patch-check`, `make eco1-wrap` | The logic patch proved against the patched synthesis, and the counter's wrap bench on the patched RTL (`eco1-wrap-netlist` on a netlist), each with a `-fault` case |
-| `make eco1-cell-goal`, `make eco1-picture` | The ECO's placed cells against its goal, and the picture above |
+| `make eco1-cell-goal`, `make eco1-picture` | The event counter ECO's placed cells against its goal, and its picture |
+| `make eco2-build`, `make eco2` | The spare-cell ECO's steps on release 1.2's database to its final views in `build/eco2`, with sign-off's timing run for the `fix` step |
+| `make eco2-signoff` | After `make eco2-build`, the ECO's sign-off and project scripts (part of `make signoff`) |
+| `signoff run signoff/evb_eco2.toml --release` | The release bars of release 1.3, after `make signoff` |
+| `make spare-reach`, `make clock-slew` | Reach, contents, ties, gates and chains of the spare groups, and the clock slew at the slow and typical corners in both modes, each with a `-fault` case |
+| `make eco2-cell-goal`, `make eco2-picture` | The placed cells of release 1.3 against its goal, and the picture above |
 
 The project needs the installed sign-off command `signoff` (configuration in
 `signoff/evb.toml`, locked limits in `signoff/evb.limits.toml`), the IHP SG13G2
