@@ -1294,35 +1294,64 @@ output reaches a slew of 163 ps at 23 fF, and eight clock pins alone are
 22 fF, before up to 260 µm of wire between the two groups. The gate
 therefore cannot drive them within the aim of 150 ps.
 
-The spare gates take the place of ungated clock leaves: their clock pins
-hang at the depth of the leaves' inputs, depth 8 counted in buffers from
-the port, so that a spare flip-flop is clocked one stage after the ungated
-flip-flops. No new load goes on the parent of an existing leaf. It would
-move the fast-corner arrival of that leaf's sinks, and hold on paths through
-nets that the ECO leaves unchanged would lose margin, which the ECO's repair
-cannot restore because it touches only new and changed nets. An upper net
-may take a new load only if it has a free place, a driver of size 8 or 16
-and only branch buffers as loads, and its loads see at most 120 ps at the
-slow corner. A weaker driver would move its whole subtree with the load.
+A spare gate and its buffer take the place of an ungated clock leaf and the
+branch above it: the gates' clock pins hang one level above the leaves'
+inputs, at depth 7 counted in buffers from the port, so that a spare
+flip-flop is clocked at the depth of the ungated flip-flops. No new load
+goes on the parent of an existing leaf. It would move the fast-corner
+arrival of that leaf's sinks, and hold on paths through nets that the ECO
+leaves unchanged would lose margin, which the ECO's repair cannot restore
+because it touches only new and changed nets. An upper net may take a new
+load only if it has a free place, a driver of size 8 or 16 and only branch
+buffers as loads, and its loads see at most 120 ps at the slow corner. A
+weaker driver would move its whole subtree with the load.
 
-The spare gates' tree is cut by location. A new leaf (``sg13g2_buf_8``)
-takes two gates within 260 µm, a new branch (``sg13g2_buf_16``) three loads,
-and each stands at the middle of its loads, up to depth 3. There the top
-branches join such an upper net at its nearest pin, so that the net takes a
-short stub and the branch drives the long wire. On release 1.2's layout the
-tree has 28 leaves and joins one net at depth 3 through one branch. The new
-buffers are named ``eco2_clock_T_N``, with ``T`` the tier from the leaves
-and ``N`` the index.
+The spare gates' tree is cut by location. A new branch
+(``sg13g2_buf_16``, ``eco2_clock_T_N`` with ``T`` the tier and ``N`` the
+index) takes up to four loads and stands at their middle. The branches that
+drive the gates are cut again in halves until no gate lies more than
+300 µm from the middle, since a wider branch gave a gate 152 ps at the slow
+corner in a trial. A root gate (``spare_gate_root``, ``sg13g2_slgcp_1``)
+joins the tree at the pin, nearest to the middle of the top branches, of
+the one upper net at depth 3 that takes a load. Its buffers
+(``sg13g2_buf_16``, ``spare_gate_root_buf_N``) stand in the rows above it
+and drive the top branches, up to four each. The root gate and its buffers
+stand for the branch levels at depths 4 and 5, so that nine cells lead from
+the port to every spare flip-flop, as to every ungated one. Its enable is the output of the spare flip-flop nearest to it, and
+its test enable is on the scan-enable tree, like those of the spare gates.
+On release 1.2's layout the tree has 23 gate branches, 6 top branches and
+two root buffers.
+
+The root gate stops the whole spare tree in function mode. Without it the
+tree's buffers and the spare gates' clock pins toggle every cycle: run r19
+read 1.6 mW in them, and 39.4 mW in all against the goal of 38.5 mW. In
+shift mode ``scan_en`` opens the root gate and the spare gates alike.
+
+The equal depth does not give an equal arrival. The top branches stand up
+to 1,250 µm (x plus y) from the root buffers, whose loads see up to 370 ps
+at the slow corner, and the gates are slower than buffers. At the fast
+corner the spare flip-flops are clocked 146 ps after the mean of the other
+registers on average, and 0.91 to 1.10 ns against 0.66 to 0.96 ns. A later
+change that uses a spare flip-flop must therefore repair hold on its paths
+into it, and count the skew against setup on paths out of it. The 370 ps
+lie at buffer inputs, outside the aim of section 11.7 like the tree buffer
+inputs of release 1.1 (246 ps), and the clock pins below them stay within
+it. The constraints set no transition limit on clock paths.
 
 Release 1.2's six clock leaves were judged at the slow corner on the
 extracted wires of its final layout. The typical-corner slew of 146 ps that
 sign-off read in run r18 lies at the loads of ``eco1_clock_leaf_1``, whose
-eight flip-flops spread over about 300 µm (218 ps at the slow corner). A
-leaf whose loads see more than 150 ps is split by location, its second half
-gets a new leaf of the same size (``eco2_clock_split_N``), and both halves
-hang again at its depth from a new branch (``eco2_clock_redrive_N_T_M``)
-that joins an upper net within 300 µm. This keeps their arrival within a
-few picoseconds of the old one. The input of ``eco1_clock_leaf_2`` sees
+eight flip-flops spread over about 600 µm, x plus y (218 ps at the slow
+corner). A
+leaf whose loads see more than 150 ps keeps the loads within 100 µm of it.
+The others are cut by location, a part that spreads more than 100 µm from
+its middle again in halves, each part gets a new leaf of the same size
+(``eco2_clock_split_L_N``), and all hang again at the leaf's depth from a
+new branch (``eco2_clock_redrive_L_T_M``) that joins an upper net within
+300 µm. This keeps their arrival near the old one. A single new leaf for
+the five far loads of ``eco1_clock_leaf_1`` spread over 600 µm and gave
+them 230 ps at the slow corner in run r19. Cut into parts, they get three
+leaves of one or two loads. The input of ``eco1_clock_leaf_2`` sees
 209 ps, since its parent drives eight loads over 206 µm, and
 ``eco1_clock_leaf_5``, whose parent's driver stands 519 µm away, sees 116 ps
 at its input and 51 ps at its loads. Both keep their parents, because their
@@ -1357,9 +1386,12 @@ Release 1.2 put its 43 flip-flops on chain 12, which holds 756 against 713
 or 714 on the other ``clk`` chains. Release 1.3 takes them off chain 12 and
 puts them and the spare flip-flops on chains 0 to 14 by location. A chain
 takes as many whole groups as its share allows, nearest pairs of group and
-chain first, and release 1.2's flip-flops fill the rest one by one. The
-four flip-flops of a group go in as one run, ahead of the nearest flip-flop
-of the chain that takes them. A run joins its chain at the head of the
+chain first, and release 1.2's flip-flops fill the rest one by one. A
+chain's groups go in as one run, from the group nearest to a flip-flop of
+the chain to the nearest group left, and so on, ahead of that flip-flop.
+Each entry from an original flip-flop into the later-clocked spares needs
+hold buffers in shift mode. With a run for each group, 99 entries took 110
+hold buffers in a trial, against 25 with one run a chain. A run joins its chain at the head of the
 string of buffers that serves the next flip-flop's scan input alone, so
 that no functional load moves. With 99 groups the ``clk`` chains hold the
 10,698 flip-flops of release 1.1, the 43 of release 1.2 and 396 spares,
@@ -1377,17 +1409,23 @@ it changes. A change can:
 - use spare gates and buffers, with their inputs taken off the ties and
   wired to the change's nets and their outputs wired to the loads,
 - put a spare diode on a new net that needs one for its antenna ratio,
-- use a spare flip-flop, with its data input and output wired and the
-  clock gate opened, by moving its enable from the first spare flip-flop
-  to a constant high (a spare inverter whose input stays tied low gives
-  one) or to an enable of the change's own.
+- use a spare flip-flop, with its data input and output wired and both
+  its clock gate and the root gate opened, by moving their enables from
+  the spare flip-flops that drive them to a constant high (a spare
+  inverter whose input stays tied low gives one) or to an enable of the
+  change's own.
 
 The flip-flop keeps its reset leaf and its place in the scan chain. Its
 instance name stays ``spare_G_flop_K``, so the change's equivalence setup
 must map it to the register of the changed RTL that it stands for. Note that
 an open clock gate clocks all flip-flops behind it, at most eight. The
 unused ones load their tied-low data and stay at 0, and add only clock
-power.
+power. An open root gate runs the whole spare tree again, about 1.6 mW,
+unless its enable is the change's own. The flip-flops that drive the gates'
+enables (the first of each gate's groups, and ``spare_91_flop_0`` for the
+root gate on release 1.2's layout) are not for use as registers: once one
+captures a 0, its gate closes and it is never clocked again in function
+mode.
 
 A metal-only change cannot add a macro pin or a port of the block, use a cell
 kind that no group holds, drive a load beyond a spare cell's drive, or be
@@ -1438,10 +1476,10 @@ that margin.
 
 The cost of the pool follows from the rules above on release 1.2's layout,
 with the cell sizes of the kit: 99 groups of Table 17, 56 clock gates with
-their buffers, and the new buffers of the three trees. The repair of the new
-and changed nets (about 2,400) is allowed 1,500 µm², about one buffer of
-11 µm² for one net in eighteen, against 134 cells and 1,179 µm² in run
-r19. Table 20 gives the plan.
+their buffers, the root gate with its two buffers, and the new buffers of
+the three trees. The repair of the new and changed nets (about 2,400) is
+allowed 1,500 µm², about one buffer of 11 µm² for one net in eighteen.
+Table 20 gives the plan.
 
 .. table:: Table 20. Planned cost of the spare pool
 
@@ -1450,18 +1488,22 @@ r19. Table 20 gives the plan.
    ==========================================  ======  ===========  ====================================
    Spare groups, 99 of 54 cells                5,346   68,437       leakage only, inputs tied and clocks
                                                                     stopped
-   Clock gates and their buffers               112     3,048        clock pins of the gates
-   New clock leaves and branches               73      2,257        0.3 to 0.8 mW with the gates
+   Clock gates and their buffers, root gate    115     3,170        clock pin of the root gate
+   New clock branches, leaves of release 1.2   33      1,383        leaves of release 1.2 only
    New reset and scan-enable buffers           209     3,562        none in function mode
-   Pool                                        5,740   77,304       0.3 to 0.8 mW
+   Pool                                        5,703   76,552       under 0.1 mW
    Repair allowance                                    1,500
    ==========================================  ======  ===========  ====================================
 
-Only the clock gates' clock pins and the new clock buffers and wires toggle
-in function mode. Release 1.2 draws 37.49 mW on the sustained workload (run
-r18), so release 1.3 is planned at 37.8 to 38.3 mW against the power goal of
-38.5 mW. The goals of the release allow no moved cell, at most 6,314 added
-cells (1.1 times the pool), a cell area of at most 1,042,875 + 77,304 +
-1,500 = 1,121,679 µm², and the setup and hold goals of release 1.2 (0.50
-and 0.05 ns). The measured figures of release 1.3 are given in *Run
+The clock branches count the 23 gate branches, 6 top branches, the three
+split leaves of release 1.2 and their branch. In function mode only the
+root gate's clock pin and its stub toggle, besides the pool's leakage.
+Release 1.2 draws 37.49 mW on the sustained workload (run r18), so release
+1.3 is planned at about 37.6 mW against the power goal of 38.5 mW. The
+plan of run r19, before the root gate, counted 112 gates and buffers and
+73 clock buffers (5,740 cells, 77,304 µm²), and its tree drew 1.6 mW. The
+goals of the release allow no moved cell, at most 6,273 added cells (1.1
+times the pool), a cell area of at most 1,042,875 + 76,552 + 1,500 =
+1,120,927 µm², and the setup and hold goals of release 1.2 (0.50 and
+0.05 ns). The measured figures of release 1.3 are given in *Run
 record*, section 5.

@@ -85,7 +85,7 @@ eco2-build:
 # Placed cells of the ECO, counted through release 1.1's stages with the
 # ECO's final layout in the last place. The goal is release 1.2's 48,622
 # placed cells plus the goal of cells added (signoff/evb_eco2.toml).
-ECO2_CELL_GOAL ?= 54936
+ECO2_CELL_GOAL ?= 54895
 ECO2_CELLS     := $(ECO2)/cells
 
 eco2-cell-goal:

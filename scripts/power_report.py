@@ -54,7 +54,7 @@ CLOCK_NAMES = [
     (r"^bunch_delay_\d+$",         "clock"),
     (r"^sram_clock_buffer_\d+$",   "sram_clock"),
     (r"^eco\d+_clock_\w+$",        "clock"),
-    (r"^spare_gate_\d+_buf$",      "clock"),
+    (r"^spare_gate_(\d+|root)_buf", "clock"),
 ]
 
 # Groups of the power check, and the kinds that make up each
@@ -105,7 +105,7 @@ LAYOUT_UNITS = [
     ("remap",      r"^remap\d+$",                   "Rebuilt logic (remap)",          {"logic", "buffer"}),
     ("eco",        r"^eco\d+_g\d+$",                "ECO logic (eco1_g)",             {"logic", "buffer", "delay", "tie"}),
     ("hold",       r"^hold\d+$",                    "Hold buffers (hold)",            REPAIR_KINDS),
-    ("spare_gate", r"^spare_gate_\d+(_buf)?$",       "Spare clock gates (spare_gate)", {"gate", "clock"}),
+    ("spare_gate", r"^spare_gate_(\d+|root)(_buf(_\d+)?)?$", "Spare clock gates (spare_gate)", {"gate", "clock"}),
     ("spare",      r"^spare_\d+_(inv|nand|nor|aoi|oai|mux|xor|buf|diode|flop|tie)_\d+$",
                                                     "Spare cells (spare)",            SPARE_KINDS),
     ("tie",        r"",                             "Tie cells",                      {"tie"}),

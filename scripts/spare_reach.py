@@ -45,6 +45,8 @@ BX_FLOPS        = 6
 
 SPARE_RE        = re.compile(r"^spare_(\d+)_([a-z]+)_(\d+)$")
 GATE_RE         = re.compile(r"^spare_gate_(\d+)(_buf)?$")
+ROOT_GATE       = "spare_gate_root"
+ROOT_BUFFER_RE  = re.compile(r"^spare_gate_root_buf_\d+$")
 SCAN_FLOP_RE    = re.compile(r"^sg13g2_sdf")
 FLOP_RE         = re.compile(r"^sg13g2_s?df")
 CLOCK_GATE_RE   = re.compile(r"^sg13g2_s?lgcp")
@@ -444,6 +446,19 @@ class Netlist:
         return not library.cell_class.startswith("BLOCK") and len(library.inputs()) == 1 \
             and len(library.outputs()) == 1
 
+    def gate_above(self, net):
+        """First clock gate that drives a net through buffers, or None."""
+        for _ in range(1000):
+            driver = self.driver(net)
+            if driver is None or driver[0] == "port":
+                return None
+            if CLOCK_GATE_RE.match(self.master(driver[0])):
+                return driver[0]
+            if not self.passes(driver[0]):
+                return None
+            net = self.pin_net(driver[0], self.masters[self.master(driver[0])].inputs()[0])
+        return None
+
     def source(self, net):
         """Port or cell master that drives a net, through buffers and clock gates."""
         trail = []
@@ -590,6 +605,7 @@ class Design:
         self.reach = reach
         self.groups = {}
         self.gates = {}
+        self.root = {}
         self.stray = []
         for name in self.placed:
             match, gate = SPARE_RE.match(name), GATE_RE.match(name)
@@ -598,6 +614,10 @@ class Design:
                 kind[int(match.group(3))] = name
             elif gate:
                 self.gates.setdefault(int(gate.group(1)), {})["buffer" if gate.group(2) else "gate"] = name
+            elif name == ROOT_GATE:
+                self.root["gate"] = name
+            elif ROOT_BUFFER_RE.match(name):
+                self.root.setdefault("buffers", []).append(name)
             elif name.startswith("spare_"):
                 self.stray.append(name)
         self.chains = None
@@ -624,6 +644,8 @@ class Design:
         """Placed standard cells that the groups serve: not fill, macros or the spares."""
         spares = {name for group in self.groups for name in self.members(group)}
         spares |= {name for gate in self.gates.values() for name in gate.values()}
+        spares |= {self.root["gate"]} if "gate" in self.root else set()
+        spares |= set(self.root.get("buffers", []))
         return [(name, place) for name, (master, place, _) in self.placed.items()
                 if self.masters[master].standard() and name not in spares and place is not None]
 
@@ -922,10 +944,33 @@ def check_flops(design, lines):
         root = netlist.source(netlist.pin_net(gate, "CLK"))
         if root != CLOCK_PORT:
             problem(f"gate CLK not from {CLOCK_PORT}", f"{gate} from {root}")
+        if netlist.gate_above(netlist.pin_net(gate, "CLK")) != ROOT_GATE:
+            problem(f"gate CLK not behind {ROOT_GATE}", gate)
+
+    # The root gate shuts the spare tree in function mode, as the gates do
+    gate, buffers = design.root.get("gate"), design.root.get("buffers", [])
+    if gate is None or not buffers or gate not in netlist.cells or any(name not in netlist.cells for name in buffers):
+        problem("root gate without its buffers", ROOT_GATE)
+    else:
+        if netlist.master(gate) != CLOCK_GATE:
+            problem(f"clock gates not {CLOCK_GATE}", gate)
+        for buffer in buffers:
+            if netlist.pin_net(buffer, "A") != netlist.pin_net(gate, "GCLK"):
+                problem("buffers not driven by their gate", buffer)
+        driver = netlist.driver(netlist.pin_net(gate, "GATE"))
+        if not driver or driver[0] not in flops or driver[1] != "Q":
+            problem("GATE not driven by a spare flop's Q", gate)
+        enable = netlist.pin_net(gate, "SCE")
+        if enable is None or not enable.startswith(SCAN_PREFIX):
+            problem(f"gate SCE not on a {SCAN_PREFIX} net", f"{gate} on {enable}")
+        if netlist.source(netlist.pin_net(gate, "CLK")) != CLOCK_PORT:
+            problem(f"gate CLK not from {CLOCK_PORT}", gate)
+        if netlist.gate_above(netlist.pin_net(gate, "CLK")) is not None:
+            problem("root gate behind another clock gate", gate)
 
     printed = [f"{kind}: {len(names)} ({listing(names, 5)})" for kind, names in problems.items()]
     text = (f"{len(flops)} spare flops on the chains, reset and scan-enable trees, "
-            f"clocked by {len(design.gates)} spare gates and buffers, at most {sinks} sinks on a gated net")
+            f"clocked by {len(design.gates)} spare gates and buffers behind {ROOT_GATE}, at most {sinks} sinks on a gated net")
     if problems:
         text = f"{len(flops)} spare flops; " + "; ".join(f"{len(names)} {kind} ({listing(names, 2)})"
                                                          for kind, names in problems.items())

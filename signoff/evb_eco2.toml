@@ -136,21 +136,21 @@ figure = "hold_slack_ns"
 min    = 0.05
 
 # The pool is area spent for later changes, planned in the specification
-# (section 15.8): release 1.2's 1,042,875 um2 plus the pool's 77,304 um2 and
+# (section 15.8): release 1.2's 1,042,875 um2 plus the pool's 76,552 um2 and
 # the allowance of 1,500 um2 for the repair of its nets. Release 1.1's area
 # goal stays with releases 1.1 and 1.2.
 [[goal]]
 figure = "cell_area_um2"
-max    = 1121679
+max    = 1120927
 
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
-# The planned pool of 5,740 cells with its ties and tree cells, plus a tenth
+# The planned pool of 5,703 cells with its ties and tree cells, plus a tenth
 [[goal]]
 figure = "cells_added"
-max    = 6314
+max    = 6273
 
 # =============================================================================
 # Decks

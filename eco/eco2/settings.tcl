@@ -45,13 +45,13 @@ set spare_gate_buffer sg13g2_buf_8
 # Groups of one region are paired, nearest first, within this distance (um)
 set spare_pair_reach 260
 
-# Loads per new branch (a new leaf takes two gates within the pair reach),
-# the depth of the upper nets that the spare tree joins, and the masters of
-# the new leaf and branch
-set spare_branch_fanout 3
+# Loads per new branch and root buffer, the most that a branch of spare
+# gates may spread from its middle (um), and the depth of the upper net
+# that the root gate joins
+set spare_branch_fanout 4
+set spare_gate_spread   300
 set spare_clock_join    3
-set spare_clock_leaf   sg13g2_buf_8
-set spare_clock_branch sg13g2_buf_16
+set spare_clock_branch  sg13g2_buf_16
 
 # Slow-corner slew aim of the clock pins, and the most that an upper net may
 # show at its loads to take a new branch (ns)

@@ -399,32 +399,50 @@ proc hang_clock {items level prefix fanout leaf_master branch_master} {
   }
 }
 
+# Items cut by location, at most fanout to a part, and a part that spreads
+# further than the limit from its middle cut again in halves
+proc cut_by_spread {items fanout spread} {
+  set parts {}
+  foreach part [split_by_location $items $fanout] {
+    lassign [mean_point $part] mx my
+    set widest 0
+    foreach item $part {
+      lassign $item x y
+      set widest [expr {max($widest, abs($x - $mx) + abs($y - $my))}]
+    }
+    if {$widest <= $spread || [llength $part] == 1} {
+      lappend parts $part
+    } else {
+      lappend parts {*}[cut_by_spread $part [expr {([llength $part] + 1) / 2}] $spread]
+    }
+  }
+  return $parts
+}
+
 # =============================================================================
 # Clock branches of the spare gates
 # =============================================================================
 
-# The spare gates take the place of ungated leaves, at their depth, so that
-# the spare flip-flops are clocked one stage after the ungated ones. Their
-# tree is cut by location, two gates to a leaf and a few loads to a branch,
-# each buffer at the middle of its loads, up to the depth of the upper nets
-# where it joins the clock tree. There the top branches stand at the nearest
-# pin of a net with a free place, so that the net takes a short stub. No
-# existing leaf's parent takes a load.
+# A spare gate and its buffer stand for an ungated leaf and the branch above
+# it, so the gates hang one level above the leaves' inputs and the spare
+# flip-flops are clocked at the depth of the ungated ones. Their tree is cut
+# by location, each buffer at the middle of its loads, and the gates' own
+# branches span little enough to keep the gates' clock slew within the aim.
+# No existing leaf's parent takes a load.
 set items [lmap gate $gates {list {*}[centre $gate] [$gate findITerm CLK]}]
-set level $leaf_depth
+set level [expr {$leaf_depth - 1}]
 set tier  0
-while {$level - 1 > $spare_clock_join} {
-  set master [expr {$tier == 0 ? $spare_clock_leaf : $spare_clock_branch}]
+while {$level - 2 > $spare_clock_join} {
   if {$tier == 0} {
-    set clusters [pair_nearest $items [expr {$spare_pair_reach * 1000}]]
+    set parts [cut_by_spread $items $spare_branch_fanout [expr {$spare_gate_spread * 1000}]]
   } else {
-    set clusters [split_by_location $items $spare_branch_fanout]
+    set parts [split_by_location $items $spare_branch_fanout]
   }
   set next {}
   set position 0
-  foreach members $clusters {
+  foreach members $parts {
     lassign [mean_point $members] x y
-    set buffer [new_buffer $master eco2_clock_${tier}_$position $x $y $members]
+    set buffer [new_buffer $spare_clock_branch eco2_clock_${tier}_$position $x $y $members]
     lappend next [list $x $y [$buffer findITerm A]]
     incr position
   }
@@ -432,23 +450,52 @@ while {$level - 1 > $spare_clock_join} {
   incr level -1
   incr tier
 }
+
+# A root gate joins the tree at the nearest pin of an upper net with a free
+# place, and with its buffers beside it stands for one branch level. It is
+# shut in function mode like the spare gates below it, which stops the whole
+# spare tree, and scan enable opens it. Its enable is the output of the spare
+# flip-flop nearest to it.
 set parents [branch_parents $spare_clock_join]
-set plan [dict create]
+lassign [mean_point $items] x y
+set parent [nearest_parent $parents $x $y [dict create]]
+if {$parent eq ""} {
+  error "trees: no clock net at depth $spare_clock_join with a free place for the spare tree"
+}
+lassign $parent net px py
+set root [new_cell $spare_gate spare_gate_root $px $py]
+connect_parent $net [$root findITerm CLK]
+set gated [new_net spare_gate_root_clock CLOCK]
+[$root findITerm GCLK] connect $gated
 set position 0
 foreach members [split_by_location $items $spare_branch_fanout] {
-  lassign [mean_point $members] x y
-  set parent [nearest_parent $parents $x $y $plan]
-  if {$parent eq ""} {
-    error "trees: no clock net at depth $spare_clock_join with a free place for the spare gates"
-  }
-  lassign $parent net px py
-  dict incr plan [$net getName]
-  set buffer [new_buffer $spare_clock_branch eco2_clock_${tier}_$position $px $py $members]
-  connect_parent $net [$buffer findITerm A]
-  puts [format "trees: eco2_clock_%d_%d on %s at depth %d, %.1f um from the middle of its loads" $tier $position \
-    [$net getName] $spare_clock_join [expr {(abs($px - $x) + abs($py - $y)) / 1000.0}]]
+  set buffer [new_buffer $spare_clock_branch spare_gate_root_buf_$position $px \
+    [expr {$py + ($position + 1) * round($row_height * 1000)}] $members]
+  [$buffer findITerm A] connect $gated
   incr position
 }
+
+set spare_flops [concat {*}[lmap item $groups {lindex $item 3}]]
+set best ""
+foreach flop $spare_flops {
+  lassign [centre $flop] fx fy
+  set distance [expr {abs($fx - $px) + abs($fy - $py)}]
+  if {$best eq "" || $distance < $best_distance} {
+    set best $flop
+    set best_distance $distance
+  }
+}
+set enable [[$best findITerm Q] getNet]
+if {$enable eq "NULL"} {
+  set enable [odb::dbNet_create $block [$best getName]_q]
+  [$best findITerm Q] connect $enable
+}
+[$root findITerm GATE] connect $enable
+lappend touched [$enable getName]
+puts [format "trees: spare_gate_root on %s at depth %d with %d buffers, %.1f um from the middle of its loads,\
+  enabled by %s" [$net getName] $spare_clock_join $position [expr {(abs($px - $x) + abs($py - $y)) / 1000.0}] \
+  [$best getName]]
+lappend gates $root
 
 # =============================================================================
 # Release 1.2's clock leaves
@@ -502,8 +549,10 @@ foreach entry [lsort -real -decreasing -index 0 $eco_leaves] {
         lappend far $item
       }
     }
+    # One buffer across all the far loads would be slow
+    set parts [cut_by_spread $far $max_fanout [expr {$spare_leaf_keep * 1000}]]
     set position 0
-    foreach half [split_by_location $far $max_fanout] {
+    foreach half $parts {
       lassign [mean_point $half] hx hy
       set split [new_buffer [[$inst getMaster] getName] eco2_clock_split_${suffix}_$position $hx $hy $half]
       lappend items [list $hx $hy [$split findITerm A]]
@@ -640,7 +689,6 @@ proc extend_tree {prefix leaf_groups leaf_master branch_master reach} {
 # the gates stand hundreds of microns apart. New branches
 # are cut smaller than the fanout limit and take the larger buffer, since
 # the spares spread over the whole core.
-set spare_flops [concat {*}[lmap item $groups {lindex $item 3}]]
 set reset_groups {}
 set enable_groups {}
 foreach members $pairs {
@@ -855,12 +903,43 @@ proc insert_run {run before} {
   $head connect $input
 }
 
+# A chain's groups go in as one run, from the group nearest its original
+# flop on to the nearest group left, since each entry from an original flop
+# into the later-clocked spares needs hold buffers in shift.
 set counts [lrepeat $clk_chains 0]
 set units [lmap item $groups {list [lindex $item 0] [lindex $item 1] [lindex $item 3]}]
+set runs [dict create]
 foreach entry [assign_units $units $capacity] {
   lassign $entry index chain flop
-  insert_run [lsort [lindex $units $index 2]] $flop
-  lset counts $chain [expr {[lindex $counts $chain] + $group_size}]
+  dict lappend runs $chain [list $index $flop]
+}
+dict for {chain entries} $runs {
+  set best ""
+  foreach entry $entries {
+    lassign $entry index flop
+    lassign [centre $flop] fx fy
+    lassign [lindex $units $index] gx gy
+    set distance [expr {abs($fx - $gx) + abs($fy - $gy)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $entry
+      set best_distance $distance
+    }
+  }
+  lassign $best index before
+  set order [list $index]
+  set left [lmap entry $entries {expr {[lindex $entry 0] == $index ? [continue] : [lindex $entry 0]}}]
+  while {[llength $left]} {
+    lassign [lindex $units [lindex $order end]] x y
+    set next [lindex [lsort -integer -index 1 [lmap other $left {
+      lassign [lindex $units $other] ox oy
+      list $other [expr {abs($ox - $x) + abs($oy - $y)}]
+    }]] 0 0]
+    lappend order $next
+    set left [lsearch -all -inline -not -exact $left $next]
+  }
+  set run [concat {*}[lmap index $order {lsort [lindex $units $index 2]}]]
+  insert_run $run $before
+  lset counts $chain [expr {[lindex $counts $chain] + [llength $run]}]
 }
 set capacity {}
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
