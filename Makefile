@@ -198,8 +198,7 @@ handoff-views: $(HANDOFF_VIEWS) $(GDS) $(HANDOFF_SDCS)
 
 # The hand-off views of the current release come from the ECO's database
 handoff:
-	$(MAKE) --no-print-directory handoff-views BUILD=$(ECO2) DESIGN_JSON=$(ECO1_DESIGN) \
-	  SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT)
+	$(ECO2_MAKE) handoff-views
 
 # Clock insertion delay and skew of the final layout by corner, with the
 # sign-off run's parasitics when SPEF_DIR names them
@@ -282,7 +281,7 @@ signoff-checks:
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
 	$(MAKE) check-withdrawn || status=1; \
 	$(MAKE) handoff-views || status=1; \
-	$(MAKE) check-handoff-sdc check-handoff-sdc-fault check-abstract check-abstract-fault || status=1; \
+	$(MAKE) check-handoff-sdc check-handoff-sdc-fault check-abstract check-abstract-fault check-annotation-fault || status=1; \
 	$(MAKE) check-liberty check-liberty-fault || status=1; \
 	exit $$status
 

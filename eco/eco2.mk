@@ -74,7 +74,10 @@ eco2: $(ECO2_GDS)
 # =============================================================================
 
 ECO2_SIGNOFF_OUT ?= build/signoff_eco2
-ECO2_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO2) DESIGN_JSON=$(ECO1_DESIGN) SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT)
+# The checks take the ECO's final database as it stands. Its step names
+# share paths with the flow's stages under BUILD, so make must not try to
+# rebuild it through them.
+ECO2_MAKE     = $(MAKE) --no-print-directory -o $(ECO2)/final/$(TOP).odb BUILD=$(ECO2) DESIGN_JSON=$(ECO1_DESIGN) SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT)
 
 # The spare cells change no logic: release 1.2's patched sources, synthesis
 # and bench stand for release 1.3.
@@ -127,12 +130,12 @@ eco2-checks:
 	$(MAKE) measure measure-netlist measure-fault MEASURE_RTL="$(ECO1_FILES)" MEASURE_TB="$(ECO1_BENCH)" \
 	  MEASURE_NETLIST=$(ECO2)/final/$(TOP).v MEASURE_PACKAGE=$(ECO1_SRC)/rtl/evb_pkg.sv \
 	  MEASURE_DIR=$(ECO2)/measure || status=1; \
-	$(MAKE) check-floorplan CHECK_INPUTS="--def $(ECO2)/final/$(TOP).def --settings $(CHECK_SETTINGS)" || status=1; \
+	$(MAKE) check-floorplan CHECK_INPUTS="--def $(ECO2)/final/$(TOP).def --settings $(CHECK_SETTINGS) --pool '^(spare_|eco2_clock_[0-9])'" || status=1; \
 	$(MAKE) check-scan-chains CHECK_NETLIST=$(ECO2)/final/$(TOP).v CHECK_DIR=$(ECO2)/checks || status=1; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(ECO2)/final/$(TOP).v XCHECK_DIR=$(ECO2)/xcheck || status=1; \
 	$(ECO2_MAKE) check-withdrawn || status=1; \
 	$(ECO2_MAKE) handoff-views || status=1; \
-	$(ECO2_MAKE) check-handoff-sdc check-handoff-sdc-fault check-abstract check-abstract-fault || status=1; \
+	$(ECO2_MAKE) check-handoff-sdc check-handoff-sdc-fault check-abstract check-abstract-fault check-annotation-fault || status=1; \
 	$(ECO2_MAKE) check-liberty check-liberty-fault || status=1; \
 	$(MAKE) eco1-wrap-netlist ECO1_WRAP_NETLIST=$(ECO2)/final/$(TOP).v ECO1_WRAP_DIR=$(ECO2)/wrap || status=1; \
 	exit $$status

@@ -93,6 +93,9 @@ proc master_class {master} {
 }
 
 set layout_names {
+  {^spare_[0-9]+_[a-z]+_[0-9]+$}       spare      {logic inverter buffer flop tie antenna}
+  {^spare_gate_([0-9]+|root)$}         spare_gate {gate}
+  {^spare_gate_([0-9]+|root)_buf}      spare_gate {buffer}
   {^clkbuf_}                           clock      {buffer inverter}
   {^bunch_delay_[0-9]+$}               clock      {buffer}
   {^sram_clock_buffer_[0-9]+$}         sram_clock {buffer}
@@ -103,7 +106,7 @@ set layout_names {
   {^rebuffer[0-9]+$}                   rebuffer   {buffer inverter}
   {^remap[0-9]+$}                      remap      {logic inverter buffer}
   {^hold[0-9]+$}                       hold       {buffer}
-  {^eco[0-9]+_clock_leaf_[0-9]+$}      clock      {buffer}
+  {^eco[0-9]+_clock_}                  clock      {buffer}
   {^eco[0-9]+_g[0-9]+$}                eco        {logic inverter buffer}
   {.}                                  eco        {flop}
 }
@@ -121,16 +124,16 @@ proc instance_kind {name class} {
     }
     return ""
   }
+  foreach {pattern kind classes} $::layout_names {
+    if {[regexp $pattern $name] && $class in $classes} {
+      return $kind
+    }
+  }
   if {$class eq "antenna"} {
     return antenna
   }
   if {$class eq "tie"} {
     return [expr {$name eq "scan_tie_low" ? "scan_tie" : "tie"}]
-  }
-  foreach {pattern kind classes} $::layout_names {
-    if {[regexp $pattern $name] && $class in $classes} {
-      return $kind
-    }
   }
   return ""
 }
@@ -308,7 +311,7 @@ foreach root [dict keys $tree_roots] {
 # Units
 # =============================================================================
 
-set units {decoder fifo allocator occupancy table queues lane crossbar write read clock reset scan}
+set units {decoder fifo allocator occupancy table queues lane crossbar write read clock reset scan spares}
 set unit_rules {
   {^u_(decoder|config|fast_cmd|event_count)[.\[]}     decoder
   {^u_fifo[.\[]}                                      fifo
@@ -323,10 +326,11 @@ set unit_rules {
   {^u_(bank|readout|reset_core|reset_bx)[.\[]}        read
 }
 set port_units {{^out_} read {^scan_out} scan}
-set network_kinds {clock clock sram_clock clock reset reset reset_tree reset scan_tree scan scan_tie scan}
+set network_kinds {clock clock sram_clock clock reset reset reset_tree reset scan_tree scan scan_tie scan
+                   spare spares spare_gate spares}
 set bit 1
 foreach unit $units {
-  set unit_bit($unit) [expr {$unit in {clock reset scan} ? 0 : $bit}]
+  set unit_bit($unit) [expr {$unit in {clock reset scan spares} ? 0 : $bit}]
   set bit [expr {$bit << 1}]
 }
 set attributed [dict create]
@@ -350,6 +354,26 @@ foreach name $cells {
   }
   if {![info exists unit_of($name)]} {
     error "cell_report: $name names no unit"
+  }
+}
+
+# Tree buffers whose loads are all spare cells belong to the pool, so that
+# its row holds the whole cost of the spares.
+set tree_buffers [lmap name $cells {
+  if {![info exists unit_of($name)] || $unit_of($name) ni {clock reset scan}} continue
+  set name
+}]
+set pool_grew 1
+while {$pool_grew} {
+  set pool_grew 0
+  foreach name $tree_buffers {
+    set net [output_net $name]
+    set sinks [net_loads $net]
+    if {$unit_of($name) eq "spares" || ![llength $sinks] || [info exists port_loads($net)]} continue
+    if {0 ni [lmap {load pin} $sinks {expr {[info exists unit_of($load)] && $unit_of($load) eq "spares"}}]} {
+      set unit_of($name) spares
+      set pool_grew 1
+    }
   }
 }
 
@@ -481,7 +505,7 @@ foreach pass {data network} {
 # An antenna diode goes with the cell that drives its net, or with the other
 # loads of a net that a port drives.
 foreach name $cells {
-  if {$cell_class($name) ne "antenna"} continue
+  if {$cell_class($name) ne "antenna" || [info exists unit_of($name)]} continue
   set net [input_net $name]
   set source [net_driver $net]
   if {[info exists unit_of($source)]} {
@@ -594,6 +618,7 @@ set unit_titles {
   clock     "Clock tree"
   reset     "Reset tree"
   scan      "Scan enable tree and chains"
+  spares    "Spare cell pool"
 }
 set input_side {decoder fifo}
 set write_side {allocator occupancy table queues lane crossbar write}
@@ -640,6 +665,10 @@ lappend unit_rows "Write side" $write_side
 foreach unit {read clock reset scan} {
   lappend unit_rows [dict get $unit_titles $unit] $unit
 }
+set pool [expr {[tally_of spares placed count] > 0}]
+if {$pool} {
+  lappend unit_rows [dict get $unit_titles spares] spares
+}
 lappend unit_rows "Placed cells" $units
 
 set macro_count 0
@@ -682,6 +711,12 @@ puts $report "flip-flop or clock gate, its buffers and tie cells included. Added
 puts $report "those that layout inserted. Synthesis gives the cells of the synthesized"
 puts $report "netlist that fall to each unit by the same rules."
 puts $report ""
+if {$pool} {
+  puts $report "The spare cell pool holds the spare groups, their clock gates and the"
+  puts $report "buffers of the clock, reset and scan enable trees that serve spare cells"
+  puts $report "alone."
+  puts $report ""
+}
 puts $report "Cells"
 puts $report ""
 unit_table $report [format "%-38s %10s %8s %8s %6s %8s %8s" Unit Synthesis Logic Flops Gates Added Placed] \
@@ -706,6 +741,9 @@ set added_columns {
   Diodes   antenna
   ECO      eco
 }
+if {$pool} {
+  lappend added_columns Spares {spare spare_gate}
+}
 set added_tally [dict create]
 foreach name $cells {
   foreach {title kinds} $added_columns {
@@ -729,8 +767,9 @@ proc added_counts {members} {
     set count
   }
 }
-unit_table $report [format "%-38s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s" Unit {*}[dict keys $added_columns]] \
-  "%-38s %8d %8d %8d %8d %8d %8d %8d %8d %8d %8d" added_counts
+set step_columns [dict size $added_columns]
+unit_table $report [format "%-38s[string repeat { %8s} $step_columns]" Unit {*}[dict keys $added_columns]] \
+  "%-38s[string repeat { %8d} $step_columns]" added_counts
 puts $report "Cells that are not placed cells"
 puts $report ""
 puts $report [format "%-38s %10s %14s" Class Cells "Area (um2)"]
@@ -801,6 +840,9 @@ set final_kinds [dict create]
 foreach name $cells {
   accumulate final_kinds "$cell_kind($name) count" 1
   accumulate final_kinds "$cell_kind($name) area" $master_area($cell_master($name))
+}
+if {$pool} {
+  lappend kind_rows spare "Spare cells" spare_gate "Spare clock gates and buffers"
 }
 
 set layout_stages [lrange $stages 1 end]

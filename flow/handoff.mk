@@ -21,7 +21,8 @@ HANDOFF_SPEF_fast  := fast_1p32V_m40C
 HANDOFF_MAKE        = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory
 
 .PHONY: handoff-sdc check-handoff-sdc check-handoff-sdc-pair check-handoff-sdc-fault \
-        check-abstract check-abstract-fault check-liberty check-liberty-corner check-liberty-fault
+        check-abstract check-abstract-fault check-liberty check-liberty-corner check-liberty-fault \
+        check-annotation-fault
 
 # =============================================================================
 # Hand-off SDC
@@ -31,7 +32,7 @@ HANDOFF_MAKE        = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-direct
 # the final tree and sign-off's parasitics of that corner.
 define handoff_sdc_rule
 $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc: $(HANDOFF_FINAL)/$(TOP).odb $(HANDOFF_SDC_$(1)) \
-    $(HANDOFF_SPEF_DIR)/$(HANDOFF_SPEF_$(2)).spef flow/handoff_sdc.tcl flow/common.tcl
+    $(HANDOFF_SPEF_DIR)/$(HANDOFF_SPEF_$(2)).spef flow/handoff_sdc.tcl flow/annotation.tcl flow/common.tcl
 	@mkdir -p $$(@D) $(HANDOFF_CHECK)
 	MODE=$(1) CORNER=$(2) PROJECT_SDC=$(HANDOFF_SDC_$(1)) DATABASE=$(HANDOFF_FINAL)/$(TOP).odb \
 	  SPEF_DIR=$(HANDOFF_SPEF_DIR) SDC_OUT=$$@ BUILD=$(BUILD) \
@@ -186,3 +187,24 @@ check-liberty-fault:
 	         tail -20 $(LIBERTY_FAULT)/check.log; exit 1; }; \
 	done
 	@echo "check-liberty-fault: the check failed on $(LIBERTY_FAULT_OUT) and $(LIBERTY_FAULT_IN) as it must"
+
+# The checks on sign-off's parasitics pass over the open outputs of spare
+# cells, so they must be seen to fail on a SPEF that lacks one loaded net.
+HANDOFF_FAULT_NET  ?= reset_tree_0_0_0_net
+HANDOFF_ANNOTATION  = $(HANDOFF_CHECK)/annotation_fault
+
+check-annotation-fault: $(HANDOFF_DIR)/$(TOP)_func_slow.sdc $(HANDOFF_DIR)/$(TOP)_slow.lib
+	rm -rf $(HANDOFF_ANNOTATION)
+	tclsh tests/cases/spef_drop_net.tcl $(HANDOFF_SPEF_DIR)/$(HANDOFF_SPEF_slow).spef \
+	  $(HANDOFF_ANNOTATION)/$(HANDOFF_SPEF_slow).spef $(HANDOFF_FAULT_NET)
+	! $(HANDOFF_MAKE) $(HANDOFF_ANNOTATION)/$(TOP)_func_slow.sdc HANDOFF_DIR=$(HANDOFF_ANNOTATION) \
+	  HANDOFF_SPEF_DIR=$(HANDOFF_ANNOTATION) HANDOFF_CHECK=$(HANDOFF_ANNOTATION) > $(HANDOFF_ANNOTATION)/sdc.log 2>&1
+	! $(HANDOFF_MAKE) check-handoff-sdc-pair PAIR=func_slow HANDOFF_SPEF_DIR=$(HANDOFF_ANNOTATION) \
+	  PAIR_OUT=$(HANDOFF_ANNOTATION) > $(HANDOFF_ANNOTATION)/pair.log 2>&1
+	! $(HANDOFF_MAKE) check-liberty-corner LIBERTY_CORNER=slow HANDOFF_SPEF_DIR=$(HANDOFF_ANNOTATION) \
+	  LIBERTY_OUT=$(HANDOFF_ANNOTATION) > $(HANDOFF_ANNOTATION)/liberty.log 2>&1
+	@for log in sdc_func_slow func_slow_project slow_flat; do \
+	  grep -h "leaves 1 drivers of .* unannotated" $(HANDOFF_ANNOTATION)/$$log.log \
+	    || { echo "check-annotation-fault: $$log did not fail on $(HANDOFF_FAULT_NET)"; exit 1; }; \
+	done
+	@echo "check-annotation-fault: the hand-off checks failed on $(HANDOFF_FAULT_NET) as they must"

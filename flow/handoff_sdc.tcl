@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/annotation.tcl
 
 set mode        $::env(MODE)
 set corner      $::env(CORNER)
@@ -32,10 +33,8 @@ if {![file exists $spef]} {
   error "handoff_sdc: no sign-off parasitics in $spef"
 }
 read_spef $spef
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found 0 unannotated} $annotation] || ![regexp {Found 0 partially} $annotation]} {
-  error "handoff_sdc: $spef leaves nets of $database unannotated:\n$annotation"
-}
+
+check_annotation handoff_sdc $spef $database
 
 set ::clock_tree_built 1
 read_sdc $project_sdc

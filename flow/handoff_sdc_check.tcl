@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/annotation.tcl
 
 set mode      $::env(MODE)
 set corner    $::env(CORNER)
@@ -54,10 +55,8 @@ sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 read_spef $spef
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found 0 unannotated} $annotation] || ![regexp {Found 0 partially} $annotation]} {
-  error "handoff_sdc_check: $spef leaves nets of $netlist unannotated:\n$annotation"
-}
+
+check_annotation handoff_sdc_check $spef $netlist
 
 # =============================================================================
 # Port slacks

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/annotation.tcl
 source $::env(PORT_TIMING)
 
 set corner    $::env(CORNER)
@@ -72,10 +73,8 @@ if {$role eq "flat"} {
   read_verilog $netlist
   link_design $design
   read_spef $spef
-  with_output_to_variable annotation {report_parasitic_annotation}
-  if {![regexp {Found 0 unannotated} $annotation] || ![regexp {Found 0 partially} $annotation]} {
-    error "liberty_check: $spef leaves nets of $netlist unannotated:\n$annotation"
-  }
+
+  check_annotation liberty_check $spef $netlist
 } else {
   set view $::env(VIEW)
   set abstract $::env(ABSTRACT)

@@ -30,14 +30,15 @@ set block [ord::get_db_block]
 
 # The root of a tree is the net that the reset synchronizer's output drives:
 # the net of a non-buffer cell whose fan-out, through buffers alone, holds
-# more clear pins than the fanout limit.
+# more clear pins than the fanout limit. A spare buffer's output is open, so
+# it ends the walk like any other load pin.
 proc tree_loads {net} {
   set pins    {}
   set buffers {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+    if {[string match "sg13g2_buf_*" [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
       lappend buffers $inst
     } else {
       lappend pins $iterm

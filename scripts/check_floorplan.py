@@ -165,15 +165,19 @@ def check_outline(block):
     return ok, f"die {um(die.dx()):.2f} x {um(die.dy()):.2f} um, width over height {ratio:.4f}"
 
 
-def check_utilization(block, source):
+def check_utilization(block, source, pool=None):
     scan_area = block.getDataBase().findMaster(SCAN_FLOP).getArea()
     cell_area, macro_area, flops, skipped = 0, 0, 0, 0
+    pool_cells, pool_area = 0, 0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock():
             macro_area += master.getArea()
         elif master.getType() == "CORE":
-            if source == "placed" and INSERTED_RE.match(inst.getName()):
+            if pool and pool.match(inst.getName()):
+                pool_cells += 1
+                pool_area += master.getArea()
+            elif source == "placed" and INSERTED_RE.match(inst.getName()):
                 skipped += 1
             elif FLOP_RE.match(master.getName()):
                 cell_area += scan_area
@@ -194,15 +198,22 @@ def check_utilization(block, source):
             f"macros {macro_area / 1e12:.4f} mm2, core less keep-out {usable / 1e12:.4f} mm2")
     if source == "placed":
         text += f", {skipped} inserted cells left out"
+
+    # A pattern that matches no cell fails, since a renamed pool would then
+    # count in the utilization unnoticed.
+    if pool:
+        ok = ok and pool_cells > 0
+        text += (f"; pool {pool.pattern} of {pool_cells} cells left out, {pool_area / 1e12:.4f} mm2, "
+                 f"{100.0 * pool_area / usable:.1f} % of the core less keep-out")
     return ok, text
 
-def check_floorplan_utilization(block, floorplan):
+def check_floorplan_utilization(block, floorplan, pool=None):
     flops = [sum(1 for inst in each.getInsts() if FLOP_RE.match(inst.getMaster().getName()))
              for each in (block, floorplan)]
     if corners(block.getDieArea()) != corners(floorplan.getDieArea()) or flops[0] != flops[1]:
         return False, (f"the floorplan DEF is from another run than the placed DEF "
                        f"({flops[1]} against {flops[0]} flops)")
-    return check_utilization(floorplan, "floorplan")
+    return check_utilization(floorplan, "floorplan", pool)
 
 # -----------------------------------------------------------------------------
 # Keep-out
@@ -629,6 +640,9 @@ def main():
     parser.add_argument("--floorplan-def", help="floorplan DEF, used for utilization if present")
     parser.add_argument("--settings", nargs="*", default=[], help="flow settings files")
     parser.add_argument("--lef", nargs="*", default=DEFAULT_LEFS)
+    parser.add_argument("--pool", type=re.compile,
+                        help="instance names of cells added on purpose after the outline was frozen "
+                             "(regular expression), left out of the starting utilization")
     args = parser.parse_args(sys.argv[1:])
 
     print(f"Checking {args.def_file}")
@@ -640,9 +654,9 @@ def main():
 
     check("outline", check_outline, block)
     if args.floorplan_def and os.path.isfile(args.floorplan_def):
-        check("utilization", check_floorplan_utilization, block, load(args.floorplan_def, args.lef))
+        check("utilization", check_floorplan_utilization, block, load(args.floorplan_def, args.lef), args.pool)
     else:
-        check("utilization", check_utilization, block, "placed")
+        check("utilization", check_utilization, block, "placed", args.pool)
     check("keepout", check_keepout, block)
     for side, layer, pattern in SIDES:
         check(f"pins_{side}", check_pins, block, side, layer, pattern)

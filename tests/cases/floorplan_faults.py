@@ -114,8 +114,13 @@ def topmetal2_strap(block):
 
 
 def wire_on_topmetal1(block):
-    net = next(net for net in block.getNets()
-               if not net.isSpecial() and net.getWire() is None and net.getSigType() == "SIGNAL")
+    net = next((net for net in block.getNets()
+                if not net.isSpecial() and net.getWire() is None and net.getSigType() == "SIGNAL"), None)
+
+    # A routed layout has no net left without wires, so the fault gets a net
+    # of its own there.
+    if net is None:
+        net = odb.dbNet_create(block, "topmetal1_fault")
     die = block.getDieArea()
     encoder = odb.dbWireEncoder()
     encoder.begin(odb.dbWire_create(net))
@@ -140,8 +145,8 @@ def cells_removed(block):
     return f"{len(cells[::2])} of {len(cells)} cells other than flops removed"
 
 
-# Each case names the item that must fail. The case without a fault changes
-# the settings only.
+# Each case names the item that must fail. The cases without a fault change
+# the settings or the pool pattern only.
 CASES = [
     ("cell_in_keepout",   "keepout",         cell_in_keepout),
     ("strap_in_keepout",  "keepout",         strap_in_keepout),
@@ -155,6 +160,7 @@ CASES = [
     ("outline_square",    "outline",         outline_square),
     ("cells_removed",     "utilization",     cells_removed),
     ("max_layer_setting", "layers_settings", None),
+    ("pool_unmatched",    "utilization",     None),
 ]
 
 # -----------------------------------------------------------------------------
@@ -162,11 +168,13 @@ CASES = [
 # -----------------------------------------------------------------------------
 
 
-def run_check(def_file, floorplan_def, settings):
+def run_check(def_file, floorplan_def, settings, pool):
     command = ["openroad", "-python", "-no_splash", "-exit", os.path.join(SCRIPTS, "check_floorplan.py"),
                "--def", def_file, "--settings", *settings]
     if floorplan_def:
         command += ["--floorplan-def", floorplan_def]
+    if pool:
+        command += ["--pool", pool]
     result = subprocess.run(command, capture_output=True, text=True)
     lines = {}
     for line in result.stdout.splitlines():
@@ -178,9 +186,11 @@ def run_check(def_file, floorplan_def, settings):
 def make_case(args, name, fault):
     """Write the faulty inputs of one case and return them with a description."""
     settings = list(args.settings)
+    if name == "pool_unmatched":
+        return args.def_file, args.floorplan_def, settings, "^unmatched_pool_", "pool pattern that matches no cell"
     if fault is None:
         settings.append(os.path.join(HERE, "max_layer_topmetal1.mk"))
-        return args.def_file, args.floorplan_def, settings, "routing settings reach TopMetal1"
+        return args.def_file, args.floorplan_def, settings, args.pool, "routing settings reach TopMetal1"
     placed, floorplan = args.def_file, args.floorplan_def
     target = floorplan if fault is cells_removed and floorplan else placed
     block = checker.load(target, args.lef)
@@ -188,8 +198,8 @@ def make_case(args, name, fault):
     bad = os.path.join(args.out, f"{name}.def")
     odb.write_def(block, bad)
     if target == floorplan:
-        return placed, bad, settings, text
-    return bad, floorplan, settings, text
+        return placed, bad, settings, args.pool, text
+    return bad, floorplan, settings, args.pool, text
 
 
 def main():
@@ -198,6 +208,7 @@ def main():
     parser.add_argument("--floorplan-def")
     parser.add_argument("--settings", nargs="*", default=[])
     parser.add_argument("--lef", nargs="*", default=checker.DEFAULT_LEFS)
+    parser.add_argument("--pool")
     parser.add_argument("--out", required=True)
     parser.add_argument("--only", nargs="*", help="case names")
     args = parser.parse_args(sys.argv[1:])
@@ -211,10 +222,10 @@ def main():
         try:
             runs[name] = make_case(args, name, fault)
         except Exception as error:
-            runs[name] = (None, None, None, f"cannot be made: {type(error).__name__}: {error}")
+            runs[name] = (None, None, None, None, f"cannot be made: {type(error).__name__}: {error}")
     with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
-        base = pool.submit(run_check, args.def_file, args.floorplan_def, args.settings)
-        jobs = {name: pool.submit(run_check, *run[:3]) for name, run in runs.items() if run[0]}
+        base = pool.submit(run_check, args.def_file, args.floorplan_def, args.settings, args.pool)
+        jobs = {name: pool.submit(run_check, *run[:4]) for name, run in runs.items() if run[0]}
     _, base_lines = base.result()
 
     missed = 0
@@ -229,7 +240,7 @@ def main():
         else:
             verdict, shown = "MISSED", after
         missed += verdict != "CAUGHT"
-        print(f"{verdict:<9} {name:<18} {runs[name][3]}")
+        print(f"{verdict:<9} {name:<18} {runs[name][4]}")
         print(f"          {shown}")
 
     print(f"{'FAIL' if missed else 'PASS'} floorplan faults: {len(cases) - missed} of {len(cases)} caught")
