@@ -99,7 +99,7 @@ ECO1_SIGNOFF_OUT ?= build/signoff_eco1
 ECO1_FILES    = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_DESIGN))
 ECO1_BENCH    = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(ECO1_DESIGN))
 # The checks take the ECO's final database as it stands (see eco2.mk).
-ECO1_MAKE     = $(MAKE) --no-print-directory -o $(ECO1)/final/$(TOP).odb BUILD=$(ECO1) DESIGN_JSON=$(ECO1_DESIGN) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT)
+ECO1_MAKE     = $(MAKE) --no-print-directory -o $(ECO1)/final/$(TOP).odb -o $(ECO1)/route/$(TOP).odb BUILD=$(ECO1) DESIGN_JSON=$(ECO1_DESIGN) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT)
 
 # The patched sources are synthesized as release 1.1's were, and the patch
 # is taken from that netlist and release 1.1's final one.

@@ -74,10 +74,10 @@ eco2: $(ECO2_GDS)
 # =============================================================================
 
 ECO2_SIGNOFF_OUT ?= build/signoff_eco2
-# The checks take the ECO's final database as it stands. Its step names
-# share paths with the flow's stages under BUILD, so make must not try to
-# rebuild it through them.
-ECO2_MAKE     = $(MAKE) --no-print-directory -o $(ECO2)/final/$(TOP).odb BUILD=$(ECO2) DESIGN_JSON=$(ECO1_DESIGN) SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT)
+# The checks take the ECO's routed and final databases as they stand. Its
+# step names share paths with the flow's stages under BUILD, so make must
+# not try to rebuild them through those stages.
+ECO2_MAKE     = $(MAKE) --no-print-directory -o $(ECO2)/final/$(TOP).odb -o $(ECO2)/route/$(TOP).odb BUILD=$(ECO2) DESIGN_JSON=$(ECO1_DESIGN) SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT)
 
 # The spare cells change no logic: release 1.2's patched sources, synthesis
 # and bench stand for release 1.3.

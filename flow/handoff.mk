@@ -18,7 +18,9 @@ HANDOFF_SPEF_slow  := slow_1p08V_125C
 HANDOFF_SPEF_typ   := typ_1p20V_25C
 HANDOFF_SPEF_fast  := fast_1p32V_m40C
 
-HANDOFF_MAKE        = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory
+# Make passes no -o down, so the sub-makes mark the final database old
+# themselves, as the ECOs' checks do.
+HANDOFF_MAKE        = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -o $(HANDOFF_FINAL)/$(TOP).odb
 
 .PHONY: handoff-sdc check-handoff-sdc check-handoff-sdc-pair check-handoff-sdc-fault \
         check-abstract check-abstract-fault check-liberty check-liberty-corner check-liberty-fault \
