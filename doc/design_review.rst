@@ -25,6 +25,10 @@ requirements and the changed sections (*Event Builder Interface*, sections
 round reviewed the spare-cell pool of release 1.3 against the requirements
 and the new sections (*Event Builder Specification*, section 15, and *Event
 Builder Integration Notes*, section 13), with sections 11 and 14 as context.
+An eighth round reviewed the root gate of the spare clock tree, the spare
+gates' new depth, the split of release 1.2's slow clock leaf and the new
+cost of the pool (*Event Builder Specification*, sections 15.4 and 15.8)
+against the requirements and section 15.
 
 
 2 Cases
@@ -35,11 +39,14 @@ and the testbench run (``+test=``) or flow run that covers it. Cases 1.1 to
 1.11 come from the first round, cases 2.1 to 2.6 from the second round
 against the corrected plan, cases 3.1 to 3.11 from the third round, cases
 4.1 to 4.11 from the fourth, cases 5.1 to 5.4 from the fifth, cases 6.1
-to 6.17 from the sixth and cases 7.1 to 7.18 from the seventh. Cases 6.15 to
+to 6.17 from the sixth, cases 7.1 to 7.18 from the seventh and cases 8.1 to
+8.11 from the eighth. Cases 6.15 to
 6.17 and 7.15 to 7.18 are the cases that each change was asked to cover,
 each with its test or run. The seventh round worked the plan's text with
 the arithmetic of its figures and without the layout, so its slews and
-arrivals are estimates, and the runs named give the measured figures.
+arrivals are estimates, and the runs named give the measured figures. So
+did the eighth round, which had no delay figures for the clock gate or the
+long wires.
 
 .. list-table:: Table 1. Review cases
    :header-rows: 1
@@ -629,6 +636,96 @@ arrivals are estimates, and the runs named give the measured figures.
      - none
      - As case 7.4.
      - ``make check-scan-chains`` chain table
+   * - 8.1
+     - The text counted the root gate and its buffers as one level and the
+       spare gate and its buffer as two, which would put the spare
+       flip-flops one stage after the ungated ones, and no check measured
+       their arrival. A late clock costs hold buffers on shift paths into
+       the spares and skew for a later change that uses them.
+     - serious
+     - Text fixed: the root gate and its buffers stand for depths 4 and 5,
+       and nine cells lead to every spare and ungated flip-flop. The
+       arrival is not equal: at the fast corner the spares are clocked
+       146 ps after the other registers' mean (section 15.4). No check
+       bounds it; a later change repairs its own hold. Open.
+     - run record section 5 (r20)
+   * - 8.2
+     - A metal-only change that opens a spare gate gets no clock, because
+       the root gate stays shut, and the flip-flop that drives the root
+       enable, if used as a register, shuts the root for good.
+     - serious
+     - Fixed in section 15.6: a change opens the root gate too, by a
+       constant (the tree then draws about 1.6 mW) or by its own enable,
+       and the enable flip-flops are not for use as registers.
+     - ``make spare-reach`` (root gate, enable, scan enable)
+   * - 8.3
+     - The top branches' inputs see 370 ps at the slow corner, over the
+       150 ps aim, and the requirements ask for the slew at every pin of
+       the clock tree.
+     - serious
+     - None. That clause of the requirements binds where the constraints
+       limit the clock-path transition, which they do not. The aim of
+       section 11.7 binds at clock pins of registers, gates and SRAMs on
+       and below the ECOs' cells, which stay within it. Buffer inputs over
+       it are reported and stand with release 1.1's tree in
+       ``signoff/pending``.
+     - ``make clock-slew`` (reports buffer inputs)
+   * - 8.4
+     - Table 20 and the goals still counted run r19's pool, without the
+       root gate, and its power.
+     - minor
+     - Fixed: 5,703 cells and 76,552 µm² planned; goals of at most 6,273
+       added cells and 1,120,927 µm².
+     - sign-off goals of release 1.3
+   * - 8.5
+     - ``eco1_clock_leaf_1``'s eight loads spread over 300 µm, yet five of
+       them over 500 µm.
+     - minor
+     - Fixed: both about 600 µm, x plus y.
+     - none needed
+   * - 8.6
+     - The slew at ``eco1_clock_leaf_2``'s input (209 ps) and the reason
+       it keeps its parent had dropped out of the text.
+     - minor
+     - Restored.
+     - ``make clock-slew`` report
+   * - 8.7
+     - Some rules gave no measure: which pin is nearest, how far the root
+       buffers stand, the distance measure of the limits.
+     - note
+     - Fixed where named: the pin nearest to the middle of the top
+       branches, the rows above the gate, x plus y.
+     - none needed
+   * - 8.8
+     - The text did not say in which mode hold on the shift paths into the
+       spares is repaired.
+     - note
+     - The flow's own view times shift paths in the function-mode
+       constraints, with ``scan_en`` free, so the ``buffer`` and
+       ``repair`` steps mend them. Sign-off times both modes.
+     - sign-off slack, mode ``shift``
+   * - 8.9
+     - After a scan test without a reset, the root enable may hold 1 while
+       its own gate holds 0, which leaves the spare tree running until the
+       next reset.
+     - note
+     - The integration notes (section 13) ask for a reset after scan
+       test. Taking the root enable from a flip-flop that also drives its
+       own gate's enable would clear it by itself; not done in this
+       release.
+     - none
+   * - 8.10
+     - The top macro strip ends at 1,638.74 µm, above the core's last row
+       at 1,636.74 µm.
+     - note
+     - None. The macros stand 2 µm above the last row, inside the die.
+     - ``make check-floorplan`` macros
+   * - 8.11
+     - A reset leaf serves the flip-flops of a pair of groups, which can
+       stand 260 µm apart, not close together.
+     - note
+     - None. The reset-noise check covers the new leaves.
+     - ``make reset-noise``
 
 The third round also recomputed the area and floorplan arithmetic, the pins
 per edge, the port and path budgets, the reset release, the free space against
@@ -658,3 +755,9 @@ The seventh round also worked a metal-only change that opens a pair's gate
 by a tie-high enable (the unused flip-flops load 0 and only add clock
 power), the tie fanout, the group and goal arithmetic and the gate's enable
 before reset and in capture, and found no other fault.
+
+The eighth round also worked function mode after reset, scan shift and
+capture, power-up before reset, a reset of one domain in traffic, the root
+enable's timing, the tree counts, the pairing, the chain arithmetic, the
+group contents, the tiling and a metal-only change that uses only gates,
+buffers or diodes, and found no other fault.

@@ -524,7 +524,11 @@ layout of release 1.2 (*Event Builder Specification*, section 15). Function,
 ports, pins, pin order, outline, supplies and power grid are those of release
 1.2, and no cell of release 1.2 moves. The spare cells are static in
 function mode, since their inputs are tied low and their clock gates stay
-closed after reset.
+closed after reset. A root clock gate (``spare_gate_root``) at the top of
+their clock tree stops the whole tree in function mode. After a scan test,
+``rst_n`` must be asserted before operation: shifted values can leave the
+root gate open until the next reset, and the spare tree then draws about
+1.6 mW.
 
 The pool consists of 99 groups of 54 cells, each with 36 gates and buffers,
 two antenna diodes, four scan flip-flops and twelve ties. One group stands at
@@ -548,8 +552,11 @@ chip can therefore take a later revision of the block with new metal and via
 masks and the base layers of release 1.3. A change that needs a new port or
 pin, a cell kind that no group holds, or more logic than the spare cells
 within reach hold, is not a metal-only change. A change that uses a spare
-flip-flop opens its clock gate by moving the gate's enable from the first
-spare flip-flop behind it to a constant high or to an enable of its own.
+flip-flop opens its clock gate and the root gate, by moving their enables
+from the spare flip-flops that drive them to a constant high or to an
+enable of its own. A constant on the root gate runs the spare tree, about
+1.6 mW. The spare flip-flops are clocked 146 ps after the mean of the other
+registers at the fast corner, which the change's hold repair must cover.
 
 The spare flip-flops and the 43 flip-flops of release 1.2 are on the
 ``clk`` chains, placed by location, so the chain lengths change. The scan
@@ -586,6 +593,6 @@ and area that the ECO run measured are in *Run record*, section 5.
    ===============================  ================================  ================================
 
 The loads of release 1.2's clock leaf ``eco1_clock_leaf_1``, which saw the
-typical-corner slew of 146 ps in run r18, are split between it and a new
-leaf, and both hang from a new branch at their depth (*Event Builder
+typical-corner slew of 146 ps in run r18, are split between it and three
+new leaves, and all hang from a new branch at their depth (*Event Builder
 Specification*, section 15.4).

@@ -28,16 +28,16 @@ evb_eco1,synth_cells,38650
 evb_eco1,timed_endpoints,50958
 evb_eco1,wire_length_um,4.68749e+06
 evb_eco2,bench_cycles_per_event,3
-evb_eco2,cell_area_um2,1.12136e+06
+evb_eco2,cell_area_um2,1.12018e+06
 evb_eco2,core_area_um2,3.93192e+06
 evb_eco2,die_area_um2,4.14416e+06
 evb_eco2,excepted_endpoints,6832
 evb_eco2,exceptions,8
-evb_eco2,hold_slack_ns,0.078143
+evb_eco2,hold_slack_ns,0.081576
 evb_eco2,max_delays_ns,48.333
 evb_eco2,period_ns,8.333
-evb_eco2,power_mw,39.4153
-evb_eco2,setup_slack_ns,0.564124
+evb_eco2,power_mw,37.7338
+evb_eco2,setup_slack_ns,0.617649
 evb_eco2,synth_cells,38650
-evb_eco2,timed_endpoints,52654
-evb_eco2,wire_length_um,5.00963e+06
+evb_eco2,timed_endpoints,52656
+evb_eco2,wire_length_um,5.03157e+06
