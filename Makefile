@@ -272,6 +272,7 @@ signoff-checks:
 	$(MAKE) cell-goal-fault cell-report-fault || status=1; \
 	$(MAKE) power-report power-report-fault || status=1; \
 	$(MAKE) reset-report reset-report-fault SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) reset-assertion reset-assertion-fault SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) gap-check gap-check-fault || status=1; \
 	$(MAKE) reset-noise reset-noise-fault NOISE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) latency latency-fault || status=1; \
@@ -356,6 +357,7 @@ include flow/cells.mk
 # Power of the sign-off run by unit and by cell kind
 include scripts/power.mk
 include scripts/clock_slew.mk
+include scripts/reset_assertion.mk
 
 # =============================================================================
 # Continuous integration

@@ -224,8 +224,11 @@ Interface*, section 11, specifies.
    ==========================  ==================================================
 
 A release close to an edge may be taken one edge later. Assertion takes
-effect at once, so an event that is leaving is cut short without
-``out_last``, and the serializer must discard it. Sign-off bounds the path
+effect within 5 ns at the slow corner, without a clock edge, so an event that
+is leaving is cut short without ``out_last``, and the serializer must discard
+it. ``make reset-assertion`` measures it on the final layout with sign-off's
+slow parasitics. On release 1.3's layout (run r20) the last register output
+falls 4.48 ns after ``rst_n`` and ``out_last`` 4.32 ns after it. Sign-off bounds the path
 from the pin to the synchronizers to one ``clk`` period for recovery and does
 not time removal, since a late release only moves the synchronizer's output
 by one edge.

@@ -917,6 +917,18 @@ The recovery and removal budgets are in Table 9. The tree is balanced by
 depth, not by delay. The ``bx_clk`` reset drives five clear pins and needs
 no tree.
 
+Assertion needs no clock edge. The falling edge of ``rst_n`` clears the
+synchronizers' second stage, whose output passes the scan bypass, the repair
+buffers to the root and the four levels of the tree to every clear pin, and
+each register's output then falls by its clear arc. At the slow corner this
+must end within 5 ns at every register output and at ``out_valid`` and
+``out_last``, which is the assertion time that *Event Builder Interface*,
+section 11, gives. On the layout of release 1.3 (run r20) the clear pins see
+the edge after at most 3.50 ns, about 1.9 ns of it up to the output of the
+tree's root buffer. A heavily loaded register output falls at 4.48 ns, and
+``out_last`` at 4.32 ns.
+Every clear pin that the edge does not reach must be tied high.
+
 
 12 Verification
 ===============

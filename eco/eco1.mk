@@ -148,6 +148,7 @@ eco1-checks:
 	$(MAKE) eco1-cell-goal || status=1; \
 	$(ECO1_MAKE) power-report power-report-fault || status=1; \
 	$(ECO1_MAKE) reset-report reset-report-fault SPEF_DIR=$(ECO1_SIGNOFF_OUT)/parasitics || status=1; \
+	$(ECO1_MAKE) reset-assertion reset-assertion-fault SPEF_DIR=$(ECO1_SIGNOFF_OUT)/parasitics || status=1; \
 	$(ECO1_MAKE) gap-check gap-check-fault || status=1; \
 	$(ECO1_MAKE) reset-noise reset-noise-fault NOISE_SPEF_DIR=$(ECO1_SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) latency latency-fault LATENCY_RTL="$(ECO1_FILES)" LATENCY_DIR=$(ECO1)/latency || status=1; \

@@ -124,6 +124,7 @@ eco2-checks:
 	$(MAKE) eco2-cell-goal || status=1; \
 	$(ECO2_MAKE) power-report power-report-fault || status=1; \
 	$(ECO2_MAKE) reset-report reset-report-fault SPEF_DIR=$(ECO2_SIGNOFF_OUT)/parasitics || status=1; \
+	$(ECO2_MAKE) reset-assertion reset-assertion-fault SPEF_DIR=$(ECO2_SIGNOFF_OUT)/parasitics || status=1; \
 	$(ECO2_MAKE) gap-check gap-check-fault || status=1; \
 	$(ECO2_MAKE) reset-noise reset-noise-fault NOISE_SPEF_DIR=$(ECO2_SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) latency latency-fault LATENCY_RTL="$(ECO1_FILES)" LATENCY_DIR=$(ECO2)/latency || status=1; \

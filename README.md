@@ -82,6 +82,7 @@ row names another source. Release 1.1's figures are in section 3.9 of
 | Keep-out, TopMetal2, pins, macros, layers | empty keep-out, no TopMetal2 shape | all pass; utilization 47.0 % with the pool's 5,292 cells left out (`--pool`) | all pass |
 | DRC, LVS | no marker | 0 markers; LVS pass; extra-rule decks not run on this layout | 0 markers in 590 rules; LVS pass (483,287 instances, 49,425 nets); extra-rule decks: eight of nine without a marker, the ninth stopped by the time-out (`runs/r18_extra_decks.txt`) |
 | Global routing | no overflow before detailed routing | release 1.2's routes kept; the ECO's incremental global route of 2,063 nets leaves 4 tracks over the adjusted capacity on 4 gcell edges, within free tracks, and its detailed route ends with 0 violations | release 1.1's routes kept; the ECO's incremental global route of 564 nets adds no track over capacity, and its detailed route ends with 0 violations |
+| Reset assertion | every register output and `out_valid` within 5 ns at the slow corner | 4.475 ns at a register output, 4.322 ns at `out_last`; 3,409 registers cleared, every other clear pin tied high (`make reset-assertion` on r20's layout, run after r20) | 4.431 ns, 4.270 ns (`make reset-assertion` on r20's rebuild of release 1.2, byte-identical to r18) |
 | Reset-tree noise | no clear net over its noise margin | 1,589 nets within their margins at each corner, `make reset-noise` | 1,517 nets within their margins at each corner, `make reset-noise` |
 | Timing views against flat timing | within 25 ps | no quantity beyond 25 ps at any corner, `make check-liberty` (3,564 open spare outputs passed over) | every quantity within 3.9 ps at every corner (ports within 3.2 ps), `rst_n`'s latency-free bound apart, `make check-liberty` |
 | ECO: `[frozen]` | ports, pins, pin order, outline and placement kept | pass against release 1.2: ports, pins, pin order, outline and placement kept | pass; 23 replaced cells under `except` |
@@ -291,8 +292,7 @@ on this machine during release 1.1.
 - 2,264 flip-flops still run at the full clock rate (11.6 mW), most of them
   in the allocator and the scatter lanes, whose enables synthesis does not
   gate (record 3.3).
-- DRC density was not checked, since the block has no metal fill. The reset's
-  assertion delay (within 5 ns) is not checked by any run.
+- DRC density was not checked, since the block has no metal fill.
 - The hand-off SDC follows sign-off's reading of an output's reference
   register, which is optimistic by that register's arrival spread (0.176 ns
   at the slow corner in r13) (*Event Builder Integration Notes*, section 11).
@@ -307,7 +307,7 @@ The design has one level, `evb`, so no flat timing across levels applies.
 | `make setup` | Removes the withdrawn RM_IHPSG13_1P_512x64_c2_bm_bist views from the installed kit |
 | `make synth`, `make place` | Synthesis, then floorplan, scan, grid, global and detailed placement with the reset tree |
 | `make gds` | The whole flow to the final database, DEF, netlist and GDS, with the ECO stage that repairs the routed layout |
-| `make signoff` | From clean to GDS, the whole sign-off run of release 1.1 in both modes at every corner, then the clock, reset, cell and power reports, the cell goal, gap and noise checks, read latency, measurement, floorplan, scan, four-state and withdrawn-shape checks and the hand-off views with their checks, each with its fault case; then the event counter ECO and the spare-cell ECO, each sign-off run one at a time beside the previous release's scripts, and the same scripts on their layouts with the patch check, the wrap bench, the spare reach and the clock slew; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | From clean to GDS, the whole sign-off run of release 1.1 in both modes at every corner, then the clock, reset, cell and power reports, the cell goal, gap, noise and reset-assertion checks, read latency, measurement, floorplan, scan, four-state and withdrawn-shape checks and the hand-off views with their checks, each with its fault case; then the event counter ECO and the spare-cell ECO, each sign-off run one at a time beside the previous release's scripts, and the same scripts on their layouts with the patch check, the wrap bench, the spare reach and the clock slew; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `signoff run signoff/evb.toml --release` | The release bars, after `make signoff` |
 | `signoff run signoff/evb.toml --only drc -D decks=extra --out DIR` | DRC with the kit's extra-rule decks as well (about three hours) |
 | `make handoff` | Hand-off views of release 1.3 in `build/eco2/handoff` (GDS, LEF abstract, Liberty at three corners, SPEF, netlist, SDC of each mode and corner), after a sign-off run (`doc/integration.rst`); `make handoff-views` makes those of release 1.1 in `build/evb/handoff`, and with `BUILD=build/eco1` those of release 1.2 |
@@ -315,6 +315,7 @@ The design has one level, `evb`, so no flat timing across levels applies.
 | `make clock-report`, `make reset-report` | Clock insertion delay and skew, and the reset tree's shape and insertion delay, by corner |
 | `make cell-report`, `make cell-goal` | Placed cells by unit and the cells that each layout stage adds; the placed cells against the goal of 48,600 |
 | `make power-report` | The power check's table by unit and cell kind, with the flip-flops at full and gated clock rate, after a sign-off run |
+| `make reset-assertion` | Delay from the falling edge of `rst_n` to every register output and output port at the slow corner, on sign-off's parasitics, against 5 ns; `-fault` loads the reset tree's root net twenty times over |
 | `make reset-noise` | Peak coupled noise of every net ahead of a clear pin against its margin, at each corner, on sign-off's parasitics |
 | `make check-liberty` | The hand-off timing views against flat timing of the final netlist, at each corner |
 | `make gap-check` | Same-net gaps under the spacing left in the final layout |
