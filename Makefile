@@ -200,6 +200,9 @@ handoff-views: $(HANDOFF_VIEWS) $(GDS) $(HANDOFF_SDCS)
 handoff:
 	$(ECO2_MAKE) handoff-views
 
+handoff-eco1:
+	$(ECO1_MAKE) handoff-views
+
 # Clock insertion delay and skew of the final layout by corner, with the
 # sign-off run's parasitics when SPEF_DIR names them
 SPEF_DIR     ?=
@@ -289,7 +292,7 @@ signoff-checks:
 .PHONY: signoff-run-evb signoff-checks
 
 .PHONY: gds signoff-timing signoff clock-report reset-report reset-report-fault gap-check gap-check-fault \
-        handoff handoff-views
+        handoff handoff-views handoff-eco1
 
 # =============================================================================
 # Timing, pictures and the early sign-off

@@ -659,8 +659,8 @@ long wires.
        and the enable flip-flops are not for use as registers.
      - ``make spare-reach`` (root gate, enable, scan enable)
    * - 8.3
-     - The top branches' inputs see 370 ps at the slow corner, over the
-       150 ps aim, and the requirements ask for the slew at every pin of
+     - The top branches' inputs see 387 ps at the slow corner (run r20),
+       over the 150 ps aim, and the requirements ask for the slew at every pin of
        the clock tree.
      - serious
      - None. That clause of the requirements binds where the constraints
@@ -684,7 +684,8 @@ long wires.
      - Fixed: both about 600 µm, x plus y.
      - none needed
    * - 8.6
-     - The slew at ``eco1_clock_leaf_2``'s input (209 ps) and the reason
+     - The slew at ``eco1_clock_leaf_2``'s input (209 ps at the ECO's
+       trees step, 229 ps on sign-off's parasitics in run r20) and the reason
        it keeps its parent had dropped out of the text.
      - minor
      - Restored.

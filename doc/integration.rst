@@ -27,7 +27,8 @@ of release 1.2, so that later changes can be made in the metal layers alone
 1.1, unless another run is named, and holds for releases 1.2 and 1.3 unless
 section 12 or 13 says otherwise. The layout figures are read from the final
 DEF, and the timing, drop and check figures from the sign-off and the
-hand-off checks. Runs r16 and r18 gave SIGNOFF PASS (section 11).
+hand-off checks. Runs r16 and r18 gave SIGNOFF PASS (section 11), and run r20
+gave SIGNOFF PASS on release 1.3 at the release bars (section 13).
 
 
 2 Outline and keep-out
@@ -227,8 +228,8 @@ A release close to an edge may be taken one edge later. Assertion takes
 effect within 5 ns at the slow corner, without a clock edge, so an event that
 is leaving is cut short without ``out_last``, and the serializer must discard
 it. ``make reset-assertion`` measures it on the final layout with sign-off's
-slow parasitics. On release 1.3's layout (run r20) the last register output
-falls 4.48 ns after ``rst_n`` and ``out_last`` 4.32 ns after it. Sign-off bounds the path
+slow parasitics. On release 1.3's layout from run r20 the last register
+output falls 4.48 ns after ``rst_n`` and ``out_last`` 4.32 ns after it. Sign-off bounds the path
 from the pin to the synchronizers to one ``clk`` period for recovery and does
 not time removal, since a late release only moves the synchronizer's output
 by one edge.
@@ -363,8 +364,10 @@ LEF's.
 11 Hand-off views
 =================
 
-``make handoff`` builds the views from the final routed database into
-``build/evb/handoff``. Table 11 lists them with the check that covers each.
+``make handoff`` builds the views of release 1.3 from its final routed
+database into ``build/eco2/handoff``. ``make handoff-views`` builds those of
+release 1.1 into ``build/evb/handoff``, and ``make handoff-eco1`` those of
+release 1.2 into ``build/eco1/handoff``. Table 11 lists them with the check that covers each.
 
 .. table:: Table 11. Hand-off views
 
@@ -516,7 +519,7 @@ The 43 new flip-flops are on ``clk`` and the core reset, with clock leaves of
 their own at the clock tree's depth, and on scan chain 12, between the same
 two pins as before. The other chains and Table 8 are unchanged. The
 hand-off views of release 1.2 are made from the ECO's database by ``make
-handoff`` (``build/eco1/handoff``), with the same checks as in section 11.
+handoff-eco1`` (``build/eco1/handoff``), with the same checks as in section 11.
 
 
 13 Release 1.3
@@ -559,7 +562,8 @@ flip-flop opens its clock gate and the root gate, by moving their enables
 from the spare flip-flops that drive them to a constant high or to an
 enable of its own. A constant on the root gate runs the spare tree, about
 1.6 mW. The spare flip-flops are clocked 146 ps after the mean of the other
-registers at the fast corner, which the change's hold repair must cover.
+registers at the fast corner (run r20), which the change's hold repair must
+cover.
 
 The spare flip-flops and the 43 flip-flops of release 1.2 are on the
 ``clk`` chains, placed by location, so the chain lengths change. The scan
@@ -593,6 +597,7 @@ and area that the ECO run measured are in *Run record*, section 5.
    Flip-flops                       11,145                            10,749
    Scan chains 0 to 14              742 or 743 flip-flops             713 or 714, 756 on chain 12
    Spare cell groups                99 of 54 cells                    none
+   Reset tree clear pins            3,400                             3,004
    ===============================  ================================  ================================
 
 The loads of release 1.2's clock leaf ``eco1_clock_leaf_1``, which saw the

@@ -921,9 +921,10 @@ Assertion needs no clock edge. The falling edge of ``rst_n`` clears the
 synchronizers' second stage, whose output passes the scan bypass, the repair
 buffers to the root and the four levels of the tree to every clear pin, and
 each register's output then falls by its clear arc. At the slow corner this
-must end within 5 ns at every register output and at ``out_valid`` and
-``out_last``, which is the assertion time that *Event Builder Interface*,
-section 11, gives. On the layout of release 1.3 (run r20) the clear pins see
+must end within 5 ns at every register output and every output port that it
+reaches, ``out_valid`` and ``out_last`` among them, which is the assertion
+time that *Event Builder Interface*, section 11, gives. On the layout of
+release 1.3 from run r20 the clear pins see
 the edge after at most 3.50 ns, about 1.9 ns of it up to the output of the
 tree's root buffer. A heavily loaded register output falls at 4.48 ns, and
 ``out_last`` at 4.32 ns.
@@ -1340,21 +1341,22 @@ read 1.6 mW in them, and 39.4 mW in all against the goal of 38.5 mW. In
 shift mode ``scan_en`` opens the root gate and the spare gates alike.
 
 The equal depth does not give an equal arrival. The top branches stand up
-to 1,250 µm (x plus y) from the root buffers, whose loads see up to 370 ps
-at the slow corner, and the gates are slower than buffers. At the fast
+to 1,250 µm (x plus y) from the root buffers, whose loads see up to 387 ps
+at the slow corner in run r20, and the gates are slower than buffers. At the fast
 corner the spare flip-flops are clocked 146 ps after the mean of the other
-registers on average, and 0.91 to 1.10 ns against 0.66 to 0.96 ns. A later
+registers on average, and 0.91 to 1.10 ns against 0.66 to 0.96 ns (run r20,
+sign-off's fast parasitics, function mode). A later
 change that uses a spare flip-flop must therefore repair hold on its paths
-into it, and count the skew against setup on paths out of it. The 370 ps
+into it, and count the skew against setup on paths out of it. The 387 ps
 lie at buffer inputs, outside the aim of section 11.7 like the tree buffer
-inputs of release 1.1 (246 ps), and the clock pins below them stay within
+inputs of release 1.1 (up to 255 ps), and the clock pins below them stay within
 it. The constraints set no transition limit on clock paths.
 
 Release 1.2's six clock leaves were judged at the slow corner on the
 extracted wires of its final layout. The typical-corner slew of 146 ps that
 sign-off read in run r18 lies at the loads of ``eco1_clock_leaf_1``, whose
-eight flip-flops spread over about 600 µm, x plus y (218 ps at the slow
-corner). A
+eight flip-flops spread over about 600 µm, x plus y (237 ps at the slow
+corner on sign-off's parasitics in run r20). A
 leaf whose loads see more than 150 ps keeps the loads within 100 µm of it.
 The others are cut by location, a part that spreads more than 100 µm from
 its middle again in halves, each part gets a new leaf of the same size
@@ -1364,7 +1366,8 @@ new branch (``eco2_clock_redrive_L_T_M``) that joins an upper net within
 the five far loads of ``eco1_clock_leaf_1`` spread over 600 µm and gave
 them 230 ps at the slow corner in run r19. Cut into parts, they get three
 leaves of one or two loads. The input of ``eco1_clock_leaf_2`` sees
-209 ps, since its parent drives eight loads over 206 µm, and
+229 ps on release 1.2's layout and 240 ps on release 1.3's (run r20),
+since its parent drives eight loads over 206 µm, and
 ``eco1_clock_leaf_5``, whose parent's driver stands 519 µm away, sees 116 ps
 at its input and 51 ps at its loads. Both keep their parents, because their
 loads' clock pins are within the aim, and a new branch for

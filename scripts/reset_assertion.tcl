@@ -131,6 +131,8 @@ foreach name {out_valid out_last} {
 # Report
 # =============================================================================
 
+set last_clear_name [lindex [lsort -real -decreasing -index 1 $cleared] 0 0]
+set last_clear [lindex [lsort -real -decreasing -index 1 $cleared] 0 1]
 set cleared [lsort -real -decreasing -index 2 $cleared]
 set ports   [lsort -real -decreasing -index 1 $ports]
 set late_registers {}
@@ -162,16 +164,18 @@ foreach entry [lrange $ports 0 4] {
   puts $out [format "%-44s %8.3f" $name $output]
 }
 puts $out ""
-puts $out "[llength $cleared] registers cleared by rst_n, $tied clear pins tied off,\
+puts $out "Last clear pin [format %.3f $last_clear] ns ($last_clear_name)."
+puts $out "[llength $cleared] registers cleared by rst_n, $tied clear pins tied high,\
   [llength $unreached] neither, [llength $ports] output ports falling."
 close $out
 
 set worst_register [lindex $cleared 0]
 set worst_port [lindex $ports 0]
-set summary "[llength $cleared] registers, worst output [format %.3f [lindex $worst_register 2]] ns\
-  ([lindex $worst_register 0]), worst port [format %.3f [lindex $worst_port 1]] ns ([lindex $worst_port 0])"
+set summary "[llength $cleared] registers, last clear pin [format %.3f $last_clear] ns ($last_clear_name),\
+  worst output [format %.3f [lindex $worst_register 2]] ns ([lindex $worst_register 0]),\
+  worst port [format %.3f [lindex $worst_port 1]] ns ([lindex $worst_port 0])"
 if {[llength $unreached]} {
-  fail "[llength $unreached] clear pins neither reached from rst_n nor tied off (first [lindex $unreached 0])"
+  fail "[llength $unreached] clear pins neither reached from rst_n nor tied high (first [lindex $unreached 0])"
 }
 if {[llength $late_registers] || [llength $late_ports]} {
   fail "[llength $late_registers] registers and [llength $late_ports] output ports over\

@@ -110,7 +110,7 @@ reason = "asynchronous reset pin, released through a two-stage synchronizer in e
 
 # The ECO starts from release 1.2's final database and adds cells only. The
 # clock tree is left out of keep, because the spare clock gates hang on new
-# branches and two of release 1.2's clock leaves are driven again. Logic is
+# branches and one of release 1.2's clock leaves is split and driven again. Logic is
 # left out, because the spares add gates and registers that the netlist of
 # the start lacks. No cell of the start is replaced or removed: the clock
 # leaf whose loads were over the slew aim keeps its place and gets a new

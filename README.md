@@ -16,7 +16,7 @@ white in their channels, the readout red-orange, configuration and fast
 commands lilac, clock buffers red, and unnamed gates of flat synthesis grey
 (the grey blocks west of the channel mouths are the write select). The
 5,781 cells that release 1.3 added to release 1.2's layout are marked in
-magenta: the 99 spare groups on their 180 µm grid and along the middle of
+magenta (sign-off counts 5,582, since it leaves out the 199 antenna diodes): the 99 spare groups on their 180 µm grid and along the middle of
 the two macro channels, with their clock gates and tree buffers between
 them. The eight macros are dark blue in facing pairs in the north-east, the
 links enter on the west edge, the output interface is on the east edge, and
@@ -37,7 +37,7 @@ its goals check only on a stale `signoff/pending` row for the power goal
 that it had met (37.734 mW against 38.5 mW). With the row removed (commit
 `4abf6b6`), `signoff run signoff/evb_eco2.toml --release` on the same clone
 gave **SIGNOFF PASS evb_eco2** with 31 checks, the record compared
-(`runs/r20_signoff.txt`, record 5.6). Every project script of releases 1.1,
+(`runs/r20_signoff.txt`, *Run record*, section 5.6). Every project script of releases 1.1,
 1.2 and 1.3 passed in r20. The extra-rule decks have not run on release
 1.3's layout. The target that the sign-off command does not judge, no
 global-route overflow, is still missed by a few tracks and stays in
@@ -82,9 +82,9 @@ row names another source. Release 1.1's figures are in section 3.9 of
 | Keep-out, TopMetal2, pins, macros, layers | empty keep-out, no TopMetal2 shape | all pass; utilization 47.0 % with the pool's 5,292 cells left out (`--pool`) | all pass |
 | DRC, LVS | no marker | 0 markers; LVS pass; extra-rule decks not run on this layout | 0 markers in 590 rules; LVS pass (483,287 instances, 49,425 nets); extra-rule decks: eight of nine without a marker, the ninth stopped by the time-out (`runs/r18_extra_decks.txt`) |
 | Global routing | no overflow before detailed routing | release 1.2's routes kept; the ECO's incremental global route of 2,063 nets leaves 4 tracks over the adjusted capacity on 4 gcell edges, within free tracks, and its detailed route ends with 0 violations | release 1.1's routes kept; the ECO's incremental global route of 564 nets adds no track over capacity, and its detailed route ends with 0 violations |
-| Reset assertion | every register output and `out_valid` within 5 ns at the slow corner | 4.475 ns at a register output, 4.322 ns at `out_last`; 3,409 registers cleared, every other clear pin tied high (`make reset-assertion` on r20's layout, run after r20) | 4.431 ns, 4.270 ns (`make reset-assertion` on r20's rebuild of release 1.2, byte-identical to r18) |
+| Reset assertion | every register output and output port, `out_valid` among them, within 5 ns at the slow corner | 4.475 ns at a register output, 4.322 ns at `out_last`; 3,409 registers cleared, every other clear pin tied high (`make reset-assertion` on r20's layout, run after r20) | 4.431 ns, 4.270 ns (`make reset-assertion` on r20's rebuild of release 1.2, byte-identical to r18) |
 | Reset-tree noise | no clear net over its noise margin | 1,589 nets within their margins at each corner, `make reset-noise` | 1,517 nets within their margins at each corner, `make reset-noise` |
-| Timing views against flat timing | within 25 ps | no quantity beyond 25 ps at any corner, `make check-liberty` (3,564 open spare outputs passed over) | every quantity within 3.9 ps at every corner (ports within 3.2 ps), `rst_n`'s latency-free bound apart, `make check-liberty` |
+| Timing views against flat timing | within 25 ps | every quantity within 3.9 ps at every corner, `rst_n`'s latency-free bound apart, `make check-liberty` (3,564 open spare outputs passed over) | no quantity beyond 25 ps at any corner; every quantity within 3.9 ps on r20's rebuild of the same layout, `rst_n`'s latency-free bound apart, `make check-liberty` |
 | ECO: `[frozen]` | ports, pins, pin order, outline and placement kept | pass against release 1.2: ports, pins, pin order, outline and placement kept | pass; 23 replaced cells under `except` |
 | ECO: cells moved, added, nets rerouted | moved 0; added <= 734, rerouted <= 1,054 (twice the estimate) | 0 moved; 5,582 added (goal at most 6,273), none removed; 3,686 rerouted | 0; 430 added (23 removed); 665 rerouted |
 | Size | about 29,000 cells as placed; goal <= 48,215 + 734 for the ECO | 54,403 placed cells (goal at most 54,895, `make eco2-cell-goal`) | 48,622 placed cells (`make eco1-cell-goal`) |
@@ -94,7 +94,7 @@ row names another source. Release 1.1's figures are in section 3.9 of
 
 The IR-drop figure is the block's own drop with ideal supplies at its pins.
 In the chip the chip's grid adds its own drop, so the 3 % is shared between
-the levels (*Event Builder Integration Notes*). The requirements' 29,000 cells
+the levels (*Event Builder Integration Notes*, section 9). The requirements' 29,000 cells
 is corrected to about 51,500 by the specification (section 4.1), from the
 netlist and the kit's rules.
 
@@ -174,14 +174,14 @@ patch is taken from the patched synthesis and release 1.1's final netlist
 (`make eco1-patch`), and proved against the patched synthesis by the
 sign-off equivalence check (`make eco1-patch-check`, with a fault case). The
 ECO adds 430 cells and removes 23, moves none, and routes 665 nets again; the
-goals allow twice the estimate of 367 cells and 527 nets (record 4.1). It
+goals allow twice the estimate of 367 cells and 527 nets (*Run record*, section 4.1). It
 costs 0.135 ns of setup slack on the counter's own paths, 0.46 mW and
 6,002 µm² of cell area. `signoff/evb_eco1.toml` is its configuration: the
 same locked limits, a `[frozen]` table whose start is release 1.1's final
 DEF, and its own goals beside those of release 1.1. The record is section 4
 of `runs/README.rst`.
 
-`make handoff`, after `make signoff`, builds the hand-off views of release
+`make handoff-eco1`, after `make signoff`, builds the hand-off views of release
 1.2 in `build/eco1/handoff` from the ECO's database: the routed GDS, the
 routed netlist with its scan chains, the nominal SPEF, Liberty views at the
 slow, typical and fast corners (each written in a run of its own on
@@ -205,7 +205,7 @@ PASS. The one missed target of the specification, global-route overflow,
 stays open in `signoff/pending`, so the design is not declared signed off. The
 extra-rule decks, which a release of this size leaves out, were run once on
 the same layout through the sign-off command, which passed DRC with 862 rules
-and no marker (record 3.9). The record of this release, with each change, its cause and figures, and what was
+and no marker (*Run record*, section 3.9). The record of this release, with each change, its cause and figures, and what was
 tried and dropped, is section 3 of `runs/README.rst`.
 
 Release 1.1 is rebuilt unchanged from the checkout of release 1.2, since its
@@ -220,7 +220,7 @@ for byte.
 Release 1.0 is commit `cc2de71`, run r13, with the RTL of `89a4883`: SIGNOFF
 PASS with every project script passing, and SIGNOFF PASS at `--release`
 (`runs/r13_signoff.txt`, `runs/r13_release.txt`). The extra-rule decks passed
-on its layout with 862 rules (record 2.11). To rebuild it, check out that
+on its layout with 862 rules (*Run record*, section 2.11). To rebuild it, check out that
 commit on a clean clone and run the same commands:
 
 ```
@@ -242,26 +242,38 @@ on this machine during release 1.1.
   decks ended without a marker and the ninth (`extra4`) was stopped by the
   time-out (`runs/r18_extra_decks.txt`).
 - The spare flip-flops are clocked 146 ps after the other registers' mean
-  at the fast corner, and the top branches of the spare tree see up to
-  370 ps at their inputs at the slow corner, 1,250 µm from the root gate's
-  buffers. No check bounds the spares' arrival; a later change that uses
-  one must repair its own hold (design review case 8.1).
+  at the fast corner (0.91 to 1.10 ns against 0.66 to 0.96 ns, on r20's
+  fast parasitics in function mode), and the top branches of the spare
+  tree see up to 387 ps at their inputs at the slow corner, 1,247 µm from
+  the root gate's buffers (r20, `make clock-slew`). No check bounds the
+  spares' arrival, and a later change that uses one must repair its own
+  hold (*Event Builder Design Review*, case 8.1).
 - After a scan test the root gate's enable can stay open until `rst_n` is
-  asserted, which the integration notes ask for (case 8.9).
+  asserted, which the integration notes ask for (*Event Builder Design
+  Review*, case 8.9).
 - Release 1.1's clock tree misses the specification's slow-corner slew aim
-  of 150 ps at 162 inputs of its own buffers (up to 246 ps) and at four
-  clock gates of the banks (up to 195 ps), while its register clock pins
-  stay within 117 ps and sign-off's typical-corner limit holds. It is listed
-  in `signoff/pending`. The new tree buffers of release 1.3 are reported
-  beside it and the spare tree's top inputs are over the aim too (370 ps); the aim binds the
-  clock pins on and below the ECOs' clock cells (`make clock-slew`).
-- `eco1_clock_leaf_2` keeps its parent and its input slew of 209 ps at the
-  slow corner, and `eco1_clock_leaf_5` keeps its parent 519 µm away, since
-  their loads' clock pins are within the aim and a new branch for the first
-  moved its loads' clock by 157 ps in a trial (record 5.2).
+  of 150 ps at inputs of its own buffers and at four clock gates of the
+  banks, while sign-off's typical-corner limit holds. On r20's parasitics,
+  release 1.2's layout has 166 buffer inputs over the aim (up to 246 ps) and
+  its bank gates reach 206 ps. It is listed in `signoff/pending`. The aim
+  binds the clock pins on and below the ECOs' clock cells (`make
+  clock-slew`), and every register clock pin of release 1.3 is within it
+  (139.5 ps).
+- Release 1.3 makes release 1.1's tree slower at the slow corner, which no
+  check bounds. Of the 170 pins over the aim on both layouts in r20, every
+  one is slower on release 1.3 (by 0.01 to 14.6 ps, 3.4 ps on average),
+  nine more buffer inputs cross the aim (up to 158 ps), the worst buffer
+  input goes from 246.4 to 255.5 ps and the worst bank gate from 205.7 to
+  220.3 ps. The spare tree's top inputs reach 387 ps. The cause was not
+  traced further.
+- `eco1_clock_leaf_2` keeps its parent, and its input sees 229 ps at the
+  slow corner on release 1.2's layout and 240 ps on release 1.3's (r20).
+  `eco1_clock_leaf_5` keeps its parent 519 µm away. Their loads' clock pins
+  are within the aim, and a new branch for the first moved its loads' clock
+  by 157 ps in a trial (*Run record*, section 5.2).
 - The ECO moves the fast-corner clock arrival of the existing registers by
-  +6 ps on average and up to +20 ps; the repair opens their data nets, but
-  no bound is set (record 5.3). Sign-off's reference register for the port
+  +7.1 ps on average and up to +22.9 ps in r20. The repair opens their data
+  nets, but no bound is set (*Run record*, section 5.3). Sign-off's reference register for the port
   budgets moves with the new registers, which is why the `fix` step reads
   sign-off's own timing of the repaired layout.
 - `eco/eco2/buffer.tcl` and `route.tcl` repeat release 1.2's steps with
@@ -272,7 +284,8 @@ on this machine during release 1.1.
   candidates an ECR marks, only that the count restarts at exactly one, and
   an ECR in the first used crossing after reset can give the count of an
   ignored one (`tb/README.rst` in the patched copy, section 6).
-- `signoff/pending` lists one missed target of the specification: global
+- `signoff/pending` lists two missed targets of the specification, the
+  clock tree's slow-corner slew aim above and global-route overflow. Global
   routing of release 1.1 leaves two tracks over the adjusted capacity on two
   gcell edges at the ECO stage, at the south-west corner of bank 5, within
   free tracks, and detailed routing ends with no violation. Release 1.2 keeps
@@ -280,19 +293,27 @@ on this machine during release 1.1.
   route leaves four tracks over on four edges, with free tracks, before a
   detailed route with no violation. Wider and moved write select regions and narrower rail
   via stacks took the first routes' overflow down by a third and moved the
-  last tracks there from the select regions' edge (record 3.4).
+  last tracks there from the select regions' edge (*Run record*, section 3.4).
 - The reset-noise check is a model of the project's own, since the layout
   tool has no noise analysis of routed wires. It errs high by about 2x against
   ngspice on the worst nets, and leaves out the skewed model corners, scan
   shift and the nets that are constant in operation. Sign-off's parasitics
-  write the coupling of most reset-tree nets as 0 (record 3.6).
+  write the coupling of most reset-tree nets as 0 (*Run record*, section 3.6).
 - The timing views cannot hold `rst_n`'s latency-free bound, which the chip
   must check flat, and cover functional mode only (*Event Builder Integration
   Notes*, section 11).
-- 2,264 flip-flops still run at the full clock rate (11.6 mW), most of them
-  in the allocator and the scatter lanes, whose enables synthesis does not
-  gate (record 3.3).
+- 2,307 flip-flops still run at the full clock rate in release 1.3
+  (11.80 mW in r20), most of them in the allocator and the scatter lanes,
+  whose enables synthesis does not gate (*Run record*, section 3.3).
 - DRC density was not checked, since the block has no metal fill.
+- The sign-off command notes what it leaves out (`runs/r20_signoff_notes.txt`).
+  Its routing check skips some LEF58_ENCLOSURE rules of the LEF and holds
+  nets with a non-default rule to the LEF's spacing, not to that rule's.
+  Power leaves out glitches, since the activity comes from a run without
+  cell delays. IR drop is static, with ideal supplies at the pins. The
+  equivalence checks compare function mode only and not the scan outputs,
+  the SRAMs are black boxes to DRC and LVS, the corners scale the nominal
+  extraction by 1.12 and 0.88, and the crossings check is structural.
 - The hand-off SDC follows sign-off's reading of an output's reference
   register, which is optimistic by that register's arrival spread (0.176 ns
   at the slow corner in r13) (*Event Builder Integration Notes*, section 11).
@@ -300,6 +321,7 @@ on this machine during release 1.1.
 ## Using the project
 
 The design has one level, `evb`, so no flat timing across levels applies.
+The make targets and commands below build and check it.
 
 | Command | What it does |
 |---|---|
@@ -310,7 +332,7 @@ The design has one level, `evb`, so no flat timing across levels applies.
 | `make signoff` | From clean to GDS, the whole sign-off run of release 1.1 in both modes at every corner, then the clock, reset, cell and power reports, the cell goal, gap, noise and reset-assertion checks, read latency, measurement, floorplan, scan, four-state and withdrawn-shape checks and the hand-off views with their checks, each with its fault case; then the event counter ECO and the spare-cell ECO, each sign-off run one at a time beside the previous release's scripts, and the same scripts on their layouts with the patch check, the wrap bench, the spare reach and the clock slew; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `signoff run signoff/evb.toml --release` | The release bars, after `make signoff` |
 | `signoff run signoff/evb.toml --only drc -D decks=extra --out DIR` | DRC with the kit's extra-rule decks as well (about three hours) |
-| `make handoff` | Hand-off views of release 1.3 in `build/eco2/handoff` (GDS, LEF abstract, Liberty at three corners, SPEF, netlist, SDC of each mode and corner), after a sign-off run (`doc/integration.rst`); `make handoff-views` makes those of release 1.1 in `build/evb/handoff`, and with `BUILD=build/eco1` those of release 1.2 |
+| `make handoff` | Hand-off views of release 1.3 in `build/eco2/handoff` (GDS, LEF abstract, Liberty at three corners, SPEF, netlist, SDC of each mode and corner), after a sign-off run (`doc/integration.rst`); `make handoff-views` makes those of release 1.1 in `build/evb/handoff`, and `make handoff-eco1` those of release 1.2 in `build/eco1/handoff` |
 | `make check-handoff-sdc`, `make check-abstract` | The hand-off SDC against the project's by port slack, and the abstract against the final DEF, each with a `-fault` case |
 | `make clock-report`, `make reset-report` | Clock insertion delay and skew, and the reset tree's shape and insertion delay, by corner |
 | `make cell-report`, `make cell-goal` | Placed cells by unit and the cells that each layout stage adds; the placed cells against the goal of 48,600 |
