@@ -264,8 +264,11 @@ on this machine during release 1.1.
   one is slower on release 1.3 (by 0.01 to 14.6 ps, 3.4 ps on average),
   nine more buffer inputs cross the aim (up to 158 ps), the worst buffer
   input goes from 246.4 to 255.5 ps and the worst bank gate from 205.7 to
-  220.3 ps. The spare tree's top inputs reach 387 ps. The cause was not
-  traced further.
+  220.3 ps. The spare tree's top inputs reach 387 ps. The existing clock
+  nets carry more capacitance in release 1.3's slow parasitics: the net
+  above the worst buffer input 3.9 % more, and some leaf nets of the gated
+  clocks up to 28 % more, mostly coupling to the ECO's new wires beside
+  them (r20's sign-off parasitics of both releases compared net by net).
 - `eco1_clock_leaf_2` keeps its parent, and its input sees 229 ps at the
   slow corner on release 1.2's layout and 240 ps on release 1.3's (r20).
   `eco1_clock_leaf_5` keeps its parent 519 µm away. Their loads' clock pins
