@@ -604,3 +604,8 @@ The loads of release 1.2's clock leaf ``eco1_clock_leaf_1``, which saw the
 typical-corner slew of 146 ps in run r18, are split between it and three
 new leaves, and all hang from a new branch at their depth (*Event Builder
 Specification*, section 15.4).
+
+Run r20 gave SIGNOFF PASS on release 1.3 at the release bars, with 0 DRC
+markers in the kit's deck and LVS passing. The kit's extra-rule decks ran
+once on the same layout and found no marker in 862 rules (*Run record*,
+section 5.8).

@@ -156,9 +156,9 @@ max    = 6273
 # Decks
 # =============================================================================
 
-# The whole run leaves the kit's extra-rule decks out, because they run on
-# one core for about two and a half hours on this die. They run once on the
-# release layout with -D decks=extra.
+# The whole run leaves the kit's extra-rule decks out, because the longest
+# of them runs on one core for about three hours on this die. They run once
+# on the release layout with -D decks=extra.
 [vars]
 decks = "release"
 # The ECO's fix step times an earlier step's layout with -D stage=NAME

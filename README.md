@@ -38,11 +38,14 @@ that it had met (37.734 mW against 38.5 mW). With the row removed (commit
 `4abf6b6`), `signoff run signoff/evb_eco2.toml --release` on the same clone
 gave **SIGNOFF PASS evb_eco2** with 31 checks, the record compared
 (`runs/r20_signoff.txt`, *Run record*, section 5.6). Every project script of releases 1.1,
-1.2 and 1.3 passed in r20. The extra-rule decks have not run on release
-1.3's layout. The target that the sign-off command does not judge, no
-global-route overflow, is still missed by a few tracks and stays in
-`signoff/pending`, so the design is not declared signed off against its
-full list of targets.
+1.2 and 1.3 passed in r20. The kit's extra-rule decks then ran once on
+release 1.3's layout through the sign-off command and passed DRC with 862
+rules and no marker in any of the nine decks (`runs/r20_extra_decks.txt`,
+*Run record*, section 5.8). Two targets of the specification that the
+sign-off command does not judge stay in `signoff/pending`: no global-route
+overflow, still missed by a few tracks, and the clock tree's slow-corner
+slew aim at release 1.1's buffer inputs and bank gates. The design is
+therefore not declared signed off against its full list of targets.
 
 **RTL.** The RTL was frozen at commit `89a4883` for release 1.0, and release
 1.1 changed it in two places for power (*Event Builder Specification*,
@@ -80,7 +83,7 @@ row names another source. Release 1.1's figures are in section 3.9 of
 | No control output unknown after reset | four-state simulation | pass, 401 words | pass, 401 words |
 | Withdrawn 512x64 shape | absent from library list and netlist | absent | absent |
 | Keep-out, TopMetal2, pins, macros, layers | empty keep-out, no TopMetal2 shape | all pass; utilization 47.0 % with the pool's 5,292 cells left out (`--pool`) | all pass |
-| DRC, LVS | no marker | 0 markers; LVS pass; extra-rule decks not run on this layout | 0 markers in 590 rules; LVS pass (483,287 instances, 49,425 nets); extra-rule decks: eight of nine without a marker, the ninth stopped by the time-out (`runs/r18_extra_decks.txt`) |
+| DRC, LVS | no marker | 0 markers; LVS pass; extra-rule decks: no marker in 862 rules, all nine decks complete (`runs/r20_extra_decks.txt`) | 0 markers in 590 rules; LVS pass (483,287 instances, 49,425 nets); extra-rule decks: eight of nine without a marker, the ninth stopped by the time-out (`runs/r18_extra_decks.txt`) |
 | Global routing | no overflow before detailed routing | release 1.2's routes kept; the ECO's incremental global route of 2,063 nets leaves 4 tracks over the adjusted capacity on 4 gcell edges, within free tracks, and its detailed route ends with 0 violations | release 1.1's routes kept; the ECO's incremental global route of 564 nets adds no track over capacity, and its detailed route ends with 0 violations |
 | Reset assertion | every register output and output port, `out_valid` among them, within 5 ns at the slow corner | 4.475 ns at a register output, 4.322 ns at `out_last`; 3,409 registers cleared, every other clear pin tied high (`make reset-assertion` on r20's layout, run after r20) | 4.431 ns, 4.270 ns (`make reset-assertion` on r20's rebuild of release 1.2, byte-identical to r18) |
 | Reset-tree noise | no clear net over its noise margin | 1,589 nets within their margins at each corner, `make reset-noise` | 1,517 nets within their margins at each corner, `make reset-noise` |
@@ -235,12 +238,6 @@ on this machine during release 1.1.
 
 ## Open items
 
-- The extra-rule decks have not run on release 1.3's layout. They need
-  about three hours alone on the machine, started early in a session; the
-  configuration now triples the command's time-outs for them
-  (`signoff/decks_extra.toml`). On release 1.2's layout eight of the nine
-  decks ended without a marker and the ninth (`extra4`) was stopped by the
-  time-out (`runs/r18_extra_decks.txt`).
 - The spare flip-flops are clocked 146 ps after the other registers' mean
   at the fast corner (0.91 to 1.10 ns against 0.66 to 0.96 ns, on r20's
   fast parasitics in function mode), and the top branches of the spare
