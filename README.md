@@ -38,7 +38,13 @@ that it had met (37.734 mW against 38.5 mW). With the row removed (commit
 `4abf6b6`), `signoff run signoff/evb_eco2.toml --release` on the same clone
 gave **SIGNOFF PASS evb_eco2** with 31 checks, the record compared
 (`runs/r20_signoff.txt`, *Run record*, section 5.6). Every project script of releases 1.1,
-1.2 and 1.3 passed in r20. The kit's extra-rule decks then ran once on
+1.2 and 1.3 passed in r20. Run r21 repeated the whole run on a clean clone
+of `46b614c`, with the reset-assertion check added to the scripts: it
+rebuilt the final DEFs of all three releases byte for byte and gave
+**SIGNOFF PASS** on `signoff/evb.toml` (29 checks, lock compared),
+`signoff/evb_eco1.toml` (30 checks) and `signoff/evb_eco2.toml` (30 checks),
+with the same figures as r20 (`runs/r21_signoff.txt`, *Run record*, section
+5.9). The kit's extra-rule decks then ran once on
 release 1.3's layout through the sign-off command and passed DRC with 862
 rules and no marker in any of the nine decks (`runs/r20_extra_decks.txt`,
 *Run record*, section 5.8). Two targets of the specification that the
