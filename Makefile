@@ -10,7 +10,9 @@ SHELL        := /bin/bash
 # Design and kit
 # =============================================================================
 
-DESIGN_JSON  ?= design.json
+include eco/source.mk
+
+DESIGN_JSON  ?= $(SOURCE_DESIGN)
 TOP          := evb
 RTL_FILES    := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 FIFO_DEPTH   ?=
@@ -84,10 +86,12 @@ test-withdrawn: $(BUILD)/libraries.txt
 # =============================================================================
 
 # A stage reruns only when the hash of its inputs changes, whatever their dates.
+# Each writer has a file of its own, because sub-makes side by side stamp the
+# same sources.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(1); } > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 # =============================================================================
@@ -346,7 +350,7 @@ $(BUILD)/%/$(TOP).v: $(BUILD)/%/$(TOP).odb ;
 include tools/equivalence.mk
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(SOURCE_DIR)
 
 FORCE:
 
@@ -383,7 +387,7 @@ ci-function:
 
 # The ECO's patched copy of the sources with its own bench
 ci-eco:
-	$(MAKE) eco1-source
+	$(MAKE) sources
 	signoff run signoff/evb_eco1.toml --only $(CI_ECO_SIGNOFF) --out build/signoff_ci_eco1 -j 4
 	signoff run signoff/evb_eco2.toml --only lock,design --out build/signoff_ci_eco2 -j 1
 

@@ -3,36 +3,8 @@
 # -----------------------------------------------------------------------------
 
 ECO1         := build/eco1
-ECO1_SRC     := $(ECO1)/src
-ECO1_DESIGN  := $(ECO1)/design.json
-ECO1_PATCHES := eco/rtl.patch eco/tb.patch eco/design.patch
-
-# The frozen sources, whatever DESIGN_JSON names in a call for the ECO
-ECO1_FROZEN  := design.json
-ECO1_FROZEN_RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_FROZEN))
-
-# =============================================================================
-# Patched copy of the sources
-# =============================================================================
-
-# The frozen sources are copied and patched under build/, and the copy's
-# design file names the patched files by their path from the project root.
-$(ECO1)/source.sha: $(ECO1_PATCHES) $(ECO1_FROZEN) $(ECO1_FROZEN_RTL) $(wildcard tb/*) FORCE
-	$(call stamp,"eco=eco1")
-
-$(ECO1_DESIGN): $(ECO1)/source.sha
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb $(ECO1_FROZEN) $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch; done
-	python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); p=lambda f: sys.argv[2]+"/"+f; \
-	  d["files"]=[p(f) for f in d["files"]]; d["bench"]["files"]=[p(f) for f in d["bench"]["files"]]; \
-	  d["model"]=p(d["model"]); json.dump(d,open(sys.argv[3],"w"),indent=2)' \
-	  $(ECO1_SRC)/$(ECO1_FROZEN) $(ECO1_SRC) $@
-
-eco1-source: $(ECO1_DESIGN)
-
-.PHONY: eco1-source
+ECO1_SRC     := $(SOURCE_DIR)
+ECO1_DESIGN  := $(SOURCE_DESIGN)
 
 # Wrap of the event counter, in a bench of its own
 include eco/wrap.mk
@@ -105,7 +77,7 @@ ECO1_MAKE     = $(MAKE) --no-print-directory -o $(ECO1)/final/$(TOP).odb -o $(EC
 # is taken from that netlist and release 1.1's final one.
 eco1-build:
 	rm -rf $(ECO1)
-	$(MAKE) eco1-source
+	$(MAKE) sources
 	$(ECO1_MAKE) synth
 	$(MAKE) eco1-patch
 	$(MAKE) eco1

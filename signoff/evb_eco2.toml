@@ -5,7 +5,7 @@
 include = ["signoff/evb.limits.toml", "signoff/decks_$decks.toml"]
 # The spare cells change no logic, so release 1.2's patched design, bench
 # and synthesis stand.
-design  = "build/eco1/design.json"
+design  = "build/src/design.json"
 
 # The bunch clock is exactly three core periods and shares its source.
 related_clocks = [["clk", "bx_clk"]]

@@ -4,7 +4,7 @@
 
 LATENCY_DIR    := build/latency
 LATENCY_BENCH  := tests/latency/evb_latency_tb.sv
-LATENCY_RTL    ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
+LATENCY_RTL    ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 LATENCY_SEED   ?= 1
 
 # Kit models: the SRAM macro and the clock gate cell

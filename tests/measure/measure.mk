@@ -5,10 +5,10 @@
 MEASURE_DIR      := build/measure
 MEASURE_BENCH    := tests/measure/evb_measure_tb.sv
 MEASURE_REPORT   := tclsh tests/measure/measure_report.tcl
-MEASURE_RTL      ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
-MEASURE_TB       ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
+MEASURE_RTL      ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+MEASURE_TB       ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
 MEASURE_NETLIST  ?= build/evb/final/evb.v
-MEASURE_PACKAGE  ?= rtl/evb_pkg.sv
+MEASURE_PACKAGE  ?= $(filter %/evb_pkg.sv,$(RTL_FILES))
 
 # Workload seed, and the output stalls of the second run: out_ready low in a
 # random MEASURE_STALL_PERCENT of the cycles
