@@ -1,20 +1,21 @@
 # -----------------------------------------------------------------------------
-# eco2.mk : spare-cell ECO on the release 1.2 database
+# eco2.mk : spare-cell steps on the flow's final database
 # -----------------------------------------------------------------------------
 
 ECO2         ?= build/eco2
 ECO2_STEPS   := spares trees buffer route repair fix final
-ECO2_BASE    := $(ECO1)
+ECO2_BASE    := build/evb
 ECO2_START   := $(ECO2_BASE)/final/$(TOP).odb
 ECO2_COMMON  := eco/eco2/settings.tcl eco/eco2/arrivals.tcl eco/legalize.tcl flow/settings.tcl flow/common.tcl \
-                $(SDC_FUNC) $(ECO1_BASE)/libraries.txt
+                $(SDC_FUNC) $(ECO2_BASE)/libraries.txt
 
 # =============================================================================
-# Layout steps on the release 1.2 database
+# Layout steps on the flow's final database
 # =============================================================================
 
 # Each step reads the database of the one before under build/eco2/<step>/
-# and saves its own. The first starts from release 1.2's final database.
+# and saves its own. The first starts from the final database of the flow's
+# stages in build/evb.
 spares_ECO2_INPUTS := $(ECO2_START) eco/eco2/spares.tcl
 trees_ECO2_INPUTS  := $(ECO2)/spares/$(TOP).odb eco/eco2/trees.tcl flow/planned_tree.tcl
 buffer_ECO2_INPUTS := $(ECO2)/trees/$(TOP).odb eco/eco2/buffer.tcl flow/timing.tcl
@@ -77,25 +78,25 @@ ECO2_SIGNOFF_OUT ?= build/signoff_eco2
 # The checks take the ECO's routed and final databases as they stand. Its
 # step names share paths with the flow's stages under BUILD, so make must
 # not try to rebuild them through those stages.
-ECO2_MAKE     = $(MAKE) --no-print-directory -o $(ECO2)/final/$(TOP).odb -o $(ECO2)/route/$(TOP).odb BUILD=$(ECO2) DESIGN_JSON=$(ECO1_DESIGN) SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT)
+ECO2_MAKE     = $(MAKE) --no-print-directory -o $(ECO2)/final/$(TOP).odb -o $(ECO2)/route/$(TOP).odb BUILD=$(ECO2) SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT)
 
-# The spare cells change no logic: release 1.2's patched sources, synthesis
-# and bench stand for release 1.3.
+# The spare cells change no logic: the patched sources, their synthesis in
+# build/evb and their bench stand for the release.
 eco2-build:
 	rm -rf $(ECO2)
 	$(MAKE) eco2
 
-# Placed cells of the ECO, counted through release 1.1's stages with the
-# ECO's final layout in the last place. The goal is release 1.2's 48,622
-# placed cells plus the goal of cells added (signoff/evb_eco2.toml).
+# Placed cells of the release, counted through the flow's stages with the
+# spare steps' final layout in the last place. The goal is the base
+# layout's placed cells plus the goal of cells added (signoff/evb_eco2.toml).
 ECO2_CELL_GOAL ?= 54895
 ECO2_CELLS     := $(ECO2)/cells
 
 eco2-cell-goal:
 	rm -rf $(ECO2_CELLS)
 	mkdir -p $(ECO2_CELLS)
-	for stage in $(STAGES); do ln -s $(abspath $(ECO1_BASE))/$$stage $(ECO2_CELLS)/$$stage; done
-	ln -s $(abspath $(ECO1_BASE))/synth $(ECO2_CELLS)/synth
+	for stage in $(STAGES); do ln -s $(abspath $(ECO2_BASE))/$$stage $(ECO2_CELLS)/$$stage; done
+	ln -s $(abspath $(ECO2_BASE))/synth $(ECO2_CELLS)/synth
 	rm $(ECO2_CELLS)/final
 	ln -s $(abspath $(ECO2))/final $(ECO2_CELLS)/final
 	$(MAKE) --no-print-directory cell-goal CELL_BUILD=$(ECO2_CELLS) CELL_REPORT_DIR=$(ECO2)/cell_report \
@@ -143,7 +144,7 @@ eco2-checks:
 
 .PHONY: eco2-build eco2-cell-goal eco2-signoff eco2-signoff-run eco2-checks
 
-# Picture of the ECO's layout, the cells that release 1.2 lacks marked
+# Picture of the release's layout, the cells that the base layout lacks marked
 doc/evb_eco2_layout.png: $(ECO2)/final/$(TOP).odb scripts/layout_picture.py
 	python3 scripts/layout_picture.py --def $(ECO2)/final/$(TOP).def --lef $(CELL_LEF) $(MACRO_LEF) \
 	  --scale 2.5 --new-against $(ECO2_BASE)/final/$(TOP).def --out $@

@@ -36,7 +36,7 @@ GATE_GROUPS     = 2
 
 RESET_PREFIX    = "reset_tree_"
 SCAN_PREFIX     = "scan_tree_"
-RELEASE_PREFIX  = "u_event_count."
+COUNTER_PREFIX  = "u_event_count."
 
 CLOCK_PORT      = "clk"
 BX_CLOCK_PORT   = "bx_clk"
@@ -863,11 +863,11 @@ def check_ties(design, lines):
 
 def chain_table(design):
     spares = {name for group in design.groups for name in design.groups[group].get("flop", {}).values()}
-    rows = [f"{'chain':>5} {'flops':>6} {'spare':>6} {'release_1.2':>11}  fault"]
+    rows = [f"{'chain':>5} {'flops':>6} {'spare':>6} {'event_count':>11}  fault"]
     for index, (flops, fault) in design.trace().items():
         spare = sum(1 for flop in flops if flop in spares)
-        release = sum(1 for flop in flops if flop.startswith(RELEASE_PREFIX))
-        rows.append(f"{index:>5} {len(flops):>6} {spare:>6} {release:>11}  {fault or '-'}")
+        counter = sum(1 for flop in flops if flop.startswith(COUNTER_PREFIX))
+        rows.append(f"{index:>5} {len(flops):>6} {spare:>6} {counter:>11}  {fault or '-'}")
     return rows
 
 

@@ -59,7 +59,7 @@ set spare_clock_aim   0.150
 set spare_parent_slew 0.120
 set spare_parent_drivers {sg13g2_buf_8 sg13g2_buf_16}
 
-# A release 1.2 leaf over the aim keeps the loads within this distance (um)
+# An earlier ECO's leaf over the aim keeps the loads within this distance (um)
 set spare_leaf_keep 100
 
 # New clock buffers join an upper net whose nearest pin lies within this

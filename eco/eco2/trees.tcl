@@ -498,7 +498,7 @@ puts [format "trees: spare_gate_root on %s at depth %d with %d buffers, %.1f um 
 lappend gates $root
 
 # =============================================================================
-# Release 1.2's clock leaves
+# Clock leaves of an earlier ECO
 # =============================================================================
 
 # An ECO leaf whose loads see a slew over the aim at their clock pins keeps
@@ -506,7 +506,8 @@ lappend gates $root
 # and all hang again at its depth from a branch of their own, which keeps
 # their arrival near the old one. A leaf whose
 # input alone is slow keeps its parent, since a new branch higher up would
-# move its loads' arrival by more than the repair may mend.
+# move its loads' arrival by more than the repair may mend. A layout of the
+# flow's own stages has no such leaves.
 set eco_leaves {}
 foreach inst [$block getInsts] {
   if {[string match "eco1_clock_leaf_*" [$inst getName]]} {
@@ -789,63 +790,27 @@ for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} 
 set clk_chains [expr {[llength $chains] - 1}]
 puts "trees: chains hold [lmap flops $chains {llength $flops}] flops"
 
-# Release 1.2's flops leave their chain. Each run of them hands its input net
-# to the flop after it.
-set moved {}
-foreach flops $chains {
-  set run {}
-  foreach flop [concat $flops [list ""]] {
-    if {$flop ne "" && [string match "u_event_count.*" [$flop getName]]} {
-      lappend run $flop
-      continue
-    }
-    if {[llength $run] && $flop ne ""} {
-      set input [[dict get $heads [[lindex $run 0] getName]] getNet]
-      set head [dict get $heads [$flop getName]]
-      lappend touched [[$head getNet] getName] [$input getName]
-      $head connect $input
-    }
-    set moved [concat $moved $run]
-    set run {}
-  }
-}
-if {[llength $moved] != 43} {
-  error "trees: [llength $moved] flops of release 1.2 in the chains, 43 expected"
-}
-
-# Targets: the clk chains share their flops, the moved ones and the spares
-# equally, within one
-set bases {}
-for {set chain 0} {$chain < $clk_chains} {incr chain} {
-  set flops [lindex $chains $chain]
-  lappend bases [llength [lsearch -all -inline -not -glob [lmap flop $flops {$flop getName}] "u_event_count.*"]]
-}
-set total [expr {[tcl::mathop::+ {*}$bases] + [llength $moved] + [llength $spare_flops]}]
+# Targets: the clk chains share their flops and the spares equally, within
+# one
+set bases [lmap flops [lrange $chains 0 end-1] {llength $flops}]
+set total [expr {[tcl::mathop::+ {*}$bases] + [llength $spare_flops]}]
 set needs {}
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
   set target [expr {$total / $clk_chains + ($chain < $total % $clk_chains ? 1 : 0)}]
   lappend needs [expr {$target - [lindex $bases $chain]}]
 }
 
-# Each group's flops go as one run, then the moved flops one by one. The
-# group capacity of a chain is its need in whole groups, trimmed to the
-# number of groups.
+# Each group's flops go as one run where a chain's need holds the whole
+# group, and the flops of the groups left over go one by one. The group
+# capacity of a chain is its need in whole groups.
 set group_size [llength [lindex $groups 0 3]]
 set capacity [lmap need $needs {expr {$need / $group_size}}]
-while {[tcl::mathop::+ {*}$capacity] > [llength $groups]} {
-  set chain [lindex [lsort -integer -decreasing -indices $capacity] 0]
-  lset capacity $chain [expr {[lindex $capacity $chain] - 1}]
-}
-if {[tcl::mathop::+ {*}$capacity] < [llength $groups]} {
-  error "trees: the chains' needs $needs hold fewer than [llength $groups] groups"
-}
 
 # Units go to the nearest chain with room, nearest pairs first, each before
 # the nearest original flop of that chain
 proc nearest_flop {flops x y} {
   set best ""
   foreach flop $flops {
-    if {[string match "u_event_count.*" [$flop getName]]} continue
     lassign [centre $flop] fx fy
     set distance [expr {abs($fx - $x) + abs($fy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -875,9 +840,6 @@ proc assign_units {units capacity} {
     dict set done $index 1
     lset capacity $chain [expr {[lindex $capacity $chain] - 1}]
     lappend result [list $index $chain $flop]
-  }
-  if {[dict size $done] != [llength $units]} {
-    error "trees: [expr {[llength $units] - [dict size $done]}] scan units without a chain"
   }
   return $result
 }
@@ -909,9 +871,17 @@ proc insert_run {run before} {
 set counts [lrepeat $clk_chains 0]
 set units [lmap item $groups {list [lindex $item 0] [lindex $item 1] [lindex $item 3]}]
 set runs [dict create]
+set placed [dict create]
 foreach entry [assign_units $units $capacity] {
   lassign $entry index chain flop
   dict lappend runs $chain [list $index $flop]
+  dict set placed $index 1
+}
+set singles {}
+for {set index 0} {$index < [llength $units]} {incr index} {
+  if {![dict exists $placed $index]} {
+    lappend singles {*}[lsort [lindex $units $index 2]]
+  }
 }
 dict for {chain entries} $runs {
   set best ""
@@ -945,12 +915,17 @@ set capacity {}
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
   lappend capacity [expr {[lindex $needs $chain] - [lindex $counts $chain]}]
 }
-set units [lmap flop $moved {list {*}[centre $flop] [list $flop]}]
-foreach entry [assign_units $units $capacity] {
+set units [lmap flop $singles {list {*}[centre $flop] [list $flop]}]
+set entries [assign_units $units $capacity]
+if {[llength $entries] != [llength $units]} {
+  error "trees: [expr {[llength $units] - [llength $entries]}] spare flops without a chain"
+}
+foreach entry $entries {
   lassign $entry index chain flop
   insert_run [lindex $units $index 2] $flop
   lset counts $chain [expr {[lindex $counts $chain] + 1}]
 }
+puts "trees: [llength $singles] spare flops of [expr {[llength $singles] / $group_size}] groups go in one by one"
 set lengths {}
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
   lappend lengths [expr {[lindex $bases $chain] + [lindex $counts $chain]}]
