@@ -42,6 +42,7 @@ $(ECO1)/$(1)/$(TOP).odb: $(ECO1)/$(1)/inputs.sha
 	@rm -f $$@ $(ECO1)/$(1)/$(TOP).def
 	@start=$$$$(date +%s); \
 	STAGE=$(1) BUILD=$(ECO1) ECO_START=$(ECO1_START) ECO_PATCH=$(ECO1)/patch.tcl \
+	  ECO_PREVIOUS=$$(notdir $$(patsubst %/,%,$$(dir $$(firstword $$($(1)_ECO1_INPUTS))))) \
 	  $(LAYOUT_RUN) -log $(ECO1)/$(1)/run.log eco/$(1).tcl > /dev/null 2>&1 \
 	  || { tail -40 $(ECO1)/$(1)/run.log; exit 1; }; \
 	echo "eco1 $(1): $$$$(( $$$$(date +%s) - start )) s" | tee $(ECO1)/$(1)/runtime.txt

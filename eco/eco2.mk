@@ -34,6 +34,7 @@ $(ECO2)/$(1)/$(TOP).odb: $(ECO2)/$(1)/inputs.sha
 	@rm -f $$@ $(ECO2)/$(1)/$(TOP).def
 	@start=$$$$(date +%s); \
 	STAGE=$(1) BUILD=$(ECO2) ECO_START=$(ECO2_START) ECO_TIMING=$(ECO2)/timing \
+	  ECO_PREVIOUS=$$(notdir $$(patsubst %/,%,$$(dir $$(firstword $$($(1)_ECO2_INPUTS))))) \
 	  $(LAYOUT_RUN) -log $(ECO2)/$(1)/run.log $$(word 2,$$($(1)_ECO2_INPUTS)) > /dev/null 2>&1 \
 	  || { tail -40 $(ECO2)/$(1)/run.log; exit 1; }; \
 	echo "eco2 $(1): $$$$(( $$$$(date +%s) - start )) s" | tee $(ECO2)/$(1)/runtime.txt

@@ -4,8 +4,9 @@
 
 source [file dirname [info script]]/../flow/common.tcl
 
+# The last step before this one, repair or fix, as make names it
 set ::clock_tree_built 1
-load_stage repair both
+load_stage $::env(ECO_PREVIOUS) both
 
 # Fill cells carry no logic and stay out of the netlist
 set fill_masters [lmap name $fill_cells {[[ord::get_db] findMaster $name] getName}]
