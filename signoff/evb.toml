@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 include = ["signoff/evb.limits.toml", "signoff/decks_$decks.toml"]
-design  = "design.json"
+design  = "build/src/design.json"
 
 # The bunch clock is exactly three core periods and shares its source.
 related_clocks = [["clk", "bx_clk"]]

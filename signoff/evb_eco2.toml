@@ -1,10 +1,10 @@
 # -----------------------------------------------------------------------------
-# evb_eco2.toml : sign-off of the spare-cell ECO
+# evb_eco2.toml : sign-off of the layout with its spare pool
 # -----------------------------------------------------------------------------
 
 include = ["signoff/evb.limits.toml", "signoff/decks_$decks.toml"]
-# The spare cells change no logic, so release 1.2's patched design, bench
-# and synthesis stand.
+# The spare cells change no logic, so the patched design, its bench and the
+# base layout's synthesis stand.
 design  = "build/src/design.json"
 
 # The bunch clock is exactly three core periods and shares its source.
@@ -15,7 +15,7 @@ related_clocks = [["clk", "bx_clk"]]
 # =============================================================================
 
 [files]
-synth = "build/eco1/synth/evb.v"
+synth = "build/evb/synth/evb.v"
 def   = "$build/$stage/evb.def"
 gds   = "$build/$stage/evb.gds"
 
@@ -108,15 +108,13 @@ reason = "asynchronous reset pin, released through a two-stage synchronizer in e
 # Frozen layout
 # =============================================================================
 
-# The ECO starts from release 1.2's final database and adds cells only. The
-# clock tree is left out of keep, because the spare clock gates hang on new
-# branches and one of release 1.2's clock leaves is split and driven again. Logic is
-# left out, because the spares add gates and registers that the netlist of
-# the start lacks. No cell of the start is replaced or removed: the clock
-# leaf whose loads were over the slew aim keeps its place and gets a new
-# parent, so nothing stands under except.
+# The spare steps start from the final database of the flow's stages and add
+# cells only. The clock tree is left out of keep, because the spare clock
+# gates hang on new branches. Logic is left out, because the spares add gates
+# and registers that the netlist of the start lacks. No cell of the start is
+# replaced or removed, so nothing stands under except.
 [frozen]
-start  = "build/eco1/final/evb.def"
+start  = "build/evb/final/evb.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # =============================================================================
