@@ -153,11 +153,7 @@ $(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha
 $(1): $(BUILD)/$(1)/$(TOP).odb
 endef
 
-# The ECO's folder is laid out by the ECO's own steps (eco/eco1.mk), so the
-# flow's stage rules stay out of it when checks run there with BUILD set.
-ifneq ($(BUILD),build/eco1)
 $(foreach s,$(STAGES),$(eval $(call stage_rules,$(s))))
-endif
 
 # =============================================================================
 # GDS and sign-off
@@ -168,13 +164,11 @@ GDS          := $(BUILD)/final/$(TOP).gds
 SIGNOFF_OUT  ?= build/signoff
 
 # The GDS is streamed from the final DEF by KLayout with the kit's layer map.
-ifneq ($(BUILD),build/eco1)
 $(GDS): $(BUILD)/final/$(TOP).odb flow/gds_merge.py
 	DEF_FILE=$(BUILD)/final/$(TOP).def GDS_FILE=$@ CELL_GDS="$(CELL_GDS)" \
 	  klayout -zz -r flow/gds_merge.py > $(BUILD)/final/gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/final/gds.log; exit 1; }
 	@tail -1 $(BUILD)/final/gds.log
-endif
 
 gds: $(GDS)
 
@@ -200,12 +194,9 @@ handoff-views: $(HANDOFF_VIEWS) $(GDS) $(HANDOFF_SDCS)
 	cp $(BUILD)/final/$(TOP).v $(GDS) $(HANDOFF)/
 	@ls $(HANDOFF)
 
-# The hand-off views of the current release come from the ECO's database
+# The hand-off views of the release come from the spare steps' database
 handoff:
 	$(ECO2_MAKE) handoff-views
-
-handoff-eco1:
-	$(ECO1_MAKE) handoff-views
 
 # Clock insertion delay and skew of the final layout by corner, with the
 # sign-off run's parasitics when SPEF_DIR names them
@@ -246,22 +237,22 @@ gap-check-fault: $(BUILD)/route/$(TOP).odb flow/gap_check.tcl flow/same_net_gaps
 
 # The project's own checks run on the final views even when the sign-off
 # command fails, and the target fails if any of them did. SIGNOFF_FLAGS can
-# add --record. Releases 1.1, 1.2 and 1.3 are built in turn, each ECO on the
-# database of the one before (eco/eco1.mk, eco/eco2.mk). Each release's
-# sign-off run then goes side by side with the previous release's checks.
-# Two sign-off runs side by side ran out of memory when their coverage
-# builds met (about 13 GB each), so they run one at a time.
+# add --record. The flow lays out the patched sources in build/evb, and the
+# spare steps (eco/eco2.mk) add the spare pool on its final database. The
+# release's sign-off run then goes side by side with the base layout's
+# checks. Two sign-off runs side by side ran out of memory when their
+# coverage builds met (about 13 GB each), so they run one at a time.
 SIGNOFF_FLAGS   ?=
 SIGNOFF_THREADS ?= $(THREADS)
 
 signoff: setup
 	$(MAKE) clean
+	$(MAKE) sources
 	$(MAKE) gds
 	status=0; \
-	{ $(MAKE) eco1-build && $(MAKE) eco2-build; } || status=1; \
+	$(MAKE) eco2-build || status=1; \
 	$(MAKE) signoff-run-evb || status=1; \
-	$(MAKE) -k -j 2 --no-print-directory eco1-signoff-run signoff-checks || status=1; \
-	$(MAKE) -k -j 2 --no-print-directory eco2-signoff-run eco1-checks || status=1; \
+	$(MAKE) -k -j 2 --no-print-directory eco2-signoff-run signoff-checks || status=1; \
 	$(MAKE) eco2-checks || status=1; \
 	exit $$status
 
@@ -291,12 +282,13 @@ signoff-checks:
 	$(MAKE) handoff-views || status=1; \
 	$(MAKE) check-handoff-sdc check-handoff-sdc-fault check-abstract check-abstract-fault check-annotation-fault || status=1; \
 	$(MAKE) check-liberty check-liberty-fault || status=1; \
+	$(MAKE) counter-wrap counter-wrap-netlist counter-wrap-fault || status=1; \
 	exit $$status
 
 .PHONY: signoff-run-evb signoff-checks
 
 .PHONY: gds signoff-timing signoff clock-report reset-report reset-report-fault gap-check gap-check-fault \
-        handoff handoff-views handoff-eco1
+        handoff handoff-views
 
 # =============================================================================
 # Timing, pictures and the early sign-off
@@ -411,7 +403,6 @@ include tests/latency/latency.mk
 # Sustained-run measurement of read latency and event rate
 include tests/measure/measure.mk
 
-# Event counter ECO of release 1.2
-include eco/eco1.mk
-include eco/patch.mk
+# Wrap bench of the event counter, and the spare-cell steps
+include eco/wrap.mk
 include eco/eco2.mk

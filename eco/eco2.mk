@@ -115,8 +115,8 @@ eco2-signoff-run:
 	  > $(ECO2_SIGNOFF_OUT).log 2>&1 || status=1; \
 	cat $(ECO2_SIGNOFF_OUT).log; exit $$status
 
-# The clock slew binds the pins on and below the ECOs' clock cells, release
-# 1.1's tree being listed in signoff/pending.
+# The clock slew binds the pins on and below the spare steps' clock cells,
+# the base layout's tree being listed in signoff/pending.
 eco2-checks:
 	status=0; \
 	$(MAKE) spare-reach spare-reach-fault || status=1; \
@@ -129,9 +129,8 @@ eco2-checks:
 	$(ECO2_MAKE) reset-assertion reset-assertion-fault SPEF_DIR=$(ECO2_SIGNOFF_OUT)/parasitics || status=1; \
 	$(ECO2_MAKE) gap-check gap-check-fault || status=1; \
 	$(ECO2_MAKE) reset-noise reset-noise-fault NOISE_SPEF_DIR=$(ECO2_SIGNOFF_OUT)/parasitics || status=1; \
-	$(MAKE) latency latency-fault LATENCY_RTL="$(ECO1_FILES)" LATENCY_DIR=$(ECO2)/latency || status=1; \
-	$(MAKE) measure measure-netlist measure-fault MEASURE_RTL="$(ECO1_FILES)" MEASURE_TB="$(ECO1_BENCH)" \
-	  MEASURE_NETLIST=$(ECO2)/final/$(TOP).v MEASURE_PACKAGE=$(ECO1_SRC)/rtl/evb_pkg.sv \
+	$(MAKE) latency latency-fault LATENCY_DIR=$(ECO2)/latency || status=1; \
+	$(MAKE) measure measure-netlist measure-fault MEASURE_NETLIST=$(ECO2)/final/$(TOP).v \
 	  MEASURE_DIR=$(ECO2)/measure || status=1; \
 	$(MAKE) check-floorplan CHECK_INPUTS="--def $(ECO2)/final/$(TOP).def --settings $(CHECK_SETTINGS) --pool '^(spare_|eco2_clock_[0-9])'" || status=1; \
 	$(MAKE) check-scan-chains CHECK_NETLIST=$(ECO2)/final/$(TOP).v CHECK_DIR=$(ECO2)/checks || status=1; \
@@ -140,7 +139,7 @@ eco2-checks:
 	$(ECO2_MAKE) handoff-views || status=1; \
 	$(ECO2_MAKE) check-handoff-sdc check-handoff-sdc-fault check-abstract check-abstract-fault check-annotation-fault || status=1; \
 	$(ECO2_MAKE) check-liberty check-liberty-fault || status=1; \
-	$(MAKE) eco1-wrap-netlist ECO1_WRAP_NETLIST=$(ECO2)/final/$(TOP).v ECO1_WRAP_DIR=$(ECO2)/wrap || status=1; \
+	$(MAKE) counter-wrap-netlist COUNTER_WRAP_NETLIST=$(ECO2)/final/$(TOP).v COUNTER_WRAP_DIR=$(ECO2)/wrap || status=1; \
 	exit $$status
 
 .PHONY: eco2-build eco2-cell-goal eco2-signoff eco2-signoff-run eco2-checks

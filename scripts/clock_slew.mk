@@ -14,14 +14,17 @@ CLOCK_SLEW_PINS    ?= all
 # Report folder of an earlier layout's run, whose lists of pins over the aim
 # hold every pin outside the scope
 CLOCK_SLEW_AGAINST      ?=
-CLOCK_SLEW_AGAINST_NAME ?= release 1.2
+CLOCK_SLEW_AGAINST_NAME ?= the base layout
 
-# Release 1.2's layout has a clock leaf over the aim at the slow corner.
-CLOCK_SLEW_FAULT_BUILD    ?= $(ECO1)
-CLOCK_SLEW_FAULT_SPEF_DIR ?= $(ECO1_SIGNOFF_OUT)/parasitics
+# The fault cases run on the layout that BUILD names, with its sign-off
+# parasitics. One spare clock leaf is loaded twenty times over.
+CLOCK_SLEW_FAULT_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 CLOCK_SLEW_FAULT_DIR       = $(BUILD)/checks/clock_slew_fault
+CLOCK_SLEW_FAULT_NET      ?= spare_gate_0_net
+CLOCK_SLEW_FAULT_DRIVER   ?= spare_gate_0_buf
+CLOCK_SLEW_FAULT_FACTOR   ?= 20
 
-# Release 1.1's parasitics lack the nets that release 1.2 added.
+# The base layout's parasitics lack the nets of the spare steps.
 CLOCK_SLEW_FAULT_OLD_SPEF_DIR ?= build/signoff/parasitics
 
 # One layout session for each corner and mode
@@ -54,24 +57,26 @@ clock-slew: scripts/clock_slew.tcl
 	echo "Report: $(CLOCK_SLEW_REPORT)"; \
 	exit $$status
 
-# Release 1.2's layout at the slow corner must fail on the pins of its own
-# clock leaves alone, whatever release 1.1's tree gives. Held to its own list
-# with one tree pin planted 10 ps lower, it must fail on that pin. With
-# release 1.1's parasitics, its new clock nets must fail the annotation.
-clock-slew-fault: scripts/clock_slew.tcl
+# With the heavy spare leaf, the layout at the slow corner must fail on the
+# pins of that leaf, whatever the base tree gives. Held to its own list with
+# one tree pin planted 10 ps lower, it must fail on that pin. With the base
+# layout's parasitics, the spare clock nets must fail the annotation.
+clock-slew-fault: scripts/clock_slew.tcl tests/cases/spef_scale_net.tcl
 	rm -rf $(CLOCK_SLEW_FAULT_DIR)
 	mkdir -p $(CLOCK_SLEW_FAULT_DIR)
-	! $(call clock_slew_run,$(CLOCK_SLEW_FAULT_BUILD),$(CLOCK_SLEW_FAULT_SPEF_DIR),slow,func,$(CLOCK_SLEW_FAULT_DIR)/func_slow,eco)
-	grep "^clock_slew: FAIL func slow worst .* driven by eco1_clock_leaf_[0-9]* (pins: eco), [0-9]* pins over the aim" \
+	tclsh tests/cases/spef_scale_net.tcl $(CLOCK_SLEW_FAULT_SPEF_DIR)/slow_1p08V_125C.spef \
+	  $(CLOCK_SLEW_FAULT_DIR)/heavy/slow_1p08V_125C.spef $(CLOCK_SLEW_FAULT_NET) $(CLOCK_SLEW_FAULT_FACTOR)
+	! $(call clock_slew_run,$(BUILD),$(CLOCK_SLEW_FAULT_DIR)/heavy,slow,func,$(CLOCK_SLEW_FAULT_DIR)/func_slow,eco)
+	grep "^clock_slew: FAIL func slow worst .* driven by $(CLOCK_SLEW_FAULT_DRIVER) (pins: eco), [0-9]* pins over the aim" \
 	  $(CLOCK_SLEW_FAULT_DIR)/func_slow.log
-	@echo "PASS clock slew fault: the clock leaf of release 1.2 over the aim is caught"
+	@echo "PASS clock slew fault: a spare clock leaf over the aim is caught"
 
 	awk -F '\t' -v OFS='\t' '!planted && $$1 ~ /^clkbuf_/ { $$2 = sprintf("%.2f", $$2 - 10); planted = $$1 } \
 	  { print } END { exit !planted }' $(CLOCK_SLEW_FAULT_DIR)/func_slow.tsv > $(CLOCK_SLEW_FAULT_DIR)/planted.tsv
-	! $(call clock_slew_run,$(CLOCK_SLEW_FAULT_BUILD),$(CLOCK_SLEW_FAULT_SPEF_DIR),slow,func,$(CLOCK_SLEW_FAULT_DIR)/against,eco,$(CLOCK_SLEW_FAULT_DIR)/planted.tsv)
+	! $(call clock_slew_run,$(BUILD),$(CLOCK_SLEW_FAULT_SPEF_DIR),slow,func,$(CLOCK_SLEW_FAULT_DIR)/against,eco,$(CLOCK_SLEW_FAULT_DIR)/planted.tsv)
 	grep "^clock_slew: FAIL func slow .*, 1 pins worse than $(CLOCK_SLEW_AGAINST_NAME)$$" $(CLOCK_SLEW_FAULT_DIR)/against.log
 	@echo "PASS clock slew fault: a tree pin worse than the earlier layout is caught"
 
-	! $(call clock_slew_run,$(CLOCK_SLEW_FAULT_BUILD),$(CLOCK_SLEW_FAULT_OLD_SPEF_DIR),slow,func,$(CLOCK_SLEW_FAULT_DIR)/annotation,eco)
+	! $(call clock_slew_run,$(BUILD),$(CLOCK_SLEW_FAULT_OLD_SPEF_DIR),slow,func,$(CLOCK_SLEW_FAULT_DIR)/annotation,eco)
 	grep "^clock_slew: FAIL [1-9][0-9]* loaded drivers without parasitics" $(CLOCK_SLEW_FAULT_DIR)/annotation.log
 	@echo "PASS clock slew fault: loaded drivers without parasitics are caught"
