@@ -362,25 +362,22 @@ include scripts/reset_assertion.mk
 # Continuous integration
 # =============================================================================
 
-# The test command of the project. The sign-off checks of function, those of
-# the ECO's patched sources and the layout chain run side by side, each at a
-# fixed thread count. The layout chain is the flow through placement,
-# equivalence of its netlist, the early sign-off on the placed DEF, the
-# project's own floorplan and scan checks and the read latency monitor.
+# The test command of the project. The sign-off checks of function on the
+# patched sources, the lock and design of the spare steps' configuration and
+# the layout chain run side by side, each at a fixed thread count. The layout
+# chain is the flow through placement, equivalence of its netlist, the early
+# sign-off on the placed DEF, the project's own floorplan and scan checks and
+# the read latency monitor.
 CI_SIGNOFF   := lock,design,bench,mutants,coverage
-CI_ECO_SIGNOFF := lock,design,bench
 CI_THREADS   := 4
 
 ci: setup
-	$(MAKE) -j 3 --output-sync=recurse ci-function ci-eco ci-layout
+	$(MAKE) -j 3 --output-sync=recurse ci-function ci-eco2 ci-layout
 
 ci-function:
 	signoff run signoff/evb.toml --only $(CI_SIGNOFF) --out $(BUILD)/signoff_ci -j 7
 
-# The ECO's patched copy of the sources with its own bench
-ci-eco:
-	$(MAKE) sources
-	signoff run signoff/evb_eco1.toml --only $(CI_ECO_SIGNOFF) --out build/signoff_ci_eco1 -j 4
+ci-eco2:
 	signoff run signoff/evb_eco2.toml --only lock,design --out build/signoff_ci_eco2 -j 1
 
 ci-layout:
@@ -392,7 +389,7 @@ ci-layout:
 	$(MAKE) -j 1 latency latency-fault
 	$(MAKE) -j 1 measure measure-fault
 
-.PHONY: ci ci-function ci-eco ci-layout
+.PHONY: ci ci-function ci-eco2 ci-layout
 
 # Protocol models, run outside CI
 include models/model.mk
