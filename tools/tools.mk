@@ -69,6 +69,13 @@ xcheck-fault:
 .PHONY: xcheck xcheck-fault
 
 # =============================================================================
+# Testbench at another FIFO_DEPTH
+# =============================================================================
+
+# The bench's own define sets the model's depth and the design's parameter.
+BENCH_DEPTH_RUN = $(SIMULATOR) sim -nospecify +define+FUNCTIONAL --threads 1 --build-threads 1 --top evb_tb
+
+# =============================================================================
 # Sustained-run measurement
 # =============================================================================
 
