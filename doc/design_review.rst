@@ -30,6 +30,13 @@ gates' new depth, the split of release 1.2's slow clock leaf and the new
 cost of the pool (*Event Builder Specification*, sections 15.4 and 15.8)
 against the requirements and section 15.
 
+Rounds 9 to 13 reviewed the tag rules of release 2.0 (*Event Builder
+Interface*, sections 7 and 9, and *Event Builder Specification*, sections
+5.2, 7.3 and 8.1 to 8.3), each against the requirements and the changed
+sections as they stood after the previous round, by a reviewer who had no
+part in the change. The rules were changed after each of rounds 9 to 13 as
+the cases below give. Round 13's fixes were not reviewed again.
+
 
 2 Cases
 =======
@@ -40,7 +47,9 @@ and the testbench run (``+test=``) or flow run that covers it. Cases 1.1 to
 against the corrected plan, cases 3.1 to 3.11 from the third round, cases
 4.1 to 4.11 from the fourth, cases 5.1 to 5.4 from the fifth, cases 6.1
 to 6.17 from the sixth, cases 7.1 to 7.18 from the seventh and cases 8.1 to
-8.11 from the eighth. Cases 6.15 to
+8.11 from the eighth, and cases 9.1 to 13.12 from the ninth to the
+thirteenth. Round 9 worked its cases by hand and in a cycle model of the
+written rules, the later rounds by hand. Cases 6.15 to
 6.17 and 7.15 to 7.18 are the cases that each change was asked to cover,
 each with its test or run. The seventh round worked the plan's text with
 the arithmetic of its figures and without the layout, so its slews and
@@ -83,8 +92,10 @@ long wires.
      - Eight equal fragments of 16 words all started in one bank, and the
        last lane held 12 words. At depth 8 it dropped three words per event.
      - serious
-     - Fixed. The FIFO depth is derived from this case (12). Bank
-       interleaving on the low address bits is kept.
+     - Fixed. The FIFO depth is derived from this case, and the block is
+       built at depth 8, which passes aligned fragments of up to 14 words
+       per link without loss (*Event Builder Specification*, section 8.1).
+       Bank interleaving on the low address bits is kept.
      - ``bursts``
    * - 1.5
      - A link that stopped inside a fragment left its event incomplete for
@@ -432,8 +443,9 @@ long wires.
      - The plan gave no clock, reset or scan hookup for the new flip-flops,
        while the trees are nearly full.
      - minor
-     - Fixed. New leaves at each tree's depth and a scan chain place,
-       specification section 14.3.
+     - Fixed. New leaves at each tree's depth and a scan chain place
+       (*Run record*, section 4). Since release 2.0 the flow places these
+       flip-flops with the rest of the logic.
      - ``make reset-report``, ``make check-scan-chains``, sign-off clocks
    * - 6.9
      - The row for an ECR in the first used crossing after reset promised the
@@ -727,6 +739,409 @@ long wires.
      - note
      - None. The reset-noise check covers the new leaves.
      - ``make reset-noise``
+   * - 9.1
+     - A timed-out link sent its backlog of stale header-only fragments one
+       a cycle, and each of its late heads took a decision that built
+       nothing. No event was built for 63 cycles, and the other links lost
+       whole fragments at full header queues.
+     - serious
+     - Fixed. Bad heads of timed-out lanes no longer stop a build. They are
+       discarded as the event is built, and the lane's fragment is empty
+       and flagged (*Event Builder Interface*, section 7.3).
+     - none
+   * - 9.2
+     - The late head rule measured its reach against the expected tag,
+       which trails the arrivals by up to 14 crossings after a pressure
+       timeout. A link lagging a steady 16 crossings joined again and timed
+       out 83 times in 180 crossings, and each other link dropped 90 words
+       instead of about 10.
+     - serious
+     - Fixed. A late head lets a lane join again only while some waited-for
+       lane has no queued header beyond its held heads, and its reach is
+       held to ``ALLOC_TIMEOUT`` / 3 - 2 crossings (cases 10.4 and 10.6).
+     - none
+   * - 9.3
+     - A header sent 16 crossings early on the only enabled link built 16
+       empty events at once, and the link's real headers then moved the
+       expected tag back, so tags were built twice. With eight links and two
+       words per crossing, the early head's lane drained 16 late heads
+       behind it and the others dropped words.
+     - serious
+     - Fixed. An early or far head whose link's next header is older is
+       stray and discarded, and an early head counts only once the next
+       header of its link confirms it (*Event Builder Interface*, section
+       7.1).
+     - ``tags`` (``early_head``)
+   * - 9.4
+     - Early heads neither ran the timer nor started a decision, so with the
+       only waited-for lane silent and another link back early, or after
+       reset with first tags 1 to 32, no decision was ever taken.
+     - serious
+     - Fixed. The timer runs on any head again. An unconfirmed early head
+       counts as no head, and no head is stray or unconfirmed before the
+       first decision.
+     - none
+   * - 9.5
+     - A link backlogged by more than ``TAG_WINDOW`` at reset set the
+       expected tag at the first decision, and the other seven links' heads
+       were far and discarded at every decision.
+     - serious
+     - Fixed at the next decision. The first decision still follows the
+       oldest head, but the seven far heads then outnumber the one usable
+       head, and the expected tag follows them (case 11.6). The backlogged
+       link's heads are then late, and it joins again as section 7.2 of
+       *Event Builder Interface* gives.
+     - none
+   * - 9.6
+     - A timed-out lane's late head could set the target of a move of the
+       expected tag, so tags were built again with only that link's data.
+     - minor
+     - Fixed. The target is taken from the voting lanes only.
+     - none
+   * - 9.7
+     - A decision with only error heads could move the expected tag to no
+       tag, and a first decision with only error heads had no reference.
+     - minor
+     - Fixed. A move needs a late or far head of a voting lane, and a first
+       decision with only error heads discards them and leaves the next
+       decision as the first.
+     - ``tags``
+   * - 9.8
+     - At ``FIFO_DEPTH`` 6 the pressure level of 10 entries broke the lags
+       of Table 9, and the burst figure was 6 words.
+     - minor
+     - Fixed. ``FIFO_DEPTH`` is 8, 10 or 12, and the RTL refuses 6.
+     - elaboration check
+   * - 9.9
+     - The eight words dropped behind a single 62-word fragment did not
+       follow from the derivation, which left out the stop of the in-flight
+       table.
+     - minor
+     - Fixed in the text. The figure is dropped, and the stop is derived
+       (*Event Builder Specification*, section 8.2).
+     - ``bursts``
+   * - 9.10
+     - Up to 33 fragments can lie between a decoder and its lane at depth
+       12, not fewer than 32.
+     - text
+     - Fixed in *Event Builder Specification*, section 5.1.
+     - none needed
+   * - 10.1
+     - A timed-out link's backlog of stale headers filled its own header
+       queue, and the pressure condition then built each event as soon as
+       the first links' heads arrived, timing out a healthy link that came
+       a cycle later at every event.
+     - serious
+     - Fixed. The pressure condition counts only waited-for lanes.
+     - none
+   * - 10.2
+     - With a dead waited-for lane, another link that came back with far or
+       late tags had every head discarded, and no event was built again
+       until software disabled the dead link.
+     - serious
+     - Fixed. The second decision in a row on the timer or the pressure
+       condition that finds bad heads of voting lanes and no usable head
+       times out the silent lanes. A lone stale header during a pause still
+       costs only itself.
+     - none
+   * - 10.3
+     - As case 9.5, and in normal running when seven links jump and one does
+       not: the seven links' far heads are discarded beside the usable head
+       of the eighth.
+     - serious
+     - Fixed (case 11.6).
+     - none
+   * - 10.4
+     - While one link lagged three crossings, every other waited-for lane
+       held queued headers, and a link back from a timeout one cycle behind
+       the slowest never joined again.
+     - serious
+     - Fixed. The late head rule needs only some waited-for lane without
+       queued headers.
+     - none
+   * - 10.5
+     - With two links, a lane that joined again on a late head presented
+       another late head beside a tag error of the other link, and the
+       expected tag moved back, so two tags were built twice.
+     - serious
+     - Fixed. A lane that joined on a late head has no vote on a
+       resynchronization until it presents a usable head.
+     - none
+   * - 10.6
+     - With ``ALLOC_TIMEOUT`` = 18 and a link lagging 10 crossings, the link
+       joined and timed out again in a loop, and the others stalled nine
+       crossings each time. The 18 cycles of section 8.3 also left out
+       link 0, which needs 15.
+     - serious
+     - Fixed. The reach is at most ``ALLOC_TIMEOUT`` / 3 - 2 crossings, and
+       section 8.3 gives 15 cycles for link 0.
+     - none
+   * - 10.7
+     - The text pushed an assignment into every lane's queue at every event,
+       so a lane busy with a 62-word fragment would stop the builder after
+       four events and cost the others headers at depths 8 and 12.
+     - serious
+     - Fixed in the text: only lanes with a head at the decision get an
+       assignment, as the RTL does. The case of 62-word fragments in a row
+       runs at depths 8 and 12.
+     - ``long_depth`` at depths 8 and 12
+   * - 10.8
+     - A header replaced by a tag error left the next head early and
+       unconfirmed for a crossing, which delayed the event by a crossing
+       and, with two words per crossing, cost link 0 words.
+     - minor
+     - Fixed (case 11.7): the tag error is discarded as the event is
+       built, and the next head then matches.
+     - none
+   * - 10.9
+     - "Whatever its skew" did not hold beyond 39 cycles.
+     - minor
+     - Fixed in the text, which gives the reach.
+     - none needed
+   * - 10.10
+     - Four text faults: the cycle from which a rejoined lane is waited
+       for, a re-enabled link's late head, Table 10's row on usable and bad
+       heads, and a tag-error second header behind a far head.
+     - text
+     - Fixed in *Event Builder Interface*, sections 7.1, 7.2, 7.4 and 12.
+     - none needed
+   * - 11.1
+     - A timed-out link that sent 30 stale header-only fragments back to
+       back filled its own header queue, lost one head per event and took
+       three, and its correct headers then stayed beyond the reach for good.
+     - serious
+     - Fixed. In every cycle without a decision the bad heads of timed-out
+       lanes are discarded, so the backlog drains as fast as it arrives.
+     - none
+   * - 11.2
+     - A late 62-word fragment on a timed-out lane is discarded only as its
+       words arrive, and four more discards fill the lane's assignment queue,
+       which stops every decision for about 55 cycles. The other links then
+       lose whole fragments, about 9 at depth 8 and 2 at depth 12.
+     - serious
+     - Not fixed in this release. The lane would have to drop a discarded
+       fragment's words by sequence number and move on. The case of 62-word
+       fragments in a row runs at depths 8 and 12, and its result stands in
+       the open items.
+     - ``long_depth`` at depths 8 and 12
+   * - 11.3
+     - With early heads left out of the pressure condition, links that came
+       back early after a pause beside a dead waited-for link waited for the
+       timer, and each lost about five whole fragments.
+     - serious
+     - Fixed. The pressure condition counts a confirmed early head again.
+       A single early header is stray once its link's next header arrives,
+       so it cannot fill its queue.
+     - none
+   * - 11.4
+     - A timed-out link that came back far, 50 crossings after the only
+       other link died, had every head discarded, and the dead lane never
+       timed out.
+     - serious
+     - Fixed. The dead-lane rule also acts on two decisions in a row that
+       judge no head of a waited-for lane.
+     - none
+   * - 11.5
+     - A waited-for link that sent 60 stale header-only fragments back to
+       back took every decision, and the timer never ran.
+     - serious
+     - Fixed. The timer also counts while a waited-for lane holds a late
+       head, and once the wait has expired the event is built with the late
+       heads discarded and their lanes timed out.
+     - none
+   * - 11.6
+     - The first decision after reset followed a link 40 crossings behind,
+       and pressure later timed out the seven other links for good.
+     - serious
+     - Fixed. When more voting lanes hold far heads than usable ones, the
+       expected tag follows the far heads.
+     - none
+   * - 11.7
+     - A header with a corrupted tag took a decision of its own, and the
+       next head then waited for its confirmation, which delayed the event
+       by two crossings.
+     - minor
+     - Fixed. Error, far and stray heads are discarded as the event is
+       built.
+     - none
+   * - 11.8
+     - A link that sent two stale headers during a pause of the others timed
+       them out by the dead-lane rule, and each lost two fragments.
+     - minor
+     - None. Two bad headers in a row during a pause are what a link that
+       came back alone sends, and the rule must act on two decisions.
+     - none
+   * - 11.9
+     - With every waited-for lane rejoined on a late head, all of them
+       voted, and one of them could move the expected tag back.
+     - minor
+     - Fixed. A lane that rejoined on a late head never votes until a
+       usable head, and with no voting lane the expected tag stays.
+     - none
+   * - 11.10
+     - The reach of ``ALLOC_TIMEOUT`` / 3 - 2 crossings was shorter than the
+       wait that the timer allows.
+     - minor
+     - Fixed. The reach is (``ALLOC_TIMEOUT`` - 1) / 3 crossings.
+     - none
+   * - 11.11
+     - Three text faults: heads judged before a decision, the bad heads of
+       the first outcome against Table 10, and section 8.2's rejoin rule.
+     - text
+     - Fixed in *Event Builder Interface*, sections 7.2 and 7.3, and *Event
+       Builder Specification*, section 8.2.
+     - none needed
+   * - 12.1
+     - A link whose tags ran 16 crossings ahead (a bit-4 upset of its bunch
+       counter) kept a confirmed early head, its queue reached the pressure
+       level, and pressure built events without the seven correct links,
+       which then stayed beyond the reach for good.
+     - serious
+     - Fixed. The pressure condition counts a lane only while its head
+       matches the expected tag.
+     - none
+   * - 12.2
+     - The dead-lane rule timed out seven paused links when one link sent
+       two stale headers during the pause, and a third stale header could
+       then move the expected tag back.
+     - serious
+     - Fixed. The rule needs at least as many bad heads as silent lanes at
+       both decisions.
+     - none
+   * - 12.3
+     - A single stale header from a dead, timed-out link brought its lane
+       back into the wait, and the other links stalled until pressure and
+       dropped about eight words each.
+     - serious
+     - Fixed. A late head lets its lane join again only with a newer header
+       held behind it, and counts as no head until that header arrives.
+     - none
+   * - 12.4
+     - A bogus early header was confirmed by any newer header behind it, or
+       by a tag error: after a pause it held off the far-majority move, and
+       on a single enabled link it stepped the expected tag through empty
+       events and led to tags built twice.
+     - serious
+     - Fixed. Only a newer early header confirms an early head, and any
+       other header behind it, a tag error included, makes it stray.
+     - none
+   * - 12.5
+     - A waited-for lane whose late heads lay beyond the reach got a
+       discard-only decision for each of them, and the others waited until
+       pressure.
+     - minor
+     - Fixed. A late head beyond the reach is discarded as the event is
+       built, and its lane times out.
+     - none
+   * - 12.6
+     - A bad header sent just ahead of the link's correct header was
+       discarded as the event was built, so the correct header came late and
+       was lost as well.
+     - minor
+     - Fixed. An error, far or stray head with a second header held gets a
+       discard-only decision, so the second header can still make the event.
+     - none
+   * - 12.7
+     - Six text faults: heads discarded outside decisions, Table 10 against
+       section 7.3, bad heads missing from Table 7 and section 7.5, the sweep
+       of disabled links, the silent-link row of Table 9 after reset, and
+       the bank of each fragment in a burst.
+     - text
+     - Fixed in *Event Builder Interface*, sections 7.1 to 7.5, 9 and 12,
+       and *Event Builder Specification*, section 8.1.
+     - none needed
+   * - 13.1
+     - With pressure only from matching heads, the timer alone ended some
+       waits: after reset with link 7 unconnected each other link lost about
+       four whole fragments, and a link that came back far beside a dead
+       link lost about 24.
+     - serious
+     - Fixed. Before the first decision any waited-for lane's queue counts,
+       and after it a lane whose head matches, or is late or far with a
+       newer header behind it.
+     - none
+   * - 13.2
+     - A link that repeated a header with a tag error every cycle got a
+       discard-only decision for each, and the text timed out only lanes
+       with late heads at the build that ended the wait.
+     - serious
+     - Fixed in the text. A build that ends the wait times out every lane
+       whose head would have got a decision of its own, as the RTL does.
+     - none
+   * - 13.3
+     - A single early header from a dead, timed-out link stayed unconfirmed
+       until its tag came due, then matched, and the lane was waited for
+       again until pressure.
+     - serious
+     - Fixed. A timed-out lane's early head that was never confirmed is
+       stray once its tag comes due.
+     - none
+   * - 13.4
+     - A header replaced by a late tag within the reach took a decision of
+       its own, and the next head then waited a crossing for its
+       confirmation, so the event came two crossings late.
+     - serious
+     - Fixed. A decision with a usable head builds the event without
+       waiting for a confirmation, with the early link's fragment empty and
+       flagged and its head kept.
+     - none
+   * - 13.5
+     - With one link lagging four crossings and another sixteen, the second
+       joined again through the first one's empty queue, stalled the others
+       until pressure, and timed out again, about every 12 crossings.
+     - serious
+     - Not fixed in this release. The allocator sees only a queue's pressure
+       level, not its fill, so it cannot bound the lag it takes on. Listed
+       in the open items.
+     - none
+   * - 13.6
+     - With two links, two stale headers during a long pause timed out the
+       other link under the dead-lane rule.
+     - minor
+     - Fixed. The rule counts only bad heads with a newer header held
+       behind them.
+     - none
+   * - 13.7
+     - A stale header far behind, sent just ahead of the link's correct
+       header, was discarded with the event and cost the correct fragment,
+       and the text left open from which decision a joining lane counts.
+     - minor
+     - Fixed. Such a head gets a decision of its own when the next header
+       is newer and not late, and a lane that joins is waited for from the
+       next decision.
+     - none
+   * - 13.8
+     - A late head can join only once the next header is held, so the join
+       limit is 36 cycles, not 39.
+     - text
+     - Fixed in *Event Builder Interface*, section 7.2.
+     - none needed
+   * - 13.9
+     - An early head at ``d`` = ``TAG_WINDOW`` always has a far header
+       behind it and is stray, so a jump of exactly ``TAG_WINDOW`` costs
+       every link one fragment.
+     - minor
+     - Not fixed. Listed in the open items.
+     - none
+   * - 13.10
+     - The order of the sweep's discards against assignments of an event
+       already decided was not given.
+     - minor
+     - None needed. The sweep's discards pass through the same in-order
+       pipeline as the decisions, which the text now states.
+     - none needed
+   * - 13.11
+     - Table 9's note claimed every case at every depth, but link 0's
+       figures and the burst figure change with the depth.
+     - text
+     - Fixed: the note speaks of the cases that promise no loss.
+     - none needed
+   * - 13.12
+     - With pressure only from matching heads, the dead-lane rule could
+       never act on a pressure decision.
+     - text
+     - None needed after case 13.1.
+     - none needed
 
 The third round also recomputed the area and floorplan arithmetic, the pins
 per edge, the port and path budgets, the reset release, the free space against
@@ -762,3 +1177,13 @@ capture, power-up before reset, a reset of one domain in traffic, the root
 enable's timing, the tree counts, the pairing, the chain arithmetic, the
 group contents, the tiling and a metal-only change that uses only gates,
 buffers or diodes, and found no other fault.
+
+Rounds 9 to 13 also worked, each on the rules as they then stood, a link
+back from a timeout 1, 2, 3, 5 and 40 cycles behind, a link 20 crossings
+behind, one stale, early, far or error header with eight, two and one links,
+in steady traffic and during a pause, all links jumping forward or back, a
+ring-full overflow, 62-word fragments at depths 8 and 12, disables and
+enables during these, and the first decision after reset, and found no other
+fault. The cases marked none in the last column have no bench run of their
+own; the bench runs the cases that the change was asked to cover (``tags``
+with ``early_head``, ``stale`` and ``rejoin``, and ``long_depth``).

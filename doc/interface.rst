@@ -154,7 +154,8 @@ read 0 and ignore writes.
    0x10 + i  ``LINK_STATUS``    ``[6:0]``   rw1c    0      sticky errors of link ``i`` (Table 7)
    ========  =================  ==========  ======  =====  =====================================
 
-A write to ``COUNT_LIMIT`` above 62 stores 62. Bits above a register's width
+A write to ``COUNT_LIMIT`` stores bits [5:0] of the write data, with 63
+stored as 62. Bits above a register's width
 read 0. A write to an ``rw1c`` register clears the bits that are 1 in the
 write data. When a hardware set and a clear of one bit fall in the same cycle,
 the set wins and the bit stays 1. ``ALLOC_TIMEOUT`` and ``FRAG_TIMEOUT`` must
@@ -182,8 +183,10 @@ Table 7 gives the bits of each ``LINK_STATUS`` register.
    ===  ============================================================================
    0    a head is discarded as far or as a tag error (tag of 3,564 or more)
    1    a head is discarded as late
-   2    the link contributes a missing fragment (no head, or an early head)
-   3    a header's count exceeds ``COUNT_LIMIT`` and is cut
+   2    the link contributes a missing fragment (no head, an early head, or a
+        bad head discarded as the event is built)
+   3    a header that enters the header queue has a count above ``COUNT_LIMIT``
+        and is cut
    4    a channel word is dropped at a full FIFO
    5    a whole fragment is discarded at a full header queue
    6    a fragment is closed early (early header, fragment timeout, disable), or a
@@ -216,9 +219,11 @@ becomes the next pending request.
 The pending request becomes one read-back record, which takes one slot in the
 read sequence at the next boundary between events. It follows the event being
 read when the request is decoded and goes ahead of the next event that has
-not started reading. When no event is being read, it takes the next slot. The
-record carries the register's value at the cycle in which it enters the
-output buffer.
+not started reading. When no event is being read, it takes the next slot. A
+record enters the output buffer at an edge, and the cycle in which it enters
+is the one that ends at that edge. The record carries the register's value at
+that cycle. When no event is being read and the output buffer is empty, the
+record enters it five cycles after its decode.
 
 Software gets one record per read when it waits for each record before it
 sends the next read. A record needs at least five cycles from its decode to
@@ -241,7 +246,8 @@ three cases, each of which sets ``LINK_STATUS[6]``:
   processed normally),
 - no channel word arrives for ``FRAG_TIMEOUT`` consecutive cycles after the
   header or the last channel word,
-- the link is disabled, from the cycle after its ``LINK_ENABLE`` bit falls.
+- the link is disabled, from the link word that reaches its pin two cycles
+  after the configuration word.
 
 A full FIFO or header queue still takes a word in a cycle in which an entry
 leaves it. A channel word that finds the FIFO full otherwise is dropped and
@@ -282,10 +288,10 @@ gives the classes.
    match      ``d`` = 0                        popped and written when an event is built
    early      0 < ``d`` <= ``TAG_WINDOW``      kept, empty fragment with flag and
                                                ``LINK_STATUS[2]`` when an event is built
-   late       ``d`` < 0                        discarded, ``LINK_STATUS[1]``
-   far        ``d`` > ``TAG_WINDOW``           discarded with ``LINK_STATUS[0]`` when another
-                                               head is usable, otherwise it moves the
-                                               expected tag (section 7.3)
+   late       ``d`` < 0                        discarded, ``LINK_STATUS[1]``, unless it moves
+                                               the expected tag (section 7.3)
+   far        ``d`` > ``TAG_WINDOW``           discarded, ``LINK_STATUS[0]``, unless it moves
+                                               the expected tag (section 7.3)
    error      tag of 3,564 or more             discarded, ``LINK_STATUS[0]``
    =========  ===============================  ================================================
 
@@ -293,6 +299,22 @@ Match and early heads are usable. Late, far and error heads are bad heads. A
 discarded head sets the pending flag of its link, which flags the link in the
 next event that is built while the link is enabled and is then cleared. A
 flush of the link also clears it.
+
+After the first decision, an early or far head is checked against the
+second header held for its link. An early head is confirmed by a second
+header that is early and newer (its ``d`` above that of the head), and any
+other second header, a tag error included, makes it stray. A far head is
+stray when its second header is older (``d`` at most that of the head), and a
+tag error behind it leaves it as it is. A stray head is bad and is discarded
+as far, with ``LINK_STATUS[0]``. An early head whose link holds no second
+header yet is unconfirmed and counts as no head, so a header sent ahead of
+its time is judged only together with the next header of its link. So does
+a late head within the reach of a timed-out lane (section 7.2). A
+timed-out lane's head that came early and was never confirmed is stray once
+its ``d`` reaches 0. A waited-for lane whose head is an unconfirmed early
+head still counts as having a head when the decision waits for every
+waited-for lane: an event built then has an empty, flagged fragment of that
+link, and its head is kept.
 
 7.2 Decisions and timeouts
 --------------------------
@@ -303,59 +325,117 @@ following holds:
 
 - every waited-for lane has a head,
 - the allocation timer has reached ``ALLOC_TIMEOUT``,
-- an enabled lane that has a head holds 2 x ``FIFO_DEPTH`` - 2 = 14 or more
-  entries in its header queue (the pressure condition).
+- a waited-for lane whose head matches, or is late or far with a newer header
+  held behind it, holds ``P`` or more entries in its header queue (the
+  pressure condition). Before the first decision any waited-for lane's head
+  counts.
 
-No head is judged before that. At a decision the heads of all enabled lanes
-are judged, those of timed-out lanes included.
+``P`` is 2 x ``FIFO_DEPTH`` - 2, and at most 14, so ``P`` = 14 at
+``FIFO_DEPTH`` = 8. Heads are classed as they arrive. Apart from the sweep
+at the end of this section, none is used or discarded before a decision. At
+a decision the heads of all enabled lanes are judged, those of timed-out
+lanes included. A decision comes at the
+earliest three cycles after the last header that it judges reaches its pin.
 
 The allocation timer counts ``clk`` cycles in which some enabled lane has a
-head and some waited-for lane has none. It clears at each decision that builds
-an event or resynchronizes. When a decision is taken on the timer or on the
-pressure condition, every waited-for lane without a head becomes timed out.
+head and either some waited-for lane has none or a waited-for lane holds a
+head that gets a decision of its own (section 7.3). It clears at every
+decision except such a discard-only decision. When a decision that builds an
+event is taken on the timer or on the pressure condition, every waited-for
+lane without a head, and every waited-for lane whose head would have got a
+decision of its own and is discarded with the event, becomes timed out. A
+waited-for lane whose late head lies beyond the reach and gets no decision of
+its own is timed out by any decision that builds an event. Every waited-for
+lane without a head also becomes timed out at the second of two decisions in
+a row that are taken on the timer or the pressure condition, judge no usable
+head, and each judge at least as many bad heads with a newer header held
+behind them as there are waited-for lanes without a head. A dead lane therefore cannot hold off a
+resynchronization. Any other decision times out no lane, so a lone bad header
+during a pause of the other links costs only itself.
 
-A timed-out lane is not waited for. It is waited for again from the decision
-at which it presents a usable head, which then counts like any other judged
-head. A lane is also marked timed out at every decision at which its link is
-disabled, so a link that is enabled again is waited for only after it
-presents a usable head. When every enabled lane is timed out, all of them are
-waited for again. Reset clears the marks, so after reset every enabled lane is
-waited for.
+A timed-out lane is not waited for. It is waited for again from the next
+decision on, once a decision judges a usable head of it. It is also waited
+for again once it presents a late head within the reach with a newer header
+held behind it, while some waited-for lane holds no header in its header
+queue beyond its head. That late head is still discarded, and a lane that
+joins at a decision is waited for from the next decision on. The reach is
+``P`` - 1 crossings, and at most (``ALLOC_TIMEOUT`` - 1) / 3 crossings rounded
+down, so 13 crossings at the reset values: the head must have ``d`` of minus
+the reach or more. A link that trails the others after a timeout by up to 36
+cycles at the reset values (the reach less one crossing, since its next
+header must be held) thus joins again within three events, while a link
+further behind stays out until it catches up. A lane that joined again on a
+late head does not vote (section 7.3) until a decision judges a usable head
+of it. A lane is also marked timed out at every decision at which its
+link is disabled, so a link that is enabled again is waited for once it
+presents a usable head or a late head within the reach. When every enabled
+lane is timed out, all of them are waited for again. Reset clears the marks,
+so after reset every enabled lane is waited for.
+
+In a cycle without a decision, after the first decision, the bad heads of
+the timed-out lanes of enabled links are discarded (the sweep), each with the
+status bit of Table 8, and a late head within the reach lets its lane join
+again as at a decision. These discards follow the decisions before them in
+order, so a lane's fragments are always taken in the order they arrived. A
+timed-out link's backlog of stale headers therefore drains at one header a
+cycle without taking decisions from the other links.
 
 7.3 Outcome of a decision
 -------------------------
 
-A decision has one of three outcomes, which depend on the judged heads.
+A decision has one of four outcomes, which depend on the judged heads. The
+voting lanes are the waited-for lanes that did not join again on a late head
+(section 7.2).
 
-If some judged head is usable and some is bad, the bad heads are discarded,
-each with the status bit of Table 8. No event is built, and the expected tag
-and the allocation timer stay as they are. The timed-out marks change only as
-at any decision taken on the timer or the pressure condition. The event is
-built at a later decision.
+If two or more lanes vote, every voting lane has a head, and more voting
+lanes hold far heads than hold usable heads, the expected tag moves to the
+tag of the far head of a voting lane with the smallest ``d``. No event is
+built, error and stray heads are discarded, and the other heads stay for the
+next decision.
 
-If some judged head is usable and none is bad, an event is built for the
+Otherwise, if some judged head is usable and a waited-for lane has a head
+that gets a decision of its own, and neither the timer nor the pressure
+condition has ended the wait, all bad heads are discarded, each with the
+status bit of Table 8. A head gets a decision of its own when it is a late
+head within the reach, a late head beyond the reach with a newer header
+behind it that is not late, or an error, far or stray head with a second
+header held behind it, so that the second header can still make the event. No event is built, and the expected tag, the allocation timer
+and the timed-out marks stay as they are, except that a lane joins again as
+section 7.2 gives. The event is built at a later decision.
+
+If some judged head is usable in any other case, an event is built for the
 expected tag with the outcomes of Table 8, and the expected tag advances by
-one modulo 3,564. An enabled lane with no head contributes an empty fragment,
-flagged missing, and sets ``LINK_STATUS[2]``.
+one modulo 3,564. An enabled lane with no head contributes an empty
+fragment, flagged missing, and sets ``LINK_STATUS[2]``. So does a lane with a
+bad head, which is discarded with the status bit of Table 8 as the event is
+built.
 
-If no judged head is usable, no event is built and error heads are discarded.
-The expected tag then follows the first of these rules that applies:
+If no judged head is usable, no event is built, and error and stray heads
+are discarded. The expected tag moves when every voting lane has a head, some
+voting lane has a late or far head, and two or more lanes vote. When a single
+lane votes, it moves only at the second decision in a row at which that lane
+has a head and no head is usable. It then becomes the tag of the far head of
+a voting lane with the smallest ``d`` if there is one, and otherwise the tag
+of the oldest late head of a voting lane (the smallest ``d``). The heads that
+it does not follow stay for the next decision. In every other case the late
+and far heads are discarded, each with the status bit of Table 8, and the
+expected tag stays. A lane whose head is an error counts as having a head.
+When no lane votes, the expected tag does not move.
 
-* If some judged head is far, the expected tag becomes the tag of the far
-  head with the smallest ``d``. Late heads stay for the next decision.
-* If every enabled lane has a head and none is far, the expected tag becomes
-  the tag of the oldest late head (the smallest ``d``).
-* Otherwise the late heads are discarded and the expected tag stays.
-
-``STATUS[2]`` is set whenever the expected tag moves, and the next decision
-builds that event. A lone stale late head therefore never moves the expected
-tag back, which would build an event twice.
+``STATUS[2]`` is set whenever the expected tag moves, and a later decision
+builds that event. A bad head on one link therefore never moves the expected
+tag, forward or back, and no tag is built twice by a lone stale header. When
+a single lane votes, a jump of its link to new tags costs the first head
+after the jump, which is discarded and flagged as late or far. When most
+links jump ahead beyond ``TAG_WINDOW`` and the others stay, the expected tag
+follows the jump.
 
 The first decision after reset resynchronizes in its own way. Its reference is
 the head of the lowest-numbered enabled lane with a tag below 3,564, and error
 heads are discarded. The expected tag becomes the tag of the oldest head, the
 one with the smallest ``d`` against the reference. The decision builds no
-event and sets ``STATUS[2]``.
+event and sets ``STATUS[2]``. A first decision that judges only error heads
+discards them, and the next decision is again the first.
 
 7.4 Enables
 -----------
@@ -363,11 +443,12 @@ event and sets ``STATUS[2]``.
 Enables take effect at decisions. A decision at least 4 cycles after the
 configuration word reaches the pin uses the new value, and an earlier one uses
 either value. A link disabled at a decision contributes an empty fragment
-without a flag and is not waited for. Once nothing of it remains in flight,
-its FIFO, header queue, held heads and pending flag are cleared and stay clear
-while it is disabled. Every event still carries a header, whether link 0 is
-enabled or not. A link that is enabled again is waited for from its first
-usable head (section 7.2).
+without a flag and is not waited for. Once a decision has been taken while
+it is disabled and nothing of it remains in flight, its FIFO, header queue,
+held heads and pending flag are cleared, and they stay clear while it is
+disabled. Every event still carries a header, whether link 0 is
+enabled or not. A link that is enabled again is waited for once it presents
+a usable head, or a late head within the reach (section 7.2).
 
 7.5 Error flags
 ---------------
@@ -375,7 +456,8 @@ usable head (section 7.2).
 The error flag of link ``i`` in an event header is set when any of the
 following applies to that link in that event:
 
-- the fragment is missing (no head, or an early head),
+- the fragment is missing (no head, an early head, or a bad head discarded as
+  the event is built),
 - its count was cut to the limit,
 - a fragment of the link was discarded at a full header queue before it,
 - the link's pending flag is set, because a head of the link was discarded
@@ -417,41 +499,46 @@ other links' headers for that tag. Table 9 gives the tolerances at
    ==============================================  ==============================================
    Case                                            Outcome
    ==============================================  ==============================================
-   Eight equal fragments of ``n`` channel words,   no loss up to an ``n`` to be measured by the
-   headers in the same cycle, ring idle            ``bursts`` run (*Event Builder
-                                                   Specification*, section 8.1)
+   Eight equal fragments of ``n`` channel words,   no loss up to ``n`` = 14
+   headers in the same cycle, ring idle
    The same burst with 16, 32 or 48 words, with    channel words can be dropped, each flagged
    lag between links, or while earlier events      and in ``LINK_STATUS[4]``
    are read or completed
    One link lags up to 13 crossings, the others    no loss
    carry no channel words
-   One link lags up to 6 crossings, the others     no loss
-   carry one channel word per crossing
-   One link lags up to 2 crossings, the others     no loss
-   carry two channel words per crossing
+   One link lags up to 6 crossings, the others     no loss, except that link 0 as one of the
+   carry one channel word per crossing             others drops words from a lag of 6
+   One link lags up to 2 crossings, the others     no loss, except that link 0 as one of the
+   carry two channel words per crossing            others drops words from a lag of 2
    One link lags more than 13 crossings, the       the pressure condition can time out the
    others send a header every crossing             lagging lane, and does so from a lag of about
                                                    16 crossings, its late fragments are then
                                                    discarded and flagged (``LINK_STATUS[1]``)
-                                                   until it presents a usable head, no header of
+                                                   until it presents a usable head or a late head
+                                                   within 13 crossings (section 7.2), no header of
                                                    another link is lost
-   One link sends a 62-word fragment, the others   as the previous case, and about eight words
+   One link sends a 62-word fragment, the others   as the previous case, and channel words
    carry one channel word per crossing             dropped on each other link, each flagged and
                                                    in ``LINK_STATUS[4]``
    One link sends 62-word fragments in a row       as the previous cases, no header of another
                                                    link is lost
    One link stays silent while the others send a   its lane times out after ``ALLOC_TIMEOUT``
-   few headers and pause                           cycles, and its missing fragments are
-                                                   flagged (``LINK_STATUS[2]``)
+   few headers and pause                           cycles (after two, right after reset, whose
+                                                   first decision builds no event), and its
+                                                   missing fragments are flagged
+                                                   (``LINK_STATUS[2]``)
    ==============================================  ==============================================
 
 The lossless lag is bounded by the channel words buffered on the other links
 as well as by their headers, so a lag that the header queues take can still
-cost the other links channel words. Link 0 tolerates the least lag, because
-after a lag lane 0 writes the header of every event built in the catch-up
-ahead of its own words. With a header in every crossing, the
-pressure condition ends the wait before ``ALLOC_TIMEOUT`` at its reset value
-expires. At another ``FIFO_DEPTH`` the lags scale as the derivation shows.
+cost the other links channel words. Link 0 tolerates one crossing less than
+the other links, because after a lag lane 0 writes the header of every event
+built in the catch-up ahead of its own words. With a header in every
+crossing, the pressure condition ends the wait before ``ALLOC_TIMEOUT`` at its
+reset value expires. At another ``FIFO_DEPTH`` the lags follow the derivation
+(``P`` stays 14 from depth 8 up, and the channel-word bounds grow with the
+depth), so every case of the table that promises no loss holds at every
+allowed depth, with more margin at 10 and 12.
 
 
 10 Fast commands
@@ -470,7 +557,9 @@ at which ``bx_clk`` samples it, so a read-back record that enters the output
 buffer at a later edge reads the new value. If a BCR arrives
 when a BCR has been seen since reset and the counter does not read 3,563, then
 ``STATUS[0]`` is set. A regular orbit therefore gives a BCR every 3,564
-crossings and no error. ``BUNCH_COUNT`` reads the counter.
+crossings and no error. After reset the counter reads 1 from the ``clk``
+edge after the third ``bx_clk`` edge that samples ``rst_n`` high.
+``BUNCH_COUNT`` reads the counter.
 
 10.2 Event counter
 ------------------
@@ -564,8 +653,11 @@ Table 10 gives the outcome wherever requests meet on one address or resource.
    Two or more lanes on one bank           round-robin grant, losers retry, the order of
                                            writes to different words is free
    Lane 0's header write and its data      the header write goes first
-   Usable and bad heads in one decision    the bad heads are discarded first, the event is
-                                           built at a later decision (section 7.3)
+   Usable and bad heads in one decision    a waited-for lane's late head within the reach, or
+                                           its error, far or stray head with a second header
+                                           held, is discarded first and the event is built at
+                                           a later decision, other bad heads are discarded as
+                                           the event is built (section 7.3)
    A ``LINK_ENABLE`` write and an event    a decision at least 4 cycles after the word reaches
    decision                                the pin uses the new value, an earlier one uses
                                            either value (the order is free)
@@ -574,7 +666,11 @@ Table 10 gives the outcome wherever requests meet on one address or resource.
    An enable and a clear of the link in    the clear ends at once, the link's first header is
    progress                                kept
    A write to another register and its     used from the fourth cycle after the word reaches
-   use                                     the pin, either value before that (order free)
+   use                                     the pin, either value before that (order free);
+                                           for ``COUNT_LIMIT``, a header that reaches its pin
+                                           in the cycle of the configuration word or earlier
+                                           uses the old value, one four or more cycles later
+                                           the new value, and one in between either
    A hardware set and an ``rw1c`` clear    the set wins
    of one bit
    A read-back of a register and a write   the record shows the value when it enters the output

@@ -40,7 +40,7 @@ the scripts share.
    Modes                               ``func``, ``shift``
    Port prefixes                       ``link_``, ``fcmd``, ``out_``, ``scan_``
    Scalar ports                        ``clk``, ``bx_clk``, ``rst_n``
-   Sizing parameter                    ``FIFO_DEPTH`` = 8 (even, 6 to 12)
+   Sizing parameter                    ``FIFO_DEPTH`` = 8 (8, 10 or 12)
    ==================================  ==============================================
 
 
@@ -248,6 +248,13 @@ scan chains keep to one clock net within each 40 µm band of rows, which
 spares most hold buffers on shift paths between clock branches. Its goal is
 48,600 placed cells and 1,050,000 µm² of cell area.
 
+Release 2.0 adds the event counter (section 14) and the tag rules of *Event
+Builder Interface*, section 7, and is laid out again. Its synthesized
+netlist holds 40,989 cells of 967,053 µm² with the flip-flops counted as scan
+flip-flops, against release 1.1's 38,390 cells of 939,273 µm². Its goals are
+release 1.1's scaled by that growth: 51,890 placed cells and 1,081,055 µm² of
+cell area for the flow's layout, before the spare pool of section 15.
+
 Table 6 gives the placed cells of the final layout by unit, and Table 7 what
 layout adds by kind, both from the cell report (``make cell-report``) of the
 final database of run r16 (release 1.1), with run r12's (release 1.0, the
@@ -332,9 +339,10 @@ consistent state.
 The sequence numbers mark the fragment boundaries in the FIFO. Without them a
 fragment that stopped short, or lost a word at a full FIFO, would take the
 next fragment's words, and every later event of that link would be shifted.
-Fewer than 32 fragments can lie between a decoder and its lane (the queued
-headers, the two held heads, the allocator stages and four assignments), so
-the 6-bit number never wraps onto a fragment still in use.
+At most 2 x ``FIFO_DEPTH`` + 9 fragments can lie between a decoder and its
+lane (the queued headers, the two held heads, three allocator stages and
+four assignments), 33 at depth 12, so the 6-bit number never wraps onto a
+fragment still in use.
 
 A full FIFO or header queue still takes a push in a cycle in which an entry
 leaves it. Channel words that arrive before the first header after reset, an
@@ -352,8 +360,9 @@ Interface*, section 7. A decision that builds an event forms the fragment
 lengths and their prefix sums in two stages, and reserves the event in the
 third stage, the allocation loop. The loop adds the event length to the
 12-bit write base and compares the result with the free space. It then pushes
-one assignment into each lane's queue and records the event in an in-flight
-table of eight entries (base, length, tag and one flag per link).
+one assignment into the queue of each lane that had a head at the decision,
+and records the event in an in-flight table of eight entries (base, length,
+tag and one flag per link).
 Back-to-back reservations in consecutive cycles are possible.
 
 Every popped head produces exactly one assignment on its lane, a write
@@ -364,34 +373,107 @@ The decision waits until every waited-for lane has a head, the allocation
 timer expires or a header queue comes under pressure. Judging earlier would
 treat an empty queue as a vote, which either moves the expected tag back to a
 late header and builds an event twice, or discards the other links' fragments
-while one silent link has no head. A lane that timed out is not waited for
-again until it presents a head that matches or is early. Restarting the timer
-for every event would otherwise hold the event rate at one event per timeout
-while a link is dead, and fill the other links' header queues. A lane is also
+while one silent link has no head.
+
+An early or far head is checked against the second header held for its
+link, which the two-entry head register shows beside the head. An early head
+needs a newer early header behind it, and anything else behind it marks it
+as stray. A far head is stray when the header behind it is older. A stray
+head is discarded at the next decision. An early head with no second header
+behind it waits for one and counts as no head meanwhile, and so does a
+timed-out lane's late head within the reach. The decision does not wait for
+that confirmation, though: it builds the event with the early link's
+fragment empty and flagged, and keeps the head, so that a corrupted header
+does not delay the event by a crossing. A timed-out lane's
+early head that is never confirmed is discarded once its tag comes due, so a
+single early header from a dead link does not bring its lane back. A single header sent ahead of its time
+therefore costs only itself: it can neither step the expected tag forward
+through empty events nor hold its link's later fragments behind it.
+
+A decision that builds an event on the timer or the trigger times out the
+waited-for lanes without a head. A decision that only discards times out no
+lane, so a lone stale header during a pause of the other links costs only
+itself. The one exception is a second such decision in a row on the timer or
+the trigger that finds at least as many bad heads with a newer header behind
+them as silent lanes: it times out the silent lanes, since otherwise a dead link would keep the others from
+resynchronizing for good. Restarting the timer for every event would
+otherwise hold the event rate at one event per timeout while a link is dead,
+and fill the other links' header queues.
+
+A lane that timed out is not waited for again until it presents a head that
+matches or is early, or a late head within the reach, at most ``P`` - 1
+crossings behind the expected tag, where ``P`` is the pressure level below,
+with a newer header behind it. The late head rule lets a link that comes
+back a few cycles behind the others join again: its first head after the
+timeout is late, and from the next decision on the lane is waited for. The
+newer header behind it shows that the link is sending again, so a single
+stale header from a dead link does not make the others wait for it. It applies only while some
+waited-for lane holds no header in its header queue beyond its head.
+When every lane has a backlog the expected tag trails the arrivals, a link
+many crossings behind looks near, and waiting for it would start the
+trigger's timeout again at every event. The reach is also held to
+(``ALLOC_TIMEOUT`` - 1) / 3 crossings, since a link further behind than the
+timer lets a wait last would be timed out again at once. A link further
+behind than the reach stays out until it catches up. A lane that joined on
+a late head does not vote on a resynchronization until it shows a usable
+head, because its next heads may still be late, and together with one stale
+header on another link they would move the expected tag back. A lane is also
 marked timed out at each decision while its link is disabled, so a link that
-is enabled again joins with its first usable head rather than in the middle
-of a fragment.
+is enabled again joins with a usable head rather than in the middle of a
+fragment.
 
-A decision in which some head is late, far or an error while another matches
-or is early only discards the bad heads. It builds no event and leaves the
-expected tag, the timer and the timed-out marks alone, and the event is built
-at a later decision. Discarding one bad head per event instead would leave a
-link with a backlog of late headers late at every decision, because the
-expected tag would advance as fast as its backlog drains. With this rule the
-backlog drains at one head per cycle, three times the rate at which headers
-arrive.
+A decision in which a waited-for lane has a late head within the reach while
+another head matches or is early only discards the bad heads. It builds no event and
+leaves the expected tag, the timer and the timed-out marks alone, and the
+event is built at a later decision. Discarding one late head per event
+instead would leave a link with a backlog of late headers late at every
+decision, because the expected tag would advance as fast as its backlog
+drains. With this rule the backlog drains at one head per cycle, three times
+the rate at which headers arrive in steady traffic. A link that sends stale
+headers back to back, one a cycle, would take every decision, so the timer
+also counts while a waited-for lane holds a late head, and once the wait has
+expired the event is built, the late heads go with it and their lanes time
+out. A late head beyond the reach cannot catch up within a wait, so it is
+discarded with the event and its lane times out, unless the link's next
+header is already held and is not late, which marks it as a single stale
+header. Error, far and stray heads
+get a decision of their own only when the link's next header is already
+held, so that this header can still make the event. Otherwise they are
+discarded with the event, as empty and flagged fragments, so that a
+corrupted header does not delay the event.
 
-The timer clears at every decision that builds an event, so a lag that grows
-over several fragments never reaches it. The pressure trigger covers that
-case. When an enabled lane that holds a head at the allocator has
-2 x ``FIFO_DEPTH`` - 2 or more entries in its header queue, the waited-for
-lanes without a head time out at once. There is no trigger on the level of the
-channel-word FIFOs, and the loss of channel words under lag is given in
-section 8.2.
+Bad heads of timed-out lanes do not stop a build either. They are discarded
+with the event, and in every cycle without a decision, so that a timed-out
+link that sends its backlog of stale headers back to back does not take
+decisions from the other links and its backlog drains as fast as it arrives.
 
-A resynchronization prefers the nearest far head, and takes a late head only
-when every enabled lane presents one, so that a stale header never builds an
-event a second time. The expected tag first takes the head of the
+The timer clears at every decision except one that only discards late heads
+beside usable ones, so a lag that grows over several fragments never reaches
+it. The pressure trigger covers that case. When a waited-for lane whose head
+matches, or is late or far with a newer header behind it, has ``P`` or more
+entries in its header queue, a decision is taken without waiting, and if it
+builds an event the waited-for lanes without a head time out. ``P`` is
+2 x ``FIFO_DEPTH`` - 2, held at 14 for deeper queues (section 8.2). Other
+queues are left out: a timed-out lane's stale headers would time out the
+healthy lanes that arrive last, and a link whose tags run ahead would hand
+the builder to itself. Before the first decision no head can match, so any
+waited-for lane's queue counts. There is no
+trigger on the level of the channel-word FIFOs, and the loss of channel
+words under lag is given in section 8.2.
+
+A resynchronization moves the expected tag only when every voting lane
+presents a bad head, and prefers the nearest far head to the oldest late one.
+A single bad head beside silent lanes is discarded and leaves the expected
+tag where it is, so a stale header never builds an event a second time and a
+far one never makes the other links late. When a single lane votes, as with
+one link enabled, its bad head moves the expected tag only at the second
+decision in a row without a usable head, so a lone stale header on that link
+is discarded too. When more voting lanes hold far heads than usable ones,
+the expected tag follows the far heads at once, so that links which jump
+ahead together are not discarded beside one that stays behind. A one-bit
+register remembers the first of the decisions without a usable head, and a
+register that follows the expected tag by the reach gives the late head rule
+with one compare per lane. The expected tag first takes the head of the
 lowest-numbered followed lane. When every followed head carries that tag, as
 in aligned traffic, the resynchronization ends in the next cycle and an event
 can be built two cycles after it began. Otherwise a registered three-level
@@ -522,8 +604,9 @@ for a fragment never changes after allocation.
 
 A disabled link contributes nothing and is not waited for. Its FIFO, header
 queue, held heads, pending flag and sequence counters are cleared (flushed)
-while its enable bit is 0, once its assignment queue is empty, its lane is
-idle and no allocator stage holds a head or assignment of it. A flush that
+while its enable bit is 0, once a decision has been taken while it is
+disabled, its assignment queue is empty, its lane is idle and no allocator
+stage holds a head or assignment of it. A flush that
 came earlier would race a decision already in the allocator's pipeline, and
 the lane's sequence count would stay one ahead of the decoder's. A rising
 enable bit ends the flush at once, so that no header accepted by the decoder
@@ -570,8 +653,8 @@ The ECR sets ``reset_wait`` at ``T`` + 1, and ``built`` follows the decision by
 one edge, so the first event built by a decision at ``T`` + 2 or later is
 marked. The interface leaves ``T`` + 1 to ``T`` + 3 free, as for enables. The
 count reaches the read-back multiplexer as one more 16-bit input at address
-0x06. The new flip-flops join the clock, reset and scan-enable trees and a
-scan chain as section 14 gives.
+0x06. Its flip-flops join the clock, reset and scan-enable trees and the scan
+chains with the rest of the logic.
 
 
 8 Sizes and margins
@@ -582,8 +665,10 @@ scan chain as section 14 gives.
 
 The worst ordinary burst sets the FIFO depth. When all eight links carry ``n``
 channel words for one tag with their headers in the same cycle, every
-fragment has the same length, so every fragment starts in the same bank. The
-lanes then want the same bank in the same cycle, and the round-robin grant
+fragment has the same length of ``ceil(n/2)`` ring words. When that length
+is a multiple of eight, every fragment starts in the same bank (``n`` of 15,
+16, 31, 32, 47 or 48). The lanes then want the same bank in the same cycle,
+and the round-robin grant
 starts the last lane up to seven cycles after the first. Until its first
 grant the last lane's FIFO fills at one word a cycle, and afterwards it drains
 at two words a cycle while the lanes walk the banks in step. A lane loads its
@@ -591,20 +676,20 @@ first ring word before its grant, and a full FIFO takes a push in a cycle with
 a pop, which both shorten the time that words wait in the FIFO.
 
 Table 8 gives the largest ``n`` that passes without loss on an idle ring,
-measured on the write side's unit testbench.
+measured at the ports of the block. At 14 words, seven ring words, the eight
+fragments start in eight different banks, and 15 words is the first length
+at which they all start in one bank.
 
 .. table:: Table 8. Lossless aligned burst
 
    ============  =================================================
    FIFO_DEPTH    Largest ``n`` without loss
    ============  =================================================
-   6             6
-   8             to be measured by the ``bursts`` run
-   12            14
+   8             14
+   12            24 or more
    ============  =================================================
 
-A burst of 16 channel words per link therefore loses words at every allowed
-depth, and longer fragments lose more at their start. Each crossing by which a
+Longer fragments lose words at their start. Each crossing by which a
 link lags the others during such a burst adds about three words to the lane
 that waits. A read of an earlier event, or the header write of an earlier
 event on lane 0, takes a bank for a cycle and can delay the last lane by that
@@ -621,16 +706,19 @@ the meantime, plus about two crossings for the decode and allocation pipeline.
 For a lag of ``L`` crossings, with ``w`` channel words per crossing on the
 other links, a lane holds ``L + 2`` headers and ``w(L + 2)`` channel words.
 Two of the headers are held at the allocator, and ``L`` stand in the header
-queue. The pressure trigger fires when a queue holds 2 x ``FIFO_DEPTH`` - 2
-entries, so the lag is lossless only when::
+queue. The pressure trigger fires when a queue holds ``P`` entries, so the
+lag is lossless only when::
 
-   L         <= 2 x FIFO_DEPTH - 3 = 13
-   w (L + 2) <= FIFO_DEPTH         = 8
+   L         <= P - 1      = 13
+   w (L + 2) <= FIFO_DEPTH = 8
 
 With no channel words on the other links the lossless lag is 13 crossings.
 The channel words bind much earlier. With one word per crossing on the other
 links the lossless lag is 6 crossings, and words are lost from about 7
-crossings on. With two words per crossing it is 2 crossings.
+crossings on. With two words per crossing it is 2 crossings. Link 0 holds
+one crossing less, 5 and 1 crossings, because after a lag lane 0 writes the
+header of every event built in the catch-up ahead of its own words. At depth
+12 the words allow 10 and 4 crossings (9 and 3 on link 0).
 
 The two crossings of pipeline are a rounded figure, and the lagging header
 passes the same decode stages as the others, so in practice the pressure
@@ -638,31 +726,48 @@ trigger spares a lag of up to about 15 crossings. From about 16 crossings it tim
 about two entries before a header queue fills. The other links lose no
 header, and the lagging link's fragments that arrive after their events were
 built are discarded as late and flagged. The link joins again with its first
-header that matches or is early.
+header that matches or is early, or with a late header within the reach of
+section 5.2 while some other lane has drained its queue, after which its
+lane is waited for.
 
 A 62-word fragment holds its link for 63 cycles, so its next header lags the
 other links' next headers by 20 crossings. At depth 8 this is beyond the
 lossless lag, and the trigger times out the lagging lane after about 15
 crossings (section 8.3). If the other seven links carry one word per crossing
-meanwhile, each must hold about 16 channel words in 8 entries and drops about
-eight of them. Each loss is flagged in its event and in ``LINK_STATUS[4]``.
-The tolerances that verification checks are listed in *Event Builder
-Interface*, section 9.
+meanwhile, each must hold about 16 channel words in 8 entries and drops the
+rest, more than eight of them, since the in-flight table can stop the
+decisions for a while after the timeout (below). Each loss is flagged in its event and in ``LINK_STATUS[4]``.
+
+The in-flight table sets the upper limit of ``P``. Events complete in the
+order they were reserved, and a 62-word fragment keeps its event incomplete
+for 63 cycles, about 21 crossings. Seven more events can be reserved behind
+it, and then decisions stop while the other links' headers keep arriving. A
+lagging link whose 62-word fragment is built only after a long wait therefore
+adds this stop to the lag that its header queue already holds. At depth 8 the
+trigger times such a link out about 15 crossings into the wait, before its
+next long fragment arrives, and no header is lost. With 2 x ``FIFO_DEPTH`` - 2
+= 22 entries at depth 12 the trigger would fire only after the second
+fragment of a run of 62-word fragments had been built, and the stop behind
+it would overflow the other links' 24-entry queues. ``P`` is therefore
+2 x ``FIFO_DEPTH`` - 2 at depth 8 and held at 14 above, so deeper queues add
+margin rather than lag. Below depth 8 the trigger would fire before the
+lags of *Event Builder Interface*, section 9, so the depth is 8, 10 or 12. The tolerances that
+verification checks are listed in *Event Builder Interface*, section 9.
 
 8.3 Allocation timeout and pressure
 -----------------------------------
 
 The allocation timer bounds a single wait for a lane without a head. It
-clears at every decision that builds an event, so it never sees a lag that
+clears at nearly every decision (section 5.2), so it never sees a lag that
 grows over several fragments. Two 62-word fragments in a row on one link lag
 it by about 40 crossings, while no single wait reaches 64 cycles. The pressure
 trigger replaces the timer there, because it acts on the level of the header
 queues, whatever the number of decisions. With a header in every crossing on
 the other links, a lane that began the wait with one head holds 14 queued and
-2 held headers after about 2 x ``FIFO_DEPTH`` - 1 = 15 crossings, and the
-trigger fires. The timer ends a wait first only if::
+2 held headers after about ``P`` + 1 = 15 crossings, and the trigger fires.
+The timer ends a wait first only if::
 
-   ALLOC_TIMEOUT < 3 x (2 x FIFO_DEPTH - 1) = 45 cycles
+   ALLOC_TIMEOUT < 3 x (P + 1) = 45 cycles
 
 The reset value of 64 cycles lies above this bound at depth 8. With steady
 traffic the trigger therefore ends the wait for a silent or lagging link, and
@@ -672,7 +777,8 @@ example a silent link during a pause in the traffic.
 At the reset value neither mechanism protects the other links' channel
 words. To keep them, the
 timeout must satisfy the second condition of section 8.2, which gives at
-most 3 x (``FIFO_DEPTH`` / w - 2) cycles, 18 cycles at one word per crossing.
+most 3 x (``FIFO_DEPTH`` / w - 2) cycles, 18 cycles at one word per crossing,
+and 3 x (``FIFO_DEPTH`` / w - 3) = 15 cycles for link 0.
 A shorter timeout costs the lagging link its own fragments sooner, so the
 reset value favours links with long fragments. Software can lower the
 register where the other links carry words in every crossing.
@@ -1042,103 +1148,32 @@ scripts. Each miss stands on the pending list with its figure until it is
 closed.
 
 
-14 Event counter ECO
-====================
+14 Event counter
+================
 
-Release 1.2 adds the ECR and ``EVENT_COUNT`` (section 7.4) as a functional
-ECO on the routed database of release 1.1. The RTL and the scripts of release
-1.1 stay as they are, so that make rebuilds that database. The change of the
-RTL, the testbench and the model stands as patches that make applies to a copy
-of the sources, and the ECO is a sequence of layout steps on the database.
-Nothing that the change does not need moves or is routed again.
+The ECR and ``EVENT_COUNT`` (section 7.4) were added in release 1.2 as an ECO
+on the routed database of release 1.1. Since release 2.0 the block is laid
+out again from its RTL, so the event counter is placed and routed with the
+rest of the logic by the flow of section 11, and the ECO's steps are no longer
+part of the build. Its logic patch, layout steps and size are recorded in
+*Run record*, section 4, and its scripts in ``eco/`` still run at the commit
+that section names.
 
-14.1 Logic patch
-----------------
-
-The patched copy is synthesized as release 1.1's sources were. The patch is
-taken from that netlist and the netlist of release 1.1's final layout. Both
-are simulated with the same random values at their ports and at the registers
-that both have, and a net of the new netlist is matched to an old net with
-the same response, each match used by the patch proved by a solver. A
-register or macro input whose driver differs gets a new driver: an old net
-where one matches, otherwise the new netlist's logic back to matched nets.
-Old gates that then drive nothing are removed. New registers keep the names
-that synthesis gives them, so that equivalence maps them, and every new
-flip-flop is a scan flip-flop with the design's reset.
-
-14.2 Layout steps
------------------
-
-Table 15 gives the steps. Each saves its database under ``build/eco1``.
-
-.. table:: Table 15. Steps of the ECO
-
-   ==========  ==========================================================================
-   Step        Work
-   ==========  ==========================================================================
-   ``logic``   removes the replaced gates, adds the new cells and nets, rewires the
-               changed pins, and starts each new cell at the mean of the pins it joins
-   ``place``   legalizes the new cells with every kept cell locked, fill placed again
-   ``trees``   new clock, reset and scan-enable leaves, the scan chain, legalized
-   ``buffer``  design and timing repair of the new logic, every other cell and net held
-   ``route``   incremental global route and detailed route of the new and changed nets
-   ``repair``  bridges of same-net gaps, extracted timing
-   ``final``   final database, DEF, netlist and GDS
-   ==========  ==========================================================================
-
-14.3 Trees and scan
--------------------
-
-The trees of section 11 are built to a fanout of 8 and are nearly full. The
-new flip-flops are grouped by location into groups of at most eight, as the
-tree builder groups sinks. Each group gets a clock leaf buffer of the
-neighbouring leaves' size, driven by the parent of the nearest ungated core
-clock leaf whose parent has a free place, so the new leaves sit at the tree's
-depth. The reset and scan-enable trees get new leaves of their own leaf size.
-Where no branch within 300 µm has room for them, they are grouped again one
-level up under a branch with a free place, so each tree keeps its depth. The
-new reset nets keep the reset tree's double spacing and are fixed like the
-rest of the tree. The new flip-flops join the scan chain after the core
-flip-flop nearest to them, in nearest-neighbour order.
-
-14.4 Size of the change
------------------------
-
-The estimate is taken from the two syntheses before any layout step: the
-patch's 304 gates and 43 flip-flops, and 20 tree buffers for 43 new sinks at
-a fanout of 8 (six leaves and a branch on the reset and scan-enable trees,
-six clock leaves), 367 cells in all. Its nets are the patch's 331 new nets,
-the 124 kept nets that the new logic joins and the 72 nets of the trees and
-the scan chain, 527 in all. The ECO's goals allow twice these. Table 16
-gives the estimate against run r18.
-
-.. table:: Table 16. Size of the ECO
-
-   ====================  ==========  ==============  =======
-   Figure                Estimate    Goal            r18
-   ====================  ==========  ==============  =======
-   Cells added           367         at most 734     430
-   Cells moved           0           0               0
-   Nets rerouted         527         at most 1,054   665
-   ====================  ==========  ==============  =======
-
-The 63 cells beyond the estimate are the repair's buffers and sizes on the
-new logic, whose wires run up to a millimetre between the readout, the
-allocator and the configuration unit. The router touches about 30 nets
-beyond those it is given, through the same-net bridges and neighbours.
+The RTL, the testbench and the model of the current release stand as the
+frozen sources of release 1.1 with patches (``eco/rtl.patch``,
+``eco/tb.patch`` and ``eco/design.patch``), which make applies to a copy
+under ``build/src``. The flow reads that copy.
 
 
 15 Spare cells
 ==============
 
-Release 1.3 adds a pool of spare cells to the routed database of release
-1.2, so that later logic changes can be made in the metal and via layers
-alone. It also splits the release 1.2 clock leaf whose loads saw a clock
-slew over the aim (section 15.4) and balances the scan chains again
-(section 15.5). The RTL, the
-testbench and the scripts of releases 1.1 and 1.2 stay as they are, so that
-make rebuilds both databases, and the ECO is a sequence of layout steps on
-release 1.2's final database.
+The layout carries a pool of spare cells, so that later logic changes can be
+made in the metal and via layers alone. The pool is added by a sequence of
+layout steps on the flow's final database, in ``build/eco2``, and the result
+of these steps is the released layout. The pool was first added in release
+1.3 to release 1.2's routed database, and release 2.0 adds it in the same way
+to its new layout.
 
 15.1 Purpose and freeze
 -----------------------
@@ -1149,23 +1184,24 @@ buffers, diodes and flip-flops over the whole core, with their inputs tied
 and their outputs open, so that such a change takes its cells from the
 nearest group and connects them in metal.
 
-Release 1.3 is a placement ECO on the final database of release 1.2. No
-cell of release 1.2 moves. The spare cells are legalized around their planned
+The spare steps are a placement ECO on the flow's final database. No cell of
+that database moves. The spare cells are legalized around their planned
 points with every kept cell locked, the fill is placed again, and the new
 nets and the changed tree and chain nets of sections 15.4 and 15.5 are routed
 incrementally.
 
-The final database of release 1.3 is the base of every later metal-only
-change. The sign-off configuration of such a change starts from that
-database and keeps its base layers (``base_layers`` in the ``keep`` list of
-its ``[frozen]`` table), that is the same cells in the same places, the fill
-cells included.
+The final database of the released layout is the base of every later
+metal-only change. The sign-off configuration of such a change starts from
+that database and keeps its base layers (``base_layers`` in the ``keep``
+list of its ``[frozen]`` table), that is the same cells in the same places,
+the fill cells included.
 
 15.2 Group contents
 -------------------
 
-A group holds what a tenth of release 1.2's patch needed. That patch had 304
-gates and 43 flip-flops (section 14.4), so a tenth is about 30 gates and 4
+A group holds what a tenth of release 1.2's event counter patch needed. That
+patch had 304 gates and 43 flip-flops (*Run record*, section 4), so a tenth
+is about 30 gates and 4
 flip-flops. Its kinds, counted as the group's cells can build them, give the
 mix. A tenth of the patch has 5.3 OAI21, 4.8 AOI22, 2.5 AOI21 and 0.5 AOI221
 (an AOI22 with one input pair joined or tied builds an AOI21), 4.4
@@ -1377,9 +1413,9 @@ the event counter's paths 0.44 ns of setup slack.
 The reset and scan-enable trees get new leaves at their leaf depth,
 ``sg13g2_buf_2`` for the clears and ``sg13g2_buf_1`` for the scan enables.
 A leaf serves the spare flip-flops behind one spare gate, which stand close
-together, and the gates' scan enables get leaves of eight by location. As
-in release 1.2 (section 14.3), leaves that find no branch with a free place
-within 300 µm are grouped again one level up, so both trees keep their
+together, and the gates' scan enables get leaves of eight by location.
+Leaves that find no branch with a free place within 300 µm are grouped
+again one level up, so both trees keep their
 depth. The new branches are ``sg13g2_buf_16`` with at most four loads, or as
 many as the level above has free places for, and stand at their parent's
 nearest pin, since the spares spread over the whole core. The new buffers

@@ -8,3 +8,12 @@
      "rtl/evb_occupancy.sv",
      "rtl/evb_event_table.sv",
      "rtl/evb_allocator.sv",
+@@ -51,7 +52,7 @@
+       "+test=workload",
+       "+test=bursts",
+       "+test=stalls",
+-      "+test=tags",
++      "+test=tags,early_head,stale,rejoin",
+       "+test=errors",
+       "+test=overflow",
+       "+test=config",

@@ -1,7 +1,15 @@
-diff -ruN a/rtl/evb.sv b/rtl/evb.sv
 --- a/rtl/evb.sv
 +++ b/rtl/evb.sv
-@@ -73,6 +73,12 @@
+@@ -23,6 +23,8 @@
+   output logic [SCAN_CHAINS-1:0] scan_out
+ );
+ 
++  localparam int PRESSURE = (2 * FIFO_DEPTH - 2 < PRESSURE_MAX) ? 2 * FIFO_DEPTH - 2 : PRESSURE_MAX;
++
+   // Resets
+   logic                                 core_rst_n;
+   logic                                 bx_rst_n;
+@@ -73,6 +75,12 @@
    logic [TAG_W-1:0]                     bunch_count;
    logic                                 orbit_error;
  
@@ -14,7 +22,17 @@ diff -ruN a/rtl/evb.sv b/rtl/evb.sv
    // Ring buffer
    logic [PTR_W-1:0]                     rd_ptr;
    logic                                 retire_valid;
-@@ -201,6 +207,7 @@
+@@ -154,7 +162,8 @@
+ 
+   for (genvar link = 0; link < NUM_LINKS; link++) begin : u_fifo
+     evb_derand_fifo #(
+-      .DEPTH (FIFO_DEPTH)
++      .DEPTH    (FIFO_DEPTH),
++      .PRESSURE (PRESSURE)
+     ) u_link (
+       .clk          (clk),
+       .rst_n        (core_rst_n),
+@@ -201,6 +210,7 @@
      .link_status_set (link_status_set),
      .status_set      (status_set),
      .bunch_count     (bunch_count),
@@ -22,7 +40,7 @@ diff -ruN a/rtl/evb.sv b/rtl/evb.sv
      .rb_pending      (rb_pending),
      .rb_addr         (rb_addr),
      .rb_taken        (rb_taken),
-@@ -214,7 +221,17 @@
+@@ -214,14 +224,26 @@
      .bx_rst_n    (bx_rst_n),
      .fcmd        (fcmd),
      .bunch_count (bunch_count),
@@ -41,7 +59,17 @@ diff -ruN a/rtl/evb.sv b/rtl/evb.sv
    );
  
    // ------------------------------------------------------------------------
-@@ -241,6 +258,7 @@
+   // Write path
+   // ------------------------------------------------------------------------
+ 
+-  evb_write_path u_write (
++  evb_write_path #(
++    .PRESSURE (PRESSURE)
++  ) u_write (
+     .clk             (clk),
+     .rst_n           (core_rst_n),
+     .scan_en         (scan_en),
+@@ -241,6 +263,7 @@
      .flush           (flush),
      .link_status_set (write_status_set),
      .status_set      (write_global_set),
@@ -49,7 +77,7 @@ diff -ruN a/rtl/evb.sv b/rtl/evb.sv
      .rd_ptr          (rd_ptr),
      .retire_valid    (retire_valid),
      .retire_end      (retire_end),
-@@ -303,6 +321,7 @@
+@@ -303,6 +326,7 @@
      .rb_addr      (rb_addr),
      .rb_value     (rb_value),
      .rb_taken     (rb_taken),
@@ -57,10 +85,23 @@ diff -ruN a/rtl/evb.sv b/rtl/evb.sv
      .out_data     (out_data),
      .out_valid    (out_valid),
      .out_last     (out_last),
-diff -ruN a/rtl/evb_allocator.sv b/rtl/evb_allocator.sv
 --- a/rtl/evb_allocator.sv
 +++ b/rtl/evb_allocator.sv
-@@ -24,6 +24,7 @@
+@@ -4,8 +4,11 @@
+ 
+ module evb_allocator
+   import evb_pkg::*;
+-  #(localparam int ASSIGN_W = 1 + EVID_W + ADDR_W + COUNT_W,
+-    localparam int SUM_W    = 8)
++  #(parameter  int PRESSURE = PRESSURE_MAX,
++    localparam int ASSIGN_W = 1 + EVID_W + ADDR_W + COUNT_W,
++    localparam int SUM_W    = 8,
++    localparam int REACH    = PRESSURE - 1,
++    localparam int SPAN_W   = $clog2(REACH + 1))
+   (input  logic                               clk,
+    input  logic                               rst_n,
+    input  logic                               scan_en,
+@@ -24,6 +27,7 @@
     output logic [NUM_LINKS-1:0][2:0]          link_status,
     output logic                               status_resync,
     output logic                               status_ring_full,
@@ -68,15 +109,472 @@ diff -ruN a/rtl/evb_allocator.sv b/rtl/evb_allocator.sv
  
     // Readout
     input  logic [PTR_W-1:0]                   rd_ptr,
-@@ -204,6 +205,7 @@
+@@ -45,6 +49,13 @@
+    input  logic                               hdr_done);
+ 
+   localparam logic [TAG_W-1:0] LAST_TAG = TAG_W'(ORBIT - 1);
++
++  function automatic logic [3:0] ones(input logic [NUM_LINKS-1:0] mask);
++    ones = '0;
++    for (int i = 0; i < NUM_LINKS; i++) begin
++      ones = ones + 4'(mask[i]);
++    end
++  endfunction
+   localparam int               HALF     = ORBIT / 2;
+   localparam logic [PTR_W-1:0] RING     = PTR_W'(2048);
+ 
+@@ -54,22 +65,17 @@
+ 
+   // The enables and the window are registered here because the configuration
+   // block is far away. The extra cycle still meets the four-cycle rule for enable changes.
+-  // A nearly full header queue times out the lanes without a head at once,
+-  // because the timer restarts at every decision and never sees a slow lag.
+   logic [NUM_LINKS-1:0] enable_now;
+   logic [7:0]           window;
+-  logic                 pressure;
+   logic [NUM_LINKS-1:0] pipe_busy;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       enable_now <= '1;
+       window     <= 8'd32;
+-      pressure   <= 1'b0;
+     end else begin
+       enable_now <= link_enable;
+       window     <= tag_window;
+-      pressure   <= |(enable_now & has & header_high);
+     end
+   end
+ 
+@@ -81,6 +87,8 @@
+   // a head every cycle while header_pop depends on registers alone.
+   logic [NUM_LINKS-1:0]            has;
+   logic [NUM_LINKS-1:0][HDR_W-1:0] head;
++  logic [NUM_LINKS-1:0]            has_next;
++  logic [NUM_LINKS-1:0][HDR_W-1:0] next_head;
+   logic [NUM_LINKS-1:0]            head_full;
+   logic [NUM_LINKS-1:0]            consume;
+ 
+@@ -93,9 +101,11 @@
+       .push      (header_pop[i]),
+       .push_data (header_head[i]),
+       .pop       (consume[i]),
+-      .valid     (has[i]),
+-      .head      (head[i]),
+-      .full      (head_full[i])
++      .valid        (has[i]),
++      .head         (head[i]),
++      .second_valid (has_next[i]),
++      .second       (next_head[i]),
++      .full         (head_full[i])
+     );
+   end
+ 
+@@ -108,15 +118,19 @@
+   logic [TAG_W-1:0] expected;
+   logic [TAG_W-1:0] origin;
+   logic [TAG_W-1:0] window_end;
++  logic [TAG_W-1:0] reach;
+   logic             window_wraps;
+   logic             late_wraps;
++  logic             reach_wraps;
+   logic             synced;
+ 
+   // Classes come from range compares against registered bounds. The window
+   // runs from expected + 1 to window_end, and late heads lie from origin, half
+-  // an orbit away, up to expected - 1.
++  // an orbit away, up to expected - 1. A late head from reach on is near
++  // enough for a timed-out lane to be waited for again.
+   assign window_wraps = window_end < expected;
+   assign late_wraps   = origin > expected;
++  assign reach_wraps  = reach > expected;
+ 
+   logic [NUM_LINKS-1:0][TAG_W-1:0]   head_tag;
+   logic [NUM_LINKS-1:0][COUNT_W-1:0] head_count;
+@@ -127,6 +141,11 @@
+   logic [NUM_LINKS-1:0]              early;
+   logic [NUM_LINKS-1:0]              late;
+   logic [NUM_LINKS-1:0]              far;
++  logic [NUM_LINKS-1:0]              near;
++  logic [NUM_LINKS-1:0]              next_newer;
++  logic [NUM_LINKS-1:0]              next_early;
++  logic [NUM_LINKS-1:0]              next_late;
++  logic [NUM_LINKS-1:0]              next_error;
+ 
+   always_comb begin
+     for (int i = 0; i < NUM_LINKS; i++) begin
+@@ -134,6 +153,7 @@
+       logic           below;
+       logic           inside_end;
+       logic           from_origin;
++      logic           from_reach;
+ 
+       {head_tag[i], head_count[i], head_cut[i], head_loss[i]} = head[i];
+ 
+@@ -141,21 +161,51 @@
+       below       = head_tag[i] < expected;
+       inside_end  = head_tag[i] <= window_end;
+       from_origin = head_tag[i] >= origin;
++      from_reach  = head_tag[i] >= reach;
+ 
+       tag_error[i] = head_tag[i] > LAST_TAG;
+       match[i]     = !tag_error[i] && !above && !below;
+       early[i]     = !tag_error[i] && (window_wraps ? (above || inside_end) : (above && inside_end));
+       late[i]      = !tag_error[i] && (late_wraps ? (from_origin || below) : (from_origin && below));
+       far[i]       = !tag_error[i] && !match[i] && !early[i] && !late[i];
++      near[i]      = late[i] && (reach_wraps ? (from_reach || below) : (from_reach && below));
++    end
++  end
++
++  // The header held behind each head, against the head and the window. Tags
++  // at or above origin come before those below it, so two tags compare in
++  // the order of their distance from the expected tag with one magnitude
++  // compare and their sides of origin.
++  always_comb begin
++    for (int i = 0; i < NUM_LINKS; i++) begin
++      logic [TAG_W-1:0] next_tag;
++      logic             next_upper;
++      logic             head_upper;
++
++      next_tag      = next_head[i][HDR_W-1 -: TAG_W];
++      next_error[i] = next_tag > LAST_TAG;
++      next_upper    = next_tag >= origin;
++      head_upper    = head_tag[i] >= origin;
++      next_newer[i] = !next_error[i] && !tag_error[i] &&
++                      ((next_upper == head_upper) ? next_tag > head_tag[i] : head_upper);
++      next_early[i] = !next_error[i] && (window_wraps ? (next_tag > expected || next_tag <= window_end) :
++                                                        (next_tag > expected && next_tag <= window_end));
++      next_late[i]  = !next_error[i] && (late_wraps ? (next_upper || next_tag < expected) :
++                                                      (next_upper && next_tag < expected));
+     end
+   end
+ 
++
+   // ---------------------------------------------------------------------------
+   // Decision
+   // ---------------------------------------------------------------------------
+ 
+   logic [NUM_LINKS-1:0] timed_out;
++  logic [NUM_LINKS-1:0] probation;
+   logic [NUM_LINKS-1:0] pending_flag;
++  logic                 armed;
++  logic                 bad_wait;
++  logic                 pressure;
+   logic [7:0]           timer;
+   logic                 timer_expired;
+   logic                 scan_prime;
+@@ -166,13 +216,19 @@
+ 
+   logic                 all_out;
+   logic [NUM_LINKS-1:0] out_now;
++  logic [NUM_LINKS-1:0] stray;
++  logic [NUM_LINKS-1:0] unconfirmed;
++  logic [NUM_LINKS-1:0] ahead;
++  logic [NUM_LINKS-1:0] early_wait;
++  logic [NUM_LINKS-1:0] held;
+   logic [NUM_LINKS-1:0] judged;
+   logic [NUM_LINKS-1:0] waiting;
+   logic [NUM_LINKS-1:0] usable;
+   logic [NUM_LINKS-1:0] unusable;
+   logic [NUM_LINKS-1:0] missing;
++  logic [NUM_LINKS-1:0] blocking;
+   logic                 all_present;
+-  logic                 all_heads;
++  logic                 caught_up;
+   logic                 any_far;
+   logic                 expired;
+   logic                 decide;
+@@ -187,49 +243,100 @@
+   assign all_out     = &(timed_out | ~enable_now);
+   assign out_now     = all_out ? (timed_out & ~enable_now) : timed_out;
+ 
+-  assign judged      = enable_now & has;
++  // Once synchronized, an early head is taken only with a newer early header
++  // behind it, and any other header behind it marks it stray, as an older
++  // one marks a far head. Until its next header arrives, an early head, or a
++  // timed-out lane's near late head, counts as no head, so that a single
++  // header is never judged on its own.
+   assign waiting     = enable_now & ~out_now;
+-  assign usable      = judged & (match | early);
++  assign stray       = {NUM_LINKS{synced}} &
++                       ((has_next & ((early & ~(next_newer & next_early)) | (far & ~next_error & ~next_newer))) |
++                        (~waiting & ~has_next & match & ahead));
++  assign unconfirmed = {NUM_LINKS{synced}} & ~has_next & (early | (~waiting & late & near));
++  assign held        = has & ~unconfirmed;
++  assign judged      = enable_now & held;
++  assign usable      = judged & ((match | early) & ~stray);
+   assign unusable    = judged & ~usable;
+-  assign missing     = enable_now & ~has;
+-  assign all_present = &(has | ~waiting);
+-  assign all_heads   = &(has | ~enable_now);
+-  assign any_far     = |(judged & far);
++  assign blocking    = judged & waiting & ((late & (near | (next_newer & ~next_late))) | (~usable & ~late & has_next));
++  assign missing     = enable_now & ~held;
++  assign early_wait  = waiting & has & unconfirmed & early;
++  assign all_present = &(held | early_wait | ~waiting);
++  assign caught_up   = |(waiting & ~(header_valid & has));
+   assign expired     = timer_expired || pressure;
+   assign decide      = (|judged) && (all_present || expired) && decision_ready &&
+                        !scan_prime && !scan_age && !scan_pick && !scan_settle;
+ 
+-  // Late, far and erroneous heads are discarded in a decision of their own,
++  // Queue pressure. A nearly full header queue of a waited-for lane whose
++  // head matches, or is late or far with a newer header behind it, times out
++  // the lanes without a head at once, because the timer restarts at every
++  // decision and never sees a slow lag. A queue held up by an early head is
++  // left out, since waiting for the other links is not what fills it.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      pressure <= 1'b0;
++    end else begin
++      pressure <= |(waiting & held & header_high &
++                    (synced ? match | ((late | far) & next_newer) : '1));
++    end
++  end
++
++  // A lane that rejoined on a late head has no vote until it shows a usable
++  // head, so that its late head and one bad header elsewhere cannot move the
++  // expected tag back.
++  logic [NUM_LINKS-1:0] voters;
++  logic                 voters_present;
++  logic                 several;
++  logic                 outvoted;
++
++  assign voters         = waiting & ~probation;
++  assign voters_present = &(held | ~voters);
++  assign several        = |(voters & (voters - 1'b1));
++  assign any_far        = |(judged & voters & far & ~stray);
++  assign outvoted       = synced && several && voters_present &&
++                          (ones(judged & voters & far & ~stray) > ones(usable & voters));
++
++  // Late heads of waited-for lanes are discarded in a decision of their own,
+   // and the event is built once every waited-for link shows a usable head or
    // times out. Building at once would leave a link that lags by one crossing
-   // late at every decision.
-   assign build       = decide && synced && (|usable) && !(|unusable);
+-  // late at every decision.
+-  assign build       = decide && synced && (|usable) && !(|unusable);
+-  assign cleanup     = decide && synced && (|usable) && (|unusable);
+-  assign resync      = decide && !(synced && (|usable));
++  // late at every decision. Other bad heads go with the event, and so do late
++  // ones once the wait has expired. When far heads outnumber the usable ones
++  // among the voting lanes, the expected tag follows the far heads instead.
++  assign build       = decide && synced && (|usable) && !outvoted && (!(|blocking) || expired);
 +  assign event_built = build;
-   assign cleanup     = decide && synced && (|usable) && (|unusable);
-   assign resync      = decide && !(synced && (|usable));
++  assign cleanup     = decide && synced && (|usable) && !outvoted && (|blocking) && !expired;
++  assign resync      = decide && (!(synced && (|usable)) || outvoted);
    assign settle      = build || resync;
-diff -ruN a/rtl/evb_config.sv b/rtl/evb_config.sv
+ 
+-  // Resynchronization outcome: follow the nearest far head, or the oldest
+-  // head when every enabled lane holds a late one. Otherwise the late heads
+-  // go and the expected tag stays.
++  // Bad heads of timed-out lanes are also swept out in cycles without a
++  // decision, so that a stale backlog drains faster than it arrives.
++  logic sweep;
++
++  assign sweep = !decide && synced && decision_ready && (|(judged & ~waiting & ~usable)) &&
++                 !scan_prime && !scan_age && !scan_pick && !scan_settle;
++
++  // Resynchronization outcome. The expected tag follows the nearest far head,
++  // or else the oldest late head, when every waited-for lane holds a bad head.
++  // A single waited-for lane must do so at two decisions in a row. Otherwise
++  // the late and far heads go and the expected tag stays, so that one stale
++  // header never moves it.
+   logic                 follow;
+   logic [NUM_LINKS-1:0] follow_mask;
+-  logic                 drop_late;
++  logic                 drop_bad;
++  logic                 start_scan;
+ 
+   always_comb begin
+     follow      = 1'b0;
+     follow_mask = '0;
+-    drop_late   = 1'b0;
++    drop_bad    = 1'b0;
+     if (!synced) begin
+       follow_mask = judged & ~tag_error;
+       follow      = |follow_mask;
+-    end else if (any_far) begin
+-      follow      = 1'b1;
+-      follow_mask = judged & far;
+-    end else if (all_heads) begin
+-      follow      = |(judged & late);
+-      follow_mask = judged & late;
++    end else if (voters_present && (several || armed || outvoted)) begin
++      follow_mask = judged & voters & ~stray & (any_far ? far : late);
++      follow      = |follow_mask;
++      drop_bad    = !follow;
+     end else begin
+-      drop_late   = 1'b1;
++      drop_bad    = 1'b1;
+     end
+   end
+ 
+@@ -244,31 +351,65 @@
+     event_flag = '0;
+     if (build) begin
+       write      = judged & match;
+-      event_flag = missing | (judged & early) | (enable_now & pending_flag) |
++      discard    = unusable;
++      event_flag = missing | (judged & early) | unusable | (enable_now & pending_flag) |
+                    (write & (head_cut | head_loss));
+     end else if (cleanup) begin
+       discard    = unusable;
+     end else if (resync) begin
+-      discard    = judged & (tag_error | (drop_late ? late : '0));
++      discard    = judged & (tag_error | stray | (drop_bad ? (late | far) : '0));
++    end else if (sweep) begin
++      discard    = judged & ~waiting & ~usable;
+     end
+   end
+ 
+   assign consume = write | discard;
+ 
+-  // Timed-out lanes and the allocation timer
+-  logic [7:0] timer_next;
++  // Timed-out lanes and the allocation timer. A decision that builds an event
++  // times out the lanes it went without. So does the second decision in a
++  // row on the timer or pressure that finds no usable head and at least as
++  // many bad heads as silent lanes, so that a dead lane cannot hold off a
++  // resynchronization. A near late head with a newer header behind it lets a
++  // trailing lane be waited for again, but only while some waited-for lane
++  // holds no queued header, since a backlog makes every lagging head look
++  // near.
++  logic [7:0]           timer_next;
++  logic                 cut_off;
++  logic [NUM_LINKS-1:0] rejoin;
++
++  logic                 lone_bad;
++  logic [NUM_LINKS-1:0] cut_lanes;
++
++  assign lone_bad  = synced && !(|usable) && !all_present &&
++                     (ones(unusable & next_newer) >= ones(waiting & ~held));
++  assign cut_off   = build || (bad_wait && lone_bad);
++  assign cut_lanes = (waiting & ~held & ~early_wait) |
++                     (build ? blocking | (judged & waiting & late & ~near & ~blocking) : '0);
++  assign rejoin  = caught_up ? timed_out & judged & near & next_newer : '0;
+ 
+   assign timer_next = timer + 1'b1;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       timed_out     <= '0;
++      probation     <= '0;
++      ahead         <= '0;
++      armed         <= 1'b0;
++      bad_wait      <= 1'b0;
+       pending_flag  <= '0;
+       timer         <= '0;
+       timer_expired <= 1'b0;
+     end else begin
++      ahead <= (ahead | ({NUM_LINKS{synced}} & has & early & ~has_next)) & ~consume & ~flush;
++
+       if (decide) begin
+-        timed_out <= (out_now | ~enable_now | (waiting & ~has)) & ~usable;
++        timed_out <= (out_now | ~enable_now | (cut_off ? cut_lanes : '0)) & ~usable & ~rejoin;
++        probation <= (probation | rejoin) & ~usable & enable_now & ~(cut_off ? cut_lanes : '0);
++        armed     <= synced && !(|usable) && voters_present && !start_scan;
++        bad_wait  <= lone_bad;
++      end else if (sweep) begin
++        timed_out <= timed_out & ~rejoin;
++        probation <= probation | rejoin;
+       end
+ 
+       if (build) begin
+@@ -281,7 +422,7 @@
+       if (settle) begin
+         timer         <= '0;
+         timer_expired <= alloc_timeout == '0;
+-      end else if ((|judged) && !all_present && (timer != 8'hFF)) begin
++      end else if ((|judged) && (!all_present || (|blocking)) && (timer != 8'hFF)) begin
+         timer         <= timer_next;
+         timer_expired <= timer_next >= alloc_timeout;
+       end else begin
+@@ -314,6 +455,28 @@
+   assign origin_same = (expected >= TAG_W'(HALF)) ? expected - TAG_W'(HALF) : expected + TAG_W'(HALF);
+   assign origin_next = (origin == LAST_TAG) ? '0 : origin + 1'b1;
+ 
++  // The reach of a late head is P - 1 crossings, and no more than a wait that
++  // the allocation timer lets pass, (ALLOC_TIMEOUT - 1) / 3 crossings.
++  logic [SPAN_W-1:0] span;
++  logic [7:0]        third;
++  logic [TAG_W-1:0]  reach_same;
++  logic [TAG_W-1:0]  reach_next;
++
++  assign third      = (alloc_timeout == '0) ? '0 : 8'((16'(alloc_timeout - 8'd1) * 16'd171) >> 9);
++  assign reach_same = (expected >= TAG_W'(span)) ? expected - TAG_W'(span) :
++                      expected + TAG_W'(ORBIT) - TAG_W'(span);
++  assign reach_next = (reach == LAST_TAG) ? '0 : reach + 1'b1;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      span <= SPAN_W'(REACH);
++    end else if (third > 8'(REACH)) begin
++      span <= SPAN_W'(REACH);
++    end else begin
++      span <= SPAN_W'(third);
++    end
++  end
++
+   // ---------------------------------------------------------------------------
+   // Resynchronization
+   // ---------------------------------------------------------------------------
+@@ -329,7 +492,6 @@
+   // distance from the reference does, because the followed heads span less
+   // than half an orbit.
+   logic [TAG_W-1:0]     reference_tag;
+-  logic                 start_scan;
+   logic [NUM_LINKS-1:0] scan_mask;
+   logic [NUM_LINKS-1:0] scan_same;
+   logic                 uniform;
+@@ -419,10 +581,12 @@
+       expected    <= '0;
+       window_end  <= TAG_W'(32);
+       origin      <= TAG_W'(HALF);
++      reach       <= TAG_W'(ORBIT - REACH);
+       synced      <= 1'b0;
+     end else begin
+       window_end  <= build ? window_end_next : window_end_same;
+       origin      <= build ? origin_next : origin_same;
++      reach       <= build ? reach_next : reach_same;
+       scan_prime  <= start_scan;
+       scan_age    <= scan_prime && !uniform;
+       scan_pick   <= scan_age;
+@@ -472,6 +636,7 @@
+     .clk            (clk),
+     .rst_n          (rst_n),
+     .in_valid       (dec_load),
++    .in_load        (|judged),
+     .in_ready       (decision_ready),
+     .in_event       (build),
+     .in_tag         (expected),
+@@ -616,9 +781,9 @@
+       status_ring_full <= 1'b0;
+     end else begin
+       for (int i = 0; i < NUM_LINKS; i++) begin
+-        link_status[i][0] <= discard[i] && (tag_error[i] || far[i]);
++        link_status[i][0] <= discard[i] && (tag_error[i] || far[i] || stray[i]);
+         link_status[i][1] <= discard[i] && late[i];
+-        link_status[i][2] <= build && (missing[i] || (judged[i] && early[i]));
++        link_status[i][2] <= build && (missing[i] || (judged[i] && !match[i]));
+       end
+       status_resync    <= (scan_prime && uniform) || scan_pick;
+       status_ring_full <= res_valid && res_event && !fit;
+@@ -667,6 +832,15 @@
+     expected <= LAST_TAG);
+ 
+   a_waited_present : assert property (@(posedge clk) disable iff (!rst_n)
+-    build && !expired |-> (waiting & ~has) == '0);
++    build && !expired |-> (waiting & ~held & ~early_wait) == '0);
++
++  a_stray_discarded : assert property (@(posedge clk) disable iff (!rst_n)
++    decide && synced |-> (discard & judged & stray) == (judged & stray));
++
++  a_move_armed : assert property (@(posedge clk) disable iff (!rst_n)
++    start_scan && synced |-> voters_present && (several || armed));
++
++  a_probation_waited : assert property (@(posedge clk) disable iff (!rst_n)
++    (probation & timed_out) == '0);
+ 
+ endmodule
 --- a/rtl/evb_config.sv
 +++ b/rtl/evb_config.sv
 @@ -20,6 +20,7 @@
@@ -95,7 +593,52 @@ diff -ruN a/rtl/evb_config.sv b/rtl/evb_config.sv
        [REG_COUNT_LIMIT : REG_COUNT_LIMIT + 5'd7]:
                           rb_value[COUNT_W-1:0] = count_limit[rb_addr[2:0]];
        [REG_LINK_STATUS : REG_LINK_STATUS + 5'd7]:
-diff -ruN a/rtl/evb_event_count.sv b/rtl/evb_event_count.sv
+--- a/rtl/evb_derand_fifo.sv
++++ b/rtl/evb_derand_fifo.sv
+@@ -5,7 +5,8 @@
+ module evb_derand_fifo
+   import evb_pkg::*;
+ #(
+-  parameter int DEPTH = 12
++  parameter int DEPTH    = 12,
++  parameter int PRESSURE = 2 * DEPTH - 2
+ ) (
+   input  logic                  clk,
+   input  logic                  rst_n,
+@@ -39,10 +40,11 @@
+   typedef logic [HALF_W-1:0]    half_t;
+   typedef logic [HDR_PTR_W-1:0] header_ptr_t;
+ 
+-  // DEPTH must be even (6, 8, 10 or 12) because the two heads are read from
+-  // opposite banks of DEPTH/2 rows each.
+-  if (DEPTH % 2 != 0 || DEPTH < 6 || DEPTH > 12) begin : g_depth_check
+-    $error("evb_derand_fifo: DEPTH must be 6, 8, 10 or 12");
++  // DEPTH must be even because the two heads are read from opposite banks
++  // of DEPTH/2 rows each. Below 8 the pressure level is too low for the
++  // lags that the interface promises.
++  if (DEPTH % 2 != 0 || DEPTH < 8 || DEPTH > 12) begin : g_depth_check
++    $error("evb_derand_fifo: DEPTH must be 8, 10 or 12");
+   end
+ 
+   function automatic half_t half_step(input half_t ptr);
+@@ -253,7 +255,7 @@
+       end
+       header_count <= header_count_next;
+       header_full  <= header_count_next == HDR_CNT_W'(HEADERS);
+-      header_high  <= header_count_next >= HDR_CNT_W'(HEADERS - 2);
++      header_high  <= header_count_next >= HDR_CNT_W'(PRESSURE);
+     end
+   end
+ 
+@@ -286,7 +288,7 @@
+     else $error("header full flag out of step with the count");
+ 
+   a_header_high_flag : assert property (@(posedge clk) disable iff (!rst_n)
+-    header_high == (header_count >= HDR_CNT_W'(HEADERS - 2)))
++    header_high == (header_count >= HDR_CNT_W'(PRESSURE)))
+     else $error("header high flag out of step with the count");
+ 
+ endmodule
 --- a/rtl/evb_event_count.sv
 +++ b/rtl/evb_event_count.sv
 @@ -0,0 +1,127 @@
@@ -226,7 +769,6 @@ diff -ruN a/rtl/evb_event_count.sv b/rtl/evb_event_count.sv
 +    else $error("events in flight beyond the bound of the ring");
 +
 +endmodule
-diff -ruN a/rtl/evb_fast_cmd.sv b/rtl/evb_fast_cmd.sv
 --- a/rtl/evb_fast_cmd.sv
 +++ b/rtl/evb_fast_cmd.sv
 @@ -11,7 +11,8 @@
@@ -247,10 +789,52 @@ diff -ruN a/rtl/evb_fast_cmd.sv b/rtl/evb_fast_cmd.sv
  
    // --------------------------------------------------------------------------
    // Bunch counter and orbit check
-diff -ruN a/rtl/evb_pkg.sv b/rtl/evb_pkg.sv
+--- a/rtl/evb_occupancy.sv
++++ b/rtl/evb_occupancy.sv
+@@ -10,6 +10,7 @@
+ 
+    // Decision
+    input  logic                               in_valid,
++   input  logic                               in_load,
+    output logic                               in_ready,
+    input  logic                               in_event,
+    input  logic [TAG_W-1:0]                   in_tag,
+@@ -112,9 +113,10 @@
+     end
+   end
+ 
+-  // Fields qualified by the valid bits carry no reset
++  // Fields qualified by the valid bits carry no reset. They load on in_load,
++  // a cheap superset of in_valid, to keep the decision out of their enables.
+   always_ff @(posedge clk) begin
+-    if (in_ready && in_valid) begin
++    if (in_ready && in_load) begin
+       sum_tag   <= in_tag;
+       sum_flag  <= in_flag;
+       sum_count <= in_count;
+@@ -205,4 +207,7 @@
+   a_total : assert property (@(posedge clk) disable iff (!rst_n)
+     out_valid && out_event |-> (out_total == direct_total) && (out_offset[NUM_LINKS-1] == direct_offset7));
+ 
++  a_load_covers_valid : assert property (@(posedge clk) disable iff (!rst_n)
++    in_valid |-> in_load);
++
+ endmodule
 --- a/rtl/evb_pkg.sv
 +++ b/rtl/evb_pkg.sv
-@@ -40,10 +40,12 @@
+@@ -23,6 +23,11 @@
+   localparam int COUNT_MAX   = 62;
+   localparam int OUT_ENTRIES = 7;
+ 
++  // The pressure level of a header queue is held at the depth-8 value, since
++  // deeper queues would let a lagging long fragment into the eight in-flight
++  // events and stop the decisions behind it.
++  localparam int PRESSURE_MAX = 14;
++
+   // Link word types
+   localparam logic [1:0] TYPE_IDLE    = 2'b00;
+   localparam logic [1:0] TYPE_HEADER  = 2'b01;
+@@ -40,10 +45,12 @@
    localparam logic [4:0] REG_FRAG_TIMEOUT  = 5'h03;
    localparam logic [4:0] REG_STATUS        = 5'h04;
    localparam logic [4:0] REG_BUNCH_COUNT   = 5'h05;
@@ -263,7 +847,28 @@ diff -ruN a/rtl/evb_pkg.sv b/rtl/evb_pkg.sv
 +  localparam logic [3:0] FCMD_ECR = 4'h2;
  
  endpackage
-diff -ruN a/rtl/evb_readout.sv b/rtl/evb_readout.sv
+--- a/rtl/evb_queue.sv
++++ b/rtl/evb_queue.sv
+@@ -14,6 +14,8 @@
+    input  logic             pop,
+    output logic             valid,
+    output logic [WIDTH-1:0] head,
++   output logic             second_valid,
++   output logic [WIDTH-1:0] second,
+    output logic             full);
+ 
+   // ---------------------------------------------------------------------------
+@@ -49,7 +51,9 @@
+   // down by one, and a push lands in the first entry left empty.
+   logic [WIDTH-1:0] entry [DEPTH];
+ 
+-  assign head = entry[0];
++  assign head         = entry[0];
++  assign second_valid = filled[1];
++  assign second       = entry[1];
+ 
+   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+     logic             shift_in;
 --- a/rtl/evb_readout.sv
 +++ b/rtl/evb_readout.sv
 @@ -18,6 +18,7 @@
@@ -285,10 +890,32 @@ diff -ruN a/rtl/evb_readout.sv b/rtl/evb_readout.sv
    // The length fields are taken straight from the bank mux through a gated
    // clock and summed in the next cycle, to keep the mux stage free of logic.
    evb_clock_gate u_gate_header (
-diff -ruN a/rtl/evb_write_path.sv b/rtl/evb_write_path.sv
+--- a/rtl/evb_scatter_lane.sv
++++ b/rtl/evb_scatter_lane.sv
+@@ -66,8 +66,10 @@
+     .push_data (assign_data),
+     .pop       (queue_pop),
+     .valid     (queue_valid),
+-    .head      (queue_head),
+-    .full      (assign_full)
++    .head         (queue_head),
++    .second_valid (),
++    .second       (),
++    .full         (assign_full)
+   );
+ 
+   // ---------------------------------------------------------------------------
 --- a/rtl/evb_write_path.sv
 +++ b/rtl/evb_write_path.sv
-@@ -29,6 +29,7 @@
+@@ -4,6 +4,7 @@
+ 
+ module evb_write_path
+   import evb_pkg::*;
++  #(parameter int PRESSURE = PRESSURE_MAX)
+   (input  logic                                   clk,
+    input  logic                                   rst_n,
+    input  logic                                   scan_en,
+@@ -29,6 +30,7 @@
     output logic [NUM_LINKS-1:0]                   flush,
     output logic [NUM_LINKS-1:0][6:0]              link_status_set,
     output logic [3:0]                             status_set,
@@ -296,7 +923,18 @@ diff -ruN a/rtl/evb_write_path.sv b/rtl/evb_write_path.sv
  
     // Readout
     input  logic [PTR_W-1:0]                       rd_ptr,
-@@ -86,6 +87,7 @@
+@@ -71,7 +73,9 @@
+   // Allocator
+   // ---------------------------------------------------------------------------
+ 
+-  evb_allocator u_allocator (
++  evb_allocator #(
++    .PRESSURE (PRESSURE)
++  ) u_allocator (
+     .clk              (clk),
+     .rst_n            (rst_n),
+     .scan_en          (scan_en),
+@@ -86,6 +90,7 @@
      .link_status      (link_status),
      .status_resync    (status_resync),
      .status_ring_full (status_ring_full),
