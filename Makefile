@@ -275,6 +275,7 @@ signoff-checks:
 	$(MAKE) reset-noise reset-noise-fault NOISE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) latency latency-fault || status=1; \
 	$(MAKE) measure measure-netlist measure-fault MEASURE_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
+	$(MAKE) bench-depth || status=1; \
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final/$(TOP).def || status=1; \
 	$(MAKE) check-scan-chains CHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
@@ -388,6 +389,7 @@ ci-layout:
 	$(MAKE) -j 1 xcheck xcheck-fault
 	$(MAKE) -j 1 latency latency-fault
 	$(MAKE) -j 1 measure measure-fault
+	$(MAKE) -j 1 bench-depth
 
 .PHONY: ci ci-function ci-eco2 ci-layout
 
@@ -399,6 +401,9 @@ include tests/latency/latency.mk
 
 # Sustained-run measurement of read latency and event rate
 include tests/measure/measure.mk
+
+# Testbench runs at every allowed FIFO_DEPTH
+include tests/depth/depth.mk
 
 # Wrap bench of the event counter, and the spare-cell steps
 include eco/wrap.mk

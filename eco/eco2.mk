@@ -89,8 +89,8 @@ eco2-build:
 
 # Placed cells of the release, counted through the flow's stages with the
 # spare steps' final layout in the last place. The goal is the base
-# layout's placed cells plus the goal of cells added (signoff/evb_eco2.toml).
-ECO2_CELL_GOAL ?= 54895
+# layout's goal plus the goal of cells added (signoff/evb_eco2.toml).
+ECO2_CELL_GOAL ?= 58163
 ECO2_CELLS     := $(ECO2)/cells
 
 eco2-cell-goal:

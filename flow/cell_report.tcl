@@ -102,7 +102,7 @@ set layout_names {
   {^reset_tree_}                       reset_tree {buffer inverter}
   {^scan_tree_}                        scan_tree  {buffer}
   {^(input|output)[0-9]+$}             port       {buffer}
-  {^(fanout|load_slew|max_cap)[0-9]+$} repair     {buffer inverter}
+  {^(fanout|load_slew|max_cap|wire)[0-9]+$} repair {buffer inverter}
   {^rebuffer[0-9]+$}                   rebuffer   {buffer inverter}
   {^remap[0-9]+$}                      remap      {logic inverter buffer}
   {^hold[0-9]+$}                       hold       {buffer}

@@ -9,8 +9,10 @@ CELL_STAGES     := synth $(STAGES)
 
 .PHONY: cell-report cell-report-fault cell-goal cell-goal-fault
 
-# Placed cells of the final layout, the goal of release 1.1
-CELL_GOAL       ?= 48600
+# Placed cells of the flow's final layout: release 1.1's goal of 48,600,
+# scaled by the synthesized netlist's growth to release 2.0 (38,390 to
+# 40,989 cells)
+CELL_GOAL       ?= 51890
 
 # One run per stage, each writing the inventory of its own database; the
 # final run compares them and writes both reports.

@@ -87,7 +87,7 @@ DESIGN_UNITS = [
     ("write",      r"^u_write[.\[]",                "Write path around the units",    DESIGN_KINDS),
     ("bank",       r"^u_bank[.\[]",                 "Bank slices",                    DESIGN_KINDS),
     ("readout",    r"^u_readout[.\[]",              "Readout",                        DESIGN_KINDS),
-    ("event_count", r"^u_event_count[.\[]",         "Event counter (ECO)",            DESIGN_KINDS),
+    ("event_count", r"^u_event_count[.\[]",         "Event counter",            DESIGN_KINDS),
     ("reset_sync", r"^u_reset_(core|bx)[.\[]",      "Reset synchronizers",            DESIGN_KINDS),
 ]
 
@@ -101,6 +101,7 @@ LAYOUT_UNITS = [
     ("fanout",     r"^fanout\d+$",                  "Fanout repair (fanout)",         REPAIR_KINDS),
     ("load_slew",  r"^load_slew\d+$",               "Slew repair (load_slew)",        REPAIR_KINDS),
     ("max_cap",    r"^max_cap\d+$",                 "Capacitance repair (max_cap)",   REPAIR_KINDS),
+    ("wire",       r"^wire\d+$",                    "Long-wire repair (wire)",        REPAIR_KINDS),
     ("rebuffer",   r"^(rebuffer|split)\d+$",        "Setup repair (rebuffer, split)", REPAIR_KINDS),
     ("remap",      r"^remap\d+$",                   "Rebuilt logic (remap)",          {"logic", "buffer"}),
     ("eco",        r"^eco\d+_g\d+$",                "ECO logic (eco1_g)",             {"logic", "buffer", "delay", "tie"}),

@@ -103,21 +103,22 @@ from   = ["rst_n"]
 reason = "asynchronous reset pin, released through a two-stage synchronizer in each clock domain"
 
 # =============================================================================
-# Goals of release 1.1
+# Goals of release 2.0
 # =============================================================================
 
 # Power on the sustained workload. Holding the link data on idle cycles and
-# gating the configuration registers took the first layout of this release
-# from 50.57 mW to 37.28 mW, so the goal stands there with 3 % in hand
-# rather than at 48.0 mW, 5 % under release 1.0.
+# gating the configuration registers took the first layout of release 1.1
+# from 50.57 mW to 37.28 mW, so the goal stands there with 3 % in hand.
 [[goal]]
 figure = "power_mw"
 max    = 38.5
 
-# Standard-cell area, 1.5 % under release 1.0's 1,065,508 um2
+# Standard-cell area: release 1.1's goal of 1,050,000 um2, 1.5 % under
+# release 1.0, scaled by the synthesized area's growth to release 2.0
+# (939,273 to 967,053 um2 with scan flops)
 [[goal]]
 figure = "cell_area_um2"
-max    = 1050000
+max    = 1081055
 
 # Setup slack kept for the chip's flat timing and its scaling of the block's
 # parasitics, and hold slack beyond sign-off's own margin

@@ -118,7 +118,7 @@ start  = "build/evb/final/evb.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # =============================================================================
-# Goals of release 1.3
+# Goals of release 2.0, with its spare pool
 # =============================================================================
 
 [[goal]]
@@ -134,12 +134,11 @@ figure = "hold_slack_ns"
 min    = 0.05
 
 # The pool is area spent for later changes, planned in the specification
-# (section 15.8): release 1.2's 1,042,875 um2 plus the pool's 76,552 um2 and
-# the allowance of 1,500 um2 for the repair of its nets. Release 1.1's area
-# goal stays with releases 1.1 and 1.2.
+# (section 15.8): the base layout's goal of 1,081,055 um2 plus the pool's
+# 76,552 um2 and the allowance of 1,500 um2 for the repair of its nets
 [[goal]]
 figure = "cell_area_um2"
-max    = 1120927
+max    = 1159107
 
 [[goal]]
 figure = "cells_moved"

@@ -49,7 +49,7 @@ set spare_pair_reach 260
 # gates may spread from its middle (um), and the depth of the upper net
 # that the root gate joins
 set spare_branch_fanout 4
-set spare_gate_spread   300
+set spare_gate_spread   250
 set spare_clock_join    3
 set spare_clock_branch  sg13g2_buf_16
 

@@ -800,11 +800,12 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
   lappend needs [expr {$target - [lindex $bases $chain]}]
 }
 
-# Each group's flops go as one run where a chain's need holds the whole
-# group, and the flops of the groups left over go one by one. The group
-# capacity of a chain is its need in whole groups.
+# Each group's flops go as one run. The group capacity of a chain is its
+# need in whole groups, rounded up, so every group goes whole to a chain near
+# it and the clk chains stay within one group of each other. Groups placed
+# one flop at a time went to the few chains left with room, up to 1.3 mm away.
 set group_size [llength [lindex $groups 0 3]]
-set capacity [lmap need $needs {expr {$need / $group_size}}]
+set capacity [lmap need $needs {expr {($need + $group_size - 1) / $group_size}}]
 
 # Units go to the nearest chain with room, nearest pairs first, each before
 # the nearest original flop of that chain
