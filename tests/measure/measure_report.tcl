@@ -42,8 +42,11 @@ foreach log $log_files {
             "FIGURE cycles_per_event *" {
                 set found($run,bench_rate) [lindex $words 2]
             }
-            "summary: test workload, *" {
-                set found($run,bench_events) [lindex $words 3]
+            "summary: test workload *" {
+                set events [lsearch -exact $words "events,"]
+                if {$events > 0} {
+                    set found($run,bench_events) [lindex $words [expr {$events - 1}]]
+                }
             }
             "MEASURE run *" {
                 set found($run,view)    [lindex $words 3]
