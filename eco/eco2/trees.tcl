@@ -283,6 +283,7 @@ proc branch_parents {level} {
     if {$worst <= $::spare_parent_slew} {
       lappend parents [list $net $points]
     } else {
+      puts [format "trees: %s at depth %d over the slew, %.1f ps" $name $level [expr {$worst * 1000.0}]]
       incr slow_nets
     }
   }
@@ -429,10 +430,26 @@ proc cut_by_spread {items fanout spread} {
 # by location, each buffer at the middle of its loads, and the gates' own
 # branches span little enough to keep the gates' clock slew within the aim.
 # No existing leaf's parent takes a load.
+# The root gate joins an upper net at the set depth, or one or two levels
+# higher where no net there has a free place within the slew limit, and the
+# tree gets one more tier for each level, so the spare flip-flops stay at the
+# ungated leaves' depth.
+set join ""
+for {set level $spare_clock_join} {$level >= max(1, $spare_clock_join - 2)} {incr level -1} {
+  set parents [branch_parents $level]
+  if {[llength $parents]} {
+    set join $level
+    break
+  }
+}
+if {$join eq ""} {
+  error "trees: no clock net at depth $spare_clock_join or up to two levels above with a free place for the spare tree"
+}
+
 set items [lmap gate $gates {list {*}[centre $gate] [$gate findITerm CLK]}]
 set level [expr {$leaf_depth - 1}]
 set tier  0
-while {$level - 2 > $spare_clock_join} {
+while {$level - 2 > $join} {
   if {$tier == 0} {
     set parts [cut_by_spread $items $spare_branch_fanout [expr {$spare_gate_spread * 1000}]]
   } else {
@@ -456,11 +473,10 @@ while {$level - 2 > $spare_clock_join} {
 # shut in function mode like the spare gates below it, which stops the whole
 # spare tree, and scan enable opens it. Its enable is the output of the spare
 # flip-flop nearest to it.
-set parents [branch_parents $spare_clock_join]
 lassign [mean_point $items] x y
 set parent [nearest_parent $parents $x $y [dict create]]
 if {$parent eq ""} {
-  error "trees: no clock net at depth $spare_clock_join with a free place for the spare tree"
+  error "trees: no clock net at depth $join with a free place for the spare tree"
 }
 lassign $parent net px py
 set root [new_cell $spare_gate spare_gate_root $px $py]
@@ -493,7 +509,7 @@ if {$enable eq "NULL"} {
 [$root findITerm GATE] connect $enable
 lappend touched [$enable getName]
 puts [format "trees: spare_gate_root on %s at depth %d with %d buffers, %.1f um from the middle of its loads,\
-  enabled by %s" [$net getName] $spare_clock_join $position [expr {(abs($px - $x) + abs($py - $y)) / 1000.0}] \
+  enabled by %s" [$net getName] $join $position [expr {(abs($px - $x) + abs($py - $y)) / 1000.0}] \
   [$best getName]]
 lappend gates $root
 
@@ -806,6 +822,10 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
 # one flop at a time went to the few chains left with room, up to 1.3 mm away.
 set group_size [llength [lindex $groups 0 3]]
 set capacity [lmap need $needs {expr {($need + $group_size - 1) / $group_size}}]
+while {[tcl::mathop::+ {*}$capacity] > [llength $groups]} {
+  set chain [lindex [lsort -integer -decreasing -indices $capacity] 0]
+  lset capacity $chain [expr {[lindex $capacity $chain] - 1}]
+}
 
 # Units go to the nearest chain with room, nearest pairs first, each before
 # the nearest original flop of that chain
