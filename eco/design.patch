@@ -13,7 +13,7 @@
        "+test=bursts",
        "+test=stalls",
 -      "+test=tags",
-+      "+test=tags,early_head,stale,rejoin",
++      "+test=tags,early_head,stale,rejoin,held_late,stale_second,sweep",
        "+test=errors",
        "+test=overflow",
        "+test=config",
