@@ -213,6 +213,14 @@ set eco_hold_margin         0.08
 # last repair aims 0.1 ns above the 0.5 ns.
 set eco_setup_margin        0.6
 
+# Sign-off's slow corner takes 1.12 times the extracted capacitance, which
+# the flow's single extraction does not. On release 2.0 a path of weak gates
+# on long nets from bank 7 to the output buffer read 0.23 ns at sign-off
+# against more than 0.72 ns in the flow. A fill share of 0.012 puts 12 %
+# more wire capacitance on the paths near the target, and keeps 0.1 ns in
+# hand.
+set eco_fill_share          0.012
+
 # Most rounds of bridging same-net gaps, since a bridge can leave a new gap
 # beside it
 set gap_bridge_rounds       4
