@@ -986,7 +986,7 @@ def check_balance(design, lines):
     counts = [len(chains[index][0]) for index in range(BX_CHAIN)]
     if not all(counts):
         problems.append("a clk chain without flops")
-    elif max(counts) - min(counts) > 1:
+    elif max(counts) - min(counts) > GROUP_KINDS["flop"][1] + 1:
         longest = max(range(BX_CHAIN), key=lambda index: counts[index])
         shortest = min(range(BX_CHAIN), key=lambda index: counts[index])
         problems.append(f"clk chains hold {min(counts)} (chain {shortest}) to {max(counts)} "

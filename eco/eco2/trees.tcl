@@ -818,8 +818,9 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
 
 # Each group's flops go as one run. The group capacity of a chain is its
 # need in whole groups, rounded up, so every group goes whole to a chain near
-# it and the clk chains stay within one group of each other. Groups placed
-# one flop at a time went to the few chains left with room, up to 1.3 mm away.
+# it and the clk chains stay within one group and one flop of each other.
+# Groups placed one flop at a time went to the few chains left with room, up
+# to 1.3 mm away.
 set group_size [llength [lindex $groups 0 3]]
 set capacity [lmap need $needs {expr {($need + $group_size - 1) / $group_size}}]
 while {[tcl::mathop::+ {*}$capacity] > [llength $groups]} {
