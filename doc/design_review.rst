@@ -35,7 +35,9 @@ Interface*, sections 7 and 9, and *Event Builder Specification*, sections
 5.2, 7.3 and 8.1 to 8.3), each against the requirements and the changed
 sections as they stood after the previous round, by a reviewer who had no
 part in the change. The rules were changed after each of rounds 9 to 13 as
-the cases below give. Round 13's fixes were not reviewed again.
+the cases below give. Round 13's fixes, and the backlog condition of the
+late-head rule, which the bench made stricter after round 13 (*Run record*,
+section 6.3), were not reviewed again.
 
 
 2 Cases

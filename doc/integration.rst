@@ -19,17 +19,17 @@ The serializer may drop ``out_ready`` in any cycle. The block keeps
 ``out_valid`` and the word until the word is taken, and never loses or
 repeats one.
 
-Release 1.2 adds the ECR fast command and the ``EVENT_COUNT`` register as an
-ECO on the layout of release 1.1. Section 12 gives what it changes and its
-figures, from run r18. Release 1.3 adds a pool of spare cells to the layout
-of release 1.2, so that later changes can be made in the metal layers alone
-(section 13). Every other figure comes from run r16, the layout of release
-1.1, unless another run is named, and holds for releases 1.2 and 1.3 unless
-section 12 or 13 says otherwise. The layout figures are read from the final
-DEF, and the timing, drop and check figures from the sign-off and the
-hand-off checks. Runs r16 and r18 gave SIGNOFF PASS (section 11), and run r20
-gave SIGNOFF PASS on release 1.3 at the release bars (section 13).
-
+Release 2.0 changes the tag rules of the event building (*Event Builder
+Interface*, section 7) and is laid out again from its RTL, with the spare
+pool of release 1.3 added to the new layout. Ports, pins, pin order,
+outline, supplies and power grid are those of the earlier releases. Section
+14 gives what changes for the chip. Sections 12 and 13 give what releases
+1.2 and 1.3 added, the event counter and the spare pool, which release 2.0
+keeps. The figures of sections 5 to 11 come from run r16, the layout of
+release 1.1, unless another run is named, and show the scale of each
+quantity. Table 14 gives release 2.0's own figures from run r24, where they
+differ. The layout figures are read from the final DEF, and the timing, drop
+and check figures from the sign-off and the hand-off checks.
 
 2 Outline and keep-out
 ======================
@@ -364,10 +364,10 @@ LEF's.
 11 Hand-off views
 =================
 
-``make handoff`` builds the views of release 1.3 from its final routed
-database into ``build/eco2/handoff``. ``make handoff-views`` builds those of
-release 1.1 into ``build/evb/handoff``, and ``make handoff-eco1`` those of
-release 1.2 into ``build/eco1/handoff``. Table 11 lists them with the check that covers each.
+``make handoff`` builds the views of release 2.0 from its final routed
+database, with the spare pool, into ``build/eco2/handoff``. ``make
+handoff-views`` builds those of the flow's layout before the spare steps into
+``build/evb/handoff``. Table 11 lists them with the check that covers each.
 
 .. table:: Table 11. Hand-off views
 
@@ -495,46 +495,23 @@ Interface*, section 10.2 and Table 10. One mark is kept, so the trigger
 should not send a second ECR while events built before the first can still
 be in the ring (at most about 2,060 events).
 
-The ECO adds 430 cells and removes 23. No cell of release 1.1 moved, and 665
-nets were routed again. Table 13 gives what changes for the chip.
+The event counter's 43 flip-flops are on ``clk`` and the core reset, and the
+flow places them and hooks them to the clock, reset and scan-enable trees and
+the scan chains with the rest of the logic.
 
-.. table:: Table 13. Changes from release 1.1 (run r18 against r16)
+13 Spare pool
+=============
 
-   ===============================  ================================  ================================
-   Item                             Release 1.2                       Release 1.1
-   ===============================  ================================  ================================
-   Setup slack, func, slow          +0.686 ns, in the event counter   +0.821 ns
-   Hold slack, fast                 +0.073 ns                         +0.071 ns
-   Clock skew, insertion (slow)     0.285 ns, 1.731 ns                0.282 ns, 1.727 ns
-   Clock slew, typical, worst       146 ps, one new leaf              74 ps
-   Port register skew               0.155 ns                          0.157 ns
-   Power, sustained workload        37.49 mW                          37.03 mW
-   IR drop, VDD                     0.139 %                           0.139 %
-   Placed cells, cell area          48,622, 1,042,875 µm²             48,215, 1,036,873 µm²
-   Scan chain 12                    756 flip-flops                    713
-   Reset tree clear pins            3,004                             2,961
-   ===============================  ================================  ================================
-
-The 43 new flip-flops are on ``clk`` and the core reset, with clock leaves of
-their own at the clock tree's depth, and on scan chain 12, between the same
-two pins as before. The other chains and Table 8 are unchanged. The
-hand-off views of release 1.2 are made from the ECO's database by ``make
-handoff-eco1`` (``build/eco1/handoff``), with the same checks as in section 11.
-
-
-13 Release 1.3
-==============
-
-Release 1.3 adds a pool of spare cells as a placement ECO on the routed
-layout of release 1.2 (*Event Builder Specification*, section 15). Function,
-ports, pins, pin order, outline, supplies and power grid are those of release
-1.2, and no cell of release 1.2 moves. The spare cells are static in
-function mode, since their inputs are tied low and their clock gates stay
-closed after reset. A root clock gate (``spare_gate_root``) at the top of
-their clock tree stops the whole tree in function mode. After a scan test,
-``rst_n`` must be asserted before operation: shifted values can leave the
-root gate open until the next reset, and the spare tree then draws about
-1.6 mW.
+The layout carries a pool of spare cells, added by the spare steps to the
+flow's routed layout (*Event Builder Specification*, section 15). It came
+with release 1.3, and release 2.0 adds it in the same way to its own layout.
+The spare cells are static in function mode, since their inputs are tied low
+and their clock gates stay closed after reset. A root clock gate
+(``spare_gate_root``) at the top of their clock tree stops the whole tree in
+function mode. After a scan test, ``rst_n`` must be asserted before
+operation: shifted values can leave the root gate open until the next reset,
+and the spare tree then draws about 1.6 mW (run r19, on release 1.3's
+layout).
 
 The pool consists of 99 groups of 54 cells, each with 36 gates and buffers,
 two antenna diodes, four scan flip-flops and twelve ties. One group stands at
@@ -542,70 +519,94 @@ the centre of each 180 µm tile of the core, counted from the core's
 lower-left corner at x = 24.96, y = 26.46, where that centre has room among
 the placed cells. Other centres move to the nearest point of their tile
 that has room, never into the keep-out or a macro channel. Each channel
-holds eleven groups of its own on its middle row, 148.45 µm apart. Every
-standard cell lies within 200 µm (x plus y, round the macro strips) of a
-group's centre. The cells
-of a group are named ``spare_G_*`` with ``G`` the group number, and the
+holds eleven groups of its own on its middle row. Every standard cell lies
+within 200 µm (x plus y, round the macro strips) of a group's centre. The
+cells of a group are named ``spare_G_*`` with ``G`` the group number, and the
 clock gate that two neighbouring groups share is ``spare_gate_P`` with its
 buffer ``spare_gate_P_buf``. Their places are in the final DEF.
 
-The final layout of release 1.3 is the base for every later change of the
+The final layout of release 2.0 is the base for every later change of the
 block. Such a change is made in the metal and via layers alone (Metal1 to
 TopMetal1, whose shapes the block owns), by rewiring spare cells. It keeps
 the cells and their places, the filler cells included, and the ports, pins,
 pin order and outline, and its sign-off checks that they are unchanged. The
 chip can therefore take a later revision of the block with new metal and via
-masks and the base layers of release 1.3. A change that needs a new port or
+masks and the base layers of release 2.0. A change that needs a new port or
 pin, a cell kind that no group holds, or more logic than the spare cells
 within reach hold, is not a metal-only change. A change that uses a spare
 flip-flop opens its clock gate and the root gate, by moving their enables
 from the spare flip-flops that drive them to a constant high or to an
-enable of its own. A constant on the root gate runs the spare tree, about
-1.6 mW. The spare flip-flops are clocked 146 ps after the mean of the other
-registers at the fast corner (run r20), which the change's hold repair must
-cover.
+enable of its own. A constant on the root gate runs the spare tree. The
+spare flip-flops are clocked later than the other registers at the fast
+corner (146 ps after their mean in run r20, on release 1.3's layout),
+which the change's hold repair must cover.
 
-The spare flip-flops and the 43 flip-flops of release 1.2 are on the
-``clk`` chains, placed by location, so the chain lengths change. The scan
-ports, their pins and their order do not. Table 14 gives the chains.
+The spare flip-flops are on the ``clk`` chains, placed by location, so the
+chain lengths change. The scan ports, their pins and their order do not.
+Table 13 gives the chains.
 
-.. table:: Table 14. Scan chains of release 1.3
+.. table:: Table 13. Scan chains of release 2.0
 
    ========  ==========  ========================================  ====================================
    Chains    Clock       Flip-flops                                Pins
    ========  ==========  ========================================  ====================================
-   0 to 14   ``clk``     742 or 743                                ``scan_in[i]`` to ``scan_out[i]``
+   0 to 14   ``clk``     742 to 747                                ``scan_in[i]`` to ``scan_out[i]``
    15        ``bx_clk``  6                                         ``scan_in[15]`` to ``scan_out[15]``
    ========  ==========  ========================================  ====================================
 
-A load or unload takes 743 shift cycles, against 756 in release 1.2, whose
-chain 12 was the longest. The spare flip-flops shift with their chains,
-since ``scan_en`` opens their clock gates, and are cleared by ``rst_n`` like
-every control flip-flop.
+A load or unload takes 747 shift cycles. The spare flip-flops shift with
+their chains, since ``scan_en`` opens their clock gates, and are cleared by
+``rst_n`` like every control flip-flop.
 
-The hand-off views of release 1.3 are made from its final database by
-``make handoff``, with the checks of section 11. Table 15 gives what changes
-for the chip from release 1.2. The figures for timing, power, IR drop, cells
-and area that the ECO run measured are in *Run record*, section 5.
 
-.. table:: Table 15. Changes from release 1.2
+14 Release 2.0
+==============
+
+Release 2.0 changes the tag rules of the event building and is laid out
+again. Ports, pins, pin order, outline, supplies, the power grid, the
+registers and the fast commands are those of release 1.3.
+
+For the system, the rules change in these ways (*Event Builder Interface*,
+section 7):
+
+- A link that times out and comes back up to 36 cycles behind the others
+  (at the reset values of ``ALLOC_TIMEOUT`` and ``FIFO_DEPTH``) is back in
+  the events within three events, where release 1.3 left it out for good
+  when it came back two or more cycles behind.
+- A single stale, early, far or corrupted header costs only its own
+  fragment, which is flagged, and the link's ``LINK_STATUS`` shows the
+  class of the discard. It no longer times out other links, runs the
+  builder ahead of the traffic or builds a tag twice.
+- When most links jump beyond ``TAG_WINDOW`` together, the builder follows
+  them at once. With one link enabled, a jump of its tags costs the first
+  fragment after the jump.
+- ``FIFO_DEPTH`` is 8 (as built), and a new synthesis may take 10 or 12.
+
+The layout is new, so every cell may sit elsewhere and the base layers
+differ from release 1.3's. The hand-off views of release 2.0 are made by
+``make handoff`` with the checks of section 11. Table 14 gives what changes
+for the chip from release 1.3.
+
+.. table:: Table 14. Changes from release 1.3 (run r24 against r20)
 
    ===============================  ================================  ================================
-   Item                             Release 1.3                       Release 1.2
+   Item                             Release 2.0                       Release 1.3
    ===============================  ================================  ================================
+   Tag rules                        *Event Builder Interface*,        as release 1.2
+                                    section 7 (new)
    Ports, pins and pin order        unchanged                         as release 1.1
-   Flip-flops                       11,145                            10,749
-   Scan chains 0 to 14              742 or 743 flip-flops             713 or 714, 756 on chain 12
-   Spare cell groups                99 of 54 cells                    none
-   Reset tree clear pins            3,400                             3,004
+   Base layers                      new layout                        release 1.2's and the pool
+   Setup slack, func, slow          +0.546 ns                         +0.618 ns
+   Hold slack, fast                 +0.082 ns                         +0.082 ns
+   Clock skew, insertion (slow)     0.583 ns, 1.829 ns                0.525 ns, 1.756 ns
+   Power, sustained workload        38.07 mW                          37.73 mW
+   IR drop, VDD                     0.127 %                           0.139 %
+   Placed cells, cell area          56,840, 1,144,353 µm²             54,403, 1,120,178 µm²
+   Flip-flops                       11,179                            11,145
+   Scan chains 0 to 14              742 to 747 flip-flops             742 or 743
+   Spare groups, clock gates        99 of 54 cells, 54 gates          99 of 54 cells, 56 gates
+   Root gate of the spare tree      depth 2, ``clknet_1_1_0_clk``     depth 3
    ===============================  ================================  ================================
 
-The loads of release 1.2's clock leaf ``eco1_clock_leaf_1``, which saw the
-typical-corner slew of 146 ps in run r18, are split between it and three
-new leaves, and all hang from a new branch at their depth (*Event Builder
-Specification*, section 15.4).
-
-Run r20 gave SIGNOFF PASS on release 1.3 at the release bars, with 0 DRC
-markers in the kit's deck and LVS passing. The kit's extra-rule decks ran
-once on the same layout and found no marker in 862 rules (*Run record*,
-section 5.8).
+Run r24 gave SIGNOFF PASS on the release (30 checks) and on the flow's
+layout before the spare steps (29 checks) (*Run record*, section 6.8).

@@ -257,65 +257,70 @@ cell area for the flow's layout, before the spare pool of section 15.
 
 Table 6 gives the placed cells of the final layout by unit, and Table 7 what
 layout adds by kind, both from the cell report (``make cell-report``) of the
-final database of run r16 (release 1.1), with run r12's (release 1.0, the
-layout of r13) beside them. The layout holds 48,215 placed cells of
-1,036,873 µm².
+final database of run r22 (release 2.0), with run r16's (release 1.1)
+beside them. The layout of run r22 holds 51,128 placed cells of
+1,067,557 µm². Run r24's routed repair, which puts more wire capacitance on
+the paths near the target, gives 51,108 placed cells of 1,067,509 µm², within
+the goals of 51,890 cells and 1,081,055 µm². Only the routed repair's
+cells differ between the two layouts.
 
-.. table:: Table 6. Placed cells by unit (runs r16 and r12)
+.. table:: Table 6. Placed cells by unit (runs r22 and r16)
 
    ====================================  ===========  ========  ========  =============  ========
    Unit                                  Synthesized  Placed    Added     Area (µm²)     Placed,
-                                         r16          r16       r16       r16            r12
+                                         r22          r22       r22       r22            r16
    ====================================  ===========  ========  ========  =============  ========
-   Decoder, configuration, fast command  2,884        4,177     1,392     76,081         4,342
-   De-randomizing FIFO                   11,409       12,449    1,488     400,946        12,520
-   Allocator                             3,272        3,389     335       45,516         3,426
-   Occupancy accumulator                 1,515        1,760     297       31,055         1,720
-   Event table                           1,699        1,864     231       52,079         1,817
-   Queues                                3,588        3,918     493       90,762         3,950
-   Scatter lane                          4,346        4,535     478       82,430         4,467
-   Crossbar                              5,708        5,857     1,662     58,095         6,065
-   Bank slices, readout, resets, gates   3,953        6,244     2,463     150,423        7,577
-   Clock tree                            0            2,007     2,007     31,732         2,181
-   Reset tree                            0            425       425       4,661          425
-   Scan enable tree and chains           16           1,590     1,590     13,093         1,995
-   Total                                 38,390       48,215    12,861    1,036,873      50,485
+   Decoder, configuration, fast command  3,254        4,807     1,676     83,769         4,177
+   De-randomizing FIFO                   11,556       12,339    1,437     400,429        12,449
+   Allocator                             4,937        5,091     719       64,542         3,389
+   Occupancy accumulator                 1,538        1,749     290       30,861         1,760
+   Event table                           1,682        1,823     218       51,814         1,864
+   Queues                                3,953        4,288     550       93,950         3,918
+   Scatter lane                          4,341        4,578     572       82,846         4,535
+   Crossbar                              5,706        6,117     1,932     59,946         5,857
+   Bank slices, readout, resets, gates   4,006        6,189     2,489     148,855        6,244
+   Clock tree                            0            2,104     2,104     32,543         2,007
+   Reset tree                            0            435       435       4,766          425
+   Scan enable tree and chains           16           1,608     1,608     13,236         1,590
+   Total                                 40,989       51,128    14,030    1,067,557      48,215
    ====================================  ===========  ========  ========  =============  ========
 
 Cells of synthesis are given to a unit by their names where they keep them
 (flip-flops, clock gates, macros), and otherwise to the unit whose registers
 alone feed them, the select logic ahead of the bank input registers to the
 crossbar, and else to the nearest unit that they feed. The split of unnamed
-logic between units is therefore an estimate. The synthesized netlist of
-release 1.1 holds 90 more cells than release 1.0's, nine of them clock gates.
+logic between units is therefore an estimate. The event counter is counted
+with the first row. Of the 2,599 cells that the synthesized netlist of
+release 2.0 holds beyond release 1.1's, 1,665 fall to the allocator and 370
+to the first row.
 
-.. table:: Table 7. Cells added by layout (runs r16 and r12)
+.. table:: Table 7. Cells added by layout (runs r22 and r16)
 
    ==========================================  ======  ===========  ======  ===========
    Kind                                        Cells   Area (µm²)   Cells   Area (µm²)
-                                               r16     r16          r12     r12
+                                               r22     r22          r16     r16
    ==========================================  ======  ===========  ======  ===========
-   Clock tree and SRAM clock buffers           2,007   31,732       2,181   47,751
-   Scan enable tree                            1,573   12,862       1,973   13,837
-   Reset tree                                  425     4,661        425     4,661
-   Tie cells                                   1,292   9,377        2,738   19,871
-   Port buffers                                368     5,211        368     4,551
-   Fanout and slew repair of data nets         3,316   26,467       3,404   27,212
-   Setup repair, buffers                       2,848   18,592       3,084   20,338
-   Setup repair, rebuilt logic                 184     1,784        253     2,428
-   Hold buffers                                847     8,109        909     8,664
+   Clock tree and SRAM clock buffers           2,104   32,543       2,007   31,732
+   Scan enable tree                            1,583   12,942       1,573   12,862
+   Reset tree                                  435     4,766        425     4,661
+   Tie cells                                   1,305   9,471        1,292   9,377
+   Port buffers                                368     4,509        368     5,211
+   Fanout and slew repair of data nets         3,454   27,744       3,316   26,467
+   Setup repair, buffers                       3,031   19,708       2,848   18,592
+   Setup repair, rebuilt logic                 738     7,385        184     1,784
+   Hold buffers                                1,011   9,282        847     8,109
    Antenna diodes                              1       5            1       5
    ==========================================  ======  ===========  ======  ===========
 
-The scan enable tree has 1,375, 172, 22 and 3 buffers of ``sg13g2_buf_1``,
-``sg13g2_buf_4`` at the branches and one ``sg13g2_buf_8`` root at the port,
-one buffer over the least tree, whose top level the port would drive. The
-216 tie cells at the SRAMs serve one to eight neighbouring pins of one value
-each, and their nets are fixed, since the layout tool would split them again.
-The bunch clock reaches its seven registers through two buffers and two delay
-cells (17 buffers in release 1.0). The cell report still finds 27 buffers in
-series that could go (78 in release 1.0), which the ECO stage's repair adds
-after the route stage's removal.
+The scan enable tree of run r22 has 1,384, 173, 22 and 3 buffers of
+``sg13g2_buf_1``, ``sg13g2_buf_4`` at the branches and one ``sg13g2_buf_8``
+root at the port, one buffer over the least tree, whose top level the port
+would drive. The 216 tie cells at the SRAMs serve one to eight neighbouring
+pins of one value each, 1,648 pins in all, and their nets are fixed, since
+the layout tool would split them again. The bunch clock reaches its seven
+registers through two buffers and two delay cells, as in release 1.1. The
+cell report still finds 23 buffers in series that could go (27 in run
+r16), 13 of them from setup repair and 10 from fanout and slew repair.
 
 
 5 Write pipeline
@@ -1258,8 +1263,8 @@ patch.
 15.3 Placement
 --------------
 
-Table 18 gives the areas that decide where groups are placed, from release
-1.2's final DEF.
+Table 18 gives the areas that decide where groups are placed, from the
+final DEF of run r22, whose groups stand where run r24's do.
 
 .. table:: Table 18. Areas for the spare groups
 
@@ -1303,39 +1308,44 @@ keep-out.
 
 Each channel is 236 µm high, and its bank slices sit up to about 118 µm from
 its middle row. A line of groups on that row at a pitch ``p`` reaches every
-slice cell when ``p`` / 2 + 118 is at most 200 µm, which bounds the pitch::
+slice cell when ``p`` / 2 + 118 is at most 200 µm, which bounds the pitch.
+The groups are spread over the width of the macro columns, 1,629.28 µm from
+x = 777.60 µm::
 
    p <= 2 x (200 - 118)          = 164 µm
-   ten groups over 1,632.96 µm   = 163.30 µm
-   eleven groups                 = 148.45 µm
+   ten groups over 1,629.28 µm   = 162.93 µm
+   eleven groups                 = 148.12 µm
 
-Ten groups would leave 0.7 µm for slice cells beyond the estimate of 118 µm,
-so each channel takes eleven, the first half a pitch (74.2 µm) east of the
-west mouth. On release 1.2's layout the rule gives 44 groups at tile
-centres, 33 at moved centres and 22 in the channels, 99 in all.
+Ten groups would leave about 0.5 µm of reach for slice cells beyond the
+estimate of 118 µm, so each channel takes eleven, the first half a pitch
+(74.06 µm) east of the macros' west edge. In runs r22 and r24 the rule gives 39
+groups at tile centres, 38 at moved centres and 22 in the channels, on the
+rows at y = 899.64 µm and y = 1,398.60 µm, 99 groups in all with 5,346 cells
+of 68,437 µm².
 
 The planned point of a group is its tile centre, its moved centre or its
 point on a channel's middle row. Its cells are legalized around that point
-with the kept cells locked, so they spread over some tens of microns. The
-reach is judged from a group's centre, the mean of its cells' centres, on
-the final layout, along a path that goes round the macro strips through the
-channel mouths.
+with the kept cells locked, so they spread over some tens of microns. In run
+r24 they moved by 7.3 µm on average and by at most 104.6 µm
+(``spare_40_mux_0``), where no nearer place was free. The reach is judged
+from a group's centre, the mean of its cells' centres, on the final layout,
+along a path that goes round the macro strips through the channel mouths.
 
 15.4 Clock gates and trees
 --------------------------
 
 Groups of one region (the open area or one channel) are paired, nearest
-pairs first, where their centres lie within 260 µm, and each pair shares
-one spare clock gate (``sg13g2_slgcp_1``, ``spare_gate_P``, with ``P`` the
-gate number). A group without a partner in reach has a gate of its own. On
-release 1.2's layout the 99 groups make 43 pairs and 13 single groups, 56
-gates in all. The gate's test enable (``SCE``) is on the scan-enable tree,
-and its enable (``GATE``) is the output of the first spare flip-flop behind
-it. The reset clears that flip-flop, so in function mode the gate stays
-closed and the spare flip-flops hold 0. In shift mode ``scan_en`` opens the
-gate, and they shift with their chains. An enable tied low would be a
-constant in timing analysis, so the spare flip-flops would have no clock in
-function mode and their pins would be unconstrained endpoints.
+pairs first, where their centres lie within 260 µm, and each pair shares one
+spare clock gate (``sg13g2_slgcp_1``, ``spare_gate_P``, with ``P`` the gate
+number). A group without a partner in reach has a gate of its own. In run
+r22 the 99 groups make 45 pairs and 9 single groups, 54 gates in all. The
+gate's test enable (``SCE``) is on the scan-enable tree, and its enable
+(``GATE``) is the output of the first spare flip-flop behind it. The reset
+clears that flip-flop, so in function mode the gate stays closed and the
+spare flip-flops hold 0. In shift mode ``scan_en`` opens the gate, and they
+shift with their chains. An enable tied low would be a constant in timing
+analysis, so the spare flip-flops would have no clock in function mode and
+their pins would be unconstrained endpoints.
 
 The gate drives one ``sg13g2_buf_8`` (``spare_gate_P_buf``), which drives
 the flip-flops behind it, at most eight. At the slow corner the gate's
@@ -1346,69 +1356,62 @@ therefore cannot drive them within the aim of 150 ps.
 A spare gate and its buffer take the place of an ungated clock leaf and the
 branch above it: the gates' clock pins hang one level above the leaves'
 inputs, at depth 7 counted in buffers from the port, so that a spare
-flip-flop is clocked at the depth of the ungated flip-flops. No new load
-goes on the parent of an existing leaf. It would move the fast-corner
-arrival of that leaf's sinks, and hold on paths through nets that the ECO
-leaves unchanged would lose margin, which the ECO's repair cannot restore
-because it touches only new and changed nets. An upper net may take a new
-load only if it has a free place, a driver of size 8 or 16 and only branch
-buffers as loads, and its loads see at most 120 ps at the slow corner. A
-weaker driver would move its whole subtree with the load.
+flip-flop is clocked at the depth of the ungated flip-flops. On release
+2.0's layout the ungated leaves take their clock at depth 8 (322 leaves in
+run r24). No new load goes on the parent of an existing leaf. It would move
+the fast-corner arrival of that leaf's sinks, and hold on paths through nets
+that the ECO leaves unchanged would lose margin, which the ECO's repair
+cannot restore because it touches only new and changed nets. An upper net
+may take a new load only if it has a free place, a driver of size 8 or 16
+and only branch buffers as loads, and its loads see at most 120 ps at the
+slow corner. A weaker driver would move its whole subtree with the load.
 
-The spare gates' tree is cut by location. A new branch
-(``sg13g2_buf_16``, ``eco2_clock_T_N`` with ``T`` the tier and ``N`` the
-index) takes up to four loads and stands at their middle. The branches that
-drive the gates are cut again in halves until no gate lies more than
-300 µm from the middle, since a wider branch gave a gate 152 ps at the slow
-corner in a trial. A root gate (``spare_gate_root``, ``sg13g2_slgcp_1``)
-joins the tree at the pin, nearest to the middle of the top branches, of
-the one upper net at depth 3 that takes a load. Its buffers
+The spare gates' tree is cut by location. A new branch (``sg13g2_buf_16``,
+``eco2_clock_T_N`` with ``T`` the tier and ``N`` the index) takes up to four
+loads and stands at their middle. The branches that drive the gates are cut
+again in halves until no gate lies more than 250 µm from the middle, since
+300 µm gave ``spare_gate_27`` 151.8 ps at the slow corner in a trial on an
+earlier layout of release 2.0. A root gate (``spare_gate_root``,
+``sg13g2_slgcp_1``) joins the tree at the pin, nearest to the middle of the
+top branches, of an upper net at depth 3 that takes a load. Its buffers
 (``sg13g2_buf_16``, ``spare_gate_root_buf_N``) stand in the rows above it
 and drive the top branches, up to four each. The root gate and its buffers
 stand for the branch levels at depths 4 and 5, so that nine cells lead from
-the port to every spare flip-flop, as to every ungated one. Its enable is the output of the spare flip-flop nearest to it, and
-its test enable is on the scan-enable tree, like those of the spare gates.
-On release 1.2's layout the tree has 23 gate branches, 6 top branches and
-two root buffers.
+the port to every spare flip-flop, as to every ungated one. Where no net at
+depth 3 takes a load, the root gate joins a net one or two levels higher, and
+the tree gets a tier of branches more for each level, so the depth stays the
+same. Its enable is the output of the spare flip-flop nearest to it, and its
+test enable is on the scan-enable tree, like those of the spare gates.
+
+On release 2.0's layout neither net at depth 3 takes a load: one drives a
+leaf, and the loads of the other see 217.7 ps at the slow corner. The root
+gate joins ``clknet_1_1_0_clk`` at depth 2, 556 µm from the middle of its
+loads, and the tree has 25 gate branches, 7 branches above them and 2 top
+branches (run r24). In run r20, on release 1.3's layout, it joined at depth
+3, and the tree had 23 gate branches, 6 top branches and two root buffers.
 
 The root gate stops the whole spare tree in function mode. Without it the
 tree's buffers and the spare gates' clock pins toggle every cycle: run r19
-read 1.6 mW in them, and 39.4 mW in all against the goal of 38.5 mW. In
-shift mode ``scan_en`` opens the root gate and the spare gates alike.
+(release 1.3 before the root gate) read 1.6 mW in them, and 39.4 mW in all
+against the goal of 38.5 mW. In shift mode ``scan_en`` opens the root gate
+and the spare gates alike.
 
-The equal depth does not give an equal arrival. The top branches stand up
-to 1,250 µm (x plus y) from the root buffers, whose loads see up to 387 ps
-at the slow corner in run r20, and the gates are slower than buffers. At the fast
-corner the spare flip-flops are clocked 146 ps after the mean of the other
-registers on average, and 0.91 to 1.10 ns against 0.66 to 0.96 ns (run r20,
-sign-off's fast parasitics, function mode). A later
+The equal depth does not give an equal arrival. In run r20, on release 1.3's
+layout, the top branches stand up to 1,250 µm (x plus y) from the root
+buffers, whose loads see up to 387 ps at the slow corner, and the gates are
+slower than buffers. At the fast corner the spare flip-flops are clocked
+146 ps after the mean of the other registers on average, and 0.91 to
+1.10 ns against 0.66 to 0.96 ns (sign-off's fast parasitics, function
+mode). A later
 change that uses a spare flip-flop must therefore repair hold on its paths
-into it, and count the skew against setup on paths out of it. The 387 ps
-lie at buffer inputs, outside the aim of section 11.7 like the tree buffer
-inputs of release 1.1 (up to 255 ps), and the clock pins below them stay within
-it. The constraints set no transition limit on clock paths.
+into it, and count the skew against setup on paths out of it. The 387 ps lie
+at buffer inputs, outside the aim of section 11.7 like the tree buffer
+inputs of release 1.1 (up to 255 ps), and the clock pins below them stay
+within it. The constraints set no transition limit on clock paths.
 
-Release 1.2's six clock leaves were judged at the slow corner on the
-extracted wires of its final layout. The typical-corner slew of 146 ps that
-sign-off read in run r18 lies at the loads of ``eco1_clock_leaf_1``, whose
-eight flip-flops spread over about 600 µm, x plus y (237 ps at the slow
-corner on sign-off's parasitics in run r20). A
-leaf whose loads see more than 150 ps keeps the loads within 100 µm of it.
-The others are cut by location, a part that spreads more than 100 µm from
-its middle again in halves, each part gets a new leaf of the same size
-(``eco2_clock_split_L_N``), and all hang again at the leaf's depth from a
-new branch (``eco2_clock_redrive_L_T_M``) that joins an upper net within
-300 µm. This keeps their arrival near the old one. A single new leaf for
-the five far loads of ``eco1_clock_leaf_1`` spread over 600 µm and gave
-them 230 ps at the slow corner in run r19. Cut into parts, they get three
-leaves of one or two loads. The input of ``eco1_clock_leaf_2`` sees
-229 ps on release 1.2's layout and 240 ps on release 1.3's (run r20),
-since its parent drives eight loads over 206 µm, and
-``eco1_clock_leaf_5``, whose parent's driver stands 519 µm away, sees 116 ps
-at its input and 51 ps at its loads. Both keep their parents, because their
-loads' clock pins are within the aim, and a new branch for
-``eco1_clock_leaf_2`` moved its loads' arrival by 157 ps in a trial and cost
-the event counter's paths 0.44 ns of setup slack.
+Release 2.0's layout holds no clock leaf of the event counter's ECO
+(``eco1_clock_leaf_*``), since the flow now places that logic with the rest
+(section 14), so the trees step has no earlier leaf to split.
 
 The reset and scan-enable trees get new leaves at their leaf depth,
 ``sg13g2_buf_2`` for the clears and ``sg13g2_buf_1`` for the scan enables.
@@ -1424,31 +1427,33 @@ reset nets keep the reset tree's double spacing and are fixed like the rest
 of the tree (section 11.8).
 
 At the slow corner the slew must stay within 150 ps in both modes at every
-clock pin on and below the ECOs' clock cells: the clock pins of the spare
-clock gates and flip-flops and of release 1.2's flip-flops. The inputs of
-the new tree buffers are reported beside them. The tree of release 1.1
-misses this aim at the inputs of some of its own buffers and at four clock
-gates of the banks, which is listed as an open item.
+clock pin on and below the spare clock cells, that is at the clock pins of
+the spare clock gates and flip-flops. The inputs of the new tree buffers
+are reported beside them. On the parasitics of run r20 the tree of release
+1.1, which releases 1.2 and 1.3 keep, misses this aim at the inputs of some
+of its own buffers and at four clock gates of the banks, which is listed as
+an open item.
 
 15.5 Scan chains
 ----------------
 
-Release 1.2 put its 43 flip-flops on chain 12, which holds 756 against 713
-or 714 on the other ``clk`` chains. Release 1.3 takes them off chain 12 and
-puts them and the spare flip-flops on chains 0 to 14 by location. A chain
-takes as many whole groups as its share allows, nearest pairs of group and
-chain first, and release 1.2's flip-flops fill the rest one by one. A
-chain's groups go in as one run, from the group nearest to a flip-flop of
-the chain to the nearest group left, and so on, ahead of that flip-flop.
-Each entry from an original flip-flop into the later-clocked spares needs
-hold buffers in shift mode. With a run for each group, 99 entries took 110
-hold buffers in a trial, against 25 with one run a chain. A run joins its chain at the head of the
-string of buffers that serves the next flip-flop's scan input alone, so
-that no functional load moves. With 99 groups the ``clk`` chains hold the
-10,698 flip-flops of release 1.1, the 43 of release 1.2 and 396 spares,
-11,137 in all. The lengths of chains 0 to 14 must differ by at most one,
-which gives 742 or 743. Chain 15 keeps its six ``bx_clk`` flip-flops. The
-scan ports and their order do not change.
+The flow's stitch spreads every flip-flop of the design, the event
+counter's included, over chains 0 to 14 by location. The spare steps add the
+spare flip-flops to those chains. Each group goes whole to the nearest chain
+with room, nearest pairs of group and chain first, and a chain takes its
+share of the spares in whole groups, rounded up. Placing groups one flip-flop
+at a time to even the chains exactly sent them to the few chains left with
+room, up to 1.3 mm away. A chain's groups go in as one run, from the group
+nearest to a flip-flop of the chain to the nearest group left, and so on,
+ahead of that flip-flop. Each entry from an original flip-flop into the
+later-clocked spares needs hold buffers in shift mode. With a run for each
+group, 99 entries took 110 hold buffers in a trial, against 25 with one run a
+chain. A run joins its chain at the head of the string of buffers that
+serves the next flip-flop's scan input alone, so that no functional load
+moves. The lengths of chains 0 to 14 differ by at most one group and one
+flip-flop, since the flow's chains differ by one. Chain 15
+keeps its six ``bx_clk`` flip-flops. The scan ports and their order do not
+change.
 
 15.6 Metal-only changes
 -----------------------
@@ -1473,8 +1478,8 @@ an open clock gate clocks all flip-flops behind it, at most eight. The
 unused ones load their tied-low data and stay at 0, and add only clock
 power. An open root gate runs the whole spare tree again, about 1.6 mW,
 unless its enable is the change's own. The flip-flops that drive the gates'
-enables (the first of each gate's groups, and ``spare_91_flop_0`` for the
-root gate on release 1.2's layout) are not for use as registers: once one
+enables (the first of each gate's groups, and ``spare_81_flop_1`` for the
+root gate on release 2.0's layout) are not for use as registers: once one
 captures a 0, its gate closes and it is never clocked again in function
 mode.
 
@@ -1499,8 +1504,8 @@ Table 19 gives the steps of the ECO. Each saves its database under
    ``spares``  extracts the start and records its clock arrivals, finds the channels and
                the free area, places the groups on the grid, ties their inputs, and
                legalizes them with every kept cell locked, fill placed again
-   ``trees``   spare clock gates and their tree, release 1.2's clock leaf over the aim,
-               reset and scan-enable leaves, the scan chains, legalized
+   ``trees``   spare clock gates and their tree, reset and scan-enable leaves, the scan
+               chains, legalized
    ``buffer``  design and timing repair of the new nets, every other cell and net held
    ``route``   incremental global route and detailed route of the new and changed nets
    ``repair``  bridges of same-net gaps, the clock arrival of every register against
@@ -1512,27 +1517,28 @@ Table 19 gives the steps of the ECO. Each saves its database under
    ``final``   final database, DEF, netlist and GDS
    ==========  ==========================================================================
 
-Sign-off takes as the reference of the port budgets the register whose
-clock arrival lies nearest the mean, and the new registers and the moved
-clocks change that pick. In a trial, the new pick arrived 31 ps before the
-mean at the fast corner, and five input paths of link 0 and link 6 missed
-hold by up to 26 ps in sign-off while the flow's own view gave them
-+102 ps. The ``fix`` step therefore repairs hold from sign-off's own timing
-of the repaired layout, with a margin of 0.07 ns, above the release's hold
-goal of 0.05 ns. It runs only where sign-off's worst hold slack is under
-that margin.
+Sign-off takes as the reference of the port budgets the register whose clock
+arrival lies nearest the mean, and the new registers and the moved clocks
+change that pick. In a trial on release 1.2's layout (*Run record*,
+section 5.2), the new pick arrived 31 ps before the mean at the fast corner, and
+five input paths of link 0 and link 6 missed hold by up to 26 ps in sign-off
+while the flow's own view gave them +102 ps. The ``fix`` step therefore
+repairs hold from sign-off's own timing of the repaired layout, with a
+margin of 0.07 ns, above the release's hold goal of 0.05 ns. It runs only
+where sign-off's worst hold slack is under that margin.
 
 15.8 Cost
 ---------
 
-The cost of the pool follows from the rules above on release 1.2's layout,
-with the cell sizes of the kit: 99 groups of Table 17, 56 clock gates with
-their buffers, the root gate with its two buffers, and the new buffers of
-the three trees. The repair of the new and changed nets (about 2,400) is
-allowed 1,500 µm², about one buffer of 11 µm² for one net in eighteen.
-Table 20 gives the plan.
+The cost of the pool follows from the rules above and the cell sizes of
+the kit. On release 1.2's layout they give release 1.3's pool of 99 groups
+of Table 17, 56 clock gates with their buffers, the root gate with its two
+buffers, and the new buffers of the three trees. The repair of the new and
+changed nets (about 2,400 there) is allowed 1,500 µm², about one buffer of
+11 µm² for one net in eighteen. Table 20 gives that plan, which run r20
+built.
 
-.. table:: Table 20. Planned cost of the spare pool
+.. table:: Table 20. Planned cost of the spare pool (release 1.3, run r20)
 
    ==========================================  ======  ===========  ====================================
    Part                                        Cells   Area (µm²)   Power, sustained workload
@@ -1549,12 +1555,19 @@ Table 20 gives the plan.
 The clock branches count the 23 gate branches, 6 top branches, the three
 split leaves of release 1.2 and their branch. In function mode only the
 root gate's clock pin and its stub toggle, besides the pool's leakage.
-Release 1.2 draws 37.49 mW on the sustained workload (run r18), so release
-1.3 is planned at about 37.6 mW against the power goal of 38.5 mW. The
-plan of run r19, before the root gate, counted 112 gates and buffers and
-73 clock buffers (5,740 cells, 77,304 µm²), and its tree drew 1.6 mW. The
-goals of the release allow no moved cell, at most 6,273 added cells (1.1
-times the pool), a cell area of at most 1,042,875 + 76,552 + 1,500 =
-1,120,927 µm², and the setup and hold goals of release 1.2 (0.50 and
-0.05 ns). The measured figures of release 1.3 are given in *Run
-record*, section 5.
+Release 1.2 drew 37.49 mW on the sustained workload (run r18), so release
+1.3 was planned at about 37.6 mW against the power goal of 38.5 mW. The
+measured figures of release 1.3 are given in *Run record*, section 5.
+
+On release 2.0's layout, run r24 places the same 99 groups (5,346 cells,
+68,437 µm²) and 54 spare clock gates with their buffers (108 cells,
+2,939 µm²), two gates fewer than release 1.3. With its trees, chains and repair the
+spare steps add 5,534 cells in sign-off's count, and the release holds
+1,144,353 µm², 76,844 µm² over the flow's layout, and draws 38.07 mW on the
+sustained workload against 37.96 mW (run r24).
+
+The goals of release 2.0 with its pool allow no moved cell, at most 6,273
+added cells (1.1 times release 1.3's pool), a cell area of at most
+1,081,055 + 76,552 + 1,500 = 1,159,107 µm² (the goal of the base layout in
+section 4.1, release 1.3's pool and the repair allowance), and a setup and
+hold slack of at least 0.50 and 0.05 ns.

@@ -1,18 +1,18 @@
 name,figure,value
 evb,bench_cycles_per_event,3
-evb,cell_area_um2,1.03687e+06
+evb,cell_area_um2,1.06751e+06
 evb,core_area_um2,3.93192e+06
 evb,die_area_um2,4.14416e+06
-evb,excepted_endpoints,5954
+evb,excepted_endpoints,6108
 evb,exceptions,8
-evb,hold_slack_ns,0.070851
+evb,hold_slack_ns,0.077923
 evb,max_delays_ns,48.333
 evb,period_ns,8.333
-evb,power_mw,37.029
-evb,setup_slack_ns,0.821154
-evb,synth_cells,38390
-evb,timed_endpoints,50700
-evb,wire_length_um,4.61503e+06
+evb,power_mw,37.9562
+evb,setup_slack_ns,0.615807
+evb,synth_cells,40989
+evb,timed_endpoints,51162
+evb,wire_length_um,4.83948e+06
 evb_eco1,bench_cycles_per_event,3
 evb_eco1,cell_area_um2,1.04288e+06
 evb_eco1,core_area_um2,3.93192e+06
@@ -28,16 +28,16 @@ evb_eco1,synth_cells,38650
 evb_eco1,timed_endpoints,50958
 evb_eco1,wire_length_um,4.68749e+06
 evb_eco2,bench_cycles_per_event,3
-evb_eco2,cell_area_um2,1.12018e+06
+evb_eco2,cell_area_um2,1.14435e+06
 evb_eco2,core_area_um2,3.93192e+06
 evb_eco2,die_area_um2,4.14416e+06
-evb_eco2,excepted_endpoints,6832
+evb_eco2,excepted_endpoints,6900
 evb_eco2,exceptions,8
-evb_eco2,hold_slack_ns,0.081576
+evb_eco2,hold_slack_ns,0.082073
 evb_eco2,max_delays_ns,48.333
 evb_eco2,period_ns,8.333
-evb_eco2,power_mw,37.7338
-evb_eco2,setup_slack_ns,0.617649
-evb_eco2,synth_cells,38650
-evb_eco2,timed_endpoints,52656
-evb_eco2,wire_length_um,5.03157e+06
+evb_eco2,power_mw,38.074
+evb_eco2,setup_slack_ns,0.54579
+evb_eco2,synth_cells,40989
+evb_eco2,timed_endpoints,52856
+evb_eco2,wire_length_um,5.11906e+06
