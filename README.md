@@ -9,7 +9,7 @@ same PLL, full scan on 16 chains and clock gating.
 
 ![Final placement](doc/evb_eco2_layout.png)
 
-The picture shows the final placement of release 2.0 (run r22), each cell
+The picture shows the final placement of release 2.0 (run r24), each cell
 coloured by its unit: link decoders orange, FIFOs light blue, write lanes
 green, the crossbar's arbiters yellow, the allocator pink, the bank slices
 white in their channels, the readout red-orange, configuration and fast
@@ -51,8 +51,8 @@ and outline are unchanged since release 1.0. The synthesized netlist holds
 40,989 standard cells.
 
 Table 1 gives each target against its measured result in release 2.0 and in
-release 1.3. Every figure of the release 2.0 column comes from run r22
-(`runs/r22_signoff.txt`, commit `649c336`), and every figure of the
+release 1.3. Every figure of the release 2.0 column comes from run r24
+(`runs/r24_signoff.txt`, commit `649c336`), and every figure of the
 release 1.3 column from run r20 (commit `77623a6`), unless the row names
 another source. Earlier releases' figures are in `runs/README.rst`.
 
@@ -112,9 +112,10 @@ Interface*, section 7) and lays the block out again from its RTL:
 - The spare steps' final step reads the `fix` step's database, so the hold
   repair in sign-off's view reaches the final views.
 
-The bench's runs `rejoin`, `early_head` and `stale` (with `tags` in one
-entry of the sign-off list) and `long_depth` (`make bench-depth`, at depths
-8, 10 and 12) give the inputs of each fault. They failed on release 1.3's
+The bench's runs `rejoin`, `early_head` and `stale` (with `tags`,
+`held_late`, `stale_second` and `sweep` in one entry of the sign-off list)
+and `long_depth` (`make bench-depth`, at depths 8, 10 and 12) give the
+inputs of each fault. They failed on release 1.3's
 RTL and pass on release 2.0's (*Run record*, section 6.3). Five design
 review rounds worked the new rules (*Event Builder Design Review*, cases 9.1
 to 13.12).
@@ -131,9 +132,11 @@ is not a metal-only change of release 1.3, and its own final database is the
 base of later metal-only changes.
 
 The event counter ECO's layout steps and patch scripts (`eco/eco1.mk`,
-`eco/patch.mk`, `eco/logic.tcl` to `eco/repair.tcl`, `scripts/eco_patch.py`,
-`scripts/eco_patch_def.tcl`, `scripts/eco_patch_tcl.py`,
-`signoff/evb_eco1.toml`) are no longer needed by this layout. They stay in
+`eco/patch.mk`, `eco/settings.tcl`, `eco/logic.tcl`, `eco/place.tcl`,
+`eco/trees.tcl`, `eco/buffer.tcl`, `eco/route.tcl`, `eco/repair.tcl`,
+`scripts/eco_patch.py`, `scripts/eco_patch_def.tcl`,
+`scripts/eco_patch_tcl.py`, `signoff/evb_eco1.toml`) are no longer needed by
+this layout. They stay in
 the tree, outside the build and CI, and run at commit `ed05ea3`.
 
 ## Earlier releases
@@ -166,20 +169,21 @@ rebuilt their final DEFs byte for byte.
   r24), while sign-off's typical-corner limit holds (81 ps at the typical corner in the release's sign-off).
 - Five cases of the design review of the tag rules are open (*Event Builder
   Design Review*, cases 11.2, 11.8, 13.5 and 13.9, and the stall after the
-  first decision in case 9.5): a late 62-word fragment of a timed-out link
-  fills its lane's assignment queue and stops decisions; two stale headers
-  during a pause time out the paused links; a link lagging 16 crossings
-  beside one lagging 4 joins and times out in a loop; a jump of exactly
-  `TAG_WINDOW` costs each link one fragment. Round 13's fixes were not
-  reviewed again, and most review cases have no bench run of their own.
+  first decision in case 9.5). A late 62-word fragment of a timed-out link
+  fills its lane's assignment queue and stops the decisions. Two stale
+  headers during a pause time out the paused links. A link lagging 16
+  crossings beside one lagging 4 joins and times out in a loop. A jump of
+  exactly `TAG_WINDOW` costs each link one fragment. Round 13's fixes were
+  not reviewed again, and most review cases have no bench run of their own.
 - The bench's model makes its own choice where *Event Builder Interface*,
   section 7, leaves a detail open (`tb/README.rst` in the patched copy,
   section 3), and the interface does not say whether a bad head discarded as
   an event is built also flags the link in the next event.
 - The spare flip-flops are clocked later than the other registers at the
   fast corner (146 ps after their mean in r20, on release 1.3's layout; not
-  measured again on release 2.0's), and no check bounds their arrival; a later change that uses one must
-  repair its own hold (*Event Builder Design Review*, case 8.1). After a scan
+  measured again on release 2.0's), and no check bounds their arrival. A
+  later change that uses one must repair its own hold (*Event Builder Design
+  Review*, case 8.1). After a scan
   test the root gate's enable can stay open until `rst_n` is asserted, which
   the integration notes ask for (case 8.9).
 - The kit's extra-rule decks were not run on release 2.0's layout (about
