@@ -298,7 +298,8 @@ gives the classes.
 Match and early heads are usable. Late, far and error heads are bad heads. A
 discarded head sets the pending flag of its link, which flags the link in the
 next event that is built while the link is enabled and is then cleared. A
-flush of the link also clears it.
+flush of the link also clears it. A head discarded as an event is built flags
+its link in that event and sets no pending flag.
 
 After the first decision, an early or far head is checked against the
 second header held for its link. An early head is confirmed by a second
