@@ -275,10 +275,12 @@ configuration words on link 0.
 ---------------
 
 Each event is built for one expected tag. Up to two headers of each link are
-held at the allocator ahead of its header queue, and the older of them is the
-link's head. A head is judged by ``d``, the difference between its tag and
-the expected tag modulo 3,564, taken in the range -1,782 to 1,781. Table 8
-gives the classes.
+held at the allocator ahead of its header queue, and the older of them is
+the link's head. The next header of the header queue joins them in the same
+cycle in which a head is taken, so the second header is held whenever the
+header queue has one. A head is judged by ``d``, the difference between its
+tag and the expected tag modulo 3,564, taken in the range -1,782 to 1,781.
+Table 8 gives the classes.
 
 .. table:: Table 8. Head classes
 
@@ -293,29 +295,34 @@ gives the classes.
    far        ``d`` > ``TAG_WINDOW``           discarded, ``LINK_STATUS[0]``, unless it moves
                                                the expected tag (section 7.3)
    error      tag of 3,564 or more             discarded, ``LINK_STATUS[0]``
+   stray      match, early or far head that    discarded as far, ``LINK_STATUS[0]``, never
+              fails the check of its second    written
+              header (below)
    =========  ===============================  ================================================
 
-Match and early heads are usable. Late, far and error heads are bad heads. A
-discarded head sets the pending flag of its link, which flags the link in the
-next event that is built while the link is enabled and is then cleared. A
-flush of the link also clears it. A head discarded as an event is built flags
-its link in that event and sets no pending flag.
+Match and early heads that are not stray are usable. Late, far, error and
+stray heads are bad heads. A discarded head sets the pending flag of its
+link, which flags the link in the next event that is built while the link is
+enabled and is then cleared. A flush of the link also clears it. A head
+discarded as an event is built flags its link in that event and sets no
+pending flag.
 
-After the first decision, an early or far head is checked against the
-second header held for its link. An early head is confirmed by a second
-header that is early and newer (its ``d`` above that of the head), and any
-other second header, a tag error included, makes it stray. A far head is
-stray when its second header is older (``d`` at most that of the head), and a
-tag error behind it leaves it as it is. A stray head is bad and is discarded
-as far, with ``LINK_STATUS[0]``. An early head whose link holds no second
-header yet is unconfirmed and counts as no head, so a header sent ahead of
-its time is judged only together with the next header of its link. So does
-a late head within the reach of a timed-out lane (section 7.2). A
-timed-out lane's head that came early and was never confirmed is stray once
+After the first decision, an early or far head is checked against the second
+header held for its link. An early head is confirmed by a second header that
+is newer (its ``d`` above that of the head) and has ``d`` of at most
+``TAG_WINDOW`` + 1, so a head at the end of the window is confirmed by its
+successor. Any other second header, a tag error included, makes it stray. A
+far head is stray when its second header is older (``d`` at most that of the
+head), and a tag error behind it leaves it as it is. An early head whose
+link holds no second header yet is unconfirmed and counts as no head, so a
+header sent ahead of its time is judged only together with the next header
+of its link. So does a late head within the reach of a timed-out lane
+(section 7.2). A timed-out lane's head that was early in any cycle in which
+it was held without a second header, and was never confirmed, is stray once
 its ``d`` reaches 0. A waited-for lane whose head is an unconfirmed early
 head still counts as having a head when the decision waits for every
 waited-for lane: an event built then has an empty, flagged fragment of that
-link, and its head is kept.
+link, its head is kept, and its lane is not timed out.
 
 7.2 Decisions and timeouts
 --------------------------
@@ -357,21 +364,22 @@ during a pause of the other links costs only itself.
 A timed-out lane is not waited for. It is waited for again from the next
 decision on, once a decision judges a usable head of it. It is also waited
 for again once it presents a late head within the reach with a newer header
-held behind it, while some waited-for lane holds no header in its header
-queue beyond its head. That late head is still discarded, and a lane that
-joins at a decision is waited for from the next decision on. The reach is
-``P`` - 1 crossings, and at most (``ALLOC_TIMEOUT`` - 1) / 3 crossings rounded
-down, so 13 crossings at the reset values: the head must have ``d`` of minus
-the reach or more. A link that trails the others after a timeout by up to 36
-cycles at the reset values (the reach less one crossing, since its next
-header must be held) thus joins again within three events, while a link
-further behind stays out until it catches up. A lane that joined again on a
-late head does not vote (section 7.3) until a decision judges a usable head
-of it. A lane is also marked timed out at every decision at which its
-link is disabled, so a link that is enabled again is waited for once it
-presents a usable head or a late head within the reach. When every enabled
-lane is timed out, all of them are waited for again. Reset clears the marks,
-so after reset every enabled lane is waited for.
+held behind it, while some waited-for lane has no head or an empty header
+queue (the headers held at the allocator do not count). That late head is
+still discarded, and a lane that joins at a decision is waited for from the
+next decision on. The reach is ``P`` - 1 crossings, and at most
+(``ALLOC_TIMEOUT`` - 1) / 3 crossings rounded down, so 13 crossings at the
+reset values: the head must have ``d`` of minus the reach or more. A link
+that trails the others after a timeout by up to 36 cycles at the reset
+values (the reach less one crossing, since its next header must be held)
+thus joins again within three events, while a link further behind stays out
+until it catches up. A lane that joined again on a late head does not vote
+(section 7.3) until a decision judges a usable head of it. A lane is also
+marked timed out at every decision at which its link is disabled, so a link
+that is enabled again is waited for once it presents a usable head or a late
+head within the reach. When every enabled lane is timed out, all of them are
+waited for again. Reset clears the marks, so after reset every enabled lane
+is waited for.
 
 In a cycle without a decision, after the first decision, the bad heads of
 the timed-out lanes of enabled links are discarded (the sweep), each with the
@@ -429,7 +437,9 @@ tag, forward or back, and no tag is built twice by a lone stale header. When
 a single lane votes, a jump of its link to new tags costs the first head
 after the jump, which is discarded and flagged as late or far. When most
 links jump ahead beyond ``TAG_WINDOW`` and the others stay, the expected tag
-follows the jump.
+follows the jump. When all links jump ahead by ``TAG_WINDOW`` crossings or
+less, their heads are early, and the tags skipped are built as events with
+every fragment empty and flagged, one a decision.
 
 The first decision after reset resynchronizes in its own way. Its reference is
 the head of the lowest-numbered enabled lane with a tag below 3,564, and error
@@ -523,6 +533,10 @@ other links' headers for that tag. Table 9 gives the tolerances at
                                                    in ``LINK_STATUS[4]``
    One link sends 62-word fragments in a row       as the previous cases, no header of another
                                                    link is lost
+   All links jump ahead by up to ``TAG_WINDOW``    no fragment is lost, the tags skipped are built
+   crossings, one channel word per crossing        as empty events with every link flagged, and
+                                                   channel words can be dropped while they are
+                                                   built, each flagged and in ``LINK_STATUS[4]``
    One link stays silent while the others send a   its lane times out after ``ALLOC_TIMEOUT``
    few headers and pause                           cycles (after two, right after reset, whose
                                                    first decision builds no event), and its
@@ -654,11 +668,12 @@ Table 10 gives the outcome wherever requests meet on one address or resource.
    Two or more lanes on one bank           round-robin grant, losers retry, the order of
                                            writes to different words is free
    Lane 0's header write and its data      the header write goes first
-   Usable and bad heads in one decision    a waited-for lane's late head within the reach, or
-                                           its error, far or stray head with a second header
-                                           held, is discarded first and the event is built at
-                                           a later decision, other bad heads are discarded as
-                                           the event is built (section 7.3)
+   Usable and bad heads in one decision    a waited-for lane's head that gets a decision of
+                                           its own (section 7.3) is discarded first and the
+                                           event is built at a later decision, unless the
+                                           timer or the pressure condition has ended the
+                                           wait, and other bad heads are discarded as the
+                                           event is built
    A ``LINK_ENABLE`` write and an event    a decision at least 4 cycles after the word reaches
    decision                                the pin uses the new value, an earlier one uses
                                            either value (the order is free)

@@ -380,20 +380,25 @@ treat an empty queue as a vote, which either moves the expected tag back to a
 late header and builds an event twice, or discards the other links' fragments
 while one silent link has no head.
 
-An early or far head is checked against the second header held for its
-link, which the two-entry head register shows beside the head. An early head
-needs a newer early header behind it, and anything else behind it marks it
-as stray. A far head is stray when the header behind it is older. A stray
-head is discarded at the next decision. An early head with no second header
-behind it waits for one and counts as no head meanwhile, and so does a
-timed-out lane's late head within the reach. The decision does not wait for
-that confirmation, though: it builds the event with the early link's
+An early or far head is checked against the second header held for its link,
+which the two-entry head register shows beside the head. The register takes
+the link's next header in the cycle in which its head is taken, so a
+decision in the next cycle already sees the new head's successor. An early
+head needs a newer header behind it that is early or one crossing past the
+window, so a head at the window's end is confirmed by its successor, and
+anything else behind it marks it as stray. A far head is stray when the
+header behind it is older. A stray head is discarded at the next decision
+and is never written, even when it matches. An early head with no second
+header behind it waits for one and counts as no head meanwhile, and so does
+a timed-out lane's late head within the reach. The decision does not wait
+for that confirmation, though: it builds the event with the early link's
 fragment empty and flagged, and keeps the head, so that a corrupted header
-does not delay the event by a crossing. A timed-out lane's
-early head that is never confirmed is discarded once its tag comes due, so a
-single early header from a dead link does not bring its lane back. A single header sent ahead of its time
-therefore costs only itself: it can neither step the expected tag forward
-through empty events nor hold its link's later fragments behind it.
+does not delay the event by a crossing. A timed-out lane's early head that
+is never confirmed is discarded once its tag comes due, so a single early
+header from a dead link does not bring its lane back. A single header sent
+ahead of its time therefore costs only itself: it can neither step the
+expected tag forward through empty events nor hold its link's later
+fragments behind it.
 
 A decision that builds an event on the timer or the trigger times out the
 waited-for lanes without a head. A decision that only discards times out no
@@ -413,7 +418,7 @@ back a few cycles behind the others join again: its first head after the
 timeout is late, and from the next decision on the lane is waited for. The
 newer header behind it shows that the link is sending again, so a single
 stale header from a dead link does not make the others wait for it. It applies only while some
-waited-for lane holds no header in its header queue beyond its head.
+waited-for lane has no head or an empty header queue.
 When every lane has a backlog the expected tag trails the arrivals, a link
 many crossings behind looks near, and waiting for it would start the
 trigger's timeout again at every event. The reach is also held to
@@ -864,6 +869,9 @@ registers (section 11.7), which the table counts.
                                            east corridor
    Allocation loop                         12-bit add and free-space compare,                8.08 ns
                                            about 2.5 ns of logic
+   Head registers, decision, header pop    the decision's logic, then the wire to the        8.08 ns
+                                           link's header queue, whose count and flags are
+                                           formed ahead and selected by the pop
    ``link_valid`` pin to pin data gate     8.333 - 3.3 input delay - 0.25 - gate setup,      4.2 ns with the
                                            less the gate's clock ahead of the registers      gate beside the
                                            (about 0.35 ns)                                   link's pins

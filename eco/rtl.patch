@@ -146,8 +146,14 @@
      end
    end
  
-@@ -81,6 +87,8 @@
-   // a head every cycle while header_pop depends on registers alone.
+@@ -78,9 +84,13 @@
+   // ---------------------------------------------------------------------------
+ 
+   // The decision looks at registered heads only. Two entries let a link give
+-  // a head every cycle while header_pop depends on registers alone.
++  // a head every cycle, and a header is taken in the cycle that a decision
++  // pops the head of a full register, so the second entry holds the link's
++  // next header whenever its header queue has one.
    logic [NUM_LINKS-1:0]            has;
    logic [NUM_LINKS-1:0][HDR_W-1:0] head;
 +  logic [NUM_LINKS-1:0]            has_next;
@@ -155,7 +161,7 @@
    logic [NUM_LINKS-1:0]            head_full;
    logic [NUM_LINKS-1:0]            consume;
  
-@@ -93,9 +101,11 @@
+@@ -93,13 +103,15 @@
        .push      (header_pop[i]),
        .push_data (header_head[i]),
        .pop       (consume[i]),
@@ -170,12 +176,19 @@
      );
    end
  
-@@ -108,15 +118,19 @@
+-  assign header_pop = header_valid & ~head_full & ~flush;
++  assign header_pop = header_valid & (~head_full | consume) & ~flush;
+ 
+   // ---------------------------------------------------------------------------
+   // Head classification
+@@ -108,15 +120,22 @@
    logic [TAG_W-1:0] expected;
    logic [TAG_W-1:0] origin;
    logic [TAG_W-1:0] window_end;
++  logic [TAG_W-1:0] confirm_end;
 +  logic [TAG_W-1:0] reach;
    logic             window_wraps;
++  logic             confirm_wraps;
    logic             late_wraps;
 +  logic             reach_wraps;
    logic             synced;
@@ -183,27 +196,30 @@
    // Classes come from range compares against registered bounds. The window
    // runs from expected + 1 to window_end, and late heads lie from origin, half
 -  // an orbit away, up to expected - 1.
+-  assign window_wraps = window_end < expected;
+-  assign late_wraps   = origin > expected;
 +  // an orbit away, up to expected - 1. A late head from reach on is near
 +  // enough for a timed-out lane to be waited for again.
-   assign window_wraps = window_end < expected;
-   assign late_wraps   = origin > expected;
-+  assign reach_wraps  = reach > expected;
++  assign window_wraps  = window_end < expected;
++  assign confirm_wraps = confirm_end < expected;
++  assign late_wraps    = origin > expected;
++  assign reach_wraps   = reach > expected;
  
    logic [NUM_LINKS-1:0][TAG_W-1:0]   head_tag;
    logic [NUM_LINKS-1:0][COUNT_W-1:0] head_count;
-@@ -127,6 +141,11 @@
+@@ -127,6 +146,11 @@
    logic [NUM_LINKS-1:0]              early;
    logic [NUM_LINKS-1:0]              late;
    logic [NUM_LINKS-1:0]              far;
 +  logic [NUM_LINKS-1:0]              near;
 +  logic [NUM_LINKS-1:0]              next_newer;
-+  logic [NUM_LINKS-1:0]              next_early;
++  logic [NUM_LINKS-1:0]              next_confirms;
 +  logic [NUM_LINKS-1:0]              next_late;
 +  logic [NUM_LINKS-1:0]              next_error;
  
    always_comb begin
      for (int i = 0; i < NUM_LINKS; i++) begin
-@@ -134,6 +153,7 @@
+@@ -134,6 +158,7 @@
        logic           below;
        logic           inside_end;
        logic           from_origin;
@@ -211,7 +227,7 @@
  
        {head_tag[i], head_count[i], head_cut[i], head_loss[i]} = head[i];
  
-@@ -141,21 +161,51 @@
+@@ -141,21 +166,53 @@
        below       = head_tag[i] < expected;
        inside_end  = head_tag[i] <= window_end;
        from_origin = head_tag[i] >= origin;
@@ -226,10 +242,12 @@
 +    end
 +  end
 +
-+  // The header held behind each head, against the head and the window. Tags
-+  // at or above origin come before those below it, so two tags compare in
-+  // the order of their distance from the expected tag with one magnitude
-+  // compare and their sides of origin.
++  // The header held behind each head, against the head and the window. A
++  // header behind an early head confirms it when it is newer and lies at
++  // most one crossing past the window, so that a head at the window's end
++  // is confirmed by its successor. Tags at or above origin come before those
++  // below it, so two tags compare in the order of their distance from the
++  // expected tag with one magnitude compare and their sides of origin.
 +  always_comb begin
 +    for (int i = 0; i < NUM_LINKS; i++) begin
 +      logic [TAG_W-1:0] next_tag;
@@ -242,8 +260,8 @@
 +      head_upper    = head_tag[i] >= origin;
 +      next_newer[i] = !next_error[i] && !tag_error[i] &&
 +                      ((next_upper == head_upper) ? next_tag > head_tag[i] : head_upper);
-+      next_early[i] = !next_error[i] && (window_wraps ? (next_tag > expected || next_tag <= window_end) :
-+                                                        (next_tag > expected && next_tag <= window_end));
++      next_confirms[i] = !next_error[i] && (confirm_wraps ? (next_tag > expected || next_tag <= confirm_end) :
++                                                            (next_tag > expected && next_tag <= confirm_end));
 +      next_late[i]  = !next_error[i] && (late_wraps ? (next_upper || next_tag < expected) :
 +                                                      (next_upper && next_tag < expected));
      end
@@ -263,7 +281,7 @@
    logic [7:0]           timer;
    logic                 timer_expired;
    logic                 scan_prime;
-@@ -166,13 +216,19 @@
+@@ -166,13 +223,19 @@
  
    logic                 all_out;
    logic [NUM_LINKS-1:0] out_now;
@@ -284,20 +302,20 @@
    logic                 any_far;
    logic                 expired;
    logic                 decide;
-@@ -187,49 +243,100 @@
+@@ -187,53 +250,105 @@
    assign all_out     = &(timed_out | ~enable_now);
    assign out_now     = all_out ? (timed_out & ~enable_now) : timed_out;
  
 -  assign judged      = enable_now & has;
-+  // Once synchronized, an early head is taken only with a newer early header
-+  // behind it, and any other header behind it marks it stray, as an older
-+  // one marks a far head. Until its next header arrives, an early head, or a
-+  // timed-out lane's near late head, counts as no head, so that a single
-+  // header is never judged on its own.
++  // Once synchronized, an early head is taken only with a newer header behind
++  // it that is early or one crossing past the window, and any other header
++  // behind it marks it stray, as an older one marks a far head. Until its
++  // next header arrives, an early head, or a timed-out lane's near late head,
++  // counts as no head, so that a single header is never judged on its own.
    assign waiting     = enable_now & ~out_now;
 -  assign usable      = judged & (match | early);
 +  assign stray       = {NUM_LINKS{synced}} &
-+                       ((has_next & ((early & ~(next_newer & next_early)) | (far & ~next_error & ~next_newer))) |
++                       ((has_next & ((early & ~(next_newer & next_confirms)) | (far & ~next_error & ~next_newer))) |
 +                        (~waiting & ~has_next & match & ahead));
 +  assign unconfirmed = {NUM_LINKS{synced}} & ~has_next & (early | (~waiting & late & near));
 +  assign held        = has & ~unconfirmed;
@@ -408,11 +426,19 @@
      end
    end
  
-@@ -244,31 +351,65 @@
+-  // Per-link outcome
++  // Per-link outcome. Only usable heads are written, so a stray head that
++  // matches is discarded with the event like any other bad head.
+   logic [NUM_LINKS-1:0] write;
+   logic [NUM_LINKS-1:0] discard;
+   logic [NUM_LINKS-1:0] event_flag;
+@@ -243,32 +358,66 @@
+     discard    = '0;
      event_flag = '0;
      if (build) begin
-       write      = judged & match;
+-      write      = judged & match;
 -      event_flag = missing | (judged & early) | (enable_now & pending_flag) |
++      write      = usable & match;
 +      discard    = unusable;
 +      event_flag = missing | (judged & early) | unusable | (enable_now & pending_flag) |
                     (write & (head_cut | head_loss));
@@ -479,7 +505,7 @@
        end
  
        if (build) begin
-@@ -281,7 +422,7 @@
+@@ -281,7 +430,7 @@
        if (settle) begin
          timer         <= '0;
          timer_expired <= alloc_timeout == '0;
@@ -488,7 +514,28 @@
          timer         <= timer_next;
          timer_expired <= timer_next >= alloc_timeout;
        end else begin
-@@ -314,6 +455,28 @@
+@@ -298,6 +447,8 @@
+   logic [TAG_W:0]   window_sum_next;
+   logic [TAG_W-1:0] window_end_same;
+   logic [TAG_W-1:0] window_end_next;
++  logic [TAG_W:0]   window_sum_past;
++  logic [TAG_W-1:0] confirm_end_next;
+ 
+   assign window_sum      = {1'b0, expected} + (TAG_W + 1)'(window);
+   assign window_sum_next = window_sum + 1'b1;
+@@ -306,6 +457,11 @@
+   assign window_end_next = (window_sum_next >= (TAG_W + 1)'(ORBIT)) ?
+                            TAG_W'(window_sum_next - (TAG_W + 1)'(ORBIT)) : window_sum_next[TAG_W-1:0];
+ 
++  // confirm_end is one past window_end, the same way
++  assign window_sum_past  = window_sum + 2'd2;
++  assign confirm_end_next = (window_sum_past >= (TAG_W + 1)'(ORBIT)) ?
++                            TAG_W'(window_sum_past - (TAG_W + 1)'(ORBIT)) : window_sum_past[TAG_W-1:0];
++
+   // origin steps with expected at each build, and is recomputed from expected
+   // in the cycles without one, which always follow a jump of expected
+   logic [TAG_W-1:0] origin_same;
+@@ -314,6 +470,28 @@
    assign origin_same = (expected >= TAG_W'(HALF)) ? expected - TAG_W'(HALF) : expected + TAG_W'(HALF);
    assign origin_next = (origin == LAST_TAG) ? '0 : origin + 1'b1;
  
@@ -517,7 +564,7 @@
    // ---------------------------------------------------------------------------
    // Resynchronization
    // ---------------------------------------------------------------------------
-@@ -329,7 +492,6 @@
+@@ -329,7 +507,6 @@
    // distance from the reference does, because the followed heads span less
    // than half an orbit.
    logic [TAG_W-1:0]     reference_tag;
@@ -525,20 +572,23 @@
    logic [NUM_LINKS-1:0] scan_mask;
    logic [NUM_LINKS-1:0] scan_same;
    logic                 uniform;
-@@ -419,10 +581,12 @@
+@@ -418,11 +595,15 @@
+       scan_mask   <= '0;
        expected    <= '0;
        window_end  <= TAG_W'(32);
++      confirm_end <= TAG_W'(33);
        origin      <= TAG_W'(HALF);
 +      reach       <= TAG_W'(ORBIT - REACH);
        synced      <= 1'b0;
      end else begin
        window_end  <= build ? window_end_next : window_end_same;
++      confirm_end <= build ? confirm_end_next : window_end_next;
        origin      <= build ? origin_next : origin_same;
 +      reach       <= build ? reach_next : reach_same;
        scan_prime  <= start_scan;
        scan_age    <= scan_prime && !uniform;
        scan_pick   <= scan_age;
-@@ -472,6 +636,7 @@
+@@ -472,6 +653,7 @@
      .clk            (clk),
      .rst_n          (rst_n),
      .in_valid       (dec_load),
@@ -546,7 +596,16 @@
      .in_ready       (decision_ready),
      .in_event       (build),
      .in_tag         (expected),
-@@ -616,9 +781,9 @@
+@@ -479,7 +661,7 @@
+     .in_discard     (discard),
+     .in_flag        (event_flag),
+     .in_count       (head_count),
+-    .in_length_mask (judged & match),
++    .in_length_mask (usable & match),
+     .out_valid      (res_valid),
+     .out_ready      (go),
+     .busy           (sum_busy),
+@@ -616,9 +798,9 @@
        status_ring_full <= 1'b0;
      end else begin
        for (int i = 0; i < NUM_LINKS; i++) begin
@@ -558,7 +617,7 @@
        end
        status_resync    <= (scan_prime && uniform) || scan_pick;
        status_ring_full <= res_valid && res_event && !fit;
-@@ -667,6 +832,15 @@
+@@ -667,6 +849,15 @@
      expected <= LAST_TAG);
  
    a_waited_present : assert property (@(posedge clk) disable iff (!rst_n)
@@ -621,16 +680,56 @@
    end
  
    function automatic half_t half_step(input half_t ptr);
-@@ -253,7 +255,7 @@
+@@ -229,7 +231,36 @@
+   // Pointers and count
+   // --------------------------------------------------------------------------
+ 
+-  assign header_count_next = header_count + HDR_CNT_W'(header_push) - HDR_CNT_W'(header_pop);
++  // The pop comes late in the cycle from the allocator's decision, so the
++  // count and flags for each outcome are formed ahead and the push and pop
++  // only select among them.
++  logic [HDR_CNT_W-1:0] header_count_up;
++  logic [HDR_CNT_W-1:0] header_count_down;
++  logic                 header_full_next;
++  logic                 header_high_next;
++
++  assign header_count_up   = header_count + 1'b1;
++  assign header_count_down = header_count - 1'b1;
++
++  always_comb begin
++    case ({header_push, header_pop})
++      2'b10: begin
++        header_count_next = header_count_up;
++        header_full_next  = header_count_up == HDR_CNT_W'(HEADERS);
++        header_high_next  = header_count_up >= HDR_CNT_W'(PRESSURE);
++      end
++      2'b01: begin
++        header_count_next = header_count_down;
++        header_full_next  = 1'b0;
++        header_high_next  = header_count_down >= HDR_CNT_W'(PRESSURE);
++      end
++      default: begin
++        header_count_next = header_count;
++        header_full_next  = header_full;
++        header_high_next  = header_high;
++      end
++    endcase
++  end
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -252,8 +283,8 @@
+         header_rd_ptr <= header_step(header_rd_ptr);
        end
        header_count <= header_count_next;
-       header_full  <= header_count_next == HDR_CNT_W'(HEADERS);
+-      header_full  <= header_count_next == HDR_CNT_W'(HEADERS);
 -      header_high  <= header_count_next >= HDR_CNT_W'(HEADERS - 2);
-+      header_high  <= header_count_next >= HDR_CNT_W'(PRESSURE);
++      header_full  <= header_full_next;
++      header_high  <= header_high_next;
      end
    end
  
-@@ -286,7 +288,7 @@
+@@ -286,7 +317,7 @@
      else $error("header full flag out of step with the count");
  
    a_header_high_flag : assert property (@(posedge clk) disable iff (!rst_n)
