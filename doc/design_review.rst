@@ -39,6 +39,15 @@ the cases below give. Round 13's fixes, and the backlog condition of the
 late-head rule, which the bench made stricter after round 13 (*Run record*,
 section 6.3), were not reviewed again.
 
+Round 14 reviewed the tag rules of release 2.1 (*Event Builder Interface*,
+section 7, and *Event Builder Specification*, section 5.2) in the same way:
+the head register that takes the next header in the cycle of a pop, the
+write of usable heads alone, and the confirmation of an early head by a
+newer header up to one crossing past the window. The reviewer worked the
+cases by hand. Each fault it reported was then run as a probe in simulation
+of the mended RTL at ``FIFO_DEPTH`` 8 with one seed, outside the bench, and
+the figures below come from those probes (*Run record*, section 7.3).
+
 
 2 Cases
 =======
@@ -50,7 +59,9 @@ against the corrected plan, cases 3.1 to 3.11 from the third round, cases
 4.1 to 4.11 from the fourth, cases 5.1 to 5.4 from the fifth, cases 6.1
 to 6.17 from the sixth, cases 7.1 to 7.18 from the seventh and cases 8.1 to
 8.11 from the eighth, and cases 9.1 to 13.12 from the ninth to the
-thirteenth. Round 9 worked its cases by hand and in a cycle model of the
+thirteenth, and cases 14.1 to 14.11 from the fourteenth. Cases 14.1 to
+14.3 are the faults that release 2.1 was asked to mend, each with its bench
+run. Round 9 worked its cases by hand and in a cycle model of the
 written rules, the later rounds by hand. Cases 6.15 to
 6.17 and 7.15 to 7.18 are the cases that each change was asked to cover,
 each with its test or run. The seventh round worked the plan's text with
@@ -1123,8 +1134,8 @@ long wires.
        behind it and is stray, so a jump of exactly ``TAG_WINDOW`` costs
        every link one fragment.
      - minor
-     - Not fixed. Listed in the open items.
-     - none
+     - Fixed in release 2.1 (case 14.3).
+     - ``window_jump``
    * - 13.10
      - The order of the sweep's discards against assignments of an event
        already decided was not given.
@@ -1143,6 +1154,109 @@ long wires.
        never act on a pressure decision.
      - text
      - None needed after case 13.1.
+     - none needed
+   * - 14.1
+     - A timed-out link that came back two cycles ahead of the others had
+       a stray head that matched. The build both wrote and discarded it, its
+       event waited for words that never came, and after crossing 60 no
+       event left the block (59 of 120 tags never built).
+     - serious
+     - Fixed. Only usable heads are written, and a stray head is bad even
+       when it matches (Table 8).
+     - ``stray_match``
+   * - 14.2
+     - In the cycle after a head was taken from a full head register, the
+       second entry was empty however long ago the next header had arrived.
+       A tag error one cycle ahead of a link's correct header then cost the
+       correct header as late, and beside a dead link seven far heads drew
+       pressure decisions in pairs that never met the dead-lane rule (287
+       of 300 tags lost).
+     - serious
+     - Fixed. The head register takes the next header of the header queue
+       in the cycle in which its head is taken.
+     - ``second_header``
+   * - 14.3
+     - As case 13.9: a jump of all links by exactly ``TAG_WINDOW`` cost each
+       link its first fragment after the jump.
+     - minor
+     - Fixed. A newer second header up to ``TAG_WINDOW`` + 1 confirms an
+       early head.
+     - ``window_jump``
+   * - 14.4
+     - A timed-out link that comes back 3 or 4 cycles ahead of the last
+       other link has each head early while it is held alone, and stray
+       once it matches, so it never rejoins. Probe, header-only: 0 of 100
+       fragments after its return with leads of 3 and 4 cycles, and with a
+       lead of 2 beside one other link a cycle late. With one channel word
+       per crossing the link came back (98 to 100 of 100), where the model
+       of the written rules expects strays, because the text leaves the
+       cycle of a decision free within its bounds.
+     - serious
+     - Not fixed in this release. Listed in the open items.
+     - probe only
+   * - 14.5
+     - A single link whose tags run 15 to ``TAG_WINDOW`` crossings ahead of
+       the others keeps its early heads until they match, and its full
+       header queue then meets the pressure condition before the other
+       links' heads arrive. The other seven lanes time out and do not come
+       back. Probe, header-only or one word per crossing, 120 crossings:
+       104, 100, 89 and 88 fragments of each other link missing at 15, 20,
+       31 and 32 crossings ahead, none at 33. Case 14.3's fix adds a lead of
+       exactly ``TAG_WINDOW``, whose heads were stray before and cost only
+       that link's fragments.
+     - serious
+     - Not fixed in this release. Listed in the open items.
+     - probe only
+   * - 14.6
+     - A jump of all links by up to ``TAG_WINDOW`` builds the tags skipped
+       as empty events, one a decision, while the words after the jump wait
+       in the FIFOs. Probe, one word per crossing: none dropped at jumps of
+       7 and 15, 5 to 7 per link at 31 and 32, each flagged, no fragment
+       lost.
+     - minor
+     - None in the design. Table 9 gives the outcome.
+     - ``window_jump``
+   * - 14.7
+     - Seven links jump while an eighth is dead and still waited for. Far
+       ahead (64 crossings) each healthy link loses two tags and one flag
+       before the dead-lane rule acts. Inside the window (16 and 32
+       crossings) early heads do not count for the pressure condition, the
+       timer ends the wait only after the header queues overflow, and each
+       healthy link loses 12 and 17 fragments (``LINK_STATUS[5]``).
+     - serious
+     - Not fixed in this release. Listed in the open items.
+     - probe only
+   * - 14.8
+     - A bogus early header one crossing before a link's correct header,
+       when that header reaches its pin a cycle after the others', is
+       counted as a head by the decision, and the correct header then
+       comes late and is lost.
+     - minor
+     - None. A decision does not wait for a confirmation (case 13.4).
+     - probe only
+   * - 14.9
+     - With one link enabled, a jump beyond the window costs the first
+       fragment after the jump.
+     - minor
+     - None. A single voter moves the expected tag only at the second
+       decision in a row, so that one stale header never moves it
+       (*Event Builder Interface*, section 7.3).
+     - probe only
+   * - 14.10
+     - Table 8 had no stray class, Table 10 left out the end of the wait by
+       the timer or the pressure condition, the text did not say whether a
+       lane with an unconfirmed early head times out, and the rejoin's
+       backlog condition was unclear about the headers held at the
+       allocator.
+     - text
+     - Fixed in *Event Builder Interface*, sections 7.1 and 7.2, Tables 8
+       and 10.
+     - none needed
+   * - 14.11
+     - The text did not say in which cycle a timed-out lane's head counts
+       as having come early.
+     - text
+     - Fixed in *Event Builder Interface*, section 7.1.
      - none needed
 
 The third round also recomputed the area and floorplan arithmetic, the pins
@@ -1186,6 +1300,19 @@ behind, one stale, early, far or error header with eight, two and one links,
 in steady traffic and during a pause, all links jumping forward or back, a
 ring-full overflow, 62-word fragments at depths 8 and 12, disables and
 enables during these, and the first decision after reset, and found no other
-fault. The cases marked none in the last column have no bench run of their
-own; the bench runs the cases that the change was asked to cover (``tags``
-with ``early_head``, ``stale`` and ``rejoin``, and ``long_depth``).
+fault.
+
+Round 14 also worked jumps of all links by ``TAG_WINDOW`` - 1 to
+``TAG_WINDOW`` + 1 and by 2 x ``TAG_WINDOW`` at windows of 32 and 5, a
+single link jumping just past the window, a bogus header at the end of the
+window followed by the link's correct header or by a far jump, a timed-out
+link back two cycles ahead beside aligned links, a tag error or far header
+one to three cycles ahead of a correct header beside a link up to four
+cycles late, back-to-back decisions after a lag of 13 crossings, one link
+enabled, the first decision after reset, one event per crossing and the
+lag rows of Table 9, and found no other fault.
+
+The cases marked none or probe only in the last column have no bench run of
+their own. The bench runs the cases that each change was asked to cover
+(``tags`` with ``early_head``, ``stale``, ``rejoin``, ``stray_match``,
+``second_header`` and ``window_jump``, and ``long_depth``).
