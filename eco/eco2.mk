@@ -61,7 +61,12 @@ $(ECO2)/timing/done: $(ECO2)/repair/$(TOP).odb
 
 ECO2_GDS     := $(ECO2)/final/$(TOP).gds
 
-$(ECO2_GDS): $(ECO2)/final/$(TOP).odb flow/gds_merge.py
+# The DEF writer can list a branch ahead of the wire that it starts on, and
+# sign-off's reading of the DEF then splits that net for extraction. The
+# final DEF's wires are put in order from the branch points before the merge,
+# with every shape unchanged.
+$(ECO2_GDS): $(ECO2)/final/$(TOP).odb flow/gds_merge.py scripts/def_wire_order.py
+	python3 scripts/def_wire_order.py $(ECO2)/final/$(TOP).def
 	DEF_FILE=$(ECO2)/final/$(TOP).def GDS_FILE=$@ CELL_GDS="$(CELL_GDS)" \
 	  klayout -zz -r flow/gds_merge.py > $(ECO2)/final/gds.log 2>&1 \
 	  || { tail -20 $(ECO2)/final/gds.log; exit 1; }
