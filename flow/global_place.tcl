@@ -170,6 +170,35 @@ foreach channel {0 1} cells [list $upper_slices $lower_slices] other [list $lowe
 }
 
 # =============================================================================
+# Reset synchronizers beside rst_n
+# =============================================================================
+
+# The falling edge of rst_n reaches every register through the
+# synchronizers' clear arcs, within the assertion time of Event Builder
+# Interface, section 11. Left free, the placer pulls them towards their
+# loads, a millimetre south of the pin, and the repeaters on the way cost
+# 1.4 ns. They are held in a box at the core's north edge below the pin.
+set pin_box [[$block findBTerm rst_n] getBBox]
+set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set core    [$block getCoreArea]
+set half    [expr {round($reset_sync_width * $dbu / 2)}]
+set region  [odb::dbRegion_create $block reset_sync]
+odb::dbBox_create $region [expr {$pin_x - $half}] [expr {[$core yMax] - round($reset_sync_height * $dbu)}] \
+  [expr {$pin_x + $half}] [$core yMax]
+set group [odb::dbGroup_create $region reset_sync]
+set count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_reset_(core|bx)\.stage[12]\$} [$inst getName]]} {
+    $group addInst $inst
+    incr count
+  }
+}
+if {$count != 4} {
+  error "global_place: $count reset synchronizer flip-flops, 4 expected"
+}
+puts "global_place: $count reset synchronizer flip-flops beside rst_n"
+
+# =============================================================================
 # Placement
 # =============================================================================
 

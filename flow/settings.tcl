@@ -150,6 +150,11 @@ set mouth_depth      60.0
 set crossbar_width   480.0
 set crossbar_gap     60.0
 set crossbar_reach   30.0
+
+# Box of the reset synchronizers at the core's north edge, centred on rst_n
+set reset_sync_width  40.0
+set reset_sync_height 20.0
+
 set scan_chains      16
 set bunch_chain      15
 
