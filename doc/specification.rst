@@ -974,6 +974,12 @@ most of them lane bits, cross the inner edge of each region. At 420 µm the
 vertical tracks along that edge were full, and at 40 µm the gap to the array
 was full with the wires between the allocator and the lanes.
 
+The four flip-flops of the two reset synchronizers are held during global
+placement in a box 40 µm wide and 20 µm high at the core's north edge,
+centred on ``rst_n``. Left free, the placer pulled them about 1 mm towards
+their loads, and the repeaters from the pin then cost the assertion time of
+section 11.8 about 1.4 ns.
+
 11.5 Pins
 ---------
 
