@@ -48,6 +48,10 @@ cases by hand. Each fault it reported was then run as a probe in simulation
 of the mended RTL at ``FIFO_DEPTH`` 8 with one seed, outside the bench, and
 the figures below come from those probes (*Run record*, section 7.3).
 
+Round 15 reviewed the box that holds the reset synchronizers below
+``rst_n`` during global placement (*Event Builder Specification*, section
+11.4) against the requirements and the specification, by hand.
+
 
 2 Cases
 =======
@@ -59,7 +63,8 @@ against the corrected plan, cases 3.1 to 3.11 from the third round, cases
 4.1 to 4.11 from the fourth, cases 5.1 to 5.4 from the fifth, cases 6.1
 to 6.17 from the sixth, cases 7.1 to 7.18 from the seventh and cases 8.1 to
 8.11 from the eighth, and cases 9.1 to 13.12 from the ninth to the
-thirteenth, and cases 14.1 to 14.11 from the fourteenth. Cases 14.1 to
+thirteenth, cases 14.1 to 14.11 from the fourteenth and cases 15.1 to 15.3 from the
+fifteenth. Cases 14.1 to
 14.3 are the faults that release 2.1 was asked to mend, each with its bench
 run. Round 9 worked its cases by hand and in a cycle model of the
 written rules, the later rounds by hand. Cases 6.15 to
@@ -1257,6 +1262,30 @@ long wires.
        as having come early.
      - text
      - Fixed in *Event Builder Interface*, section 7.1.
+     - none needed
+   * - 15.1
+     - The box only moves the repeaters between ``rst_n`` and the reset
+       tree's root from the port's net to the synchronizer's output, so the
+       assertion would gain only one clear-to-output arc, and the recovery
+       path grows by the wire it takes over.
+     - minor
+     - None needed. The layout with the box measured about 1 ns less to the
+       last register output (*Run record*, section 7.6), and the recovery
+       slack is part of the sign-off's timing, which passed.
+     - ``make reset-assertion``, sign-off
+   * - 15.2
+     - A box centred on a pin east of 755.76 µm would reach the west macro
+       column's halo.
+     - minor
+     - None needed. ``rst_n`` lies at 738.72 µm, so the box ends at
+       758.72 µm.
+     - none
+   * - 15.3
+     - The assertion figures of section 11.8 come from run r20 and the tree
+       counts from release 1.1.
+     - text
+     - Not changed. The text names the run of each figure, and the *Run
+       record*, section 7.6, gives release 2.1's.
      - none needed
 
 The third round also recomputed the area and floorplan arithmetic, the pins
