@@ -19,17 +19,19 @@ The serializer may drop ``out_ready`` in any cycle. The block keeps
 ``out_valid`` and the word until the word is taken, and never loses or
 repeats one.
 
-Release 2.0 changes the tag rules of the event building (*Event Builder
+Release 2.1 mends three faults of release 2.0's tag rules (*Event Builder
 Interface*, section 7) and is laid out again from its RTL, with the spare
 pool of release 1.3 added to the new layout. Ports, pins, pin order,
 outline, supplies and power grid are those of the earlier releases. Section
-14 gives what changes for the chip. Sections 12 and 13 give what releases
-1.2 and 1.3 added, the event counter and the spare pool, which release 2.0
-keeps. The figures of sections 5 to 11 come from run r16, the layout of
-release 1.1, unless another run is named, and show the scale of each
-quantity. Table 14 gives release 2.0's own figures from run r24, where they
-differ. The layout figures are read from the final DEF, and the timing, drop
-and check figures from the sign-off and the hand-off checks.
+15 gives what changes for the chip, and section 14 what release 2.0 changed.
+Sections 12 and 13 give what releases 1.2 and 1.3 added, the event counter
+and the spare pool, which later releases keep. The figures of sections 5 to
+11 come from run r16, the layout of release 1.1, unless another run is
+named, and show the scale of each quantity. Tables 14 and 15 give the
+figures of releases 2.0 (run r24) and 2.1 (run r27), where they differ. The
+layout figures are read from the final DEF, and the timing, drop and check
+figures from the sign-off and the hand-off checks.
+
 
 2 Outline and keep-out
 ======================
@@ -610,3 +612,53 @@ for the chip from release 1.3.
 
 Run r24 gave SIGNOFF PASS on the release (30 checks) and on the flow's
 layout before the spare steps (29 checks) (*Run record*, section 6.8).
+
+
+15 Release 2.1
+==============
+
+Release 2.1 keeps release 2.0's ports, pins, registers and fast commands and
+changes the tag rules in three places (*Event Builder Interface*, section
+7.1):
+
+- A stray head that matches is discarded as the event is built, with
+  ``LINK_STATUS[0]``, and never written, so a timed-out link that comes back
+  just ahead of the others no longer stops the builder.
+- The second header of a link is held whenever its header queue has one,
+  also in the cycle after a head is taken. A bad header just ahead of a
+  correct one costs only itself, and a dead link beside links that jumped
+  is timed out by the dead-lane rule.
+- A jump of all links by exactly ``TAG_WINDOW`` crossings loses no
+  fragment. The tags skipped are built as empty events with every link
+  flagged, as for shorter jumps (Table 9).
+
+The layout is new again, with the reset synchronizers beside ``rst_n`` at
+the north edge. The hand-off views are made by ``make handoff`` with the
+checks of section 11. Table 15 gives what changes for the chip from release
+2.0.
+
+.. table:: Table 15. Changes from release 2.0 (run r27 against r24)
+
+   ===============================  ================================  ================================
+   Item                             Release 2.1                       Release 2.0
+   ===============================  ================================  ================================
+   Tag rules                        *Event Builder Interface*,        release 2.0's
+                                    section 7 (three changes)
+   Ports, pins and pin order        unchanged                         as release 1.1
+   Base layers                      new layout                        new layout
+   Setup slack, func, slow          +0.665 ns                         +0.546 ns
+   Hold slack, fast                 +0.083 ns                         +0.082 ns
+   Clock skew, insertion (slow)     0.369 ns, 2.014 ns                0.583 ns, 1.829 ns
+   Power, sustained workload        38.615 mW                         38.07 mW
+   IR drop, VDD                     0.132 %                           0.127 %
+   Placed cells, cell area          58,671, 1,158,899 µm²             56,840, 1,144,353 µm²
+   Reset assertion, slow            5.145 ns (a spare flip-flop)      4.746 ns
+   Scan chains 0 to 14              743 to 748 flip-flops             742 to 747 flip-flops
+   ===============================  ================================  ================================
+
+Run r27 gave SIGNOFF FAIL on the release and on the flow's layout, each on
+one goal of the project's own (power 38.615 mW against 38.5 mW on the
+release, cell area on the flow's layout), with every limit of the
+specification met. The release's reset assertion reaches one spare
+flip-flop's output at 5.145 ns, and every working register and port within
+5 ns (*Run record*, section 7.6).

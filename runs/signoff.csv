@@ -1,18 +1,18 @@
 name,figure,value
 evb,bench_cycles_per_event,3
-evb,cell_area_um2,1.06751e+06
+evb,cell_area_um2,1.08243e+06
 evb,core_area_um2,3.93192e+06
 evb,die_area_um2,4.14416e+06
-evb,excepted_endpoints,6108
+evb,excepted_endpoints,6134
 evb,exceptions,8
-evb,hold_slack_ns,0.077923
+evb,hold_slack_ns,0.082979
 evb,max_delays_ns,48.333
 evb,period_ns,8.333
-evb,power_mw,37.9562
-evb,setup_slack_ns,0.615807
-evb,synth_cells,40989
-evb,timed_endpoints,51162
-evb,wire_length_um,4.83948e+06
+evb,power_mw,38.4945
+evb,setup_slack_ns,0.751979
+evb,synth_cells,41357
+evb,timed_endpoints,51235
+evb,wire_length_um,4.87169e+06
 evb_eco1,bench_cycles_per_event,3
 evb_eco1,cell_area_um2,1.04288e+06
 evb_eco1,core_area_um2,3.93192e+06
@@ -28,16 +28,16 @@ evb_eco1,synth_cells,38650
 evb_eco1,timed_endpoints,50958
 evb_eco1,wire_length_um,4.68749e+06
 evb_eco2,bench_cycles_per_event,3
-evb_eco2,cell_area_um2,1.14435e+06
+evb_eco2,cell_area_um2,1.1589e+06
 evb_eco2,core_area_um2,3.93192e+06
 evb_eco2,die_area_um2,4.14416e+06
-evb_eco2,excepted_endpoints,6900
+evb_eco2,excepted_endpoints,6926
 evb_eco2,exceptions,8
-evb_eco2,hold_slack_ns,0.082073
+evb_eco2,hold_slack_ns,0.082842
 evb_eco2,max_delays_ns,48.333
 evb_eco2,period_ns,8.333
-evb_eco2,power_mw,38.074
-evb_eco2,setup_slack_ns,0.54579
-evb_eco2,synth_cells,40989
-evb_eco2,timed_endpoints,52856
-evb_eco2,wire_length_um,5.11906e+06
+evb_eco2,power_mw,38.6149
+evb_eco2,setup_slack_ns,0.664649
+evb_eco2,synth_cells,41357
+evb_eco2,timed_endpoints,52927
+evb_eco2,wire_length_um,5.14576e+06
