@@ -9,7 +9,15 @@
    // Resets
    logic                                 core_rst_n;
    logic                                 bx_rst_n;
-@@ -73,6 +75,12 @@
+@@ -43,6 +45,7 @@
+   logic [NUM_LINKS-1:0]                 header_valid;
+   logic [NUM_LINKS-1:0][HDR_W-1:0]      header_head;
+   logic [NUM_LINKS-1:0]                 header_pop;
++  logic [NUM_LINKS-1:0]                 header_pop_early;
+   logic [NUM_LINKS-1:0]                 header_high;
+   logic [NUM_LINKS-1:0][1:0]            head_valid;
+   logic [NUM_LINKS-1:0][1:0][31:0]      head_data;
+@@ -73,6 +76,12 @@
    logic [TAG_W-1:0]                     bunch_count;
    logic                                 orbit_error;
  
@@ -22,7 +30,16 @@
    // Ring buffer
    logic [PTR_W-1:0]                     rd_ptr;
    logic                                 retire_valid;
-@@ -154,7 +162,8 @@
+@@ -133,7 +142,7 @@
+       .header_push  (header_push[link]),
+       .header_entry (header_entry[link]),
+       .header_full  (header_full[link]),
+-      .header_pop   (header_pop[link]),
++      .header_pop_early (header_pop_early[link]),
+       .frag_open    (frag_open[link]),
+       .frag_seq     (frag_seq[link]),
+       .cfg_valid    (link_cfg_valid),
+@@ -154,7 +163,8 @@
  
    for (genvar link = 0; link < NUM_LINKS; link++) begin : u_fifo
      evb_derand_fifo #(
@@ -32,7 +49,7 @@
      ) u_link (
        .clk          (clk),
        .rst_n        (core_rst_n),
-@@ -201,6 +210,7 @@
+@@ -201,6 +211,7 @@
      .link_status_set (link_status_set),
      .status_set      (status_set),
      .bunch_count     (bunch_count),
@@ -40,7 +57,7 @@
      .rb_pending      (rb_pending),
      .rb_addr         (rb_addr),
      .rb_taken        (rb_taken),
-@@ -214,14 +224,26 @@
+@@ -214,20 +225,33 @@
      .bx_rst_n    (bx_rst_n),
      .fcmd        (fcmd),
      .bunch_count (bunch_count),
@@ -69,7 +86,14 @@
      .clk             (clk),
      .rst_n           (core_rst_n),
      .scan_en         (scan_en),
-@@ -241,6 +263,7 @@
+     .header_valid    (header_valid),
+     .header_head     (header_head),
+     .header_pop      (header_pop),
++    .header_pop_early (header_pop_early),
+     .header_high     (header_high),
+     .head_valid      (head_valid),
+     .head_data       (head_data),
+@@ -241,6 +265,7 @@
      .flush           (flush),
      .link_status_set (write_status_set),
      .status_set      (write_global_set),
@@ -77,7 +101,7 @@
      .rd_ptr          (rd_ptr),
      .retire_valid    (retire_valid),
      .retire_end      (retire_end),
-@@ -303,6 +326,7 @@
+@@ -303,6 +328,7 @@
      .rb_addr      (rb_addr),
      .rb_value     (rb_value),
      .rb_taken     (rb_taken),
@@ -101,7 +125,15 @@
    (input  logic                               clk,
     input  logic                               rst_n,
     input  logic                               scan_en,
-@@ -24,6 +27,7 @@
+@@ -14,6 +17,7 @@
+    input  logic [NUM_LINKS-1:0]               header_valid,
+    input  logic [NUM_LINKS-1:0][HDR_W-1:0]    header_head,
+    output logic [NUM_LINKS-1:0]               header_pop,
++   output logic [NUM_LINKS-1:0]               header_pop_early,
+    input  logic [NUM_LINKS-1:0]               header_high,
+ 
+    // Configuration and status
+@@ -24,6 +28,7 @@
     output logic [NUM_LINKS-1:0][2:0]          link_status,
     output logic                               status_resync,
     output logic                               status_ring_full,
@@ -109,7 +141,7 @@
  
     // Readout
     input  logic [PTR_W-1:0]                   rd_ptr,
-@@ -45,6 +49,13 @@
+@@ -45,6 +50,13 @@
     input  logic                               hdr_done);
  
    localparam logic [TAG_W-1:0] LAST_TAG = TAG_W'(ORBIT - 1);
@@ -123,7 +155,7 @@
    localparam int               HALF     = ORBIT / 2;
    localparam logic [PTR_W-1:0] RING     = PTR_W'(2048);
  
-@@ -54,22 +65,17 @@
+@@ -54,22 +66,17 @@
  
    // The enables and the window are registered here because the configuration
    // block is far away. The extra cycle still meets the four-cycle rule for enable changes.
@@ -146,14 +178,17 @@
      end
    end
  
-@@ -78,9 +84,13 @@
+@@ -78,9 +85,16 @@
    // ---------------------------------------------------------------------------
  
    // The decision looks at registered heads only. Two entries let a link give
 -  // a head every cycle while header_pop depends on registers alone.
 +  // a head every cycle, and a header is taken in the cycle that a decision
 +  // pops the head of a full register, so the second entry holds the link's
-+  // next header whenever its header queue has one.
++  // next header whenever its header queue has one. header_pop_early is the
++  // part of the pop that registers decide, a register with room; the
++  // decoders read only that part, so that the decision's late pop reaches
++  // the header queues' counts and no further.
    logic [NUM_LINKS-1:0]            has;
    logic [NUM_LINKS-1:0][HDR_W-1:0] head;
 +  logic [NUM_LINKS-1:0]            has_next;
@@ -161,7 +196,7 @@
    logic [NUM_LINKS-1:0]            head_full;
    logic [NUM_LINKS-1:0]            consume;
  
-@@ -93,13 +103,15 @@
+@@ -93,13 +107,16 @@
        .push      (header_pop[i]),
        .push_data (header_head[i]),
        .pop       (consume[i]),
@@ -177,11 +212,12 @@
    end
  
 -  assign header_pop = header_valid & ~head_full & ~flush;
-+  assign header_pop = header_valid & (~head_full | consume) & ~flush;
++  assign header_pop_early = header_valid & ~head_full & ~flush;
++  assign header_pop       = header_pop_early | (header_valid & head_full & consume & ~flush);
  
    // ---------------------------------------------------------------------------
    // Head classification
-@@ -108,15 +120,22 @@
+@@ -108,15 +125,22 @@
    logic [TAG_W-1:0] expected;
    logic [TAG_W-1:0] origin;
    logic [TAG_W-1:0] window_end;
@@ -207,7 +243,7 @@
  
    logic [NUM_LINKS-1:0][TAG_W-1:0]   head_tag;
    logic [NUM_LINKS-1:0][COUNT_W-1:0] head_count;
-@@ -127,6 +146,11 @@
+@@ -127,6 +151,11 @@
    logic [NUM_LINKS-1:0]              early;
    logic [NUM_LINKS-1:0]              late;
    logic [NUM_LINKS-1:0]              far;
@@ -219,7 +255,7 @@
  
    always_comb begin
      for (int i = 0; i < NUM_LINKS; i++) begin
-@@ -134,6 +158,7 @@
+@@ -134,6 +163,7 @@
        logic           below;
        logic           inside_end;
        logic           from_origin;
@@ -227,7 +263,7 @@
  
        {head_tag[i], head_count[i], head_cut[i], head_loss[i]} = head[i];
  
-@@ -141,21 +166,53 @@
+@@ -141,21 +171,53 @@
        below       = head_tag[i] < expected;
        inside_end  = head_tag[i] <= window_end;
        from_origin = head_tag[i] >= origin;
@@ -281,7 +317,7 @@
    logic [7:0]           timer;
    logic                 timer_expired;
    logic                 scan_prime;
-@@ -166,13 +223,19 @@
+@@ -166,13 +228,19 @@
  
    logic                 all_out;
    logic [NUM_LINKS-1:0] out_now;
@@ -302,7 +338,7 @@
    logic                 any_far;
    logic                 expired;
    logic                 decide;
-@@ -187,53 +250,105 @@
+@@ -187,53 +255,105 @@
    assign all_out     = &(timed_out | ~enable_now);
    assign out_now     = all_out ? (timed_out & ~enable_now) : timed_out;
  
@@ -432,7 +468,7 @@
    logic [NUM_LINKS-1:0] write;
    logic [NUM_LINKS-1:0] discard;
    logic [NUM_LINKS-1:0] event_flag;
-@@ -243,32 +358,66 @@
+@@ -243,32 +363,66 @@
      discard    = '0;
      event_flag = '0;
      if (build) begin
@@ -505,7 +541,7 @@
        end
  
        if (build) begin
-@@ -281,7 +430,7 @@
+@@ -281,7 +435,7 @@
        if (settle) begin
          timer         <= '0;
          timer_expired <= alloc_timeout == '0;
@@ -514,7 +550,7 @@
          timer         <= timer_next;
          timer_expired <= timer_next >= alloc_timeout;
        end else begin
-@@ -298,6 +447,8 @@
+@@ -298,6 +452,8 @@
    logic [TAG_W:0]   window_sum_next;
    logic [TAG_W-1:0] window_end_same;
    logic [TAG_W-1:0] window_end_next;
@@ -523,7 +559,7 @@
  
    assign window_sum      = {1'b0, expected} + (TAG_W + 1)'(window);
    assign window_sum_next = window_sum + 1'b1;
-@@ -306,6 +457,11 @@
+@@ -306,6 +462,11 @@
    assign window_end_next = (window_sum_next >= (TAG_W + 1)'(ORBIT)) ?
                             TAG_W'(window_sum_next - (TAG_W + 1)'(ORBIT)) : window_sum_next[TAG_W-1:0];
  
@@ -535,7 +571,7 @@
    // origin steps with expected at each build, and is recomputed from expected
    // in the cycles without one, which always follow a jump of expected
    logic [TAG_W-1:0] origin_same;
-@@ -314,6 +470,28 @@
+@@ -314,6 +475,28 @@
    assign origin_same = (expected >= TAG_W'(HALF)) ? expected - TAG_W'(HALF) : expected + TAG_W'(HALF);
    assign origin_next = (origin == LAST_TAG) ? '0 : origin + 1'b1;
  
@@ -564,7 +600,7 @@
    // ---------------------------------------------------------------------------
    // Resynchronization
    // ---------------------------------------------------------------------------
-@@ -329,7 +507,6 @@
+@@ -329,7 +512,6 @@
    // distance from the reference does, because the followed heads span less
    // than half an orbit.
    logic [TAG_W-1:0]     reference_tag;
@@ -572,7 +608,7 @@
    logic [NUM_LINKS-1:0] scan_mask;
    logic [NUM_LINKS-1:0] scan_same;
    logic                 uniform;
-@@ -418,11 +595,15 @@
+@@ -418,11 +600,15 @@
        scan_mask   <= '0;
        expected    <= '0;
        window_end  <= TAG_W'(32);
@@ -588,7 +624,7 @@
        scan_prime  <= start_scan;
        scan_age    <= scan_prime && !uniform;
        scan_pick   <= scan_age;
-@@ -472,6 +653,7 @@
+@@ -472,6 +658,7 @@
      .clk            (clk),
      .rst_n          (rst_n),
      .in_valid       (dec_load),
@@ -596,7 +632,7 @@
      .in_ready       (decision_ready),
      .in_event       (build),
      .in_tag         (expected),
-@@ -479,7 +661,7 @@
+@@ -479,7 +666,7 @@
      .in_discard     (discard),
      .in_flag        (event_flag),
      .in_count       (head_count),
@@ -605,7 +641,7 @@
      .out_valid      (res_valid),
      .out_ready      (go),
      .busy           (sum_busy),
-@@ -616,9 +798,9 @@
+@@ -616,9 +803,9 @@
        status_ring_full <= 1'b0;
      end else begin
        for (int i = 0; i < NUM_LINKS; i++) begin
@@ -617,7 +653,7 @@
        end
        status_resync    <= (scan_prime && uniform) || scan_pick;
        status_ring_full <= res_valid && res_event && !fit;
-@@ -667,6 +849,15 @@
+@@ -667,6 +854,15 @@
      expected <= LAST_TAG);
  
    a_waited_present : assert property (@(posedge clk) disable iff (!rst_n)
@@ -888,6 +924,44 @@
  
    // --------------------------------------------------------------------------
    // Bunch counter and orbit check
+--- a/rtl/evb_link_decoder.sv
++++ b/rtl/evb_link_decoder.sv
+@@ -24,7 +24,7 @@
+   output logic               header_push,
+   output logic [HDR_W-1:0]   header_entry,
+   input  logic               header_full,
+-  input  logic               header_pop,
++  input  logic               header_pop_early,
+   output logic               frag_open,
+   output logic [SEQ_W-1:0]   frag_seq,
+   output logic               cfg_valid,
+@@ -97,10 +97,14 @@
+   logic header_drop;
+ 
+   // A full queue still takes a push when an entry leaves it in the same
+-  // cycle. The pops arrive late in the cycle, so they meet the full flags in
+-  // the last gate before the push.
++  // cycle. The word pops arrive late in the cycle, so they meet the full
++  // flag in the last gate before the push. A full header queue takes a
++  // header when its head leaves for a head register with room; a head that
++  // leaves because a decision takes the held head of a full register makes
++  // room from the next cycle on, so that the decision's pop does not reach
++  // the framing.
+   assign word_drop    = word_full & (word_pop == 2'd0);
+-  assign header_drop  = header_full & ~header_pop;
++  assign header_drop  = header_full & ~header_pop_early;
+ 
+   assign header_push  = is_header & ~header_drop;
+   assign header_entry = {header_tag, header_kept, header_cut, prior_loss};
+@@ -298,7 +302,7 @@
+     else $error("channel word pushed into a full FIFO without a pop");
+ 
+   a_header_room : assert property (@(posedge clk) disable iff (!rst_n)
+-    header_push |-> !header_full || header_pop)
++    header_push |-> !header_full || header_pop_early)
+     else $error("header pushed into a full header queue without a pop");
+ 
+   a_seen_in_frag : assert property (@(posedge clk) disable iff (!rst_n)
 --- a/rtl/evb_occupancy.sv
 +++ b/rtl/evb_occupancy.sv
 @@ -10,6 +10,7 @@
@@ -1014,7 +1088,15 @@
    (input  logic                                   clk,
     input  logic                                   rst_n,
     input  logic                                   scan_en,
-@@ -29,6 +30,7 @@
+@@ -12,6 +13,7 @@
+    input  logic [NUM_LINKS-1:0]                   header_valid,
+    input  logic [NUM_LINKS-1:0][HDR_W-1:0]        header_head,
+    output logic [NUM_LINKS-1:0]                   header_pop,
++   output logic [NUM_LINKS-1:0]                   header_pop_early,
+    input  logic [NUM_LINKS-1:0]                   header_high,
+ 
+    // Channel-word FIFOs and decoders
+@@ -29,6 +31,7 @@
     output logic [NUM_LINKS-1:0]                   flush,
     output logic [NUM_LINKS-1:0][6:0]              link_status_set,
     output logic [3:0]                             status_set,
@@ -1022,7 +1104,7 @@
  
     // Readout
     input  logic [PTR_W-1:0]                       rd_ptr,
-@@ -71,7 +73,9 @@
+@@ -71,13 +74,16 @@
    // Allocator
    // ---------------------------------------------------------------------------
  
@@ -1033,7 +1115,14 @@
      .clk              (clk),
      .rst_n            (rst_n),
      .scan_en          (scan_en),
-@@ -86,6 +90,7 @@
+     .header_valid     (header_valid),
+     .header_head      (header_head),
+     .header_pop       (header_pop),
++    .header_pop_early (header_pop_early),
+     .header_high      (header_high),
+     .link_enable      (link_enable),
+     .tag_window       (tag_window),
+@@ -86,6 +92,7 @@
      .link_status      (link_status),
      .status_resync    (status_resync),
      .status_ring_full (status_ring_full),
