@@ -17,6 +17,10 @@ LAYOUT_RUN      = $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit
 ROUTED_REPAIR  := tools/routed_repair.tcl
 export ROUTED_REPAIR
 
+# Hold repair of the spare steps' fix step
+HOLD_REPAIR    := tools/hold_repair.tcl
+export HOLD_REPAIR
+
 # Arrival and required time at a port, for the check of the timing views
 PORT_TIMING    := tools/port_timing.tcl
 
