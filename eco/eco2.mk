@@ -22,7 +22,8 @@ buffer_ECO2_INPUTS := $(ECO2)/trees/$(TOP).odb eco/eco2/buffer.tcl flow/timing.t
 route_ECO2_INPUTS  := $(ECO2)/buffer/$(TOP).odb eco/eco2/route.tcl flow/timing.tcl
 repair_ECO2_INPUTS := $(ECO2)/route/$(TOP).odb eco/eco2/repair.tcl flow/same_net_gaps.tcl flow/timing.tcl \
                       flow/clock_report.tcl
-fix_ECO2_INPUTS    := $(ECO2)/repair/$(TOP).odb eco/eco2/fix.tcl $(ECO2)/timing/done flow/same_net_gaps.tcl
+fix_ECO2_INPUTS    := $(ECO2)/repair/$(TOP).odb eco/eco2/fix.tcl $(ECO2)/timing/done flow/same_net_gaps.tcl \
+                      $(HOLD_REPAIR)
 final_ECO2_INPUTS  := $(ECO2)/fix/$(TOP).odb eco/final.tcl
 
 define eco2_rules

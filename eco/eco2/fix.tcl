@@ -92,7 +92,7 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) 1
 }
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $fix_hold_margin} {
-  repair_timing -hold -hold_margin $fix_hold_margin
+  source $::env(HOLD_REPAIR)
 }
 foreach object $held {
   $object setDoNotTouch 0
