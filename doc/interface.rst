@@ -249,14 +249,15 @@ three cases, each of which sets ``LINK_STATUS[6]``:
 - the link is disabled, from the link word that reaches its pin two cycles
   after the configuration word.
 
-A full FIFO still takes a word in a cycle in which a word leaves it. A full
-header queue still takes a header in a cycle in which its head leaves for a
-free entry of the link's head register at the allocator (section 7.1). A head
-that leaves because a decision takes the head of a full head register makes
-room from the next cycle on. A channel word that finds the FIFO full
-otherwise is dropped and sets ``LINK_STATUS[4]``. Later words of the same fragment are stored if there
-is room. A header that finds the header queue full is discarded with its whole
-fragment and sets ``LINK_STATUS[5]``. The fragment is still framed by its
+A full FIFO still takes a word in a cycle in which a word leaves it. A
+channel word that finds the FIFO full otherwise is dropped and sets
+``LINK_STATUS[4]``. Later words of the same fragment are stored if there is
+room.
+
+A full header queue takes no header. A head that leaves it, for a decision
+or the sweep (section 7.1), frees an entry from the next cycle on. A header
+that finds the header queue full is discarded with its whole fragment and
+sets ``LINK_STATUS[5]``. The fragment is still framed by its
 count, and its channel words are dropped without a further status bit. The
 next header that the link delivers flags the link in its event.
 
@@ -723,10 +724,9 @@ Table 10 gives the outcome wherever requests meet on one address or resource.
    A channel word and a full FIFO          the word is stored if a word leaves in the same
                                            cycle, otherwise dropped, later words are kept if
                                            there is room, the fragment is padded and flagged
-   A header and a full header queue        the header is stored if the queue's head leaves in the
-                                           same cycle for a free entry of the head register,
-                                           otherwise the whole fragment is discarded and the
-                                           next event the link joins is flagged
+   A header and a full header queue        the whole fragment is discarded and the next event
+                                           the link joins is flagged, a head that leaves the
+                                           queue frees an entry from the next cycle on
    An event and a full ring, in-flight     the event waits and no event is dropped,
    table or assignment queue               ``STATUS[3]`` is set for a full ring
    A read and a full output buffer         the read is not issued until there is room

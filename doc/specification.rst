@@ -350,11 +350,12 @@ four assignments), 33 at depth 12, so the 6-bit number never wraps onto a
 fragment still in use.
 
 A full FIFO still takes a push in a cycle in which a word leaves it. A full
-header queue takes a header in a cycle in which its head leaves for a free
-entry of the allocator's head register, a condition of registers alone. A
-head that leaves because a decision takes the head of a full head register
-makes room from the next cycle on, so that the decision's late pop reaches
-only the header queue's count and flags, not the decoder's framing. Channel words that arrive before the first header after reset, an
+header queue takes no header, and a head that leaves it frees an entry from
+the next cycle on. The head register holds two headers whenever the queue
+has one, so a full queue's head leaves only when a decision or the sweep
+takes the register's head, late in the cycle. The decoders therefore read
+only the part of the pop that registers decide, and the late pop reaches the
+header queue's count and flags but not the decoder's framing. Channel words that arrive before the first header after reset, an
 enable or a flush belong to a fragment that began earlier and are dropped
 without a status bit. A fragment whose header finds the header queue full is
 still framed by its count, and its channel words are dropped without a further

@@ -178,17 +178,16 @@
      end
    end
  
-@@ -78,9 +85,16 @@
+@@ -78,9 +85,15 @@
    // ---------------------------------------------------------------------------
  
    // The decision looks at registered heads only. Two entries let a link give
 -  // a head every cycle while header_pop depends on registers alone.
 +  // a head every cycle, and a header is taken in the cycle that a decision
 +  // pops the head of a full register, so the second entry holds the link's
-+  // next header whenever its header queue has one. header_pop_early is the
-+  // part of the pop that registers decide, a register with room; the
-+  // decoders read only that part, so that the decision's late pop reaches
-+  // the header queues' counts and no further.
++  // next header whenever its header queue has one. The decoders read only
++  // header_pop_early, the part of the pop that registers decide, so that the
++  // decision's late pop reaches the header queues' counts and no further.
    logic [NUM_LINKS-1:0]            has;
    logic [NUM_LINKS-1:0][HDR_W-1:0] head;
 +  logic [NUM_LINKS-1:0]            has_next;
@@ -196,7 +195,7 @@
    logic [NUM_LINKS-1:0]            head_full;
    logic [NUM_LINKS-1:0]            consume;
  
-@@ -93,13 +107,16 @@
+@@ -93,13 +106,16 @@
        .push      (header_pop[i]),
        .push_data (header_head[i]),
        .pop       (consume[i]),
@@ -217,7 +216,7 @@
  
    // ---------------------------------------------------------------------------
    // Head classification
-@@ -108,15 +125,22 @@
+@@ -108,15 +124,22 @@
    logic [TAG_W-1:0] expected;
    logic [TAG_W-1:0] origin;
    logic [TAG_W-1:0] window_end;
@@ -243,7 +242,7 @@
  
    logic [NUM_LINKS-1:0][TAG_W-1:0]   head_tag;
    logic [NUM_LINKS-1:0][COUNT_W-1:0] head_count;
-@@ -127,6 +151,11 @@
+@@ -127,6 +150,11 @@
    logic [NUM_LINKS-1:0]              early;
    logic [NUM_LINKS-1:0]              late;
    logic [NUM_LINKS-1:0]              far;
@@ -255,7 +254,7 @@
  
    always_comb begin
      for (int i = 0; i < NUM_LINKS; i++) begin
-@@ -134,6 +163,7 @@
+@@ -134,6 +162,7 @@
        logic           below;
        logic           inside_end;
        logic           from_origin;
@@ -263,7 +262,7 @@
  
        {head_tag[i], head_count[i], head_cut[i], head_loss[i]} = head[i];
  
-@@ -141,21 +171,53 @@
+@@ -141,21 +170,53 @@
        below       = head_tag[i] < expected;
        inside_end  = head_tag[i] <= window_end;
        from_origin = head_tag[i] >= origin;
@@ -317,7 +316,7 @@
    logic [7:0]           timer;
    logic                 timer_expired;
    logic                 scan_prime;
-@@ -166,13 +228,19 @@
+@@ -166,13 +227,19 @@
  
    logic                 all_out;
    logic [NUM_LINKS-1:0] out_now;
@@ -338,7 +337,7 @@
    logic                 any_far;
    logic                 expired;
    logic                 decide;
-@@ -187,53 +255,105 @@
+@@ -187,53 +254,105 @@
    assign all_out     = &(timed_out | ~enable_now);
    assign out_now     = all_out ? (timed_out & ~enable_now) : timed_out;
  
@@ -468,7 +467,7 @@
    logic [NUM_LINKS-1:0] write;
    logic [NUM_LINKS-1:0] discard;
    logic [NUM_LINKS-1:0] event_flag;
-@@ -243,32 +363,66 @@
+@@ -243,32 +362,66 @@
      discard    = '0;
      event_flag = '0;
      if (build) begin
@@ -541,7 +540,7 @@
        end
  
        if (build) begin
-@@ -281,7 +435,7 @@
+@@ -281,7 +434,7 @@
        if (settle) begin
          timer         <= '0;
          timer_expired <= alloc_timeout == '0;
@@ -550,7 +549,7 @@
          timer         <= timer_next;
          timer_expired <= timer_next >= alloc_timeout;
        end else begin
-@@ -298,6 +452,8 @@
+@@ -298,6 +451,8 @@
    logic [TAG_W:0]   window_sum_next;
    logic [TAG_W-1:0] window_end_same;
    logic [TAG_W-1:0] window_end_next;
@@ -559,7 +558,7 @@
  
    assign window_sum      = {1'b0, expected} + (TAG_W + 1)'(window);
    assign window_sum_next = window_sum + 1'b1;
-@@ -306,6 +462,11 @@
+@@ -306,6 +461,11 @@
    assign window_end_next = (window_sum_next >= (TAG_W + 1)'(ORBIT)) ?
                             TAG_W'(window_sum_next - (TAG_W + 1)'(ORBIT)) : window_sum_next[TAG_W-1:0];
  
@@ -571,7 +570,7 @@
    // origin steps with expected at each build, and is recomputed from expected
    // in the cycles without one, which always follow a jump of expected
    logic [TAG_W-1:0] origin_same;
-@@ -314,6 +475,28 @@
+@@ -314,6 +474,28 @@
    assign origin_same = (expected >= TAG_W'(HALF)) ? expected - TAG_W'(HALF) : expected + TAG_W'(HALF);
    assign origin_next = (origin == LAST_TAG) ? '0 : origin + 1'b1;
  
@@ -600,7 +599,7 @@
    // ---------------------------------------------------------------------------
    // Resynchronization
    // ---------------------------------------------------------------------------
-@@ -329,7 +512,6 @@
+@@ -329,7 +511,6 @@
    // distance from the reference does, because the followed heads span less
    // than half an orbit.
    logic [TAG_W-1:0]     reference_tag;
@@ -608,7 +607,7 @@
    logic [NUM_LINKS-1:0] scan_mask;
    logic [NUM_LINKS-1:0] scan_same;
    logic                 uniform;
-@@ -418,11 +600,15 @@
+@@ -418,11 +599,15 @@
        scan_mask   <= '0;
        expected    <= '0;
        window_end  <= TAG_W'(32);
@@ -624,7 +623,7 @@
        scan_prime  <= start_scan;
        scan_age    <= scan_prime && !uniform;
        scan_pick   <= scan_age;
-@@ -472,6 +658,7 @@
+@@ -472,6 +657,7 @@
      .clk            (clk),
      .rst_n          (rst_n),
      .in_valid       (dec_load),
@@ -632,7 +631,7 @@
      .in_ready       (decision_ready),
      .in_event       (build),
      .in_tag         (expected),
-@@ -479,7 +666,7 @@
+@@ -479,7 +665,7 @@
      .in_discard     (discard),
      .in_flag        (event_flag),
      .in_count       (head_count),
@@ -641,7 +640,7 @@
      .out_valid      (res_valid),
      .out_ready      (go),
      .busy           (sum_busy),
-@@ -616,9 +803,9 @@
+@@ -616,9 +802,9 @@
        status_ring_full <= 1'b0;
      end else begin
        for (int i = 0; i < NUM_LINKS; i++) begin
@@ -653,7 +652,7 @@
        end
        status_resync    <= (scan_prime && uniform) || scan_pick;
        status_ring_full <= res_valid && res_event && !fit;
-@@ -667,6 +854,15 @@
+@@ -667,6 +853,15 @@
      expected <= LAST_TAG);
  
    a_waited_present : assert property (@(posedge clk) disable iff (!rst_n)
@@ -935,18 +934,20 @@
    output logic               frag_open,
    output logic [SEQ_W-1:0]   frag_seq,
    output logic               cfg_valid,
-@@ -97,10 +97,14 @@
+@@ -96,11 +96,15 @@
+   logic word_drop;
    logic header_drop;
  
-   // A full queue still takes a push when an entry leaves it in the same
+-  // A full queue still takes a push when an entry leaves it in the same
 -  // cycle. The pops arrive late in the cycle, so they meet the full flags in
 -  // the last gate before the push.
-+  // cycle. The word pops arrive late in the cycle, so they meet the full
-+  // flag in the last gate before the push. A full header queue takes a
-+  // header when its head leaves for a head register with room; a head that
-+  // leaves because a decision takes the held head of a full register makes
-+  // room from the next cycle on, so that the decision's pop does not reach
-+  // the framing.
++  // A full FIFO still takes a push when a word leaves it in the same cycle.
++  // The word pops arrive late in the cycle, so they meet the full flag in
++  // the last gate before the push. The header side sees only the pop that
++  // registers decide, so that a decision's late pop does not reach the
++  // framing. The head register is full whenever the queue holds a header,
++  // so a full header queue takes no header, and a head that a decision
++  // takes frees an entry from the next cycle on.
    assign word_drop    = word_full & (word_pop == 2'd0);
 -  assign header_drop  = header_full & ~header_pop;
 +  assign header_drop  = header_full & ~header_pop_early;
