@@ -8,12 +8,13 @@
      "rtl/evb_occupancy.sv",
      "rtl/evb_event_table.sv",
      "rtl/evb_allocator.sv",
-@@ -51,7 +52,7 @@
+@@ -51,8 +52,8 @@
        "+test=workload",
        "+test=bursts",
        "+test=stalls",
 -      "+test=tags",
 +      "+test=tags,early_head,stale,rejoin,held_late,stale_second,sweep,stray_match,second_header,window_jump",
        "+test=errors",
-       "+test=overflow",
+-      "+test=overflow",
++      "+test=overflow,queue_full",
        "+test=config",
