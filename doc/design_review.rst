@@ -52,6 +52,13 @@ Round 15 reviewed the box that holds the reset synchronizers below
 ``rst_n`` during global placement (*Event Builder Specification*, section
 11.4) against the requirements and the specification, by hand.
 
+Round 16 reviewed the rule of a full header queue of release 2.2, in which
+the decoders read only the part of the header pop that registers decide
+(*Event Builder Interface*, section 6 and Table 10, and *Event Builder
+Specification*, section 5.1), against the requirements and the two
+documents, by hand. The wording was changed after the round as cases 16.1
+and 16.2 give.
+
 
 2 Cases
 =======
@@ -63,8 +70,8 @@ against the corrected plan, cases 3.1 to 3.11 from the third round, cases
 4.1 to 4.11 from the fourth, cases 5.1 to 5.4 from the fifth, cases 6.1
 to 6.17 from the sixth, cases 7.1 to 7.18 from the seventh and cases 8.1 to
 8.11 from the eighth, and cases 9.1 to 13.12 from the ninth to the
-thirteenth, cases 14.1 to 14.11 from the fourteenth and cases 15.1 to 15.3 from the
-fifteenth. Cases 14.1 to
+thirteenth, cases 14.1 to 14.11 from the fourteenth, cases 15.1 to 15.3 from the
+fifteenth and cases 16.1 to 16.4 from the sixteenth. Cases 14.1 to
 14.3 are the faults that release 2.1 was asked to mend, each with its bench
 run. Round 9 worked its cases by hand and in a cycle model of the
 written rules, the later rounds by hand. Cases 6.15 to
@@ -1287,6 +1294,44 @@ long wires.
      - Not changed. The text names the run of each figure, and the *Run
        record*, section 7.6, gives release 2.1's.
      - none needed
+   * - 16.1
+     - The head register holds two headers whenever the header queue holds
+       one, so a full queue's head never leaves for a free entry, and the
+       rule read as if a full queue could still take a header. It named
+       only the decision's pop, while the sweep also takes heads.
+     - minor
+     - Fixed in *Event Builder Interface*, section 6 and Table 10, and
+       *Event Builder Specification*, section 5.1: a full header queue
+       takes no header, and a head that leaves it for a decision or the
+       sweep frees an entry from the next cycle on.
+     - ``queue_full``
+   * - 16.2
+     - In section 6 of the interface the FIFO's "otherwise" followed the
+       header queue's sentences.
+     - text
+     - Fixed: the FIFO's sentences stand together, the header queue's in a
+       paragraph of their own.
+     - none needed
+   * - 16.3
+     - Whether a header that reaches a full queue is kept depends on the
+       cycle of the decision that frees it, which the ports do not show.
+       With every queue full behind a stalled readout, one cycle decides
+       whether a tag is lost on all links. The rule of release 2.1 had the
+       same dependence one cycle later.
+     - minor
+     - Not changed. The rule is exact in cycles, and the bench's model
+       predicts it from the decisions it models. No bound from port events
+       is given.
+     - none
+   * - 16.4
+     - The pressure condition counts no early head, so seven links that
+       jump ahead within the window beside a silent waited-for link wait
+       for the allocation timer, and about eight fragments a link are
+       discarded at full header queues. This is case 14.7 again, outside
+       the change.
+     - minor
+     - Not fixed, as case 14.7.
+     - none
 
 The third round also recomputed the area and floorplan arithmetic, the pins
 per edge, the port and path budgets, the reset release, the free space against
@@ -1340,6 +1385,19 @@ one to three cycles ahead of a correct header beside a link up to four
 cycles late, back-to-back decisions after a lag of 13 crossings, one link
 enabled, the first decision after reset, one event per crossing and the
 lag rows of Table 9, and found no other fault.
+
+Round 16 also worked the pressure level of 14 at each ``FIFO_DEPTH``, a
+silent link after reset beside continuous traffic, a dead lane followed by
+two discard decisions and a resynchronization, 62-word fragments in a row
+with the in-flight table full, a timed-out link sending stale headers at one
+a cycle, header-only fragments at one a cycle with a decision every cycle, a
+full ring, in-flight table or assignment queue, flush and disable, the status
+bits and the flag of the next event, the pressure count against the late
+pop, and the figures of Tables 8 and 9 and sections 8.1 to 8.5 of the
+specification. It found the loss bounded by one fragment a link for each
+time a queue fills, against the rule of release 2.1, and no other fault.
+The silent link after reset, whose queue reaches 16 one cycle before the
+first pop in its estimate, has no bench run of its own.
 
 The cases marked none or probe only in the last column have no bench run of
 their own. The bench runs the cases that each change was asked to cover
