@@ -1319,9 +1319,10 @@ long wires.
        whether a tag is lost on all links. The rule of release 2.1 had the
        same dependence one cycle later.
      - minor
-     - Not changed. The rule is exact in cycles, and the bench's model
-       predicts it from the decisions it models. No bound from port events
-       is given.
+     - Not changed. The rule is exact in cycles. The bench's
+       ``queue_full`` run derives the decision's cycle from the documented
+       latencies, in a case that the allocation timer decides. No bound
+       from port events is given.
      - none
    * - 16.4
      - The pressure condition counts no early head, so seven links that

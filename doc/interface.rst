@@ -256,9 +256,10 @@ room.
 
 A full header queue takes no header. A head that leaves it, for a decision
 or the sweep (section 7.1), frees an entry from the next cycle on. A header
-that finds the header queue full is discarded with its whole fragment and
-sets ``LINK_STATUS[5]``. The fragment is still framed by its
-count, and its channel words are dropped without a further status bit. The
+meets its queue in the cycle after it reaches its pin. One that finds the
+header queue full is discarded with its whole fragment and sets
+``LINK_STATUS[5]``. The fragment is still framed by its count, and its
+channel words are dropped without a further status bit. The
 next header that the link delivers flags the link in its event.
 
 A channel word with no open fragment is dropped and sets ``LINK_STATUS[6]``.
