@@ -1,18 +1,18 @@
 name,figure,value
 evb,bench_cycles_per_event,3
-evb,cell_area_um2,1.08243e+06
+evb,cell_area_um2,1.07543e+06
 evb,core_area_um2,3.93192e+06
 evb,die_area_um2,4.14416e+06
-evb,excepted_endpoints,6134
+evb,excepted_endpoints,6132
 evb,exceptions,8
-evb,hold_slack_ns,0.082979
+evb,hold_slack_ns,0.064339
 evb,max_delays_ns,48.333
 evb,period_ns,8.333
-evb,power_mw,38.4945
-evb,setup_slack_ns,0.751979
-evb,synth_cells,41357
-evb,timed_endpoints,51235
-evb,wire_length_um,4.87169e+06
+evb,power_mw,38.476
+evb,setup_slack_ns,0.769862
+evb,synth_cells,41434
+evb,timed_endpoints,51234
+evb,wire_length_um,4.83724e+06
 evb_eco1,bench_cycles_per_event,3
 evb_eco1,cell_area_um2,1.04288e+06
 evb_eco1,core_area_um2,3.93192e+06
@@ -28,16 +28,16 @@ evb_eco1,synth_cells,38650
 evb_eco1,timed_endpoints,50958
 evb_eco1,wire_length_um,4.68749e+06
 evb_eco2,bench_cycles_per_event,3
-evb_eco2,cell_area_um2,1.1589e+06
+evb_eco2,cell_area_um2,1.15187e+06
 evb_eco2,core_area_um2,3.93192e+06
 evb_eco2,die_area_um2,4.14416e+06
-evb_eco2,excepted_endpoints,6926
+evb_eco2,excepted_endpoints,6924
 evb_eco2,exceptions,8
-evb_eco2,hold_slack_ns,0.082842
+evb_eco2,hold_slack_ns,0.072013
 evb_eco2,max_delays_ns,48.333
 evb_eco2,period_ns,8.333
-evb_eco2,power_mw,38.6149
-evb_eco2,setup_slack_ns,0.664649
-evb_eco2,synth_cells,41357
-evb_eco2,timed_endpoints,52927
-evb_eco2,wire_length_um,5.14576e+06
+evb_eco2,power_mw,38.5957
+evb_eco2,setup_slack_ns,0.764677
+evb_eco2,synth_cells,41434
+evb_eco2,timed_endpoints,52924
+evb_eco2,wire_length_um,5.11682e+06
