@@ -19,16 +19,18 @@ The serializer may drop ``out_ready`` in any cycle. The block keeps
 ``out_valid`` and the word until the word is taken, and never loses or
 repeats one.
 
-Release 2.1 mends three faults of release 2.0's tag rules (*Event Builder
-Interface*, section 7) and is laid out again from its RTL, with the spare
-pool of release 1.3 added to the new layout. Ports, pins, pin order,
-outline, supplies and power grid are those of the earlier releases. Section
-15 gives what changes for the chip, and section 14 what release 2.0 changed.
+Release 2.2 keeps release 2.1's tag rules (*Event Builder Interface*,
+section 7), changes the rule of a full header queue (section 6 there) and
+is laid out again from its RTL, with the spare pool of release 1.3 added to
+the new layout. Ports, pins, pin order, outline, supplies and power grid
+are those of the earlier releases. Section 16 gives what changes for the
+chip, and sections 15 and 14 what releases 2.1 and 2.0 changed.
 Sections 12 and 13 give what releases 1.2 and 1.3 added, the event counter
 and the spare pool, which later releases keep. The figures of sections 5 to
 11 come from run r16, the layout of release 1.1, unless another run is
-named, and show the scale of each quantity. Tables 14 and 15 give the
-figures of releases 2.0 (run r24) and 2.1 (run r27), where they differ. The
+named, and show the scale of each quantity. Tables 14, 15 and 16 give the
+figures of releases 2.0 (run r24), 2.1 (run r27) and 2.2 (run r28), where
+they differ. The
 layout figures are read from the final DEF, and the timing, drop and check
 figures from the sign-off and the hand-off checks.
 
@@ -662,3 +664,42 @@ release, cell area on the flow's layout), with every limit of the
 specification met. The release's reset assertion reaches one spare
 flip-flop's output at 5.145 ns, and every working register and port within
 5 ns (*Run record*, section 7.6).
+
+
+16 Release 2.2
+==============
+
+Release 2.2 keeps release 2.1's ports, pins, registers, fast commands and
+tag rules. A full header queue now takes no header, and a head that leaves
+it frees an entry from the next cycle on (*Event Builder Interface*,
+section 6 and Table 10). Before, a header that arrived in the cycle in which
+a decision took the queue's head was stored, and one a cycle later was
+discarded. Now the first is discarded and the second stored, so a link
+loses at most one more fragment each time its header queue fills.
+
+The layout is new again. The routed repair and the spare steps add hold
+buffers only where an end misses its margin, so the release holds about
+1,100 fewer cells. Table 16 gives what changes for the chip from release
+2.1.
+
+.. table:: Table 16. Changes from release 2.1 (run r28 against r27)
+
+   ===============================  ================================  ================================
+   Item                             Release 2.2                       Release 2.1
+   ===============================  ================================  ================================
+   Header queue full                takes no header                   takes a header in the cycle a
+                                                                      decision frees an entry
+   Ports, pins and pin order        unchanged                         as release 1.1
+   Base layers                      new layout                        new layout
+   Setup slack, func, slow          +0.765 ns                         +0.665 ns
+   Hold slack, fast                 +0.072 ns                         +0.083 ns
+   Power, sustained workload        38.596 mW                         38.615 mW
+   Placed cells, cell area          57,530, 1,151,872 µm²              58,671, 1,158,899 µm²
+   Reset assertion, slow            4.611 ns                          5.145 ns (a spare flip-flop)
+   ===============================  ================================  ================================
+
+Run r28 gave SIGNOFF FAIL on the release on one goal of the project's own,
+power (38.596 mW against 38.5 mW), with every limit of the specification
+met. The reset assertion reaches the last register output at 4.611 ns and
+the last port at 4.176 ns (*Run record*, section 8.3).
+
