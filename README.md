@@ -9,7 +9,7 @@ same PLL, full scan on 16 chains and clock gating.
 
 ![Final placement](doc/evb_eco2_layout.png)
 
-The picture shows the final placement of release 2.1 (run r27), each cell
+The picture shows the final placement of release 2.2 (run r28), each cell
 coloured by its unit: link decoders orange, FIFOs light blue, write lanes
 green, the crossbar's arbiters yellow, the allocator pink, the bank slices
 white in their channels, the readout red-orange, configuration and fast
@@ -25,82 +25,119 @@ from the final DEF by `make eco2-picture` (`scripts/layout_picture.py`), and
 
 ## Status
 
-Release 2.1 is run r27: `make signoff SIGNOFF_FLAGS=--record THREADS=8
-SIGNOFF_THREADS=12` on a clean clone of `a7f2517` under the project folder.
-It gave **SIGNOFF FAIL** on `signoff/evb.toml`, the flow's layout, on one
-goal of the project's own: cell area 1,082,427 µm² against 1,081,055 µm²
-(0.13 % over). Its 28 other checks passed, the lock comparison and every
-limit of the specification among them (setup +0.752 ns, hold +0.083 ns,
-38.495 mW against the goal of 38.5 mW). It gave **SIGNOFF FAIL** on `signoff/evb_eco2.toml`, the release with the spare pool, on its power goal: 38.615 mW against 38.5 mW (0.3 % over). The release's 29 other checks passed, its parasitics among them (setup +0.665 ns, hold +0.083 ns, 1,158,899 µm² within its goal, the frozen start kept, no cell moved, 5,500 added). The design is
-therefore not signed off at its goals (*Run record*, sections 7.4 to 7.6,
-`runs/r27_signoff.txt`). Two targets of the specification that the sign-off
-command does not judge stay in `signoff/pending`: no global-route overflow,
-missed by a few tracks with free tracks beside them, and the clock tree's
-slow-corner slew aim at inputs of its own buffers.
+Release 2.2 is run r28: `make signoff SIGNOFF_FLAGS=--record THREADS=8
+SIGNOFF_THREADS=12` on a clean clone of `6287934` under the project folder,
+whose layouts, checks and release sign-off stand, and run r29, the flow
+layout's sign-off repeated on r28's clone and build (`make signoff-run-evb
+SIGNOFF_FLAGS=--record`), since r28's bench and mutant builds of that
+sign-off were stopped from outside the run (*Run record*, section 8.3).
+r29 gave **SIGNOFF PASS** on `signoff/evb.toml`, the flow's layout: 29
+checks passed, the lock comparison, the bench (16 of 16), coverage (100 %
+of lines, 99.71 % of branches), mutants and every goal among them (setup
++0.770 ns, hold +0.064 ns, 38.476 mW, 1,075,426 µm²).
+r28 gave **SIGNOFF FAIL** on `signoff/evb_eco2.toml`, the release with the
+spare pool, on its power goal only: 38.596 mW against 38.5 mW (0.25 %
+over). The release's 29 other checks passed, the bench, coverage, mutants
+and every limit of the specification among them (setup +0.765 ns, hold
++0.072 ns, 1,151,872 µm² and 57,530 placed cells within their goals, the
+frozen start kept, no cell moved, 5,511 added). The release is therefore not
+signed off at its goals (*Run record*, section 8, `runs/r28_signoff.txt`).
+Two targets of the specification that the sign-off command does not judge
+stay in `signoff/pending`: no global-route overflow, missed by a few tracks
+with free tracks beside them, and the clock tree's slow-corner slew aim at
+inputs of its own buffers.
 
-The bench (16 of 16 runs), coverage (100 % of lines, 99.71 % of branches)
-and mutants (100 % and 100 %) passed in both sign-offs, and `make
-bench-depth` passed at depths 8, 10 and 12. The mend of the pop path costs
-the flow's layout 1,865 placed cells over release 2.0, so `make cell-goal`
-fails (52,973 against 51,890), and it costs the area and power figures of
-Table 1. The first sign-off of release 2.1 (r25) found two more faults that
-r27 answers: the reset synchronizers had drifted 1 mm from `rst_n` and the
-assertion took 5.672 ns against 5 ns, and one net of the release's DEF was
-read by sign-off in two pieces.
+Every project check passed on both layouts in r28: the cell goals (51,821
+against 51,890 and 57,530 against 58,163), the reset assertion (4.611 ns on
+the release), the spare reach, `make bench-depth` at depths 8, 10 and 12
+(27 runs), the measurement, the hand-off views and the rest. Release 2.2
+keeps release 2.1's tag rules and changes the rule of a full header queue,
+so that the decision's late pop no longer reaches the link decoders, and
+its repairs add hold buffers only where an end misses its margin.
 
 **RTL.** The frozen sources are those of release 1.1 (`rtl/`, `tb/`,
 `design.json`, RTL of commit `89a4883` with two power changes). The RTL, the
 testbench and the model of the current release stand as patches in `eco/`
 (`rtl.patch`, `tb.patch`, `design.patch`), which make applies to a copy in
 `build/src`. The flow, the bench and every check read that copy. Release
-2.1's patch holds the event counter of release 1.2 and the tag rules of
-release 2.1 (*Event Builder Interface*, section 7). Ports, pins, pin order
-and outline are unchanged since release 1.0. The synthesized netlist holds
-41,357 standard cells.
+2.2's patch holds the event counter of release 1.2, the tag rules of
+release 2.1 (*Event Builder Interface*, section 7) and release 2.2's rule of
+a full header queue (section 6 there). Ports, pins, pin order and outline
+are unchanged since release 1.0. The synthesized netlist holds 41,434
+standard cells.
 
-Table 1 gives each target against its measured result in release 2.1 and in
-release 2.0. Every figure of the release 2.1 column comes from run r27
-(`runs/r27_signoff.txt`, commit `a7f2517`), and every figure of the
-release 2.0 column from run r24 (commit `649c336`), unless the row names
+Table 1 gives each target against its measured result in release 2.2 and in
+release 2.1. Every figure of the release 2.2 column comes from run r28
+(`runs/r28_signoff.txt`, commit `6287934`), and every figure of the
+release 2.1 column from run r27 (commit `a7f2517`), unless the row names
 another source. Earlier releases' figures are in `runs/README.rst`.
 
-| Target | Requirements or goal | Release 2.1 (r27) | Release 2.0 (r24) |
+| Target | Requirements or goal | Release 2.2 (r28) | Release 2.1 (r27) |
 |---|---|---|---|
-| Setup, 120 MHz, 5 % OCV, extracted | slack >= 0; goal >= 0.5 ns | +0.665 ns (func, slow), +17.462 ns (shift); flow's layout +0.752 ns | +0.546 ns (func, slow), +17.554 ns (shift); flow's layout +0.616 ns |
-| Hold, every corner and mode | slack >= 0; goal >= 0.05 ns | +0.083 ns (fast), +0.268 ns (slow); flow's layout +0.083 ns | +0.082 ns (fast), +0.268 ns (slow); flow's layout +0.078 ns |
+| Setup, 120 MHz, 5 % OCV, extracted | slack >= 0; goal >= 0.5 ns | +0.765 ns (func, slow), +17.492 ns (shift); flow's layout +0.770 ns | +0.665 ns (func, slow), +17.462 ns (shift); flow's layout +0.752 ns |
+| Hold, every corner and mode | slack >= 0; goal >= 0.05 ns | +0.072 ns (fast), +0.177 ns (slow); flow's layout +0.064 ns | +0.083 ns (fast), +0.268 ns (slow); flow's layout +0.083 ns |
 | Reset recovery and removal | slack >= 0 | met in every mode and corner (sign-off slack) | met in every mode and corner (sign-off slack) |
 | Clock uncertainty | 250 ps setup, 50 ps hold | as specified in both modes | as specified in both modes |
-| Port budgets | links 3.3 ns in, `out_*` 3.75 ns, `fcmd` 12.5 ns | as specified; port register skew 0.187 ns | as specified; port register skew 0.096 ns |
-| Clock tree | fanout 8, SRAM clock 0.8 ns early, slew at most 150 ps (typical) | skew 0.369 ns, insertion 2.014 ns (slow); slew 81 ps (typical, sign-off); flow's layout skew 0.327 ns; the spare steps' clock pins within 90.2 ps at the slow corner (`make clock-slew`, worst at `spare_22_flop_2/CLK`) | skew 0.583 ns, insertion 1.829 ns (slow); slew 81 ps (typical, sign-off); the spare steps' clock pins within 131.2 ps at the slow corner (`make clock-slew`, worst at `spare_gate_root/CLK`); the spare flip-flops at the ungated ones' depth |
-| Read latency, request to output port | at most 5 cycles | 5 cycles (`make latency`) on the flow's layout, and on the release's checks | 5 cycles (`make latency`), and the measurement on the release's netlist passes |
-| Next-event allocation | one cycle | as release 2.0 | one reservation per cycle by design; back-to-back header-only events in the bench |
-| Event rate | at most 3.0 cycles per event | 3.00 (bench); 2.999 (measurement on the flow's netlist), 2.999 on the RTL in the release's checks | 3.00 (bench); 2.999 (measurement on the release's netlist) |
-| Tag rules | *Event Builder Interface*, section 7 | bench 16 of 16 with `stray_match`, `second_header` and `window_jump` beside the runs of release 2.0; the run list and `long_depth` at depths 8, 10 and 12 pass (`make bench-depth`); open review cases below | bench 16 of 16 with `rejoin`, `early_head`, `stale`, `held_late`, `stale_second` and `sweep`; `long_depth` and the run list at depths 10 and 12 pass (`make bench-depth`) |
-| Event counter | ECR and `EVENT_COUNT` as *Event Builder Interface*, section 10.2 | wrap bench on the RTL passes (`make counter-wrap`, flow's layout checks) | wrap bench on the RTL and the release's netlist (`make counter-wrap`) passes |
-| Power, sustained workload | goal <= 38.5 mW | **38.615 mW, over the goal** (sign-off goal fails); flow's layout 38.495 mW | 38.07 mW; flow's layout 37.96 mW |
-| Static IR drop | 3 % per rail | 0.132 % (1.58 mV) on VDD, supplies ideal at the TopMetal1 pins | 0.127 % (1.53 mV) on VDD, supplies ideal at the TopMetal1 pins |
-| Bench, coverage, mutants | 90 % of lines and branches | 16 of 16; 100 % lines, 99.71 % branches; mutants 100 % and 100 % | 16 of 16; 100 % lines, 99.70 % branches; mutants 100 % and 100 % |
-| Scan | 16 chains, every flop | chains 0 to 14 hold 743 to 748 flops, 11,189 in all with the 396 spare flops (`make spare-reach`); flow's layout 16 chains shift 10,793 flops | 16 chains shift 11,177 flops; chains 0 to 14 hold 742 to 747, with the 396 spare flops |
-| No control output unknown after reset | four-state simulation | pass, 401 words, on the release's and the flow's netlists | pass, 401 words, on the release's netlist |
+| Port budgets | links 3.3 ns in, `out_*` 3.75 ns, `fcmd` 12.5 ns | as specified; port register skew 0.109 ns | as specified; port register skew 0.187 ns |
+| Clock tree | fanout 8, SRAM clock 0.8 ns early, slew at most 150 ps (typical) | skew 0.415 ns, insertion 2.186 ns (slow); slew 80.5 ps (typical, sign-off); flow's layout skew 0.258 ns; the spare steps' clock pins within 92.6 ps at the slow corner (`make clock-slew`, worst at `spare_38_flop_1/CLK`) | skew 0.369 ns, insertion 2.014 ns (slow); slew 81 ps (typical, sign-off); flow's layout skew 0.327 ns; the spare steps' clock pins within 90.2 ps at the slow corner (`make clock-slew`, worst at `spare_22_flop_2/CLK`) |
+| Read latency, request to output port | at most 5 cycles | 5 cycles (`make latency`) on both layouts | 5 cycles (`make latency`) on the flow's layout, and on the release's checks |
+| Next-event allocation | one cycle | as release 2.0 | as release 2.0 |
+| Event rate | at most 3.0 cycles per event | 3.00 (bench); 2.999 (measurement on the RTL and on both netlists) | 3.00 (bench); 2.999 (measurement on the flow's netlist), 2.999 on the RTL in the release's checks |
+| Tag rules | *Event Builder Interface*, section 7 | bench 16 of 16 with `queue_full` in the overflow entry beside the runs of release 2.1; the run list and `long_depth` at depths 8, 10 and 12 pass (`make bench-depth`, 27 runs); open review cases below | bench 16 of 16 with `stray_match`, `second_header` and `window_jump` beside the runs of release 2.0; the run list and `long_depth` at depths 8, 10 and 12 pass (`make bench-depth`); open review cases below |
+| Event counter | ECR and `EVENT_COUNT` as *Event Builder Interface*, section 10.2 | wrap bench on the RTL and on the flow's and the release's netlists passes (`make counter-wrap`) | wrap bench on the RTL passes (`make counter-wrap`, flow's layout checks) |
+| Power, sustained workload | goal <= 38.5 mW | **38.596 mW, over the goal** (sign-off goal fails); flow's layout 38.476 mW | **38.615 mW, over the goal** (sign-off goal fails); flow's layout 38.495 mW |
+| Static IR drop | 3 % per rail | 0.114 % (1.36 mV) on VDD, supplies ideal at the TopMetal1 pins | 0.132 % (1.58 mV) on VDD, supplies ideal at the TopMetal1 pins |
+| Bench, coverage, mutants | 90 % of lines and branches | 16 of 16; 100 % lines, 99.71 % branches; mutants 100 % and 100 % (release) | 16 of 16; 100 % lines, 99.71 % branches; mutants 100 % and 100 % |
+| Scan | 16 chains, every flop | chains 0 to 14 hold 743 to 748 flops, 11,189 in all with the 396 spare flops; flow's layout 16 chains shift 10,793 flops | chains 0 to 14 hold 743 to 748 flops, 11,189 in all with the 396 spare flops (`make spare-reach`); flow's layout 16 chains shift 10,793 flops |
+| No control output unknown after reset | four-state simulation | pass, 401 words, on the release's and the flow's netlists | pass, 401 words, on the release's and the flow's netlists |
 | Withdrawn 512x64 shape | absent from library list and netlist | absent | absent |
-| Keep-out, TopMetal2, pins, macros, layers | empty keep-out, no TopMetal2 shape | all pass on the release's and the flow's final DEFs | all pass on the release's final DEF |
-| DRC, LVS | no marker | 0 markers; LVS pass; extra-rule decks not finished on this layout (below) | 0 markers; LVS pass; extra-rule decks not run on this layout |
-| Global routing | no overflow before detailed routing | flow's route 10 tracks over the adjusted capacity on 10 gcell edges, none short of tracks, 6 on 6 after the antenna repair; the spare steps' incremental route of 1,941 nets with no edge over after its reroute; detailed routes with 0 violations (in `signoff/pending`) | flow's route 9 tracks over the adjusted capacity on 9 gcell edges, none short of tracks; the spare steps' incremental route of 1,969 nets 2 tracks over on 2 edges, with free tracks; detailed routes with 0 violations (in `signoff/pending`) |
-| Reset assertion | every register output and output port within 5 ns at the slow corner | **one spare flip-flop's output at 5.145 ns on the release, over 5 ns**, 4.556 ns at a port; flow's layout 4.666 ns at a register output, 4.479 ns at a port (`make reset-assertion`) | 4.746 ns at a register output (a spare flip-flop), 4.149 ns at `out_data[49]`; 3,443 registers cleared (`make reset-assertion`) |
-| Reset-tree noise | no clear net over its noise margin | 1,602 nets within their margins at each corner on the release; flow's layout 1,533 nets within their margins | 1,605 nets within their margins at each corner, `make reset-noise` |
-| Timing views against flat timing | within 25 ps | every quantity within 25 ps at every corner on the release and on the flow's layout (`make check-liberty`); flow's layout every quantity within 25 ps | every quantity within 25 ps at every corner (`make check-liberty`), on the release and on the flow's layout |
-| Spare steps: `[frozen]` | ports, pins, pin order, outline and placement of the flow's layout kept | pass against the flow's layout | pass against the flow's layout: ports, pins, pin order, outline and placement kept |
-| Spare steps: cells moved, added | moved 0; added <= 6,273 | 0 moved; 5,500 added (sign-off's count), none removed | 0 moved; 5,534 added (sign-off's count), none removed; 3,533 nets routed again |
-| Size | about 29,000 cells as placed (about 51,500 by the specification); goals 51,890 and 58,163 | 58,671 placed cells by sign-off's count (58,671 in `make eco2-cell-goal` too, over the release's goal of 58,163); **the flow's layout 52,973, over its goal of 51,890** | 56,840 placed cells (goal at most 58,163, `make eco2-cell-goal`); the flow's layout 51,108 (goal at most 51,890) |
-| Cell area | goals <= 1,081,055 µm² (flow's layout) and <= 1,159,107 µm² (release) | 1,158,899 µm² (release, within its goal); **1,082,427 µm² on the flow's layout, over its goal** (sign-off goal fails) | 1,144,353 µm² (release), 1,067,509 µm² (flow's layout) |
+| Keep-out, TopMetal2, pins, macros, layers | empty keep-out, no TopMetal2 shape | all pass on the release's and the flow's final DEFs | all pass on the release's and the flow's final DEFs |
+| DRC, LVS | no marker | 0 markers; LVS pass; extra-rule decks not run on this layout | 0 markers; LVS pass; extra-rule decks not finished on this layout (below) |
+| Global routing | no overflow before detailed routing | flow's route 6 tracks over the adjusted capacity on 6 gcell edges, none short of tracks; the spare steps' incremental route of 1,955 nets 28 tracks over before its reroute, none over 100 % after; detailed routes with 0 violations (in `signoff/pending`) | flow's route 10 tracks over the adjusted capacity on 10 gcell edges, none short of tracks, 6 on 6 after the antenna repair; the spare steps' incremental route of 1,941 nets with no edge over after its reroute; detailed routes with 0 violations (in `signoff/pending`) |
+| Reset assertion | every register output and output port within 5 ns at the slow corner | 4.611 ns at a register output, 4.176 ns at a port on the release; flow's layout 4.544 ns and 4.124 ns (`make reset-assertion`) | **one spare flip-flop's output at 5.145 ns on the release, over 5 ns**, 4.556 ns at a port; flow's layout 4.666 ns at a register output, 4.479 ns at a port (`make reset-assertion`) |
+| Reset-tree noise | no clear net over its noise margin | 1,593 nets within their margins at each corner on the release; flow's layout 1,526 | 1,602 nets within their margins at each corner on the release; flow's layout 1,533 nets within their margins |
+| Timing views against flat timing | within 25 ps | every quantity within 25 ps at every corner on the release and on the flow's layout (`make check-liberty`) | every quantity within 25 ps at every corner on the release and on the flow's layout (`make check-liberty`); flow's layout every quantity within 25 ps |
+| Spare steps: `[frozen]` | ports, pins, pin order, outline and placement of the flow's layout kept | pass against the flow's layout | pass against the flow's layout |
+| Spare steps: cells moved, added | moved 0; added <= 6,273 | 0 moved; 5,511 added (sign-off's count), none removed | 0 moved; 5,500 added (sign-off's count), none removed |
+| Size | about 29,000 cells as placed (about 51,500 by the specification); goals 51,890 and 58,163 | 57,530 placed cells (goal 58,163, `make eco2-cell-goal`); the flow's layout 51,821 (goal 51,890, `make cell-goal`) | 58,671 placed cells by sign-off's count (58,671 in `make eco2-cell-goal` too, over the release's goal of 58,163); **the flow's layout 52,973, over its goal of 51,890** |
+| Cell area | goals <= 1,081,055 µm² (flow's layout) and <= 1,159,107 µm² (release) | 1,151,872 µm² (release); 1,075,426 µm² (flow's layout), both within their goals | 1,158,899 µm² (release, within its goal); **1,082,427 µm² on the flow's layout, over its goal** (sign-off goal fails) |
 | Outline | 3:2, fixed at RTL freeze | 2,491.68 by 1,663.20 µm, unchanged | 2,491.68 by 1,663.20 µm, unchanged |
-| Starting utilization | 47 % | 47.5 % (floorplan check); 46.5 % placed (flow's layout, sign-off) | 46.1 % (flow's layout, sign-off) |
+| Starting utilization | 47 % | 47.8 % (floorplan check); 46.3 % placed (flow's layout, sign-off) | 47.5 % (floorplan check); 46.5 % placed (flow's layout, sign-off) |
 
 The IR-drop figure is the block's own drop with ideal supplies at its pins.
 In the chip the chip's grid adds its own drop, so the 3 % is shared between
 the levels (*Event Builder Integration Notes*, section 9). The requirements'
 29,000 cells is corrected to about 51,500 by the specification (section
 4.1), from the netlist and the kit's rules.
+
+## Release 2.2
+
+Release 2.2 keeps release 2.1's tag rules and lays the block out again from
+its RTL, with two changes:
+
+- A full header queue takes no header, and a head that leaves it frees an
+  entry from the next cycle on (*Event Builder Interface*, section 6 and
+  Table 10). The link decoders read only the part of the header pop that
+  registers decide, so the decision's late pop reaches the header queues'
+  counts and flags and no longer the decoders' framing, write pointers and
+  entry enables at the west edge. Placement's first setup repair began at
+  -1.91 ns instead of -4.96 ns and rebuilt 988 cones of logic instead of
+  1,552. Before, a header that reached a full queue in the cycle in which a
+  decision took its head was stored and one a cycle later discarded. Now
+  the first is discarded and the second stored.
+- The routed repair and the spare steps' fix step add hold buffers only at
+  ends under their hold margins (`tools/README.rst`, section 5). The routed
+  repair had inserted 919 hold buffers for 20 ends under its margin.
+
+The bench's run `queue_full` (in the overflow entry) fails on release 2.1's
+RTL and passes on release 2.2's at depths 8, 10 and 12. Design review round
+16 worked the new rule (*Event Builder Design Review*, cases 16.1 to 16.4).
+The flow's layout holds 51,821 placed cells of 1,075,426 µm² within its
+goals, and the release 57,530 within its goal. The release's power,
+38.596 mW, stays over the goal of 38.5 mW. Against release 2.0 the flow's
+layout draws 0.52 mW more, 0.43 mW of it in the clock tree, whose wire and
+large buffers follow the placement of the registers (*Run record*, section
+8.2). No change aimed at the tree was tried.
 
 ## Release 2.1
 
@@ -162,6 +199,7 @@ Each is rebuilt and signed off from its own commit on a clean clone with
 
 | Release | Commit | Run | What it is |
 |---|---|---|---|
+| 2.1 | `ffb17ff` | r27 | three faults of release 2.0's tag rules mended, laid out again; SIGNOFF FAIL on one goal of the project's own in each sign-off (*Run record*, section 7) |
 | 2.0 | `d9b73f3` | r24 | new tag rules, laid out again from the RTL; SIGNOFF PASS on both layouts (*Run record*, section 6) |
 | 1.3 | `ed05ea3` | r20, r21 | release 1.2 with a pool of spare cells added as a placement ECO; SIGNOFF PASS at the release bars, extra-rule decks without a marker (*Run record*, section 5) |
 | 1.2 | `ed05ea3` (`make eco1-build`) | r18 | ECR and `EVENT_COUNT`, an ECO on release 1.1's database (*Run record*, section 4) |
@@ -173,21 +211,22 @@ rebuilt their final DEFs byte for byte.
 
 ## Open items
 
-- Both sign-offs of r27 fail on a goal of the project's own: the
-  release's power is 38.615 mW against 38.5 mW, and the flow's layout's
-  cell area 1,082,427 µm² against 1,081,055 µm². Every limit of the
-  specification holds. The goals stand as they were set for release 2.0.
+- The release's power is 38.596 mW against the goal of 38.5 mW (r28), so
+  its sign-off fails on that goal. Every limit of the specification holds.
+  The goal stands as it was set for release 2.0. Against release 2.0
+  (38.07 mW) the release draws 0.53 mW more, and the flow's layout holds
+  713 more placed cells of 7,917 µm² more (51,821 against 51,108), so
+  "no figure gets worse" is not met for power, cells and area.
 - `signoff/pending` lists two missed targets of the specification.
-  Global routing of the flow's layout leaves 10 tracks over the adjusted
-  capacity on 10 gcell edges, none short of tracks, west of the macro array,
-  before a detailed route with no violation (r27). The clock tree missed the
-  specification's slow-corner slew aim of 150 ps at inputs of its own
-  buffers in r24 (217.7 ps), which was not measured again, while sign-off's
-  typical-corner limit holds (81 ps in r27).
-- The reset-assertion check fails on the release at one spare flip-flop's
-  output (`spare_81_flop_3`, 5.145 ns against 5 ns), while every working
-  register and port is within 5 ns. The spare-reach check fails on one cell of the release, `_57294_`, 202.5
-  µm from the nearest spare group against 200 µm.
+  Global routing of the flow's layout leaves 6 tracks over the adjusted
+  capacity on 6 gcell edges, none short of tracks, among the scatter
+  lanes' queues, before a detailed route with no violation (r28). The clock
+  tree missed the specification's slow-corner slew aim of 150 ps at inputs
+  of its own buffers in r24 (217.7 ps), which was not measured again, while
+  sign-off's typical-corner limit holds (80.5 ps in r28).
+- A header that reaches a full header queue is kept or discarded by the
+  cycle of the decision that frees the queue, which the ports do not show
+  (*Event Builder Design Review*, case 16.3).
 - Cases of the design review of the tag rules are open (*Event Builder
   Design Review*, cases 11.2, 11.8, 13.5, 14.4, 14.5 and 14.7, and the stall
   after the first decision in case 9.5). A late 62-word fragment of a
@@ -204,9 +243,6 @@ rebuilt their final DEFs byte for byte.
   17 fragments a link). These were shown by probes in simulation outside
   the bench (*Run record*, section 7.3), and most review cases have no bench
   run of their own.
-- The flow's layout holds 52,973 placed cells against the goal of 51,890
-  (`make cell-goal` fails), from the pop path's repair (*Run record*,
-  section 7.2). The release's count, 58,671, is over its goal of 58,163 (`make eco2-cell-goal` fails).
 - The bench's model makes its own choice where *Event Builder Interface*,
   section 7, leaves a detail open (`tb/README.rst` in the patched copy,
   section 3). It does not follow the stop of the decisions behind a full
@@ -219,9 +255,9 @@ rebuilt their final DEFs byte for byte.
   Review*, case 8.1). After a scan
   test the root gate's enable can stay open until `rst_n` is asserted, which
   the integration notes ask for (case 8.9).
-- The kit's extra-rule decks were not run on release 2.1's final layout. A run of
-  them on r25's release layout, which r27 replaced, had not ended after
-  more than four hours and was stopped.
+- The kit's extra-rule decks were not run on release 2.1's or 2.2's final
+  layout. A run of them on r25's release layout had not ended after more
+  than four hours and was stopped.
 - Sections 15.4 and 15.8 of the specification give some figures of the spare
   tree from release 1.3's layout (runs r19 and r20, named there), which
   later releases did not measure again.
