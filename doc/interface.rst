@@ -323,8 +323,13 @@ link holds no second header yet is unconfirmed and counts as no head, so a
 header sent ahead of its time is judged only together with the next header
 of its link. So does a late head within the reach of a timed-out lane
 (section 7.2). A timed-out lane's head that was early in any cycle in which
-it was held without a second header, and was never confirmed, is stray once
-its ``d`` reaches 0. A waited-for lane whose head is an unconfirmed early
+it was held without a second header is checked as an early head once its
+``d`` reaches 0: it counts as no head until the link's second header is
+held, and it is stray unless that header would confirm an early head. A
+single early header from a dead link therefore never brings its lane back.
+It stays as an unconfirmed head while it is late within the reach, and the
+sweep then discards it as late.
+A waited-for lane whose head is an unconfirmed early
 head still counts as having a head when the decision waits for every
 waited-for lane: an event built then has an empty, flagged fragment of that
 link, its head is kept, and its lane is not timed out.
@@ -338,26 +343,41 @@ following holds:
 
 - every waited-for lane has a head,
 - the allocation timer has reached ``ALLOC_TIMEOUT``,
-- a waited-for lane whose head matches, or is late or far with a newer header
-  held behind it, holds ``P`` or more entries in its header queue (the
-  pressure condition). Before the first decision any waited-for lane's head
-  counts.
+- at least half of the waited-for lanes that are not quiet each hold ``P``
+  or more entries in their header queues and a head that matches, or is
+  late or far with a newer header held behind it (the pressure condition).
+  Before the first decision a head of any class counts,
+- after the first decision, every waited-for lane that has a head holds an
+  early head that is not stray, confirmed or not, every waited-for lane
+  without a head is quiet, and the lanes with a head outnumber those without
+  (the early condition).
+
+A waited-for lane without a head is quiet when it also had none at the
+last decision, or once the allocation timer has reached 6. A link that
+sends a header in every crossing is never without a head for that long.
 
 ``P`` is 2 x ``FIFO_DEPTH`` - 2, and at most 14, so ``P`` = 14 at
-``FIFO_DEPTH`` = 8. Heads are classed as they arrive. Apart from the sweep
-at the end of this section, none is used or discarded before a decision. At
-a decision the heads of all enabled lanes are judged, those of timed-out
-lanes included. A decision comes at the
-earliest three cycles after the last header that it judges reaches its pin.
+``FIFO_DEPTH`` = 8. The pressure and early conditions are taken from the
+heads and queues of the cycle before, and the early condition does not hold
+in the cycle after a decision. With three or more waited-for lanes, a link
+whose own tags run ahead of the others meets neither condition on its own,
+so it costs only its own fragments. With two, it is half of them, and a
+decision on the pressure condition times out the other lane as it would a
+lagging one. Links that have jumped ahead within the window do not wait for
+a quiet lane beside them. Heads are classed as they arrive. Apart from
+the sweep at the end of this section, none is used or discarded before a
+decision. At a decision the heads of all enabled lanes are judged, those of
+timed-out lanes included. A decision comes at the earliest three cycles
+after the last header that it judges reaches its pin.
 
 The allocation timer counts ``clk`` cycles in which some enabled lane has a
 head and either some waited-for lane has none or a waited-for lane holds a
 head that gets a decision of its own (section 7.3). It clears at every
 decision except such a discard-only decision. When a decision that builds an
-event is taken on the timer or on the pressure condition, every waited-for
-lane without a head, and every waited-for lane whose head would have got a
-decision of its own and is discarded with the event, becomes timed out. A
-waited-for lane whose late head lies beyond the reach and gets no decision of
+event is taken on the timer, the pressure condition or the early condition,
+every waited-for lane without a head, and every waited-for lane whose head
+would have got a decision of its own and is discarded with the event,
+becomes timed out. A waited-for lane whose late head lies beyond the reach and gets no decision of
 its own is timed out by any decision that builds an event. Every waited-for
 lane without a head also becomes timed out at the second of two decisions in
 a row that are taken on the timer or the pressure condition, judge no usable
@@ -408,8 +428,8 @@ built, error and stray heads are discarded, and the other heads stay for the
 next decision.
 
 Otherwise, if some judged head is usable and a waited-for lane has a head
-that gets a decision of its own, and neither the timer nor the pressure
-condition has ended the wait, all bad heads are discarded, each with the
+that gets a decision of its own, and the wait has not ended on the timer,
+the pressure condition or the early condition, all bad heads are discarded, each with the
 status bit of Table 8. A head gets a decision of its own when it is a late
 head within the reach, a late head beyond the reach with a newer header
 behind it that is not late, or an error, far or stray head with a second
@@ -542,6 +562,14 @@ other links' headers for that tag. Table 9 gives the tolerances at
    crossings, one channel word per crossing        as empty events with every link flagged, and
                                                    channel words can be dropped while they are
                                                    built, each flagged and in ``LINK_STATUS[4]``
+   The same jump of all links but one, which       as the previous case for the other links, and
+   stays silent                                    the silent link's lane times out at the first
+                                                   decision after the jump
+   One link's tags run ahead of the others' by     no fragment of another link is lost, the early
+   up to ``TAG_WINDOW`` crossings, one channel     link's fragments are empty and flagged until
+   word per crossing                               its heads come due, and its header queue
+                                                   discards fragments once full
+                                                   (``LINK_STATUS[5]``)
    One link stays silent while the others send a   its lane times out after ``ALLOC_TIMEOUT``
    few headers and pause                           cycles (after two, right after reset, whose
                                                    first decision builds no event), and its
@@ -676,9 +704,9 @@ Table 10 gives the outcome wherever requests meet on one address or resource.
    Usable and bad heads in one decision    a waited-for lane's head that gets a decision of
                                            its own (section 7.3) is discarded first and the
                                            event is built at a later decision, unless the
-                                           timer or the pressure condition has ended the
-                                           wait, and other bad heads are discarded as the
-                                           event is built
+                                           timer, the pressure or the early condition has
+                                           ended the wait, and other bad heads are
+                                           discarded as the event is built
    A ``LINK_ENABLE`` write and an event    a decision at least 4 cycles after the word reaches
    decision                                the pin uses the new value, an earlier one uses
                                            either value (the order is free)

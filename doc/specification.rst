@@ -382,7 +382,9 @@ Every popped head produces exactly one assignment on its lane, a write
 decoder's.
 
 The decision waits until every waited-for lane has a head, the allocation
-timer expires or a header queue comes under pressure. Judging earlier would
+timer expires, the header queues come under pressure, or the waited-for
+lanes with a head all hold early heads and outnumber those without one.
+Judging earlier would
 treat an empty queue as a vote, which either moves the expected tag back to a
 late header and builds an event twice, or discards the other links' fragments
 while one silent link has no head.
@@ -400,9 +402,13 @@ header behind it waits for one and counts as no head meanwhile, and so does
 a timed-out lane's late head within the reach. The decision does not wait
 for that confirmation, though: it builds the event with the early link's
 fragment empty and flagged, and keeps the head, so that a corrupted header
-does not delay the event by a crossing. A timed-out lane's early head that
-is never confirmed is discarded once its tag comes due, so a single early
-header from a dead link does not bring its lane back. A single header sent
+does not delay the event by a crossing. A timed-out lane's head that was
+early while held alone still needs that confirmation once its tag comes
+due, so a single early header from a dead link does not bring its lane
+back. A link that comes back from a timeout a few cycles ahead of the
+others holds each head alone for a while, since its next header is a
+crossing away, and is waited for again once its second header confirms a
+head that has come due. A single header sent
 ahead of its time therefore costs only itself: it can neither step the
 expected tag forward through empty events nor hold its link's later
 fragments behind it.
@@ -466,15 +472,35 @@ decisions from the other links and its backlog drains as fast as it arrives.
 
 The timer clears at every decision except one that only discards late heads
 beside usable ones, so a lag that grows over several fragments never reaches
-it. The pressure trigger covers that case. When a waited-for lane whose head
-matches, or is late or far with a newer header behind it, has ``P`` or more
-entries in its header queue, a decision is taken without waiting, and if it
-builds an event the waited-for lanes without a head time out. ``P`` is
-2 x ``FIFO_DEPTH`` - 2, held at 14 for deeper queues (section 8.2). Other
-queues are left out: a timed-out lane's stale headers would time out the
-healthy lanes that arrive last, and a link whose tags run ahead would hand
-the builder to itself. Before the first decision no head can match, so any
-waited-for lane's queue counts. There is no
+it. The pressure trigger covers that case. When at least half of the
+waited-for lanes that are not quiet each have ``P`` or more entries in their
+header queues and a head that matches, or is late or far with a newer
+header behind it, a decision is taken without waiting, and if it builds an event the waited-for
+lanes without a head time out. ``P`` is 2 x ``FIFO_DEPTH`` - 2, held at 14
+for deeper queues (section 8.2). Other queues are left out: a timed-out
+lane's stale headers would time out the healthy lanes that arrive last, and
+a link whose tags run ahead would hand the builder to itself. The half
+keeps out such a link once its heads come due. Its queue has filled behind
+its early heads, and a trigger on that queue alone would time out the other
+lanes at every decision before their headers of the tag arrive, after
+which they would trail its backlog beyond the reach. A lag of one or a few
+links fills the queues of all the others, which the half still catches. A
+lane without a head that had none at the last decision either, or once the
+wait has lasted 6 cycles, is quiet and does not count, so that links that
+have stopped do not keep the others' queues from the trigger. A link that
+keeps its crossing cadence is never without a head for that long.
+Before the first decision no head can match, so any waited-for lane's queue
+counts.
+
+Early heads are kept through the events of the tags that their links
+skipped, so waiting for a silent lane beside them only fills their queues,
+and the catch-up after a jump needs most of the queue (section 8.2). When
+every waited-for lane with a head holds an early head that is not stray,
+every waited-for lane without one is quiet, and the lanes with a head
+outnumber the quiet ones, the decision is therefore taken without waiting,
+as on the trigger, and the quiet lanes time out. A single link whose tags
+run ahead never outnumbers the others, and a link that is only a few cycles
+behind the others' jump is not quiet, so it is waited for. There is no
 trigger on the level of the channel-word FIFOs, and the loss of channel
 words under lag is given in section 8.2.
 
@@ -723,8 +749,9 @@ the meantime, plus about two crossings for the decode and allocation pipeline.
 For a lag of ``L`` crossings, with ``w`` channel words per crossing on the
 other links, a lane holds ``L + 2`` headers and ``w(L + 2)`` channel words.
 Two of the headers are held at the allocator, and ``L`` stand in the header
-queue. The pressure trigger fires when a queue holds ``P`` entries, so the
-lag is lossless only when::
+queue. A lag of one link fills every other lane's queue alike, and the
+pressure trigger fires when half the waited-for lanes' queues hold ``P``
+entries, so the lag is lossless only when::
 
    L         <= P - 1      = 13
    w (L + 2) <= FIFO_DEPTH = 8
@@ -743,9 +770,16 @@ trigger spares a lag of up to about 15 crossings. From about 16 crossings it tim
 about two entries before a header queue fills. The other links lose no
 header, and the lagging link's fragments that arrive after their events were
 built are discarded as late and flagged. The link joins again with its first
-header that matches or is early, or with a late header within the reach of
-section 5.2 while some other lane has drained its queue, after which its
-lane is waited for.
+header that matches or is early and is confirmed by the next, or with a
+late header within the reach of section 5.2 while some other lane has
+drained its queue, after which its lane is waited for.
+
+A jump of all links ahead within the window works the other way round. The
+tags skipped are built as empty events, one a decision, while every link's
+early head stays and its queue takes the headers that arrive meanwhile. At
+a jump of ``TAG_WINDOW`` crossings the catch-up takes most of the header
+queue, so the links that jumped cannot also wait for a silent lane first,
+and the decision goes ahead without it (section 5.2).
 
 A 62-word fragment holds its link for 63 cycles, so its next header lags the
 other links' next headers by 20 crossings. At depth 8 this is beyond the

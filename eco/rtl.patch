@@ -316,13 +316,14 @@
    logic [7:0]           timer;
    logic                 timer_expired;
    logic                 scan_prime;
-@@ -166,13 +227,19 @@
+@@ -166,13 +227,20 @@
  
    logic                 all_out;
    logic [NUM_LINKS-1:0] out_now;
 +  logic [NUM_LINKS-1:0] stray;
 +  logic [NUM_LINKS-1:0] unconfirmed;
 +  logic [NUM_LINKS-1:0] ahead;
++  logic [NUM_LINKS-1:0] held_ahead;
 +  logic [NUM_LINKS-1:0] early_wait;
 +  logic [NUM_LINKS-1:0] held;
    logic [NUM_LINKS-1:0] judged;
@@ -337,22 +338,24 @@
    logic                 any_far;
    logic                 expired;
    logic                 decide;
-@@ -187,53 +254,105 @@
+@@ -187,53 +255,137 @@
    assign all_out     = &(timed_out | ~enable_now);
    assign out_now     = all_out ? (timed_out & ~enable_now) : timed_out;
  
 -  assign judged      = enable_now & has;
 +  // Once synchronized, an early head is taken only with a newer header behind
 +  // it that is early or one crossing past the window, and any other header
-+  // behind it marks it stray, as an older one marks a far head. Until its
-+  // next header arrives, an early head, or a timed-out lane's near late head,
-+  // counts as no head, so that a single header is never judged on its own.
++  // behind it marks it stray, as an older one marks a far head. A timed-out
++  // lane's head that came due while held alone needs the same header. Until
++  // its next header arrives, such a head, an early head, or a timed-out
++  // lane's near late head counts as no head, so that a single header is never
++  // judged on its own.
    assign waiting     = enable_now & ~out_now;
 -  assign usable      = judged & (match | early);
-+  assign stray       = {NUM_LINKS{synced}} &
-+                       ((has_next & ((early & ~(next_newer & next_confirms)) | (far & ~next_error & ~next_newer))) |
-+                        (~waiting & ~has_next & match & ahead));
-+  assign unconfirmed = {NUM_LINKS{synced}} & ~has_next & (early | (~waiting & late & near));
++  assign held_ahead  = ~waiting & match & ahead;
++  assign stray       = {NUM_LINKS{synced}} & has_next &
++                       (((early | held_ahead) & ~(next_newer & next_confirms)) | (far & ~next_error & ~next_newer));
++  assign unconfirmed = {NUM_LINKS{synced}} & ~has_next & (early | held_ahead | (~waiting & late & near));
 +  assign held        = has & ~unconfirmed;
 +  assign judged      = enable_now & held;
 +  assign usable      = judged & ((match | early) & ~stray);
@@ -361,27 +364,58 @@
 -  assign all_present = &(has | ~waiting);
 -  assign all_heads   = &(has | ~enable_now);
 -  assign any_far     = |(judged & far);
+-  assign expired     = timer_expired || pressure;
 +  assign blocking    = judged & waiting & ((late & (near | (next_newer & ~next_late))) | (~usable & ~late & has_next));
 +  assign missing     = enable_now & ~held;
 +  assign early_wait  = waiting & has & unconfirmed & early;
 +  assign all_present = &(held | early_wait | ~waiting);
 +  assign caught_up   = |(waiting & ~(header_valid & has));
-   assign expired     = timer_expired || pressure;
++  assign expired     = timer_expired || pressure || outrun;
    assign decide      = (|judged) && (all_present || expired) && decision_ready &&
                         !scan_prime && !scan_age && !scan_pick && !scan_settle;
  
 -  // Late, far and erroneous heads are discarded in a decision of their own,
-+  // Queue pressure. A nearly full header queue of a waited-for lane whose
-+  // head matches, or is late or far with a newer header behind it, times out
-+  // the lanes without a head at once, because the timer restarts at every
-+  // decision and never sees a slow lag. A queue held up by an early head is
-+  // left out, since waiting for the other links is not what fills it.
++  // Queue pressure. Nearly full header queues of at least half the
++  // waited-for lanes, each with a head that matches, or is late or far with
++  // a newer header behind it, time out the lanes without a head at once,
++  // because the timer restarts at every decision and never sees a slow lag.
++  // A queue held up by an early head is left out, since waiting for the
++  // other links is not what fills it. The half keeps out a lone link whose
++  // backlog of early headers has come due. Quiet lanes do not count, so that
++  // links that have stopped cannot keep the others' queues from the trigger.
++  localparam logic [7:0] QUIET = 8'd6;
++
++  logic [NUM_LINKS-1:0] pressing;
++  logic [NUM_LINKS-1:0] outrun_heads;
++  logic [NUM_LINKS-1:0] silent;
++  logic [NUM_LINKS-1:0] absent;
++  logic [NUM_LINKS-1:0] quiet;
++  logic                 outrun;
++
++  // A lane without a head is quiet when it had none at the last decision
++  // either, or once the wait has lasted QUIET cycles, longer than a link
++  // that keeps its crossing cadence goes without a head
++  assign silent   = waiting & ~has;
++  assign quiet    = silent & (absent | {NUM_LINKS{timer >= QUIET}});
++  assign pressing = waiting & held & header_high & (synced ? match | ((late | far) & next_newer) : '1);
++
++  // Waited-for lanes that all hold early heads keep them through the events
++  // of the tags they skipped, so a wait for quiet lanes beside them only
++  // fills their queues. When they outnumber the quiet lanes, the wait ends.
++  assign outrun_heads = waiting & has & early & ~stray;
++
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
++      absent   <= '0;
 +      pressure <= 1'b0;
++      outrun   <= 1'b0;
 +    end else begin
-+      pressure <= |(waiting & held & header_high &
-+                    (synced ? match | ((late | far) & next_newer) : '1));
++      if (decide) begin
++        absent <= silent;
++      end
++      pressure <= (|pressing) && ({ones(pressing), 1'b0} >= {1'b0, ones(waiting & ~quiet)});
++      outrun   <= synced && !decide && ((waiting & has & ~outrun_heads) == '0) && (silent == quiet) &&
++                  (ones(outrun_heads) > ones(silent));
 +    end
 +  end
 +
@@ -467,7 +501,7 @@
    logic [NUM_LINKS-1:0] write;
    logic [NUM_LINKS-1:0] discard;
    logic [NUM_LINKS-1:0] event_flag;
-@@ -243,32 +362,66 @@
+@@ -243,32 +395,66 @@
      discard    = '0;
      event_flag = '0;
      if (build) begin
@@ -540,7 +574,7 @@
        end
  
        if (build) begin
-@@ -281,7 +434,7 @@
+@@ -281,7 +467,7 @@
        if (settle) begin
          timer         <= '0;
          timer_expired <= alloc_timeout == '0;
@@ -549,7 +583,7 @@
          timer         <= timer_next;
          timer_expired <= timer_next >= alloc_timeout;
        end else begin
-@@ -298,6 +451,8 @@
+@@ -298,6 +484,8 @@
    logic [TAG_W:0]   window_sum_next;
    logic [TAG_W-1:0] window_end_same;
    logic [TAG_W-1:0] window_end_next;
@@ -558,7 +592,7 @@
  
    assign window_sum      = {1'b0, expected} + (TAG_W + 1)'(window);
    assign window_sum_next = window_sum + 1'b1;
-@@ -306,6 +461,11 @@
+@@ -306,6 +494,11 @@
    assign window_end_next = (window_sum_next >= (TAG_W + 1)'(ORBIT)) ?
                             TAG_W'(window_sum_next - (TAG_W + 1)'(ORBIT)) : window_sum_next[TAG_W-1:0];
  
@@ -570,7 +604,7 @@
    // origin steps with expected at each build, and is recomputed from expected
    // in the cycles without one, which always follow a jump of expected
    logic [TAG_W-1:0] origin_same;
-@@ -314,6 +474,28 @@
+@@ -314,6 +507,28 @@
    assign origin_same = (expected >= TAG_W'(HALF)) ? expected - TAG_W'(HALF) : expected + TAG_W'(HALF);
    assign origin_next = (origin == LAST_TAG) ? '0 : origin + 1'b1;
  
@@ -599,7 +633,7 @@
    // ---------------------------------------------------------------------------
    // Resynchronization
    // ---------------------------------------------------------------------------
-@@ -329,7 +511,6 @@
+@@ -329,7 +544,6 @@
    // distance from the reference does, because the followed heads span less
    // than half an orbit.
    logic [TAG_W-1:0]     reference_tag;
@@ -607,7 +641,7 @@
    logic [NUM_LINKS-1:0] scan_mask;
    logic [NUM_LINKS-1:0] scan_same;
    logic                 uniform;
-@@ -418,11 +599,15 @@
+@@ -418,11 +632,15 @@
        scan_mask   <= '0;
        expected    <= '0;
        window_end  <= TAG_W'(32);
@@ -623,7 +657,7 @@
        scan_prime  <= start_scan;
        scan_age    <= scan_prime && !uniform;
        scan_pick   <= scan_age;
-@@ -472,6 +657,7 @@
+@@ -472,6 +690,7 @@
      .clk            (clk),
      .rst_n          (rst_n),
      .in_valid       (dec_load),
@@ -631,7 +665,7 @@
      .in_ready       (decision_ready),
      .in_event       (build),
      .in_tag         (expected),
-@@ -479,7 +665,7 @@
+@@ -479,7 +698,7 @@
      .in_discard     (discard),
      .in_flag        (event_flag),
      .in_count       (head_count),
@@ -640,7 +674,7 @@
      .out_valid      (res_valid),
      .out_ready      (go),
      .busy           (sum_busy),
-@@ -616,9 +802,9 @@
+@@ -616,9 +835,9 @@
        status_ring_full <= 1'b0;
      end else begin
        for (int i = 0; i < NUM_LINKS; i++) begin
@@ -652,7 +686,7 @@
        end
        status_resync    <= (scan_prime && uniform) || scan_pick;
        status_ring_full <= res_valid && res_event && !fit;
-@@ -667,6 +853,15 @@
+@@ -667,6 +886,15 @@
      expected <= LAST_TAG);
  
    a_waited_present : assert property (@(posedge clk) disable iff (!rst_n)
