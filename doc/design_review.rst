@@ -59,6 +59,19 @@ Specification*, section 5.1), against the requirements and the two
 documents, by hand. The wording was changed after the round as cases 16.1
 and 16.2 give.
 
+Round 17 reviewed the three tag rules of release 2.3 (*Event Builder
+Interface*, sections 7.1 to 7.3, Tables 9 and 10, and *Event Builder
+Specification*, sections 5.2 and 8.2) against the requirements and the two
+documents, by hand: the check of a timed-out lane's head that was held
+alone while early, the pressure condition on half of the waited-for lanes,
+and the early condition. Cases 17.1 and 17.2 were then run as probes in
+simulation of the reviewed RTL and of the RTL changed after the round, at
+``FIFO_DEPTH`` 8 with one seed, outside the bench (*Run record*, section
+9.1). The quiet lanes of sections 7.2 and 5.2 come from these two cases and
+were not reviewed again. A first form of them, a count of each lane's
+cycles without a head, was replaced by the last decision and the timer,
+which cost 16 fewer registers (*Run record*, section 9.1).
+
 
 2 Cases
 =======
@@ -71,9 +84,10 @@ against the corrected plan, cases 3.1 to 3.11 from the third round, cases
 to 6.17 from the sixth, cases 7.1 to 7.18 from the seventh and cases 8.1 to
 8.11 from the eighth, and cases 9.1 to 13.12 from the ninth to the
 thirteenth, cases 14.1 to 14.11 from the fourteenth, cases 15.1 to 15.3 from the
-fifteenth and cases 16.1 to 16.4 from the sixteenth. Cases 14.1 to
-14.3 are the faults that release 2.1 was asked to mend, each with its bench
-run. Round 9 worked its cases by hand and in a cycle model of the
+fifteenth, cases 16.1 to 16.4 from the sixteenth and cases 17.1 to 17.5
+from the seventeenth. Cases 14.1 to 14.3 are the faults that release 2.1
+was asked to mend, and cases 14.4, 14.5 and 14.7 those of release 2.3, each
+with its bench run. Round 9 worked its cases by hand and in a cycle model of the
 written rules, the later rounds by hand. Cases 6.15 to
 6.17 and 7.15 to 7.18 are the cases that each change was asked to cover,
 each with its test or run. The seventh round worked the plan's text with
@@ -1204,8 +1218,10 @@ long wires.
        of the written rules expects strays, because the text leaves the
        cycle of a decision free within its bounds.
      - serious
-     - Not fixed in this release. Listed in the open items.
-     - probe only
+     - Fixed in release 2.3. Such a head is checked as an early head once
+       it comes due and counts as no head until the link's second header
+       is held (*Event Builder Interface*, section 7.1).
+     - ``lead_rejoin``
    * - 14.5
      - A single link whose tags run 15 to ``TAG_WINDOW`` crossings ahead of
        the others keeps its early heads until they match, and its full
@@ -1217,8 +1233,10 @@ long wires.
        exactly ``TAG_WINDOW``, whose heads were stray before and cost only
        that link's fragments.
      - serious
-     - Not fixed in this release. Listed in the open items.
-     - probe only
+     - Fixed in release 2.3. The pressure condition needs at least half of
+       the waited-for lanes that are not quiet (*Event Builder Interface*,
+       section 7.2).
+     - ``lone_ahead``
    * - 14.6
      - A jump of all links by up to ``TAG_WINDOW`` builds the tags skipped
        as empty events, one a decision, while the words after the jump wait
@@ -1236,8 +1254,11 @@ long wires.
        timer ends the wait only after the header queues overflow, and each
        healthy link loses 12 and 17 fragments (``LINK_STATUS[5]``).
      - serious
-     - Not fixed in this release. Listed in the open items.
-     - probe only
+     - Fixed in release 2.3 for jumps inside the window by the early
+       condition (*Event Builder Interface*, section 7.2). The far jump's
+       two tags a link stay as they were, since the dead-lane rule needs
+       two decisions.
+     - ``dead_jump``
    * - 14.8
      - A bogus early header one crossing before a link's correct header,
        when that header reaches its pin a cycle after the others', is
@@ -1331,7 +1352,56 @@ long wires.
        discarded at full header queues. This is case 14.7 again, outside
        the change.
      - minor
-     - Not fixed, as case 14.7.
+     - Fixed in release 2.3, as case 14.7.
+     - ``dead_jump``
+   * - 17.1
+     - The early condition as reviewed timed out a link that was only a few
+       cycles behind the others when all links jumped by 2 or 3 crossings.
+       Its head was held alone while early, so it then counted as no head
+       when it came due, and the link lost fragments with data. Probe, link
+       7 five cycles behind, one word per crossing: 5 fragments lost at
+       jumps of 2 and 3, none at 16, none in release 2.2.
+     - serious
+     - Fixed. Only quiet lanes may lack a head when the early condition
+       holds. A lane without a head is quiet when it had none at the last
+       decision either, or once the allocation timer has reached 6
+       (*Event Builder Interface*, section 7.2). The probe then lost none.
+     - ``slow_jump``
+   * - 17.2
+     - With the pressure condition on half of all waited-for lanes, three
+       links sending beside five stopped ones could not meet it, and the
+       timer ended the wait only after their queues had overflowed. Probe,
+       header-only: each of the three links discarded fragments at its full
+       header queue (``LINK_STATUS[5]``) with the five stopped after 10
+       crossings and with the five silent from reset; release 2.2 lost none.
+     - minor
+     - Fixed. Quiet lanes do not count towards the half (*Event Builder
+       Interface*, section 7.2). The probe then lost none.
+     - ``quiet_links``
+   * - 17.3
+     - With two waited-for lanes, one link whose tags run ahead is half of
+       them, and the pressure condition times out the other lane, so the
+       text's claim that such a link costs only itself does not hold.
+     - text
+     - Fixed. The text limits the claim to three or more waited-for lanes
+       and gives the case of two, which cannot be told apart from a lag.
+     - none
+   * - 17.4
+     - The text did not say what becomes of a dead link's single early
+       header that stays unconfirmed after it comes due.
+     - text
+     - Fixed. It stays unconfirmed while late within the reach, and the
+       sweep then discards it as late (*Event Builder Interface*,
+       section 7.1).
+     - none
+   * - 17.5
+     - With the half rule, the pressure trigger of the lag case fires when
+       the fourth-fullest queue reaches ``P``, so skew between the other
+       links shortens the margin of two entries in *Event Builder
+       Specification*, section 8.2.
+     - minor
+     - None. In that case the other links' queues fill alike, and a skew of
+       a few cycles costs less than one entry.
      - none
 
 The third round also recomputed the area and floorplan arithmetic, the pins
@@ -1400,7 +1470,17 @@ time a queue fills, against the rule of release 2.1, and no other fault.
 The silent link after reset, whose queue reaches 16 one cycle before the
 first pop in its estimate, has no bench run of its own.
 
+Round 17 also worked a timed-out link back 1 to 6 cycles ahead of the
+others and 1 to 6 behind, header-only and with channel words, one or two
+links whose tags run 5, 15, 32 and 33 crossings ahead, the lag rows of
+Table 9 with one, two and four links lagging and with two links enabled,
+all links jumping with 0 to 3 cycles of skew, seven links jumping by 1, 16
+and 32 beside a dead link and by 16 and 32 beside a slow one, the first
+decision after reset, a disable and enable, one event per crossing and the
+read latency, and found no other fault.
+
 The cases marked none or probe only in the last column have no bench run of
 their own. The bench runs the cases that each change was asked to cover
 (``tags`` with ``early_head``, ``stale``, ``rejoin``, ``stray_match``,
-``second_header`` and ``window_jump``, and ``long_depth``).
+``second_header``, ``window_jump``, ``lead_rejoin``, ``lone_ahead``,
+``dead_jump``, ``slow_jump`` and ``quiet_links``, and ``long_depth``).

@@ -352,16 +352,18 @@ following holds:
   without a head is quiet, and the lanes with a head outnumber those without
   (the early condition).
 
-A waited-for lane without a head is quiet when it also had none at the
-last decision, or once the allocation timer has reached 6. A link that
-sends a header in every crossing is never without a head for that long.
+A waited-for lane without a head, not even an unconfirmed one, is quiet
+when it also had none at the last decision of any kind, or once the
+allocation timer has reached 6. Before the first decision only the timer
+makes a lane quiet. A link that sends a header in every crossing is never
+without a head for that long.
 
 ``P`` is 2 x ``FIFO_DEPTH`` - 2, and at most 14, so ``P`` = 14 at
 ``FIFO_DEPTH`` = 8. The pressure and early conditions are taken from the
 heads and queues of the cycle before, and the early condition does not hold
 in the cycle after a decision. With three or more waited-for lanes, a link
-whose own tags run ahead of the others meets neither condition on its own,
-so it costs only its own fragments. With two, it is half of them, and a
+whose own tags run ahead of the others meets neither condition on its own
+while the others keep sending, so it costs only its own fragments. With two, it is half of them, and a
 decision on the pressure condition times out the other lane as it would a
 lagging one. Links that have jumped ahead within the window do not wait for
 a quiet lane beside them. Heads are classed as they arrive. Apart from
