@@ -47,9 +47,14 @@ proc spanned {gap rects} {
 }
 
 # Bridges for the pairs of shapes on one layer that run side by side closer
-# than the spacing, where no single shape spans the gap between them
-proc gap_bridges {rects spacing} {
-  set bridges {}
+# than the spacing, where no single shape spans the gap between them. A
+# bridge along a common run narrower than the minimum width is a strip of
+# that width, which the sign-off checker can take as too narrow, so the
+# bridges of wide runs are placed first and a narrow one only where they
+# leave its gap open.
+proc gap_bridges {rects spacing width} {
+  set wide   {}
+  set narrow {}
   set count [llength $rects]
   for {set i 0} {$i < $count} {incr i} {
     lassign [lindex $rects $i] ax0 ay0 ax1 ay1
@@ -62,15 +67,27 @@ proc gap_bridges {rects spacing} {
       if {$run_x1 > $run_x0 && $run_y0 > $run_y1 && $run_y0 - $run_y1 < $spacing} {
         set gap    [list $run_x0 $run_y1 $run_x1 $run_y0]
         set bridge [list $run_x0 [expr {min($ay0, $by0)}] $run_x1 [expr {max($ay1, $by1)}]]
+        set across [expr {$run_x1 - $run_x0}]
       } elseif {$run_y1 > $run_y0 && $run_x0 > $run_x1 && $run_x0 - $run_x1 < $spacing} {
         set gap    [list $run_x1 $run_y0 $run_x0 $run_y1]
         set bridge [list [expr {min($ax0, $bx0)}] $run_y0 [expr {max($ax1, $bx1)}] $run_y1]
+        set across [expr {$run_y1 - $run_y0}]
       } else {
         continue
       }
-      if {![spanned $gap [concat $rects $bridges]]} {
-        lappend bridges $bridge
+      if {$across < $width} {
+        lappend narrow [list $gap $bridge]
+      } else {
+        lappend wide [list $gap $bridge]
       }
+    }
+  }
+
+  set bridges {}
+  foreach candidate [concat $wide $narrow] {
+    lassign $candidate gap bridge
+    if {![spanned $gap [concat $rects $bridges]]} {
+      lappend bridges $bridge
     }
   }
   return $bridges
@@ -86,7 +103,7 @@ proc bridge_gaps {block {edit 1}} {
     }
     set encoder ""
     dict for {layer rects} [wire_rects $net] {
-      foreach bridge [gap_bridges $rects [$layer getSpacing]] {
+      foreach bridge [gap_bridges $rects [$layer getSpacing] [$layer getWidth]] {
         incr count
         if {!$edit} continue
         if {$encoder eq ""} {
