@@ -13,7 +13,7 @@
        "+test=bursts",
        "+test=stalls",
 -      "+test=tags",
-+      "+test=tags,early_head,stale,rejoin,held_late,stale_second,sweep,stray_match,second_header,window_jump,lead_rejoin,lone_ahead,dead_jump,slow_jump,quiet_links",
++      "+test=tags,early_head,stale,rejoin,held_late,stale_second,sweep,stray_match,second_header,window_jump,lead_rejoin,lone_ahead,dead_jump,slow_jump,quiet_links,pair_lag",
        "+test=errors",
 -      "+test=overflow",
 +      "+test=overflow,queue_full",
