@@ -328,11 +328,10 @@ it was held without a second header is checked as an early head once its
 held, and it is stray unless that header would confirm an early head. A
 single early header from a dead link therefore never brings its lane back.
 It stays as an unconfirmed head while it is late within the reach, and the
-sweep then discards it as late.
-A waited-for lane whose head is an unconfirmed early
-head still counts as having a head when the decision waits for every
-waited-for lane: an event built then has an empty, flagged fragment of that
-link, its head is kept, and its lane is not timed out.
+sweep then discards it as late. A waited-for lane whose head is an
+unconfirmed early head still counts as having a head when the decision waits
+for every waited-for lane: an event built then has an empty, flagged
+fragment of that link, its head is kept, and its lane is not timed out.
 
 7.2 Decisions and timeouts
 --------------------------
@@ -363,14 +362,14 @@ without a head for that long.
 heads and queues of the cycle before, and the early condition does not hold
 in the cycle after a decision. With three or more waited-for lanes, a link
 whose own tags run ahead of the others meets neither condition on its own
-while the others keep sending, so it costs only its own fragments. With two, it is half of them, and a
-decision on the pressure condition times out the other lane as it would a
-lagging one. Links that have jumped ahead within the window do not wait for
-a quiet lane beside them. Heads are classed as they arrive. Apart from
-the sweep at the end of this section, none is used or discarded before a
-decision. At a decision the heads of all enabled lanes are judged, those of
-timed-out lanes included. A decision comes at the earliest three cycles
-after the last header that it judges reaches its pin.
+while the others keep sending, so it costs only its own fragments. With two,
+it is half of them, and a decision on the pressure condition times out the
+other lane as it would a lagging one. Links that have jumped ahead within
+the window do not wait for a quiet lane beside them. Heads are classed as
+they arrive. Apart from the sweep at the end of this section, none is used
+or discarded before a decision. At a decision the heads of all enabled lanes
+are judged, those of timed-out lanes included. A decision comes at the
+earliest three cycles after the last header that it judges reaches its pin.
 
 The allocation timer counts ``clk`` cycles in which some enabled lane has a
 head and either some waited-for lane has none or a waited-for lane holds a
@@ -379,14 +378,15 @@ decision except such a discard-only decision. When a decision that builds an
 event is taken on the timer, the pressure condition or the early condition,
 every waited-for lane without a head, and every waited-for lane whose head
 would have got a decision of its own and is discarded with the event,
-becomes timed out. A waited-for lane whose late head lies beyond the reach and gets no decision of
-its own is timed out by any decision that builds an event. Every waited-for
-lane without a head also becomes timed out at the second of two decisions in
-a row that are taken on the timer or the pressure condition, judge no usable
-head, and each judge at least as many bad heads with a newer header held
-behind them as there are waited-for lanes without a head. A dead lane therefore cannot hold off a
-resynchronization. Any other decision times out no lane, so a lone bad header
-during a pause of the other links costs only itself.
+becomes timed out. A waited-for lane whose late head lies beyond the reach
+and gets no decision of its own is timed out by any decision that builds an
+event. Every waited-for lane without a head also becomes timed out at the
+second of two decisions in a row that are taken on the timer or the pressure
+condition, judge no usable head, and each judge at least as many bad heads
+with a newer header held behind them as there are waited-for lanes without a
+head. A dead lane therefore cannot hold off a resynchronization. Any other
+decision times out no lane, so a lone bad header during a pause of the other
+links costs only itself.
 
 A timed-out lane is not waited for. It is waited for again from the next
 decision on, once a decision judges a usable head of it. It is also waited
@@ -431,13 +431,14 @@ next decision.
 
 Otherwise, if some judged head is usable and a waited-for lane has a head
 that gets a decision of its own, and the wait has not ended on the timer,
-the pressure condition or the early condition, all bad heads are discarded, each with the
-status bit of Table 8. A head gets a decision of its own when it is a late
-head within the reach, a late head beyond the reach with a newer header
-behind it that is not late, or an error, far or stray head with a second
-header held behind it, so that the second header can still make the event. No event is built, and the expected tag, the allocation timer
-and the timed-out marks stay as they are, except that a lane joins again as
-section 7.2 gives. The event is built at a later decision.
+the pressure condition or the early condition, all bad heads are discarded,
+each with the status bit of Table 8. A head gets a decision of its own when
+it is a late head within the reach, a late head beyond the reach with a
+newer header behind it that is not late, or an error, far or stray head with
+a second header held behind it, so that the second header can still make the
+event. No event is built, and the expected tag, the allocation timer and the
+timed-out marks stay as they are, except that a lane joins again as section
+7.2 gives. The event is built at a later decision.
 
 If some judged head is usable in any other case, an event is built for the
 expected tag with the outcomes of Table 8, and the expected tag advances by
