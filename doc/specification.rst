@@ -476,20 +476,21 @@ it. The pressure trigger covers that case. When at least half of the
 waited-for lanes that are not quiet each have ``P`` or more entries in their
 header queues and a head that matches, or is late or far with a newer header
 behind it, a decision is taken without waiting, and if it builds an event
-the waited-for lanes without a head time out. ``P`` is 2 x ``FIFO_DEPTH`` -
-2, held at 14 for deeper queues (section 8.2). Other queues are left out: a
-timed-out lane's stale headers would time out the healthy lanes that arrive
-last, and a link whose tags run ahead would hand the builder to itself. The
-half keeps out such a link once its heads come due. Its queue has filled
-behind its early heads, and a trigger on that queue alone would time out the
-other lanes at every decision before their headers of the tag arrive, after
-which they would trail its backlog beyond the reach. A lag of one or a few
-links fills the queues of all the others, which the half still catches. A
-lane without a head that had none at the last decision either, or once the
-wait has lasted 6 cycles, is quiet and does not count, so that links that
-have stopped do not keep the others' queues from the trigger. A link that
-keeps its crossing cadence is never without a head for that long. Before the
-first decision no head can match, so any waited-for lane's queue counts.
+the waited-for lanes without a head time out. ``P`` is
+2 x ``FIFO_DEPTH`` - 2, held at 14 for deeper queues (section 8.2). Other
+queues are left out: a timed-out lane's stale headers would time out the
+healthy lanes that arrive last, and a link whose tags run ahead would hand
+the builder to itself. The half keeps out such a link once its heads come
+due. Its queue has filled behind its early heads, and a trigger on that
+queue alone would time out the other lanes at every decision before their
+headers of the tag arrive, after which they would trail its backlog beyond
+the reach. A lag of one or a few links fills the queues of all the others,
+which the half still catches. A lane without a head that had none at the
+last decision either, or once the wait has lasted 6 cycles, is quiet and
+does not count, so that links that have stopped do not keep the others'
+queues from the trigger. A link that keeps its crossing cadence is never
+without a head for that long. Before the first decision no head can match,
+so any waited-for lane's queue counts.
 
 Early heads are kept through the events of the tags that their links
 skipped, so waiting for a silent lane beside them only fills their queues,
