@@ -19,18 +19,18 @@ The serializer may drop ``out_ready`` in any cycle. The block keeps
 ``out_valid`` and the word until the word is taken, and never loses or
 repeats one.
 
-Release 2.2 keeps release 2.1's tag rules (*Event Builder Interface*,
-section 7), changes the rule of a full header queue (section 6 there) and
-is laid out again from its RTL, with the spare pool of release 1.3 added to
-the new layout. Ports, pins, pin order, outline, supplies and power grid
-are those of the earlier releases. Section 16 gives what changes for the
-chip, and sections 15 and 14 what releases 2.1 and 2.0 changed.
+Release 2.3 changes the tag rules (*Event Builder Interface*, section 7)
+and is laid out again from its RTL, with the spare pool of release 1.3
+added to the new layout. Ports, pins, pin order, outline, supplies and
+power grid are those of the earlier releases. Section 17 gives what changes
+for the chip, and sections 16, 15 and 14 what releases 2.2, 2.1 and 2.0
+changed.
 Sections 12 and 13 give what releases 1.2 and 1.3 added, the event counter
 and the spare pool, which later releases keep. The figures of sections 5 to
 11 come from run r16, the layout of release 1.1, unless another run is
-named, and show the scale of each quantity. Tables 14, 15 and 16 give the
-figures of releases 2.0 (run r24), 2.1 (run r27) and 2.2 (run r28), where
-they differ. The
+named, and show the scale of each quantity. Tables 14 to 17 give the
+figures of releases 2.0 (run r24), 2.1 (run r27), 2.2 (run r28) and 2.3
+(run r31), where they differ. The
 layout figures are read from the final DEF, and the timing, drop and check
 figures from the sign-off and the hand-off checks.
 
@@ -703,3 +703,43 @@ power (38.596 mW against 38.5 mW), with every limit of the specification
 met. The reset assertion reaches the last register output at 4.611 ns and
 the last port at 4.176 ns (*Run record*, section 8.3).
 
+
+17 Release 2.3
+==============
+
+Release 2.3 keeps release 2.2's ports, pins, registers and fast commands and
+changes the tag rules in three places (*Event Builder Interface*, sections
+7.1 and 7.2):
+
+- A timed-out link that comes back a few cycles ahead of the others joins
+  again once its next header confirms a head that has come due.
+- The pressure condition needs at least half of the waited-for lanes that
+  are not quiet, so a single link whose tags run ahead costs only its own
+  fragments while three or more links are enabled.
+- Links that have jumped ahead within the window no longer wait for the
+  timer beside a quiet lane, so their header queues do not overflow.
+
+A chip that enables only two links sees the pressure condition act on
+either link's queue, as in earlier releases. The layout is new again.
+Table 17 gives what changes for the chip from release 2.2.
+
+.. table:: Table 17. Changes from release 2.2 (run r31 against r28)
+
+   ===============================  ================================  ================================
+   Item                             Release 2.3                       Release 2.2
+   ===============================  ================================  ================================
+   Tag rules                        *Event Builder Interface*,        release 2.1's
+                                    section 7 (three changes)
+   Ports, pins and pin order        unchanged                         as release 1.1
+   Base layers                      new layout                        new layout
+   Setup slack, func, slow          +0.620 ns                         +0.765 ns
+   Hold slack, fast                 +0.070 ns                         +0.072 ns
+   Power, sustained workload        38.988 mW                         38.596 mW
+   IR drop, VDD                     0.143 %                           0.114 %
+   Placed cells, cell area          57,485, 1,153,361 µm²             57,530, 1,151,872 µm²
+   Reset assertion, slow            4.974 ns                          4.611 ns
+   ===============================  ================================  ================================
+
+Run r31 gave SIGNOFF FAIL on the release and on the flow's layout, each on
+the project's power goal alone (38.988 mW and 38.865 mW against 38.5 mW),
+with every limit of the specification met (*Run record*, section 9.4).

@@ -262,9 +262,9 @@ beside them. The layout of run r22 holds 51,128 placed cells of
 1,067,557 µm². Run r24's routed repair, which puts more wire capacitance on
 the paths near the target, gives 51,108 placed cells of 1,067,509 µm², within
 the goals of 51,890 cells and 1,081,055 µm². Only the routed repair's
-cells differ between the two layouts. Release 2.2's synthesized netlist
-holds 41,434 cells, and its flow's layout (run r28) 51,821 placed cells of
-1,075,426 µm² within the same goals.
+cells differ between the two layouts. Release 2.3's synthesized netlist
+holds 41,607 cells, and its flow's layout (run r31) 51,754 placed cells of
+1,076,293 µm² within the same goals.
 
 .. table:: Table 6. Placed cells by unit (runs r22 and r16)
 

@@ -9,7 +9,7 @@ same PLL, full scan on 16 chains and clock gating.
 
 ![Final placement](doc/evb_eco2_layout.png)
 
-The picture shows the final placement of release 2.2 (run r28), each cell
+The picture shows the final placement of release 2.3 (run r31), each cell
 coloured by its unit: link decoders orange, FIFOs light blue, write lanes
 green, the crossbar's arbiters yellow, the allocator pink, the bank slices
 white in their channels, the readout red-orange, configuration and fast
@@ -25,84 +25,79 @@ from the final DEF by `make eco2-picture` (`scripts/layout_picture.py`), and
 
 ## Status
 
-Release 2.2 is run r28: `make signoff SIGNOFF_FLAGS=--record THREADS=8
-SIGNOFF_THREADS=12` on a clean clone of `6287934` under the project folder,
-whose layouts, checks and release sign-off stand, and run r29, the flow
-layout's sign-off repeated on r28's clone and build (`make signoff-run-evb
-SIGNOFF_FLAGS=--record`), since r28's bench and mutant builds of that
-sign-off were stopped from outside the run (*Run record*, section 8.3).
-r29 gave **SIGNOFF PASS** on `signoff/evb.toml`, the flow's layout: 29
-checks passed, the lock comparison, the bench (16 of 16), coverage (100 %
-of lines, 99.71 % of branches), mutants and every goal among them (setup
-+0.770 ns, hold +0.064 ns, 38.476 mW, 1,075,426 µm²).
-r28 gave **SIGNOFF FAIL** on `signoff/evb_eco2.toml`, the release with the
-spare pool, on its power goal only: 38.596 mW against 38.5 mW (0.25 %
-over). The release's 29 other checks passed, the bench, coverage, mutants
-and every limit of the specification among them (setup +0.765 ns, hold
-+0.072 ns, 1,151,872 µm² and 57,530 placed cells within their goals, the
-frozen start kept, no cell moved, 5,511 added). The release is therefore not
-signed off at its goals (*Run record*, section 8, `runs/r28_signoff.txt`).
-Two targets of the specification that the sign-off command does not judge
-stay in `signoff/pending`: no global-route overflow, missed by a few tracks
-with free tracks beside them, and the clock tree's slow-corner slew aim at
-inputs of its own buffers.
+Release 2.3 is run r31: `make signoff SIGNOFF_FLAGS=--record THREADS=8
+SIGNOFF_THREADS=12` on a clean clone of `c20a355` under the project folder
+(*Run record*, section 9.4, `runs/r31_signoff.txt`). It gave **SIGNOFF OPEN** on
+`signoff/evb.toml`, the flow's layout, and **SIGNOFF OPEN** on
+`signoff/evb_eco2.toml`, the release with the spare pool. The only check
+that failed in each is the project's power goal of 38.5 mW: 38.865 mW on
+the flow's layout and 38.988 mW on the release, both listed in
+`signoff/pending`, so **release 2.3 is not signed off at its goals**. Every
+limit of the specification passed: setup +0.620 ns and hold +0.070 ns on
+the release (0.677 ns and 0.069 ns on the flow's layout), the bench
+(16 of 16), coverage (100 % of lines, 99.71 % of branches), mutants,
+routing, DRC and LVS, the frozen start kept, 0 cells moved and 5,533
+added. Two targets of the specification that the sign-off command does not
+judge also stay in `signoff/pending`: no global-route overflow, missed by a
+few tracks with free tracks beside them, and the clock tree's slow-corner
+slew aim at inputs of its own buffers.
 
-Every project check passed on both layouts in r28: the cell goals (51,821
-against 51,890 and 57,530 against 58,163), the reset assertion (4.611 ns on
-the release), the spare reach, `make bench-depth` at depths 8, 10 and 12
-(27 runs), the measurement, the hand-off views and the rest. Release 2.2
-keeps release 2.1's tag rules and changes the rule of a full header queue,
-so that the decision's late pop no longer reaches the link decoders, and
-its repairs add hold buffers only where an end misses its margin.
+Every project check passed on both layouts in r31 but the release's clock
+slew, whose spare gate `spare_gate_51` sees 157.9 ps at the slow corner
+against the aim of 150 ps (in `signoff/pending`). The others passed: the cell goals
+(51,754 against 51,890 and 57,485 against 58,163), the reset assertion
+(4.974 ns on the release), the spare reach, `make bench-depth` at depths
+8, 10 and 12 (27 runs), the measurement, the hand-off views and the
+rest. Release 2.3 mends three faults of release 2.2's tag rules (below).
 
 **RTL.** The frozen sources are those of release 1.1 (`rtl/`, `tb/`,
 `design.json`, RTL of commit `89a4883` with two power changes). The RTL, the
 testbench and the model of the current release stand as patches in `eco/`
 (`rtl.patch`, `tb.patch`, `design.patch`), which make applies to a copy in
 `build/src`. The flow, the bench and every check read that copy. Release
-2.2's patch holds the event counter of release 1.2, the tag rules of
-release 2.1 (*Event Builder Interface*, section 7) and release 2.2's rule of
-a full header queue (section 6 there). Ports, pins, pin order and outline
-are unchanged since release 1.0. The synthesized netlist holds 41,434
+2.3's patch holds the event counter of release 1.2, release 2.2's rule of a
+full header queue (*Event Builder Interface*, section 6) and the tag rules
+of release 2.3 (section 7 there). Ports, pins, pin order and outline are
+unchanged since release 1.0. The synthesized netlist holds 41,607
 standard cells.
 
-Table 1 gives each target against its measured result in release 2.2 and in
-release 2.1. Every figure of the release 2.2 column comes from run r28
-(`runs/r28_signoff.txt`, commit `6287934`), and every figure of the
-release 2.1 column from run r27 (commit `a7f2517`), unless the row names
+Table 1 gives each target against its measured result in release 2.3 and in
+release 2.2. Every figure of the release 2.3 column comes from run r31
+(`runs/r31_signoff.txt`, commit `c20a355`), and every figure of the
+release 2.2 column from run r28 (commit `6287934`), unless the row names
 another source. Earlier releases' figures are in `runs/README.rst`.
 
-| Target | Requirements or goal | Release 2.2 (r28) | Release 2.1 (r27) |
+| Target | Requirements or goal | Release 2.3 (r31) | Release 2.2 (r28) |
 |---|---|---|---|
-| Setup, 120 MHz, 5 % OCV, extracted | slack >= 0; goal >= 0.5 ns | +0.765 ns (func, slow), +17.492 ns (shift); flow's layout +0.770 ns | +0.665 ns (func, slow), +17.462 ns (shift); flow's layout +0.752 ns |
-| Hold, every corner and mode | slack >= 0; goal >= 0.05 ns | +0.072 ns (fast), +0.177 ns (slow); flow's layout +0.064 ns | +0.083 ns (fast), +0.268 ns (slow); flow's layout +0.083 ns |
+| Setup, 120 MHz, 5 % OCV, extracted | slack >= 0; goal >= 0.5 ns | +0.620 ns (func, slow), +17.416 ns (shift); flow's layout +0.677 ns | +0.765 ns (func, slow), +17.492 ns (shift); flow's layout +0.770 ns |
+| Hold, every corner and mode | slack >= 0; goal >= 0.05 ns | +0.070 ns (fast), +0.224 ns (slow); flow's layout +0.069 ns | +0.072 ns (fast), +0.177 ns (slow); flow's layout +0.064 ns |
 | Reset recovery and removal | slack >= 0 | met in every mode and corner (sign-off slack) | met in every mode and corner (sign-off slack) |
 | Clock uncertainty | 250 ps setup, 50 ps hold | as specified in both modes | as specified in both modes |
-| Port budgets | links 3.3 ns in, `out_*` 3.75 ns, `fcmd` 12.5 ns | as specified; port register skew 0.109 ns | as specified; port register skew 0.187 ns |
-| Clock tree | fanout 8, SRAM clock 0.8 ns early, slew at most 150 ps (typical) | skew 0.415 ns, insertion 2.186 ns (slow); slew 80.5 ps (typical, sign-off); flow's layout skew 0.258 ns; the spare steps' clock pins within 92.6 ps at the slow corner (`make clock-slew`, worst at `spare_38_flop_1/CLK`) | skew 0.369 ns, insertion 2.014 ns (slow); slew 81 ps (typical, sign-off); flow's layout skew 0.327 ns; the spare steps' clock pins within 90.2 ps at the slow corner (`make clock-slew`, worst at `spare_22_flop_2/CLK`) |
-| Read latency, request to output port | at most 5 cycles | 5 cycles (`make latency`) on both layouts | 5 cycles (`make latency`) on the flow's layout, and on the release's checks |
+| Port budgets | links 3.3 ns in, `out_*` 3.75 ns, `fcmd` 12.5 ns | as specified; port register skew 0.073 ns | as specified; port register skew 0.109 ns |
+| Clock tree | fanout 8, SRAM clock 0.8 ns early, slew at most 150 ps (typical) | skew 0.490 ns (slow, sign-off); slew 76.2 ps (typical, sign-off); flow's layout skew 0.337 ns; the spare steps' clock pins within **157.9 ps at the slow corner at `spare_gate_51/CLK`, over the aim of 150 ps** (in `signoff/pending`) (`make clock-slew`) | skew 0.415 ns, insertion 2.186 ns (slow); slew 80.5 ps (typical, sign-off); flow's layout skew 0.258 ns; the spare steps' clock pins within 92.6 ps at the slow corner (`make clock-slew`, worst at `spare_38_flop_1/CLK`) |
+| Read latency, request to output port | at most 5 cycles | 5 cycles (`make latency`) on both layouts | 5 cycles (`make latency`) on both layouts |
 | Next-event allocation | one cycle | as release 2.0 | as release 2.0 |
-| Event rate | at most 3.0 cycles per event | 3.00 (bench); 2.999 (measurement on the RTL and on both netlists) | 3.00 (bench); 2.999 (measurement on the flow's netlist), 2.999 on the RTL in the release's checks |
-| Tag rules | *Event Builder Interface*, section 7 | bench 16 of 16 with `queue_full` in the overflow entry beside the runs of release 2.1; the run list and `long_depth` at depths 8, 10 and 12 pass (`make bench-depth`, 27 runs); open review cases below | bench 16 of 16 with `stray_match`, `second_header` and `window_jump` beside the runs of release 2.0; the run list and `long_depth` at depths 8, 10 and 12 pass (`make bench-depth`); open review cases below |
-| Event counter | ECR and `EVENT_COUNT` as *Event Builder Interface*, section 10.2 | wrap bench on the RTL and on the flow's and the release's netlists passes (`make counter-wrap`) | wrap bench on the RTL passes (`make counter-wrap`, flow's layout checks) |
-| Power, sustained workload | goal <= 38.5 mW | **38.596 mW, over the goal** (sign-off goal fails); flow's layout 38.476 mW | **38.615 mW, over the goal** (sign-off goal fails); flow's layout 38.495 mW |
-| Static IR drop | 3 % per rail | 0.114 % (1.36 mV) on VDD, supplies ideal at the TopMetal1 pins | 0.132 % (1.58 mV) on VDD, supplies ideal at the TopMetal1 pins |
-| Bench, coverage, mutants | 90 % of lines and branches | 16 of 16; 100 % lines, 99.71 % branches; mutants 100 % and 100 % (release) | 16 of 16; 100 % lines, 99.71 % branches; mutants 100 % and 100 % |
-| Scan | 16 chains, every flop | chains 0 to 14 hold 743 to 748 flops, 11,189 in all with the 396 spare flops; flow's layout 16 chains shift 10,793 flops | chains 0 to 14 hold 743 to 748 flops, 11,189 in all with the 396 spare flops (`make spare-reach`); flow's layout 16 chains shift 10,793 flops |
+| Event rate | at most 3.0 cycles per event | 3.00 (bench); 2.999 (measurement on the RTL and on both netlists) | 3.00 (bench); 2.999 (measurement on the RTL and on both netlists) |
+| Tag rules | *Event Builder Interface*, section 7 | bench 16 of 16 with `lead_rejoin`, `lone_ahead`, `dead_jump`, `slow_jump`, `quiet_links` and `pair_lag` in the tags entry beside the runs of release 2.2; the run list and `long_depth` at depths 8, 10 and 12 pass (`make bench-depth`, 27 runs); open review cases below | bench 16 of 16 with `queue_full` in the overflow entry beside the runs of release 2.1; the run list and `long_depth` at depths 8, 10 and 12 pass (`make bench-depth`, 27 runs); open review cases below |
+| Event counter | ECR and `EVENT_COUNT` as *Event Builder Interface*, section 10.2 | wrap bench on the RTL and on the flow's and the release's netlists passes (`make counter-wrap`) | wrap bench on the RTL and on the flow's and the release's netlists passes (`make counter-wrap`) |
+| Power, sustained workload | goal <= 38.5 mW | **38.988 mW, over the goal** (sign-off goal fails, in `signoff/pending`); **flow's layout 38.865 mW, over the goal** | **38.596 mW, over the goal** (sign-off goal fails); flow's layout 38.476 mW |
+| Static IR drop | 3 % per rail | 0.143 % (1.72 mV) on VDD, supplies ideal at the TopMetal1 pins | 0.114 % (1.36 mV) on VDD, supplies ideal at the TopMetal1 pins |
+| Bench, coverage, mutants | 90 % of lines and branches | 16 of 16; 100 % lines, 99.71 % branches; mutants 100 % and 95 % (release), 100 % and 95 % (flow's layout) | 16 of 16; 100 % lines, 99.71 % branches; mutants 100 % and 100 % (release) |
+| Scan | 16 chains, every flop | 16 chains shift 11,198 flops with the spare flops; flow's layout 16 chains shift 10,802 flops | chains 0 to 14 hold 743 to 748 flops, 11,189 in all with the 396 spare flops; flow's layout 16 chains shift 10,793 flops |
 | No control output unknown after reset | four-state simulation | pass, 401 words, on the release's and the flow's netlists | pass, 401 words, on the release's and the flow's netlists |
 | Withdrawn 512x64 shape | absent from library list and netlist | absent | absent |
 | Keep-out, TopMetal2, pins, macros, layers | empty keep-out, no TopMetal2 shape | all pass on the release's and the flow's final DEFs | all pass on the release's and the flow's final DEFs |
-| DRC, LVS | no marker | 0 markers; LVS pass; extra-rule decks not run on this layout | 0 markers; LVS pass; extra-rule decks not finished on this layout (below) |
-| Global routing | no overflow before detailed routing | flow's route 6 tracks over the adjusted capacity on 6 gcell edges, none short of tracks; the spare steps' incremental route of 1,955 nets 28 tracks over before its reroute, none over 100 % after; detailed routes with 0 violations (in `signoff/pending`) | flow's route 10 tracks over the adjusted capacity on 10 gcell edges, none short of tracks, 6 on 6 after the antenna repair; the spare steps' incremental route of 1,941 nets with no edge over after its reroute; detailed routes with 0 violations (in `signoff/pending`) |
-| Reset assertion | every register output and output port within 5 ns at the slow corner | 4.611 ns at a register output, 4.176 ns at a port on the release; flow's layout 4.544 ns and 4.124 ns (`make reset-assertion`) | **one spare flip-flop's output at 5.145 ns on the release, over 5 ns**, 4.556 ns at a port; flow's layout 4.666 ns at a register output, 4.479 ns at a port (`make reset-assertion`) |
-| Reset-tree noise | no clear net over its noise margin | 1,593 nets within their margins at each corner on the release; flow's layout 1,526 | 1,602 nets within their margins at each corner on the release; flow's layout 1,533 nets within their margins |
-| Timing views against flat timing | within 25 ps | every quantity within 25 ps at every corner on the release and on the flow's layout (`make check-liberty`) | every quantity within 25 ps at every corner on the release and on the flow's layout (`make check-liberty`); flow's layout every quantity within 25 ps |
+| DRC, LVS | no marker | 0 markers; LVS pass; extra-rule decks not run on this layout | 0 markers; LVS pass; extra-rule decks not run on this layout |
+| Global routing | no overflow before detailed routing | flow's route 10 tracks over the adjusted capacity on 8 gcell edges, 0 short of tracks; detailed routes with 0 violations (in `signoff/pending`) | flow's route 6 tracks over the adjusted capacity on 6 gcell edges, none short of tracks; the spare steps' incremental route of 1,955 nets 28 tracks over before its reroute, none over 100 % after; detailed routes with 0 violations (in `signoff/pending`) |
+| Reset assertion | every register output and output port within 5 ns at the slow corner | 4.974 ns at a register output, 4.409 ns at a port on the release; flow's layout 4.873 ns and 4.353 ns (`make reset-assertion`) | 4.611 ns at a register output, 4.176 ns at a port on the release; flow's layout 4.544 ns and 4.124 ns (`make reset-assertion`) |
+| Reset-tree noise | no clear net over its noise margin | 1,616 nets within their margins at each corner on the release; flow's layout 1,544 | 1,593 nets within their margins at each corner on the release; flow's layout 1,526 |
+| Timing views against flat timing | within 25 ps | every quantity within 25 ps at every corner on the release and on the flow's layout (`make check-liberty`) | every quantity within 25 ps at every corner on the release and on the flow's layout (`make check-liberty`) |
 | Spare steps: `[frozen]` | ports, pins, pin order, outline and placement of the flow's layout kept | pass against the flow's layout | pass against the flow's layout |
-| Spare steps: cells moved, added | moved 0; added <= 6,273 | 0 moved; 5,511 added (sign-off's count), none removed | 0 moved; 5,500 added (sign-off's count), none removed |
-| Size | about 29,000 cells as placed (about 51,500 by the specification); goals 51,890 and 58,163 | 57,530 placed cells (goal 58,163, `make eco2-cell-goal`); the flow's layout 51,821 (goal 51,890, `make cell-goal`) | 58,671 placed cells by sign-off's count (58,671 in `make eco2-cell-goal` too, over the release's goal of 58,163); **the flow's layout 52,973, over its goal of 51,890** |
-| Cell area | goals <= 1,081,055 µm² (flow's layout) and <= 1,159,107 µm² (release) | 1,151,872 µm² (release); 1,075,426 µm² (flow's layout), both within their goals | 1,158,899 µm² (release, within its goal); **1,082,427 µm² on the flow's layout, over its goal** (sign-off goal fails) |
+| Spare steps: cells moved, added | moved 0; added <= 6,273 | 0 moved; 5,533 added (sign-off's count), none removed | 0 moved; 5,511 added (sign-off's count), none removed |
+| Size | about 29,000 cells as placed (about 51,500 by the specification); goals 51,890 and 58,163 | 57,485 placed cells (goal 58,163, `make eco2-cell-goal`); the flow's layout 51,754 (goal 51,890, `make cell-goal`) | 57,530 placed cells (goal 58,163, `make eco2-cell-goal`); the flow's layout 51,821 (goal 51,890, `make cell-goal`) |
+| Cell area | goals <= 1,081,055 µm² (flow's layout) and <= 1,159,107 µm² (release) | 1,153,361 µm² (release); 1,076,293 µm² (flow's layout), both within their goals | 1,151,872 µm² (release); 1,075,426 µm² (flow's layout), both within their goals |
 | Outline | 3:2, fixed at RTL freeze | 2,491.68 by 1,663.20 µm, unchanged | 2,491.68 by 1,663.20 µm, unchanged |
-| Starting utilization | 47 % | 47.8 % (floorplan check); 46.3 % placed (flow's layout, sign-off) | 47.5 % (floorplan check); 46.5 % placed (flow's layout, sign-off) |
+| Starting utilization | 47 % | 47.6 % (floorplan check) | 47.8 % (floorplan check); 46.3 % placed (flow's layout, sign-off) |
 
 The IR-drop figure is the block's own drop with ideal supplies at its pins.
 In the chip the chip's grid adds its own drop, so the 3 % is shared between
@@ -110,66 +105,43 @@ the levels (*Event Builder Integration Notes*, section 9). The requirements'
 29,000 cells is corrected to about 51,500 by the specification (section
 4.1), from the netlist and the kit's rules.
 
-## Release 2.2
+## Release 2.3
 
-Release 2.2 keeps release 2.1's tag rules and lays the block out again from
-its RTL, with two changes:
-
-- A full header queue takes no header, and a head that leaves it frees an
-  entry from the next cycle on (*Event Builder Interface*, section 6 and
-  Table 10). The link decoders read only the part of the header pop that
-  registers decide, so the decision's late pop reaches the header queues'
-  counts and flags and no longer the decoders' framing, write pointers and
-  entry enables at the west edge. Placement's first setup repair began at
-  -1.91 ns instead of -4.96 ns and rebuilt 988 cones of logic instead of
-  1,552. Before, a header that reached a full queue in the cycle in which a
-  decision took its head was stored and one a cycle later discarded. Now
-  the first is discarded and the second stored.
-- The routed repair and the spare steps' fix step add hold buffers only at
-  ends under their hold margins (`tools/README.rst`, section 5). The routed
-  repair had inserted 919 hold buffers for 20 ends under its margin.
-
-The bench's run `queue_full` (in the overflow entry) fails on release 2.1's
-RTL and passes on release 2.2's at depths 8, 10 and 12. Design review round
-16 worked the new rule (*Event Builder Design Review*, cases 16.1 to 16.4).
-The flow's layout holds 51,821 placed cells of 1,075,426 µm² within its
-goals, and the release 57,530 within its goal. The release's power,
-38.596 mW, stays over the goal of 38.5 mW. Against release 2.0 the flow's
-layout draws 0.52 mW more, 0.43 mW of it in the clock tree, whose wire and
-large buffers follow the placement of the registers (*Run record*, section
-8.2). No change aimed at the tree was tried.
-
-## Release 2.1
-
-Release 2.1 mends three faults of release 2.0's tag rules (*Event Builder
+Release 2.3 mends three faults of release 2.2's tag rules (*Event Builder
 Interface*, section 7) and lays the block out again from its RTL:
 
-- Only usable heads are written. A timed-out link that came back two cycles
-  ahead of the others left a stray head that matched, which release 2.0
-  both wrote and discarded, and the builder then stopped for good.
-- The head register takes a link's next header in the cycle in which the
-  decision takes its head, so every rule that reads the second header sees
-  it whenever the header queue holds one. Before, the second entry was empty
-  for a cycle after each pop: a bad header just ahead of a correct one cost
-  the correct one, and beside a dead link the dead-lane rule never acted.
-- A newer second header up to one crossing past the window confirms an
-  early head, so a jump of all links by exactly `TAG_WINDOW` loses no
-  fragment. Before, it cost each link one.
+- A timed-out link that came back 3 or 4 cycles ahead of the others held
+  each head alone while it was early, and that head was stray as soon as it
+  came due, so the link never rejoined. Such a head is now checked as an
+  early head is: it waits for the link's next header, which must confirm it.
+- A single link whose tags ran 15 to `TAG_WINDOW` crossings ahead filled its
+  header queue behind its early heads, and once they came due its queue
+  alone met the pressure condition and timed out the other seven lanes for
+  good. The pressure condition now needs at least half of the waited-for
+  lanes that are not quiet.
+- Seven links that jumped ahead inside the window beside a dead eighth
+  waited for the allocation timer and overflowed their header queues. A
+  wait now also ends when every waited-for lane with a head holds an early
+  head, every one without a head is quiet, and the first outnumber the
+  second (the early condition).
 
-The bench's runs `stray_match`, `second_header` and `window_jump` (in the
-tags entry of the sign-off list) give the inputs of each fault. They fail on
-release 2.0's RTL and pass on release 2.1's at depths 8, 10 and 12 (*Run
-record*, section 7.1). Design review round 14 worked the mended rules and
-found the open cases listed below (*Event Builder Design Review*, cases 14.1
-to 14.11).
+A lane without a head is quiet when it had none at the last decision
+either, or once the allocation timer has reached 6, so that a link a few
+cycles behind a jump is still waited for and links that have stopped do
+not keep the others from the pressure condition (design review round 17,
+cases 17.1 and 17.2). The bench's runs `lead_rejoin`, `lone_ahead` and
+`dead_jump` give the inputs of the three faults and fail on release 2.2's
+RTL, `slow_jump` and `quiet_links` those of the two review cases, and
+`pair_lag` a lag of 13 crossings with two links enabled, which the half
+rule made the only case where one queue decides. All pass on release 2.3's
+RTL at depths 8, 10 and 12 (*Run record*, sections 9.1 to 9.3).
 
-The new pop path runs from the decision to the header queues at the west
-edge, and placement's setup repair rebuilds more of the decision logic for
-it, so the flow's layout holds about 1,900 more cells than release 2.0's.
-Two more changes came from the first sign-off of release 2.1 (r25): the
-reset synchronizers are placed below `rst_n` (section 7.6 of the record),
-and the release's final DEF lists each net's wires in order from their
-branch points (section 7.5).
+The first sign-off of the new layout, r30, failed on one Metal2 shape of
+the routed repair's same-net bridges, 0.115 µm wide, which a wider bridge
+made needless. The bridges of wide runs are now placed first, and a narrow
+one only where its gap is still open (*Run record*, section 9.3). The
+power goal stays missed on both layouts, 38.865 and 38.988 mW against
+38.5 mW, and stands in `signoff/pending`.
 
 `make gds` builds the flow's layout of the patched sources in `build/evb`,
 and `make eco2-build` adds the spare pool of release 1.3 to it in
@@ -178,18 +150,18 @@ database is the release. `signoff/evb.toml` signs off the flow's layout and
 holds the locked limits, and `signoff/evb_eco2.toml` the release, with a
 `[frozen]` table whose start is the flow's final DEF. `make signoff` runs
 both, and `make handoff` builds the release's hand-off views in
-`build/eco2/handoff`. The new layout means new base layers, so release 2.1
-is not a metal-only change of release 2.0, and its own final database is the
-base of later metal-only changes. Release 2.0's layout has no ECO scripts
-of its own, and `make signoff` at `d9b73f3` rebuilds it.
+`build/eco2/handoff`. Release 2.3's layout is new, so it is not a
+metal-only change of release 2.2, and its own final database is the base of
+later metal-only changes. Releases 2.0 to 2.2 have no ECO scripts of their
+own, and `make signoff` at each release's commit below rebuilds it.
 
 The event counter ECO's layout steps and patch scripts (`eco/eco1.mk`,
 `eco/patch.mk`, `eco/settings.tcl`, `eco/logic.tcl`, `eco/place.tcl`,
 `eco/trees.tcl`, `eco/buffer.tcl`, `eco/route.tcl`, `eco/repair.tcl`,
 `scripts/eco_patch.py`, `scripts/eco_patch_def.tcl`,
 `scripts/eco_patch_tcl.py`, `signoff/evb_eco1.toml`) are no longer needed by
-this layout. They stay in
-the tree, outside the build and CI, and run at commit `ed05ea3`.
+this layout. They stay in the tree, outside the build and CI, and run at
+commit `ed05ea3`.
 
 ## Earlier releases
 
@@ -199,6 +171,7 @@ Each is rebuilt and signed off from its own commit on a clean clone with
 
 | Release | Commit | Run | What it is |
 |---|---|---|---|
+| 2.2 | `ebccc04` | r28, r29 | a full header queue takes no header, hold repair only where an end misses its margin, laid out again; SIGNOFF PASS on the flow's layout (r29), SIGNOFF FAIL on the release's power goal (r28) (*Run record*, section 8) |
 | 2.1 | `ffb17ff` | r27 | three faults of release 2.0's tag rules mended, laid out again; SIGNOFF FAIL on one goal of the project's own in each sign-off (*Run record*, section 7) |
 | 2.0 | `d9b73f3` | r24 | new tag rules, laid out again from the RTL; SIGNOFF PASS on both layouts (*Run record*, section 6) |
 | 1.3 | `ed05ea3` | r20, r21 | release 1.2 with a pool of spare cells added as a placement ECO; SIGNOFF PASS at the release bars, extra-rule decks without a marker (*Run record*, section 5) |
@@ -211,38 +184,35 @@ rebuilt their final DEFs byte for byte.
 
 ## Open items
 
-- The release's power is 38.596 mW against the goal of 38.5 mW (r28), so
-  its sign-off fails on that goal. Every limit of the specification holds.
-  The goal stands as it was set for release 2.0. Against release 2.0
-  (38.07 mW) the release draws 0.53 mW more, and the flow's layout holds
-  713 more placed cells of 7,917 µm² more (51,821 against 51,108), so
-  "no figure gets worse" is not met for power, cells and area.
-- `signoff/pending` lists two missed targets of the specification.
-  Global routing of the flow's layout leaves 6 tracks over the adjusted
-  capacity on 6 gcell edges, none short of tracks, among the scatter
-  lanes' queues, before a detailed route with no violation (r28). The clock
-  tree missed the specification's slow-corner slew aim of 150 ps at inputs
-  of its own buffers in r24 (217.7 ps), which was not measured again, while
-  sign-off's typical-corner limit holds (80.5 ps in r28).
+- The power goal of 38.5 mW is missed on both layouts: 38.988 mW on the
+  release and 38.865 mW on the flow's layout (r31), so both sign-offs fail
+  on that goal, which `signoff/pending` lists. Every limit of the
+  specification holds. Release 2.2 drew 38.596 mW and 38.476 mW (r28), and
+  release 2.0 38.07 mW and 37.96 mW (r24). Most of the spread between
+  layouts is in the clock tree, whose large buffers and wire follow the
+  placement of the registers (*Run record*, sections 8.2 and 9.3). No
+  change aimed at the tree was tried, and against release 2.2 the power
+  figure has got worse.
+- `signoff/pending` also lists two missed targets of the specification.
+  Global routing of the flow's layout leaves 10 tracks over the adjusted capacity on 8 gcell edges, 0 short of tracks, before a detailed
+  route with no violation (r31). The clock tree missed the specification's
+  slow-corner slew aim of 150 ps at inputs of its own buffers in r24
+  (217.7 ps), which was not measured again, while sign-off's typical-corner
+  limit holds (76.2 ps in r31).
 - A header that reaches a full header queue is kept or discarded by the
   cycle of the decision that frees the queue, which the ports do not show
   (*Event Builder Design Review*, case 16.3).
 - Cases of the design review of the tag rules are open (*Event Builder
-  Design Review*, cases 11.2, 11.8, 13.5, 14.4, 14.5 and 14.7, and the stall
-  after the first decision in case 9.5). A late 62-word fragment of a
-  timed-out link fills its lane's assignment queue and stops the decisions.
-  Two stale headers during a pause time out the paused links. A link lagging
-  16 crossings beside one lagging 4 joins and times out in a loop. A
-  timed-out link that comes back 3 or 4 cycles ahead of the last other link
-  never rejoins with header-only traffic. A single link whose tags run 15 to
-  `TAG_WINDOW` crossings ahead times out the seven others for good (88 to
-  104 of 120 fragments of each lost in the probe), and the confirmation at
-  the window's end of release 2.1 adds a lead of exactly `TAG_WINDOW`,
-  which release 2.0 answered by losing only that link's fragments. A jump
-  inside the window beside a dead link overflows the header queues (12 and
-  17 fragments a link). These were shown by probes in simulation outside
-  the bench (*Run record*, section 7.3), and most review cases have no bench
-  run of their own.
+  Design Review*, cases 11.2, 11.8 and 13.5, and the stall after the first
+  decision in case 9.5). A late 62-word fragment of a timed-out link fills
+  its lane's assignment queue and stops the decisions. Two stale headers
+  during a pause time out the paused links. A link lagging 16 crossings
+  beside one lagging 4 joins and times out in a loop. These were shown by
+  probes in simulation outside the bench (*Run record*, section 7.3), and
+  most review cases have no bench run of their own. With two links
+  enabled, one whose tags run ahead still times out the other, as a lag
+  would (case 17.3). The quiet lanes of release 2.3 were not reviewed
+  again after round 17.
 - The bench's model makes its own choice where *Event Builder Interface*,
   section 7, leaves a detail open (`tb/README.rst` in the patched copy,
   section 3). It does not follow the stop of the decisions behind a full
