@@ -274,9 +274,9 @@
        late[i]      = !tag_error[i] && (late_wraps ? (from_origin || below) : (from_origin && below));
        far[i]       = !tag_error[i] && !match[i] && !early[i] && !late[i];
 +      near[i]      = late[i] && (reach_wraps ? (from_reach || below) : (from_reach && below));
-+    end
-+  end
-+
+     end
+   end
+ 
 +  // The header held behind each head, against the head and the window. A
 +  // header behind an early head confirms it when it is newer and lies at
 +  // most one crossing past the window, so that a head at the window's end
@@ -299,9 +299,9 @@
 +                                                            (next_tag > expected && next_tag <= confirm_end));
 +      next_late[i]  = !next_error[i] && (late_wraps ? (next_upper || next_tag < expected) :
 +                                                      (next_upper && next_tag < expected));
-     end
-   end
- 
++    end
++  end
++
 +
    // ---------------------------------------------------------------------------
    // Decision
@@ -338,11 +338,21 @@
    logic                 any_far;
    logic                 expired;
    logic                 decide;
-@@ -187,53 +255,137 @@
+@@ -187,53 +255,148 @@
    assign all_out     = &(timed_out | ~enable_now);
    assign out_now     = all_out ? (timed_out & ~enable_now) : timed_out;
  
 -  assign judged      = enable_now & has;
++  // Once a waited-for lane's far head has been discarded, its next far head
++  // is kept as an early head is, unless the header behind it is older. A
++  // link back in step after a gap longer than the window would otherwise
++  // pace every later decision with heads that arrive far, while a single
++  // far header still costs only itself.
++  logic [NUM_LINKS-1:0] far_gone;
++  logic [NUM_LINKS-1:0] far_kept;
++
++  assign far_kept    = waiting & has & far_gone & far & ~stray;
++
 +  // Once synchronized, an early head is taken only with a newer header behind
 +  // it that is early or one crossing past the window, and any other header
 +  // behind it marks it stray, as an older one marks a far head. A timed-out
@@ -355,7 +365,8 @@
 +  assign held_ahead  = ~waiting & match & ahead;
 +  assign stray       = {NUM_LINKS{synced}} & has_next &
 +                       (((early | held_ahead) & ~(next_newer & next_confirms)) | (far & ~next_error & ~next_newer));
-+  assign unconfirmed = {NUM_LINKS{synced}} & ~has_next & (early | held_ahead | (~waiting & late & near));
++  assign unconfirmed = ({NUM_LINKS{synced}} & ~has_next & (early | held_ahead | (~waiting & late & near))) |
++                       far_kept;
 +  assign held        = has & ~unconfirmed;
 +  assign judged      = enable_now & held;
 +  assign usable      = judged & ((match | early) & ~stray);
@@ -367,7 +378,7 @@
 -  assign expired     = timer_expired || pressure;
 +  assign blocking    = judged & waiting & ((late & (near | (next_newer & ~next_late))) | (~usable & ~late & has_next));
 +  assign missing     = enable_now & ~held;
-+  assign early_wait  = waiting & has & unconfirmed & early;
++  assign early_wait  = (waiting & has & unconfirmed & early) | far_kept;
 +  assign all_present = &(held | early_wait | ~waiting);
 +  assign caught_up   = |(waiting & ~(header_valid & has));
 +  assign expired     = timer_expired || pressure || outrun;
@@ -401,7 +412,7 @@
 +
 +  // Waited-for lanes that all hold early heads keep them through the events
 +  // of the tags they skipped, so a wait for quiet lanes beside them only
-+  // fills their queues. When they outnumber the quiet lanes, the wait ends.
++  // fills their queues. When two or more of them do, the wait ends.
 +  assign outrun_heads = waiting & has & early & ~stray;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
@@ -415,7 +426,7 @@
 +      end
 +      pressure <= (|pressing) && ({ones(pressing), 1'b0} >= {1'b0, ones(waiting & ~quiet)});
 +      outrun   <= synced && !decide && ((waiting & has & ~outrun_heads) == '0) && (silent == quiet) &&
-+                  (ones(outrun_heads) > ones(silent));
++                  (|(outrun_heads & (outrun_heads - 1'b1)));
 +    end
 +  end
 +
@@ -501,7 +512,7 @@
    logic [NUM_LINKS-1:0] write;
    logic [NUM_LINKS-1:0] discard;
    logic [NUM_LINKS-1:0] event_flag;
-@@ -243,32 +395,66 @@
+@@ -243,32 +406,75 @@
      discard    = '0;
      event_flag = '0;
      if (build) begin
@@ -554,6 +565,7 @@
        timed_out     <= '0;
 +      probation     <= '0;
 +      ahead         <= '0;
++      far_gone      <= '0;
 +      armed         <= 1'b0;
 +      bad_wait      <= 1'b0;
        pending_flag  <= '0;
@@ -571,10 +583,18 @@
 +      end else if (sweep) begin
 +        timed_out <= timed_out & ~rejoin;
 +        probation <= probation | rejoin;
++      end
++
++      if (build) begin
++        far_gone <= (judged & waiting & far & ~stray) | far_kept;
++      end else if (cleanup) begin
++        far_gone <= far_gone | (judged & waiting & far & ~stray);
++      end else if (resync) begin
++        far_gone <= '0;
        end
  
        if (build) begin
-@@ -281,7 +467,7 @@
+@@ -281,7 +487,7 @@
        if (settle) begin
          timer         <= '0;
          timer_expired <= alloc_timeout == '0;
@@ -583,7 +603,7 @@
          timer         <= timer_next;
          timer_expired <= timer_next >= alloc_timeout;
        end else begin
-@@ -298,6 +484,8 @@
+@@ -298,6 +504,8 @@
    logic [TAG_W:0]   window_sum_next;
    logic [TAG_W-1:0] window_end_same;
    logic [TAG_W-1:0] window_end_next;
@@ -592,7 +612,7 @@
  
    assign window_sum      = {1'b0, expected} + (TAG_W + 1)'(window);
    assign window_sum_next = window_sum + 1'b1;
-@@ -306,6 +494,11 @@
+@@ -306,6 +514,11 @@
    assign window_end_next = (window_sum_next >= (TAG_W + 1)'(ORBIT)) ?
                             TAG_W'(window_sum_next - (TAG_W + 1)'(ORBIT)) : window_sum_next[TAG_W-1:0];
  
@@ -604,7 +624,7 @@
    // origin steps with expected at each build, and is recomputed from expected
    // in the cycles without one, which always follow a jump of expected
    logic [TAG_W-1:0] origin_same;
-@@ -314,6 +507,28 @@
+@@ -314,6 +527,28 @@
    assign origin_same = (expected >= TAG_W'(HALF)) ? expected - TAG_W'(HALF) : expected + TAG_W'(HALF);
    assign origin_next = (origin == LAST_TAG) ? '0 : origin + 1'b1;
  
@@ -633,7 +653,7 @@
    // ---------------------------------------------------------------------------
    // Resynchronization
    // ---------------------------------------------------------------------------
-@@ -329,7 +544,6 @@
+@@ -329,7 +564,6 @@
    // distance from the reference does, because the followed heads span less
    // than half an orbit.
    logic [TAG_W-1:0]     reference_tag;
@@ -641,7 +661,7 @@
    logic [NUM_LINKS-1:0] scan_mask;
    logic [NUM_LINKS-1:0] scan_same;
    logic                 uniform;
-@@ -418,11 +632,15 @@
+@@ -418,11 +652,15 @@
        scan_mask   <= '0;
        expected    <= '0;
        window_end  <= TAG_W'(32);
@@ -657,7 +677,7 @@
        scan_prime  <= start_scan;
        scan_age    <= scan_prime && !uniform;
        scan_pick   <= scan_age;
-@@ -472,6 +690,7 @@
+@@ -472,6 +710,7 @@
      .clk            (clk),
      .rst_n          (rst_n),
      .in_valid       (dec_load),
@@ -665,7 +685,7 @@
      .in_ready       (decision_ready),
      .in_event       (build),
      .in_tag         (expected),
-@@ -479,7 +698,7 @@
+@@ -479,7 +718,7 @@
      .in_discard     (discard),
      .in_flag        (event_flag),
      .in_count       (head_count),
@@ -674,7 +694,7 @@
      .out_valid      (res_valid),
      .out_ready      (go),
      .busy           (sum_busy),
-@@ -616,9 +835,9 @@
+@@ -616,9 +855,9 @@
        status_ring_full <= 1'b0;
      end else begin
        for (int i = 0; i < NUM_LINKS; i++) begin
@@ -686,7 +706,7 @@
        end
        status_resync    <= (scan_prime && uniform) || scan_pick;
        status_ring_full <= res_valid && res_event && !fit;
-@@ -667,6 +886,15 @@
+@@ -667,6 +906,15 @@
      expected <= LAST_TAG);
  
    a_waited_present : assert property (@(posedge clk) disable iff (!rst_n)
