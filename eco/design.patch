@@ -8,13 +8,15 @@
      "rtl/evb_occupancy.sv",
      "rtl/evb_event_table.sv",
      "rtl/evb_allocator.sv",
-@@ -51,8 +52,8 @@
+@@ -51,9 +52,9 @@
        "+test=workload",
        "+test=bursts",
        "+test=stalls",
 -      "+test=tags",
-+      "+test=tags,early_head,stale,rejoin,held_late,stale_second,sweep,stray_match,second_header,window_jump,lead_rejoin,lone_ahead,dead_jump,slow_jump,quiet_links,pair_lag",
++      "+test=tags,early_head,stale,rejoin,held_late,stale_second,sweep,stray_match,second_header,window_jump,lead_rejoin,lone_ahead,dead_jump,slow_jump,quiet_links,pair_lag,gap_return,silent_jump",
        "+test=errors",
 -      "+test=overflow",
 +      "+test=overflow,queue_full",
        "+test=config",
+       "+test=reset",
+       "+test=bcr",
