@@ -298,7 +298,8 @@ Table 8 gives the classes.
    late       ``d`` < 0                        discarded, ``LINK_STATUS[1]``, unless it moves
                                                the expected tag (section 7.3)
    far        ``d`` > ``TAG_WINDOW``           discarded, ``LINK_STATUS[0]``, unless it moves
-                                               the expected tag (section 7.3)
+                                               the expected tag (section 7.3) or is kept
+                                               (below)
    error      tag of 3,564 or more             discarded, ``LINK_STATUS[0]``
    stray      match, early or far head that    discarded as far, ``LINK_STATUS[0]``, never
               fails the check of its second    written
@@ -333,6 +334,18 @@ unconfirmed early head still counts as having a head when the decision waits
 for every waited-for lane: an event built then has an empty, flagged
 fragment of that link, its head is kept, and its lane is not timed out.
 
+A waited-for lane whose far head is discarded as an event is built, or by a
+decision that only discards bad heads (section 7.3), is marked. While it is
+marked, its far head that is not stray is kept in the same way as an
+unconfirmed early head, whether a second header is held or not, until it
+matches or is early. The mark ends at the next event built while the lane
+has neither a far head nor a kept one, and at every decision that judges no
+usable head or follows far heads to a new expected tag (section 7.3). A link
+that comes back in step after a gap of more than ``TAG_WINDOW`` crossings,
+which the builder waited for, thus loses only its first fragment after the
+gap as far, while a single far header between correct ones is still
+discarded alone.
+
 7.2 Decisions and timeouts
 --------------------------
 
@@ -348,8 +361,8 @@ following holds:
   Before the first decision a head of any class counts,
 - after the first decision, every waited-for lane that has a head holds an
   early head that is not stray, confirmed or not, every waited-for lane
-  without a head is quiet, and the lanes with a head outnumber those without
-  (the early condition).
+  without a head is quiet, and two or more lanes hold such heads (the early
+  condition).
 
 A waited-for lane without a head, not even an unconfirmed one, is quiet
 when it also had none at the last decision of any kind, or once the
@@ -365,11 +378,13 @@ whose own tags run ahead of the others meets neither condition on its own
 while the others keep sending, so it costs only its own fragments. With two,
 it is half of them, and a decision on the pressure condition times out the
 other lane as it would a lagging one. Links that have jumped ahead within
-the window do not wait for a quiet lane beside them. Heads are classed as
-they arrive. Apart from the sweep at the end of this section, none is used
-or discarded before a decision. At a decision the heads of all enabled lanes
-are judged, those of timed-out lanes included. A decision comes at the
-earliest three cycles after the last header that it judges reaches its pin.
+the window do not wait for quiet lanes beside them, however many, while a
+single link whose tags run ahead waits for the timer beside quiet lanes.
+Heads are classed as they arrive. Apart from the sweep at the end of this
+section, none is used or discarded before a decision. At a decision the
+heads of all enabled lanes are judged, those of timed-out lanes included. A
+decision comes at the earliest three cycles after the last header that it
+judges reaches its pin.
 
 The allocation timer counts ``clk`` cycles in which some enabled lane has a
 head and either some waited-for lane has none or a waited-for lane holds a
@@ -436,7 +451,7 @@ each with the status bit of Table 8. A head gets a decision of its own when
 it is a late head within the reach, a late head beyond the reach with a
 newer header behind it that is not late, or an error, far or stray head with
 a second header held behind it, so that the second header can still make the
-event. No event is built, and the expected tag, the allocation timer and the
+event. A kept far head (section 7.1) gets none. No event is built, and the expected tag, the allocation timer and the
 timed-out marks stay as they are, except that a lane joins again as section
 7.2 gives. The event is built at a later decision.
 
@@ -565,14 +580,21 @@ other links' headers for that tag. Table 9 gives the tolerances at
    crossings, one channel word per crossing        as empty events with every link flagged, and
                                                    channel words can be dropped while they are
                                                    built, each flagged and in ``LINK_STATUS[4]``
-   The same jump of all links but one, which       as the previous case for the other links, and
-   stays silent                                    the silent link's lane times out at the first
-                                                   decision after the jump
+   The same jump of two or more links, while the   as the previous case for the links that jump,
+   others stay silent                              and the silent links' lanes time out at the
+                                                   first decision after the jump
    One link's tags run ahead of the others' by     no fragment of another link is lost, the early
    up to ``TAG_WINDOW`` crossings, one channel     link's fragments are empty and flagged until
    word per crossing                               its heads come due, and its header queue
                                                    discards fragments once full
                                                    (``LINK_STATUS[5]``)
+   One link silent for a few crossings, then in    the link's fragments of the gap are missing
+   step with the others again, one channel word    and flagged (``LINK_STATUS[2]``), after a gap
+   per crossing                                    of more than ``TAG_WINDOW`` crossings its first
+                                                   fragment after it is discarded as far
+                                                   (``LINK_STATUS[0]``), and it is in every later
+                                                   event, the other links lose no header and
+                                                   lose channel words as for a lag of the gap
    One link stays silent while the others send a   its lane times out after ``ALLOC_TIMEOUT``
    few headers and pause                           cycles (after two, right after reset, whose
                                                    first decision builds no event), and its

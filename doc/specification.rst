@@ -382,12 +382,11 @@ Every popped head produces exactly one assignment on its lane, a write
 decoder's.
 
 The decision waits until every waited-for lane has a head, the allocation
-timer expires, the header queues come under pressure, or the waited-for
-lanes with a head all hold early heads and outnumber those without one.
-Judging earlier would
-treat an empty queue as a vote, which either moves the expected tag back to a
-late header and builds an event twice, or discards the other links' fragments
-while one silent link has no head.
+timer expires, the header queues come under pressure, or two or more
+waited-for lanes hold early heads while every other one is quiet. Judging
+earlier would treat an empty queue as a vote, which either moves the
+expected tag back to a late header and builds an event twice, or discards
+the other links' fragments while one silent link has no head.
 
 An early or far head is checked against the second header held for its link,
 which the two-entry head register shows beside the head. The register takes
@@ -459,11 +458,17 @@ expired the event is built, the late heads go with it and their lanes time
 out. A late head beyond the reach cannot catch up within a wait, so it is
 discarded with the event and its lane times out, unless the link's next
 header is already held and is not late, which marks it as a single stale
-header. Error, far and stray heads
-get a decision of their own only when the link's next header is already
-held, so that this header can still make the event. Otherwise they are
-discarded with the event, as empty and flagged fragments, so that a
-corrupted header does not delay the event.
+header. Error, far and stray heads get a decision of their own only when the
+link's next header is already held, so that this header can still make the
+event. Otherwise they are discarded with the event, as empty and flagged
+fragments, so that a corrupted header does not delay the event. Once a
+waited-for lane has lost a far head that way, or at a decision of its own,
+its next far head is kept as an unconfirmed early head is, unless the header
+behind it is older. The decision waits for a link that has fallen silent, so
+when the link comes back in step after a gap longer than the window, its
+headers arrive far. Discarding each of them would leave the builder waiting
+for the next one, behind the links for as long as they send. A single far
+header still costs only itself, because the link's next head is not far.
 
 Bad heads of timed-out lanes do not stop a build either. They are discarded
 with the event, and in every cycle without a decision, so that a timed-out
@@ -496,13 +501,14 @@ Early heads are kept through the events of the tags that their links
 skipped, so waiting for a silent lane beside them only fills their queues,
 and the catch-up after a jump needs most of the queue (section 8.2). When
 every waited-for lane with a head holds an early head that is not stray,
-every waited-for lane without one is quiet, and the lanes with a head
-outnumber the quiet ones, the decision is therefore taken without waiting,
-as on the trigger, and the quiet lanes time out. A single link whose tags
-run ahead never outnumbers the others, and a link that is only a few cycles
-behind the others' jump is not quiet, so it is waited for. There is no
-trigger on the level of the channel-word FIFOs, and the loss of channel
-words under lag is given in section 8.2.
+every waited-for lane without one is quiet, and two or more lanes hold such
+heads, the decision is therefore taken without waiting, as on the trigger,
+and the quiet lanes time out, however many there are. A single link whose
+tags run ahead never ends the wait on its own, since the others may only
+have paused, and a link that is only a few cycles behind the others' jump is
+not quiet, so it is waited for. There is no trigger on the level of the
+channel-word FIFOs, and the loss of channel words under lag is given in
+section 8.2.
 
 A resynchronization moves the expected tag only when every voting lane
 presents a bad head, and prefers the nearest far head to the oldest late one.
@@ -780,6 +786,14 @@ early head stays and its queue takes the headers that arrive meanwhile. At
 a jump of ``TAG_WINDOW`` crossings the catch-up takes most of the header
 queue, so the links that jumped cannot also wait for a silent lane first,
 and the decision goes ahead without it (section 5.2).
+
+A link that falls silent for a few crossings holds the builder back like a
+lag, and the other lanes hold the headers of the gap meanwhile. When it
+comes back in step within ``TAG_WINDOW`` crossings, its head is early, the
+events of the gap are built without it, and its head then matches. After a
+longer gap its first head is far and is discarded, and the next one is kept
+while the builder catches up with the other lanes' queued headers (section
+5.2), so the link loses one fragment besides those of the gap.
 
 A 62-word fragment holds its link for 63 cycles, so its next header lags the
 other links' next headers by 20 crossings. At depth 8 this is beyond the
