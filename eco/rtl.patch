@@ -141,7 +141,7 @@
  
     // Readout
     input  logic [PTR_W-1:0]                   rd_ptr,
-@@ -45,6 +50,13 @@
+@@ -45,7 +50,15 @@
     input  logic                               hdr_done);
  
    localparam logic [TAG_W-1:0] LAST_TAG = TAG_W'(ORBIT - 1);
@@ -153,9 +153,11 @@
 +    end
 +  endfunction
    localparam int               HALF     = ORBIT / 2;
++  localparam int               KEEP     = PRESSURE_MAX;
    localparam logic [PTR_W-1:0] RING     = PTR_W'(2048);
  
-@@ -54,22 +66,17 @@
+   // ---------------------------------------------------------------------------
+@@ -54,22 +67,17 @@
  
    // The enables and the window are registered here because the configuration
    // block is far away. The extra cycle still meets the four-cycle rule for enable changes.
@@ -178,7 +180,7 @@
      end
    end
  
-@@ -78,9 +85,15 @@
+@@ -78,9 +86,15 @@
    // ---------------------------------------------------------------------------
  
    // The decision looks at registered heads only. Two entries let a link give
@@ -195,7 +197,7 @@
    logic [NUM_LINKS-1:0]            head_full;
    logic [NUM_LINKS-1:0]            consume;
  
-@@ -93,13 +106,16 @@
+@@ -93,13 +107,16 @@
        .push      (header_pop[i]),
        .push_data (header_head[i]),
        .pop       (consume[i]),
@@ -216,10 +218,12 @@
  
    // ---------------------------------------------------------------------------
    // Head classification
-@@ -108,15 +124,22 @@
+@@ -108,15 +125,25 @@
    logic [TAG_W-1:0] expected;
    logic [TAG_W-1:0] origin;
    logic [TAG_W-1:0] window_end;
++  logic [TAG_W-1:0] keep_end;
++  logic             keep_wraps;
 +  logic [TAG_W-1:0] confirm_end;
 +  logic [TAG_W-1:0] reach;
    logic             window_wraps;
@@ -239,14 +243,16 @@
 +  assign confirm_wraps = confirm_end < expected;
 +  assign late_wraps    = origin > expected;
 +  assign reach_wraps   = reach > expected;
++  assign keep_wraps    = keep_end < expected;
  
    logic [NUM_LINKS-1:0][TAG_W-1:0]   head_tag;
    logic [NUM_LINKS-1:0][COUNT_W-1:0] head_count;
-@@ -127,6 +150,11 @@
+@@ -127,6 +154,12 @@
    logic [NUM_LINKS-1:0]              early;
    logic [NUM_LINKS-1:0]              late;
    logic [NUM_LINKS-1:0]              far;
 +  logic [NUM_LINKS-1:0]              near;
++  logic [NUM_LINKS-1:0]              keep;
 +  logic [NUM_LINKS-1:0]              next_newer;
 +  logic [NUM_LINKS-1:0]              next_confirms;
 +  logic [NUM_LINKS-1:0]              next_late;
@@ -254,7 +260,7 @@
  
    always_comb begin
      for (int i = 0; i < NUM_LINKS; i++) begin
-@@ -134,6 +162,7 @@
+@@ -134,6 +167,7 @@
        logic           below;
        logic           inside_end;
        logic           from_origin;
@@ -262,7 +268,7 @@
  
        {head_tag[i], head_count[i], head_cut[i], head_loss[i]} = head[i];
  
-@@ -141,21 +170,53 @@
+@@ -141,21 +175,55 @@
        below       = head_tag[i] < expected;
        inside_end  = head_tag[i] <= window_end;
        from_origin = head_tag[i] >= origin;
@@ -274,6 +280,8 @@
        late[i]      = !tag_error[i] && (late_wraps ? (from_origin || below) : (from_origin && below));
        far[i]       = !tag_error[i] && !match[i] && !early[i] && !late[i];
 +      near[i]      = late[i] && (reach_wraps ? (from_reach || below) : (from_reach && below));
++      keep[i]      = !tag_error[i] && (keep_wraps ? (above || head_tag[i] <= keep_end) :
++                                                    (above && head_tag[i] <= keep_end));
      end
    end
  
@@ -316,7 +324,7 @@
    logic [7:0]           timer;
    logic                 timer_expired;
    logic                 scan_prime;
-@@ -166,13 +227,20 @@
+@@ -166,13 +234,20 @@
  
    logic                 all_out;
    logic [NUM_LINKS-1:0] out_now;
@@ -338,20 +346,22 @@
    logic                 any_far;
    logic                 expired;
    logic                 decide;
-@@ -187,53 +255,148 @@
+@@ -187,53 +262,150 @@
    assign all_out     = &(timed_out | ~enable_now);
    assign out_now     = all_out ? (timed_out & ~enable_now) : timed_out;
  
 -  assign judged      = enable_now & has;
 +  // Once a waited-for lane's far head has been discarded, its next far head
-+  // is kept as an early head is, unless the header behind it is older. A
-+  // link back in step after a gap longer than the window would otherwise
-+  // pace every later decision with heads that arrive far, while a single
-+  // far header still costs only itself.
++  // within KEEP crossings is kept as an early head is, unless the header
++  // behind it is older. A link back in step after a gap longer than the
++  // window would otherwise pace every later decision with heads that arrive
++  // far. The pressure condition ends longer gaps first, and a link whose
++  // tags jump further ahead alone does not fill its header queue behind a
++  // kept head.
 +  logic [NUM_LINKS-1:0] far_gone;
 +  logic [NUM_LINKS-1:0] far_kept;
 +
-+  assign far_kept    = waiting & has & far_gone & far & ~stray;
++  assign far_kept    = waiting & has & far_gone & far & keep & ~stray;
 +
 +  // Once synchronized, an early head is taken only with a newer header behind
 +  // it that is early or one crossing past the window, and any other header
@@ -512,7 +522,7 @@
    logic [NUM_LINKS-1:0] write;
    logic [NUM_LINKS-1:0] discard;
    logic [NUM_LINKS-1:0] event_flag;
-@@ -243,32 +406,75 @@
+@@ -243,32 +415,75 @@
      discard    = '0;
      event_flag = '0;
      if (build) begin
@@ -594,7 +604,7 @@
        end
  
        if (build) begin
-@@ -281,7 +487,7 @@
+@@ -281,7 +496,7 @@
        if (settle) begin
          timer         <= '0;
          timer_expired <= alloc_timeout == '0;
@@ -603,7 +613,7 @@
          timer         <= timer_next;
          timer_expired <= timer_next >= alloc_timeout;
        end else begin
-@@ -298,6 +504,8 @@
+@@ -298,6 +513,8 @@
    logic [TAG_W:0]   window_sum_next;
    logic [TAG_W-1:0] window_end_same;
    logic [TAG_W-1:0] window_end_next;
@@ -612,7 +622,7 @@
  
    assign window_sum      = {1'b0, expected} + (TAG_W + 1)'(window);
    assign window_sum_next = window_sum + 1'b1;
-@@ -306,6 +514,11 @@
+@@ -306,6 +523,21 @@
    assign window_end_next = (window_sum_next >= (TAG_W + 1)'(ORBIT)) ?
                             TAG_W'(window_sum_next - (TAG_W + 1)'(ORBIT)) : window_sum_next[TAG_W-1:0];
  
@@ -621,10 +631,20 @@
 +  assign confirm_end_next = (window_sum_past >= (TAG_W + 1)'(ORBIT)) ?
 +                            TAG_W'(window_sum_past - (TAG_W + 1)'(ORBIT)) : window_sum_past[TAG_W-1:0];
 +
++  // keep_end lies KEEP crossings past expected, the same way
++  logic [TAG_W:0]   keep_sum;
++  logic [TAG_W-1:0] keep_end_same;
++  logic [TAG_W-1:0] keep_end_next;
++
++  assign keep_sum      = {1'b0, expected} + (TAG_W + 1)'(KEEP);
++  assign keep_end_same = (keep_sum >= (TAG_W + 1)'(ORBIT)) ?
++                         TAG_W'(keep_sum - (TAG_W + 1)'(ORBIT)) : keep_sum[TAG_W-1:0];
++  assign keep_end_next = (keep_end == LAST_TAG) ? '0 : keep_end + 1'b1;
++
    // origin steps with expected at each build, and is recomputed from expected
    // in the cycles without one, which always follow a jump of expected
    logic [TAG_W-1:0] origin_same;
-@@ -314,6 +527,28 @@
+@@ -314,6 +546,28 @@
    assign origin_same = (expected >= TAG_W'(HALF)) ? expected - TAG_W'(HALF) : expected + TAG_W'(HALF);
    assign origin_next = (origin == LAST_TAG) ? '0 : origin + 1'b1;
  
@@ -653,7 +673,7 @@
    // ---------------------------------------------------------------------------
    // Resynchronization
    // ---------------------------------------------------------------------------
-@@ -329,7 +564,6 @@
+@@ -329,7 +583,6 @@
    // distance from the reference does, because the followed heads span less
    // than half an orbit.
    logic [TAG_W-1:0]     reference_tag;
@@ -661,23 +681,25 @@
    logic [NUM_LINKS-1:0] scan_mask;
    logic [NUM_LINKS-1:0] scan_same;
    logic                 uniform;
-@@ -418,11 +652,15 @@
+@@ -418,11 +671,17 @@
        scan_mask   <= '0;
        expected    <= '0;
        window_end  <= TAG_W'(32);
++      keep_end    <= TAG_W'(KEEP);
 +      confirm_end <= TAG_W'(33);
        origin      <= TAG_W'(HALF);
 +      reach       <= TAG_W'(ORBIT - REACH);
        synced      <= 1'b0;
      end else begin
        window_end  <= build ? window_end_next : window_end_same;
++      keep_end    <= build ? keep_end_next : keep_end_same;
 +      confirm_end <= build ? confirm_end_next : window_end_next;
        origin      <= build ? origin_next : origin_same;
 +      reach       <= build ? reach_next : reach_same;
        scan_prime  <= start_scan;
        scan_age    <= scan_prime && !uniform;
        scan_pick   <= scan_age;
-@@ -472,6 +710,7 @@
+@@ -472,6 +731,7 @@
      .clk            (clk),
      .rst_n          (rst_n),
      .in_valid       (dec_load),
@@ -685,7 +707,7 @@
      .in_ready       (decision_ready),
      .in_event       (build),
      .in_tag         (expected),
-@@ -479,7 +718,7 @@
+@@ -479,7 +739,7 @@
      .in_discard     (discard),
      .in_flag        (event_flag),
      .in_count       (head_count),
@@ -694,7 +716,7 @@
      .out_valid      (res_valid),
      .out_ready      (go),
      .busy           (sum_busy),
-@@ -616,9 +855,9 @@
+@@ -616,9 +876,9 @@
        status_ring_full <= 1'b0;
      end else begin
        for (int i = 0; i < NUM_LINKS; i++) begin
@@ -706,7 +728,7 @@
        end
        status_resync    <= (scan_prime && uniform) || scan_pick;
        status_ring_full <= res_valid && res_event && !fit;
-@@ -667,6 +906,15 @@
+@@ -667,6 +927,15 @@
      expected <= LAST_TAG);
  
    a_waited_present : assert property (@(posedge clk) disable iff (!rst_n)
