@@ -72,6 +72,18 @@ were not reviewed again. A first form of them, a count of each lane's
 cycles without a head, was replaced by the last decision and the timer,
 which cost 16 fewer registers (*Run record*, section 9.1).
 
+Rounds 18 and 19 reviewed the two tag rules of release 2.4 (*Event Builder
+Interface*, sections 7.1 to 7.3 and Table 9, and *Event Builder
+Specification*, sections 5.2 and 8.2) against the requirements and the two
+documents, each by a reviewer who had no part in the change. Both worked
+their cases by hand, round 18 also in a small cycle model of the written
+rules outside the project. Round 18 reviewed the early condition on two or
+more lanes and a first form of the far-head rule, in which a lane whose far
+head went with an event at two builds in a row timed out. That form was
+replaced before any layout by the kept far heads, which round 19 reviewed
+together with the early condition. The limit of 14 crossings on a kept
+head was added after round 19 (case 19.1) and was not reviewed again.
+
 
 2 Cases
 =======
@@ -84,8 +96,9 @@ against the corrected plan, cases 3.1 to 3.11 from the third round, cases
 to 6.17 from the sixth, cases 7.1 to 7.18 from the seventh and cases 8.1 to
 8.11 from the eighth, and cases 9.1 to 13.12 from the ninth to the
 thirteenth, cases 14.1 to 14.11 from the fourteenth, cases 15.1 to 15.3 from the
-fifteenth, cases 16.1 to 16.4 from the sixteenth and cases 17.1 to 17.5
-from the seventeenth. Cases 14.1 to 14.3 are the faults that release 2.1
+fifteenth, cases 16.1 to 16.4 from the sixteenth, cases 17.1 to 17.5
+from the seventeenth, cases 18.1 to 18.7 from the eighteenth and cases
+19.1 to 19.10 from the nineteenth. Cases 14.1 to 14.3 are the faults that release 2.1
 was asked to mend, and cases 14.4, 14.5 and 14.7 those of release 2.3, each
 with its bench run. Round 9 worked its cases by hand and in a cycle model of the
 written rules, the later rounds by hand. Cases 6.15 to
@@ -1403,6 +1416,152 @@ long wires.
      - None. In that case the other links' queues fill alike, and a skew of
        a few cycles costs less than one entry.
      - none
+   * - 18.1
+     - The early condition on two lanes times out links that have only
+       paused. Links 0 and 1 run 20 crossings ahead while links 2 to 7 send
+       a 10-word fragment, so their next header comes 10 cycles late: links
+       2 to 7 are quiet after 6 cycles, time out, and lose every later
+       fragment while links 0 and 1 stay ahead. If those two come back to
+       the correct tags, the expected tag moves back and 20 tags are built
+       twice. The rule before needed the early lanes to outnumber the
+       others and waited.
+     - serious
+     - None. A jump of up to 32 crossings beside four or more silent links
+       is lossless only if the wait ends within about 15 cycles at
+       ``FIFO_DEPTH`` 8, and a lane that has paused cannot be told from a
+       dead one that soon. Open (the same as 19.3).
+     - none
+   * - 18.2
+     - In the first form of the far-head rule, lanes timed out after two far
+       heads before most links had jumped: links 0 and 1 jump by 100 at
+       crossing 20, link 2 at 21 and links 3 and 4 at 22, and the five
+       never come back, where the rule before followed them at crossing 22.
+     - serious
+     - Fixed. The timeout was replaced by the kept far heads, and a head
+       more than 14 crossings ahead is never kept, so such jumps are
+       followed as before. Not run.
+     - none
+   * - 18.3
+     - A single link whose tags run ahead still ends a wait on the pressure
+       condition while all other lanes are quiet, for example behind a
+       10-word fragment on each of them, and they time out. The new text
+       said that such a link waits for the timer. The rule dates from
+       release 2.3.
+     - serious
+     - Text fixed (*Event Builder Interface*, section 7.2 gives the case).
+       The rule is unchanged. Open (the same as 19.2).
+     - none
+   * - 18.4
+     - In the first form, two far headers in a row from a link whose headers
+       arrive one or two cycles after the others' cost four fragments.
+     - minor
+     - Replaced by the kept far heads, under which the same case costs
+       three (case 19.7).
+     - none
+   * - 18.5
+     - The new row of Table 9 gave outcomes that do not hold at the reset
+       value of ``TAG_WINDOW``, for gaps longer than about 14 crossings, or
+       with windows of 2 and 3, and it left out the channel words.
+     - minor
+     - Fixed in the text. The row covers gaps of up to 12 crossings, gives
+       the channel words, and the bench runs windows of 0 to 5, 10, 11 and
+       18 (gap_return).
+     - ``gap_return``
+   * - 18.6
+     - "Two or more lanes" in the early condition did not say waited-for
+       lanes.
+     - text
+     - Fixed (*Event Builder Interface*, section 7.2).
+     - none
+   * - 18.7
+     - The text did not say whether an unconfirmed early head starts the
+       allocation timer, on which the cycle of the early condition hangs.
+     - text
+     - None. An unconfirmed head counts as no head, and the timer counts
+       only while some enabled lane has a head.
+     - none
+   * - 19.1
+     - A link whose tags jump 40 crossings ahead alone and stay there had
+       its next far head kept. Its header queue filled behind it, and once
+       the head came due its queue alone met the pressure condition with
+       two links enabled, or while the others paused, and timed out the
+       links in step for good.
+     - serious
+     - Fixed. A far head is kept only up to 14 crossings ahead (*Event
+       Builder Interface*, section 7.1). The lone_ahead run has link 4 33
+       crossings ahead beside seven links. The case with two links has no
+       run.
+     - ``lone_ahead``
+   * - 19.2
+     - As case 18.3, with a lead of 16 and a pause of four crossings on the
+       other seven links.
+     - serious
+     - As case 18.3. Open.
+     - none
+   * - 19.3
+     - As case 18.1, with links 6 and 7 jumping by 16 while links 0 to 5
+       pause for 15 cycles.
+     - serious
+     - As case 18.1. Open.
+     - none
+   * - 19.4
+     - A kept far head counts as no head, so it keeps the far heads of most
+       links from moving the expected tag: a jump by 40 spread over two
+       crossings, or one far header before a pause of all links, was no
+       longer followed.
+     - serious
+     - Fixed in part. Heads more than 14 crossings ahead are not kept, so
+       both cases of the report are followed as before. A jump of most
+       links by at most 14 crossings beyond a window below 14, spread over
+       two crossings, is still held back while the first lanes keep their
+       heads. Open for that case.
+     - none
+   * - 19.5
+     - Five or more links back in step from a common gap longer than the
+       window outvote the others, and the others' queued headers of the gap
+       are discarded as late.
+     - serious
+     - None in this release. The rule of section 7.3 dates from release
+       2.0. Open.
+     - none
+   * - 19.6
+     - The outcome of the gap holds only for gaps up to about 14 crossings.
+       Longer gaps meet the pressure condition first, and at the reset value
+       of ``TAG_WINDOW`` no head is ever far after a gap.
+     - minor
+     - Fixed in the text (*Event Builder Interface*, section 7.1 and
+       Table 9, and *Event Builder Specification*, section 8.2).
+     - ``gap_return``
+   * - 19.7
+     - Two far headers in a row from a link whose headers arrive two cycles
+       after the others' cost three fragments.
+     - minor
+     - None. Open.
+     - none
+   * - 19.8
+     - A tag error behind a kept head makes it stray once it is early, so
+       the correct fragment is lost too. The confirmation rule of early
+       heads gives the same.
+     - minor
+     - None. Open.
+     - none
+   * - 19.9
+     - The list of missing fragments in *Event Builder Interface*, section
+       7.5, did not name a kept head.
+     - text
+     - Fixed.
+     - none
+   * - 19.10
+     - The text left open whether a kept lane times out at a decision on the
+       timer or the pressure condition, whether a timed-out lane keeps far
+       heads, whether a kept head counts for the pressure condition or is
+       discarded by a decision without a usable head, and whether reset
+       clears the mark.
+     - text
+     - Fixed. A kept head is kept as an unconfirmed early head is, so its
+       lane does not time out, only waited-for lanes keep heads, a kept head
+       is not judged, and reset clears the mark (section 7.1).
+     - none
 
 The third round also recomputed the area and floorplan arithmetic, the pins
 per edge, the port and path budgets, the reset release, the free space against
@@ -1478,6 +1637,21 @@ all links jumping with 0 to 3 cycles of skew, seven links jumping by 1, 16
 and 32 beside a dead link and by 16 and 32 beside a slow one, the first
 decision after reset, a disable and enable, one event per crossing and the
 read latency, and found no other fault.
+
+Round 18 also worked the issue's cases of a gap at windows of 0, 1, 5 and
+10 and of jumps beside silent links, a single far header with the link's
+headers up to two cycles late, far headers followed by a gap, two links
+enabled, windows of 0 and 255, the first decision after reset, the sweep and
+disabled links, and found no other fault. Round 19 also worked a single far
+header 40 or 1,000 crossings ahead, in step and two cycles late, two far
+headers in a row in step, a far header before a gap or a tag error, gaps
+of up to 14 crossings in step and up to three cycles late, four links back
+from a common gap, most links jumping beyond the window at one crossing,
+the first decision after reset, two links enabled, disabled links, the
+early condition with two, three and four links jumping by 1, 16 and 32
+beside silent links, a single link jumping within the window beside
+pausing links, and a link a few cycles behind a jump, and found no other
+fault.
 
 The cases marked none or probe only in the last column have no bench run of
 their own. The bench runs the cases that each change was asked to cover

@@ -336,15 +336,20 @@ fragment of that link, its head is kept, and its lane is not timed out.
 
 A waited-for lane whose far head is discarded as an event is built, or by a
 decision that only discards bad heads (section 7.3), is marked. While it is
-marked, its far head that is not stray is kept in the same way as an
-unconfirmed early head, whether a second header is held or not, until it
-matches or is early. The mark ends at the next event built while the lane
-has neither a far head nor a kept one, and at every decision that judges no
-usable head or follows far heads to a new expected tag (section 7.3). A link
-that comes back in step after a gap of more than ``TAG_WINDOW`` crossings,
-which the builder waited for, thus loses only its first fragment after the
-gap as far, while a single far header between correct ones is still
-discarded alone.
+marked, its far head that is not stray and has ``d`` of at most 14 is kept
+in the same way as an unconfirmed early head, whether a second header is
+held or not, until it matches or is early. A kept head gets no decision of
+its own and does not count for the pressure condition, a lane with one keeps
+the early condition from holding, and a voting lane with one counts as a
+lane without a head in section 7.3. The mark ends at the next event built
+while the lane has no far head that is not stray and no kept head, at every
+decision that judges no usable head or follows far heads to a new expected
+tag (section 7.3), and at reset. A link that comes back in step after a gap
+of more than ``TAG_WINDOW`` and at most 12 crossings, which the builder
+waited for, thus loses only its first fragment after the gap as far, while a
+single far header between correct ones is still discarded alone. From a gap
+of about 15 crossings the pressure condition times the lane out first, as
+for a lag (section 7.2).
 
 7.2 Decisions and timeouts
 --------------------------
@@ -361,8 +366,8 @@ following holds:
   Before the first decision a head of any class counts,
 - after the first decision, every waited-for lane that has a head holds an
   early head that is not stray, confirmed or not, every waited-for lane
-  without a head is quiet, and two or more lanes hold such heads (the early
-  condition).
+  without a head is quiet, and two or more waited-for lanes hold such heads
+  (the early condition).
 
 A waited-for lane without a head, not even an unconfirmed one, is quiet
 when it also had none at the last decision of any kind, or once the
@@ -378,8 +383,10 @@ whose own tags run ahead of the others meets neither condition on its own
 while the others keep sending, so it costs only its own fragments. With two,
 it is half of them, and a decision on the pressure condition times out the
 other lane as it would a lagging one. Links that have jumped ahead within
-the window do not wait for quiet lanes beside them, however many, while a
-single link whose tags run ahead waits for the timer beside quiet lanes.
+the window do not wait for quiet lanes beside them, however many. A single
+link whose tags run ahead never meets the early condition, but once its
+heads come due its own queue can meet the pressure condition while all the
+other waited-for lanes are quiet, and the decision then times them out.
 Heads are classed as they arrive. Apart from the sweep at the end of this
 section, none is used or discarded before a decision. At a decision the
 heads of all enabled lanes are judged, those of timed-out lanes included. A
@@ -510,8 +517,8 @@ a usable head, or a late head within the reach (section 7.2).
 The error flag of link ``i`` in an event header is set when any of the
 following applies to that link in that event:
 
-- the fragment is missing (no head, an early head, or a bad head discarded as
-  the event is built),
+- the fragment is missing (no head, an early or kept head, or a bad head
+  discarded as the event is built),
 - its count was cut to the limit,
 - a fragment of the link was discarded at a full header queue before it,
 - the link's pending flag is set, because a head of the link was discarded
@@ -588,13 +595,14 @@ other links' headers for that tag. Table 9 gives the tolerances at
    word per crossing                               its heads come due, and its header queue
                                                    discards fragments once full
                                                    (``LINK_STATUS[5]``)
-   One link silent for a few crossings, then in    the link's fragments of the gap are missing
-   step with the others again, one channel word    and flagged (``LINK_STATUS[2]``), after a gap
-   per crossing                                    of more than ``TAG_WINDOW`` crossings its first
+   One link silent for up to 12 crossings, then    the link's fragments of the gap are missing
+   in step with the others again, one channel      and flagged (``LINK_STATUS[2]``), after a gap
+   word per crossing                               of more than ``TAG_WINDOW`` crossings its first
                                                    fragment after it is discarded as far
                                                    (``LINK_STATUS[0]``), and it is in every later
-                                                   event, the other links lose no header and
-                                                   lose channel words as for a lag of the gap
+                                                   event, no link loses a header, and channel
+                                                   words drop, each flagged, as for a lag of the
+                                                   gap, on the returning link too
    One link stays silent while the others send a   its lane times out after ``ALLOC_TIMEOUT``
    few headers and pause                           cycles (after two, right after reset, whose
                                                    first decision builds no event), and its

@@ -464,11 +464,16 @@ event. Otherwise they are discarded with the event, as empty and flagged
 fragments, so that a corrupted header does not delay the event. Once a
 waited-for lane has lost a far head that way, or at a decision of its own,
 its next far head is kept as an unconfirmed early head is, unless the header
-behind it is older. The decision waits for a link that has fallen silent, so
-when the link comes back in step after a gap longer than the window, its
-headers arrive far. Discarding each of them would leave the builder waiting
-for the next one, behind the links for as long as they send. A single far
-header still costs only itself, because the link's next head is not far.
+behind it is older or it lies more than 14 crossings ahead. The decision
+waits for a link that has fallen silent, so when the link comes back in step
+after a gap longer than the window, its headers arrive far. Discarding each
+of them would leave the builder waiting for the next one, behind the links
+for as long as they send. A single far header still costs only itself,
+because the link's next head is not far. The limit of 14 crossings keeps a
+link whose tags jump far ahead alone from filling its header queue behind a
+kept head, whose backlog would then meet the pressure condition once due. A
+gap of about 15 crossings or more meets the pressure condition before the
+link comes back.
 
 Bad heads of timed-out lanes do not stop a build either. They are discarded
 with the event, and in every cycle without a decision, so that a timed-out
@@ -504,9 +509,9 @@ every waited-for lane with a head holds an early head that is not stray,
 every waited-for lane without one is quiet, and two or more lanes hold such
 heads, the decision is therefore taken without waiting, as on the trigger,
 and the quiet lanes time out, however many there are. A single link whose
-tags run ahead never ends the wait on its own, since the others may only
-have paused, and a link that is only a few cycles behind the others' jump is
-not quiet, so it is waited for. There is no trigger on the level of the
+tags run ahead never meets this condition, since the others may only have
+paused, and a link that is only a few cycles behind the others' jump is not
+quiet, so it is waited for. There is no trigger on the level of the
 channel-word FIFOs, and the loss of channel words under lag is given in
 section 8.2.
 
@@ -791,9 +796,11 @@ A link that falls silent for a few crossings holds the builder back like a
 lag, and the other lanes hold the headers of the gap meanwhile. When it
 comes back in step within ``TAG_WINDOW`` crossings, its head is early, the
 events of the gap are built without it, and its head then matches. After a
-longer gap its first head is far and is discarded, and the next one is kept
-while the builder catches up with the other lanes' queued headers (section
-5.2), so the link loses one fragment besides those of the gap.
+longer gap of up to 12 crossings its first head is far and is discarded, and
+the next one is kept while the builder catches up with the other lanes'
+queued headers (section 5.2), so the link loses one fragment besides those
+of the gap. A longer gap meets the pressure condition, and the lane times
+out as a lagging one does.
 
 A 62-word fragment holds its link for 63 cycles, so its next header lags the
 other links' next headers by 20 crossings. At depth 8 this is beyond the
