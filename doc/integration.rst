@@ -740,6 +740,51 @@ Table 17 gives what changes for the chip from release 2.2.
    Reset assertion, slow            4.974 ns                          4.611 ns
    ===============================  ================================  ================================
 
-Run r31 gave SIGNOFF FAIL on the release and on the flow's layout, each on
+Run r31 gave SIGNOFF OPEN on the release and on the flow's layout, each on
 the project's power goal alone (38.988 mW and 38.865 mW against 38.5 mW),
 with every limit of the specification met (*Run record*, section 9.4).
+
+
+18 Release 2.4
+==============
+
+Release 2.4 keeps release 2.3's ports, pins, registers and fast commands and
+changes the tag rules in two places (*Event Builder Interface*, sections
+7.1 and 7.2):
+
+- A link that comes back in step after a gap of more than ``TAG_WINDOW``
+  and up to 12 crossings loses only its first fragment after the gap, where
+  release 2.3 left it out of every later event while the traffic went on.
+- Links that jump ahead within the window together, two or more of them,
+  no longer wait for the timer beside quiet lanes, however many, so their
+  header queues do not overflow. Beside two such links, links that have
+  paused for more than 6 cycles, for example behind a long fragment, are
+  timed out (*Event Builder Design Review*, case 18.1).
+
+The layout is new again. Table 18 gives what changes for the chip from
+release 2.3.
+
+.. table:: Table 18. Changes from release 2.3 (run r32 against r31)
+
+   ===============================  ================================  ================================
+   Item                             Release 2.4                       Release 2.3
+   ===============================  ================================  ================================
+   Tag rules                        *Event Builder Interface*,        release 2.3's
+                                    section 7 (two changes)
+   Ports, pins and pin order        unchanged                         as release 1.1
+   Base layers                      new layout                        new layout
+   Setup slack, func, slow          +0.647 ns                         +0.620 ns
+   Hold slack, fast                 +0.071 ns                         +0.070 ns
+   Power, sustained workload        38.858 mW                         38.988 mW
+   IR drop, VDD                     0.175 %                           0.143 %
+   Placed cells, cell area          57,957, 1,154,974 µm²             57,485, 1,153,361 µm²
+   Reset assertion, slow            5.756 ns (a spare flip-flop)      4.974 ns
+   ===============================  ================================  ================================
+
+Run r32 gave SIGNOFF OPEN on the release and on the flow's layout, each on
+the project's power goal alone (38.858 mW and 38.734 mW against 38.5 mW),
+with every limit of the specification met. The release's reset assertion
+reaches 36 spare flip-flops' outputs after 5 ns, the last at 5.756 ns, and
+every working register and port within 5 ns. One reset net of the release
+exceeds its noise margin at the fast corner by 0.008 of the supply (*Run
+record*, section 10.4).

@@ -262,9 +262,11 @@ beside them. The layout of run r22 holds 51,128 placed cells of
 1,067,557 µm². Run r24's routed repair, which puts more wire capacitance on
 the paths near the target, gives 51,108 placed cells of 1,067,509 µm², within
 the goals of 51,890 cells and 1,081,055 µm². Only the routed repair's
-cells differ between the two layouts. Release 2.3's synthesized netlist
-holds 41,607 cells, and its flow's layout (run r31) 51,754 placed cells of
-1,076,293 µm² within the same goals.
+cells differ between the two layouts. Release 2.4's synthesized netlist
+holds 42,043 cells, and its flow's layout (run r32) 52,230 placed cells of
+1,078,563 µm². The area is within its goal, and the cell count is 340 over
+the goal of 51,890. The kept far heads of the tag rules (section 5.2) add
+436 cells to the netlist against release 2.3's 41,607.
 
 .. table:: Table 6. Placed cells by unit (runs r22 and r16)
 
